@@ -576,7 +576,7 @@ The APB port is on ``pclk``. Configuration and the indirect reads live in the co
      - 0
      - [15:0] counter c of port p
 
-Unused bits read zero and ignore writes. An access to any other address, and a write to a read-only register, completes with ``apb_pslverr`` high and no effect. Accesses complete in order, one at a time.
+Unused bits read zero and ignore writes. An access to any other address, to an address that is not a multiple of 4, and a write to a read-only register, completes with ``apb_pslverr`` high and no effect. ``ID`` and these errors are answered in the ``pclk`` domain and never wait for the core. Accesses complete in order, one at a time.
 
 A ``state_`` read and a state update that meet on one bank in one cycle are served update first, and the read returns the word with that update. A read returns the state word with every update that a grant made before the read was served.
 
@@ -594,12 +594,12 @@ Each reset clears its own domain only. No port accepts a transfer while the logi
      - meanwhile
    * - ``rst_n``
      - all ``clk`` logic: both schedule banks emptied, the window, bursts in progress, the frame buffer, the pending marks, the counters, the top's queues and buffers, and the configuration registers to their reset values. After release the per-ID state words are cleared to zero.
-     - PHY words are ignored, ``bwmap_ready``, ``dbru_valid`` and ``frame_valid`` are low, and APB accesses to the core registers wait with ``apb_pready`` low. ``ds_out`` carries ``ds_in`` on, since the pass-through has no reset.
+     - PHY words are ignored, ``bwmap_ready``, ``dbru_valid`` and ``frame_valid`` are low from the second ``clk`` edge after ``rst_n`` falls, and APB accesses to the core registers wait with ``apb_pready`` low. Writes taken in the cycle before the outputs fall are lost with the rest of the core state. ``ds_out`` carries ``ds_in`` on, since the pass-through has no reset.
    * - ``presetn``
      - the APB side of the register file and of its handshake
      - the core keeps its configuration and traffic goes on. An access cut by ``presetn`` may or may not take effect in the core.
 
-``rst_n`` must be low for at least 4 ``clk`` cycles, which covers the reset synchronizer and the pipeline that carries the reset to the partitions. The core is out of reset, with the state words cleared, at most 270 ``clk`` cycles after ``rst_n`` rises; ``bwmap_ready`` then rises for every port. ``presetn`` must be low for at least 2 ``pclk`` cycles. Both resets may be asserted in any cycle, also in the middle of an APB access or a burst, and a port accepts its next transfer in the first cycle after its reset ends. An APB access that waits for the core during ``rst_n`` is served once the core is out of reset.
+``rst_n`` must be low for at least 4 ``clk`` cycles, which covers the reset synchronizer and the pipeline that carries the reset to the partitions. The core is out of reset, with the state words cleared, at most 270 ``clk`` cycles after ``rst_n`` rises; ``bwmap_ready`` then rises for every port. ``presetn`` must be low for at least 2 ``pclk`` cycles. Both resets may be asserted in any cycle, also in the middle of an APB access or a burst, and a port accepts its next transfer in the first cycle after its reset ends. An APB access that waits for the core during ``rst_n`` is served once the core is out of reset. If ``rst_n`` cuts an acknowledge before the ``pclk`` side has seen it, the access is served a second time after reset; a ``STAT`` read served so returns the cleared counter.
 
 Scan
 ----
