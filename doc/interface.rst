@@ -387,7 +387,7 @@ A frame is forwarded from its header to its last payload half, with the header a
    * - frame buffer full (``frame_ready`` low for long) while a frame arrives
      - halves that find no room are lost; the frame ends at the last half stored, with ``frame_eop`` and ``frame_error``, counted in ``frames_cut``. A frame whose header finds no room is dropped whole and counted in ``frames_dropped``
 
-The buffer holds 128 words. ``frame_valid``, ``frame_data``, ``frame_sop``, ``frame_eop``, ``frame_error`` and ``frame_alloc_id`` hold while ``frame_valid`` is high and ``frame_ready`` low. A word can end one frame in half 0 and start the next in half 1. ``frame_alloc_id`` is the Alloc-ID of the frame that starts in the word and is meaningful only with a ``frame_sop`` bit.
+The buffer holds 128 words and up to 16 frames, so a frame whose header arrives while 16 frames wait is dropped whole even if words are free (with 20-byte frames this happens after about 40 words of stall). ``frame_valid``, ``frame_data``, ``frame_sop``, ``frame_eop``, ``frame_error`` and ``frame_alloc_id`` hold while ``frame_valid`` is high and ``frame_ready`` low. A word can end one frame in half 0 and start the next in half 1. ``frame_alloc_id`` is the Alloc-ID of the frame that starts in the word and is meaningful only with a ``frame_sop`` bit.
 
 DBRu and per-ID state
 ---------------------
