@@ -237,7 +237,7 @@ Partition ports
    * - ``stat_data``
      - out
      - 16
-     - counter value, in the cycle after ``stat_read``
+     - counter value, in the second cycle after ``stat_read``
    * - ``state_req``
      - in
      - 1

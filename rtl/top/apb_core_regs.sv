@@ -38,10 +38,11 @@ module apb_core_regs (
   localparam logic [9:0] WORD_STATE_LO    = 10'h005;
   localparam logic [9:0] WORD_STATE_HI    = 10'h006;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     DECODE,
     STAT_READ,
+    STAT_RETURN,
     STAT_CAPTURE,
     STAT_TAKE,
     STATE_WAIT,
@@ -87,6 +88,7 @@ module apb_core_regs (
   assign access_counter = access_address[3:0];
 
   // Per-port read returns, registered above each partition
+  logic [PORTS-1:0]       stat_pending;
   logic [PORTS-1:0]       stat_take;
   logic [PORTS-1:0][15:0] stat_capture;
   logic [PORTS-1:0]       state_ack_seen;
@@ -94,10 +96,12 @@ module apb_core_regs (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      stat_pending   <= '0;
       stat_take      <= '0;
       state_ack_seen <= '0;
     end else begin
-      stat_take      <= stat_read;
+      stat_pending   <= stat_read;
+      stat_take      <= stat_pending;
       state_ack_seen <= state_ack;
     end
   end
@@ -218,9 +222,13 @@ module apb_core_regs (
           end
         end
 
-        // stat_data follows stat_read by one cycle and is registered above
+        // stat_data follows stat_read by two cycles and is registered above
         // the partition one cycle later still.
         STAT_READ: begin
+          state <= STAT_RETURN;
+        end
+
+        STAT_RETURN: begin
           state <= STAT_CAPTURE;
         end
 
