@@ -1,0 +1,229 @@
+Burst correlator plan
+=====================
+
+The burst correlator takes the upstream traffic of the eight PON ports of an OLT MAC after FEC decoding, ties every burst to the grant that the bandwidth map gave it, checks the burst and XGEM headers, pulls out the DBRu reports for the DBA engine and forwards the XGEM frames to the switch in grant order. It runs on one core clock of 941 ps (1.0625 GHz) at the SS corner (0.63 V, 100 C) of ASAP7.
+
+The design has two levels. Each port has its own copy of the hardened partition ``port_correlator``, and the top level ``burst_correlator`` holds the eight copies (``u_port0`` to ``u_port7``, port n at position n from the west) with the logic that they share: the APB register file, the bandwidth-map fan-out, the PON-time broadcast, the DBRu collector and the frame output buffers. Ports, registers and the outcome of every collision are given in the interface specification (``Interface``). This page covers how the block is built and why.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - name
+   * - top level, module and sign-off level
+     - ``burst_correlator``
+   * - partition, module and sign-off level
+     - ``port_correlator``, instances ``u_port0`` to ``u_port7``
+   * - core clock
+     - ``clk``, 941 ps
+   * - APB clock
+     - ``pclk``, 10 ns, asynchronous to ``clk``, top only
+   * - resets
+     - ``rst_n`` (core), ``presetn`` (APB, top only)
+   * - modes
+     - ``func``, and ``shift`` for scan shift with every clock at 10 ns
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode`` (top only)
+   * - sizing parameter
+     - ``GRANT_LOOKAHEAD``, 4 in this build, legal from 2 to 8
+
+Time units
+----------
+
+PON time counts upstream word slots of 1.286 ns, one 64-bit word at 49.77 Gb/s. Start times, guard tolerance and arrival stamps all use this unit, so the datapath has no unit conversion. Grant sizes count FEC-decoded words instead, because that is what the partition receives and counts: with the upstream LDPC code a 270-slot codeword carries 228 data words, and counting slots would put every allocation boundary after the first codeword too late. Where the partition needs the length of a grant on the line (for the grant overlap check) it adds the parity slots with the configured ratio ``cfg_fec_ratio``.
+
+Words reach a partition some hundreds of slots after their arrival stamp, because FEC decoding takes that long. The partition therefore expires grants on PHY time, which is PON time less the configured ``cfg_phy_latency``. The bank swap and the frame base stay on PON time, so a new frame's first grants enter the window before their bursts arrive.
+
+The core clock is 1.37 times the word rate. The PHY lane therefore shows idle cycles, but no unit may rely on them: every unit takes one word in every cycle, which gives 68.0 Gb/s a port against the line's 49.77 Gb/s.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - job
+     - planned cells
+   * - ``phy_input``
+     - registers the PHY lane at the south pins, walks each burst through its allocations by grant size, finds the DBRu, and feeds the lane stream to the header check
+     - 1,500
+   * - ``sched_store``
+     - the two schedule banks, their write checks, the bank states and frame bases, and the prefetch register that refills the window
+     - 1,500
+   * - ``grant_window``
+     - the ``GRANT_LOOKAHEAD`` next grants, the one-cycle arrival compare and window advance, expiry, and the missing, early, late and overlap decisions
+     - 4,500
+   * - ``header_check``
+     - HEC of the burst header and of the XGEM headers, with two checkers a word, one for each 4-byte alignment
+     - 3,500
+   * - ``dbru_extract``
+     - DBRu CRC-8, the report, and the 512-bit pending vector for refused reports
+     - 2,000
+   * - ``alloc_state``
+     - the per-ID state in two banks, the clear after reset, read-modify-write with queue and bypass, and the debug read port
+     - 3,500
+   * - ``frame_stage``
+     - the 128-word frame buffer, cut-through forwarding in grant order, and cut and dropped frames
+     - 2,000
+   * - ``ds_pass``
+     - the 144-bit downstream pass-through with its one register stage
+     - 400
+   * - ``status_counters``, clock gates
+     - sixteen saturating status counters and their read port
+     - 2,100
+
+The plan is 21,000 cells at a depth of 4. Most of the window's cost grows with each entry, so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
+
+The grant window holds each grant with its bounds already computed (start less guard, start plus guard), so the loop has only two compares an entry. Every cycle, each entry is compared with the registered stamp of a new burst and the head is compared with PHY time. The oldest matching entry wins, older entries leave as missing, and the window shifts and refills from the prefetch register in the same cycle. The loop begins at flops (the registered stamp and the entries) and ends at the entries, so the one-cycle requirement is a register-to-register path of the placed design. A burst that matches nothing is late while a grant that expired since the last match is still unclaimed, and early otherwise.
+
+The schedule banks are 256 x 64 single-port SRAMs. The top writes the next frame's map into the bank that is open, and ``bwmap_last`` closes it. The next ``bwmap_frame`` strobe arms the closed bank with its frame base, and the prefetch moves to it once the last entry of the old bank has entered the window. The old bank is then empty and opens for the map after next. ``bwmap_ready`` tells the DBA engine when a port has an open bank, because the interface has no room to hold writes while a partition still reads the old bank hundreds of cycles after the strobe.
+
+The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. An update takes two port cycles on a single-port bank, and a grant lasts at least two words (2.7 clock cycles), so one bank keeps up even if every grant falls on it. A four-entry queue a bank absorbs expiries that come together. A read whose index is in the write stage or in the queue takes the pending value, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
+
+The DBRu path is counted in clock edges from the edge that registers the word at the partition's PHY pins. At edge 1 the word is registered. At edge 2 the DBRu is located, its CRC is checked and the state read is issued. A DBRu can sit in the burst's first word, whose grant is known only inside the compare loop, so the read is issued from the registered index of the oldest window entry (the usual match) and is repeated one cycle later when another entry wins. At edge 3 the state word returns and the report is registered at the ``dbru_`` outputs, or at edge 4 after a repeated read. The top adds 4 edges, so an uncontended report leaves the top at most 8 cycles after its word entered the top's pins.
+
+A report that the top refuses (``dbru_ready`` low) marks its index pending, and the partition reports pending indexes again from their state words when the top has room. The state word holds the newest BufOcc, so the DBA engine always ends with the newest value of every index, however many reports were refused.
+
+Frames are forwarded cut-through once their header HEC has passed or been corrected. The two-port 128 x 64 buffer covers the header check's latency and stalls of ``frame_ready``, not whole frames: a 1,518-byte Ethernet frame is a 191-word XGEM frame and would never fit. A frame cut short by the end of its allocation, by ``phy_end`` or by a buffer held full is closed with ``frame_eop`` and ``frame_error``. Frames leave as they arrived, one output word for each input word, and are not realigned, because realigning short frames would need more than one output word a cycle. ``frame_sop`` and ``frame_eop`` therefore mark each 4-byte half.
+
+The 144-bit downstream bus from the framer to each port's SerDes crosses its partition from north to south, because the SerDes column leaves no other route, and it has exactly one register stage in the partition. Its flops are fenced at mid-height of a strip of their own on the east side, so the bus claims no tracks where the state banks and the buffer stand.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - job
+     - planned cells
+   * - ``apb_regs``
+     - APB slave on ``pclk``, the request and acknowledge crossing into the core domain, and the core-domain configuration, state and counter reads
+     - 3,000
+   * - ``bwmap_fanout``
+     - input registers at the north pins, port decode, two pipeline stages to each partition, and ``bwmap_ready``
+     - 3,000
+   * - ``pon_broadcast``
+     - registers PON time and the frame strobe and delivers both to all eight partitions with the write path's depth
+     - 1,000
+   * - ``dbru_collect``
+     - a four-entry queue for each port, a two-level round-robin merge and the output register at the north pins
+     - 4,500
+   * - ``frame_out``
+     - a two-entry skid buffer for each port at its north pins
+     - 2,500
+
+The plan is 14,000 cells, so the whole block is about 182,000 cells with 40 SRAMs. A port's queue drops ``dbru_ready`` when fewer than two entries are free, which covers the one report in flight. The uncontended report takes 4 edges in the top: queue bypass register, pair merge, central merge, output register. Configuration written over APB crosses by handshake into core-domain registers that only ``rst_n`` resets, so ``presetn`` alone never changes what the partitions see.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the top's north edge. A balanced H-tree in the top band carries it to the eight partitions' ``clk`` pins, which stand at the same point of every partition, and each partition builds its own tree below its pin. Port budgets count from the mean clock arrival at the registers, as sign-off times them. The insertion delay therefore drops out only if every register on a port path arrives near that mean, so the top's tree is built to give the top's registers and the partitions' internal registers one mean arrival, within sign-off's window for port registers (the larger of 5% of the period or 30 ps in ASAP7). Flat timing of both levels checks it.
+
+The SRAM clock pins are taken from the register tree about 60 ps early. This covers the SRAMs' 50 ps input hold without a delay buffer on every input, and gives the read path the same 60 ps.
+
+``rst_n`` is asserted asynchronously at the top pin and released through a reset synchronizer. Two register stages carry it to each partition, which registers it once more before its own fan-out. Partitions reset control state synchronously and leave wide data registers without reset, so every partition flip-flop can be a scan flop. ``presetn`` resets the APB domain alone. What each reset does, and its minimum length, are in the interface specification (``Resets``).
+
+The crossings between ``pclk`` and ``clk`` are the request and acknowledge of the APB handshake, each through a two-stage synchronizer, and the address, write data and read data, which are held stable while the request is up. The held buses are bounded by a maximum delay of one ``clk`` period rather than left free.
+
+Test
+----
+
+Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate with its test enable on ``scan_en``. ``test_mode`` bypasses the top's reset synchronizers. The SRAMs, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
+
+Floorplan
+---------
+
+The partition is about 84 um wide and 134 um tall (1.6:1). The outline is set from the first placed area and frozen at RTL freeze. The four 256 x 64 SRAMs (16.72 x 42.0 um) and the 128 x 64 two-port (8.36 x 33.6 um) have all their pins on one side, and every macro faces the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west column, mirrored, pins east
+     - 0 to 16.7
+     - 0 to 118
+     - schedule banks A and B from the south edge, the frame buffer above them
+   * - east column, pins west
+     - 50 to 66.7
+     - 28 to 112
+     - the two state banks, abutted
+   * - pass-through strip
+     - 66.7 to 84
+     - full height
+     - ``ds_pass`` flops fenced at mid-height, wires on M5 and M3
+   * - centre
+     - 17 to 50
+     - full height
+     - input, window and header logic in the south, state and DBRu logic in the middle, frame output and report registers in the north
+
+The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north. The strip is 17.3 um wide because the flow keeps rows 2 um from a macro and rows under 14 um beside a macro get no taps.
+
+Pins: the PHY lane at the south centre, ``ds_out`` at the south of the strip and ``ds_in`` at its north, ``sched_``, ``pon_`` and ``cfg_`` at the north-west, ``dbru_``, ``frame_``, ``stat_`` and ``state_`` at the north centre, ``clk`` at the middle of the north edge. The partition routes signals on M1 to M6 only.
+
+The top die is about 792 x 170 um. The eight partitions stand in one row along the south edge, all in one orientation, above the SerDes. The channels between them are 12 um wide and hold no cells. The top's logic is a band about 24 um tall above the row, with each port's queue, skid buffer and write pipeline above its own partition, and the APB, the merge and the input registers at the centre. Each port's top pins stand straight above or below its partition's pins, so the pass-through and the PHY lane go straight down. The top routes signals on M1 to M7, and over the partitions on M7 only. The floorplan as built is described in ``Floorplan``.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 straps (also over the SRAMs, whose supply pins are on M4) and M6 straps, which are the block's supply pins. The top adds a mesh on M8 and M9, joined to the partitions' M6 pins and to its own band through M7, and fed from bumps on a 50 um pitch for each rail. The 3% static drop of the requirements is shared out as 1% inside a partition and 2% in the top, because the two drops add. Every SRAM is counted at 2 mW, all active.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - budget
+     - value
+     - derivation
+   * - register to register at SS
+     - about 735 ps of logic
+     - (941 less 28 uncertainty, 38 setup and 10 clock variation) / 1.05, less 89 clock-to-Q of a scan flop
+   * - SRAM read
+     - 240 ps clock to data, 55 ps setup
+     - the macro's typical-only view (218 ps and 50 ps) with a 10% derate
+   * - PHY input
+     - 537 ps for the first register
+     - 941 less 376 less 28, counted from the mean arrival; the inputs are registered at the pins
+   * - pass-through
+     - 490 ps into the flop, 537 ps out
+     - over about 170 um in all, so the flop sits near mid-height
+   * - partition port budgets (first cut)
+     - 423 ps on each side
+     - 0.45 of the period on each side of every register path between top and partition, checked by flat timing
+   * - DBRu latency
+     - 8 edges, uncontended
+     - 3 in the partition (4 with a repeated read) and 4 in the top
+   * - partition area
+     - about 11,300 um2
+     - about 3,000 um2 of cells after the flow and 3,090 um2 of macros at 54% utilization (cells, taps and macros over the core)
+   * - cells
+     - 21,000 a partition, 14,000 top
+     - the sign-off ceilings are twice these
+   * - SLVT
+     - at most 35% of cells
+     - the flow maps to LVT and RVT and uses SLVT only on failing paths
+   * - IR drop
+     - 1% partition, 2% top
+     - sums to the 3% of the requirements
+   * - ECO
+     - at most 2% of partition instances, about 420
+     - the change is under 150 cells, so placement room is kept beside the state banks
+
+Late change
+-----------
+
+After closure the DBRu rule changes: a report that fails its CRC leaves the stored BufOcc as it was and adds one to an 8-bit saturating counter in the spare bits [63:56] of the state word. This is taken as an ECO on the routed partition beside the state banks: a patch to ``alloc_state`` and a script on the routed database, with the outline, pins and macro placement kept. The patched partition replaces all eight instances, and flat timing is run again.
