@@ -117,7 +117,7 @@ A read of GUARD, with ``pclk`` at 10 ns and ``clk`` at 0.941 ns, goes as follows
 
 A core access therefore takes 4 wait states, or 5 when a synchronizer samples its input one edge late. A core access that directly follows another waits 1 or 2 more ``pclk`` cycles for the previous acknowledge to fall.
 
-``apb_core_regs`` serves nothing until every partition has shown ``sched_ready`` high since reset (``ports_ready`` from ``bwmap_fanout``). Until then a core access waits with ``apb_pready`` low. A STAT read raises ``stat_read`` of its port for one cycle with ``stat_addr``. The partition answers in the second cycle, the top registers ``stat_data`` above the partition one edge later, and the read data is held one edge after that. A write of STATE_SEL stores the port and index and raises ``state_req`` of that port for one cycle with ``state_index``. Each port's ``state_data`` is captured above the partition with ``state_ack``, and STATE_LO and STATE_HI take it one edge after the registered ``state_ack`` is seen. The write is acknowledged only then, so a read of STATE_LO that follows it returns the new word.
+``apb_core_regs`` serves nothing until every partition has shown ``sched_ready`` high since reset (``ports_ready`` from ``bwmap_fanout``). Until then a core access waits with ``apb_pready`` low. The configuration, ``stat_read``, ``stat_addr``, ``state_req`` and ``state_index`` pass through one register stage for each port (``control_fanout``) on their way to the partitions, because the wire from the centre of the band to ``u_port0`` and ``u_port7`` is about 400 um long and left those paths with a few picoseconds of slack at placement. A STAT read raises ``stat_read`` of its port for one cycle with ``stat_addr``. That stage passes it on one cycle later, the partition answers in the second cycle after that, the top registers ``stat_data`` above the partition one edge later, and the read data is held one edge after that. A write of STATE_SEL stores the port and index and raises ``state_req`` of that port for one cycle with ``state_index``. Each port's ``state_data`` is captured above the partition with ``state_ack``, and STATE_LO and STATE_HI take it one edge after the registered ``state_ack`` is seen. The write is acknowledged only then, so a read of STATE_LO that follows it returns the new word.
 
 ``stat_addr`` and ``state_index`` are one bus each to all eight partitions. Only the addressed port's ``stat_read`` or ``state_req`` is raised.
 

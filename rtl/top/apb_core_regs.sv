@@ -38,12 +38,10 @@ module apb_core_regs (
   localparam logic [9:0] WORD_STATE_LO    = 10'h005;
   localparam logic [9:0] WORD_STATE_HI    = 10'h006;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
     STAT_READ,
-    STAT_RETURN,
-    STAT_CAPTURE,
     STAT_TAKE,
     STATE_WAIT,
     FINISH,
@@ -88,7 +86,7 @@ module apb_core_regs (
   assign access_counter = access_address[3:0];
 
   // Per-port read returns, registered above each partition
-  logic [PORTS-1:0]       stat_pending;
+  logic [PORTS-1:0][2:0]  stat_pending;
   logic [PORTS-1:0]       stat_take;
   logic [PORTS-1:0][15:0] stat_capture;
   logic [PORTS-1:0]       state_ack_seen;
@@ -100,8 +98,10 @@ module apb_core_regs (
       stat_take      <= '0;
       state_ack_seen <= '0;
     end else begin
-      stat_pending   <= stat_read;
-      stat_take      <= stat_pending;
+      for (int port = 0; port < PORTS; port++) begin
+        stat_pending[port] <= {stat_pending[port][1:0], stat_read[port]};
+        stat_take[port]    <= stat_pending[port][2];
+      end
       state_ack_seen <= state_ack;
     end
   end
@@ -222,18 +222,12 @@ module apb_core_regs (
           end
         end
 
-        // stat_data follows stat_read by two cycles and is registered above
-        // the partition one cycle later still.
+        // The request takes one stage above the partition, stat_data follows
+        // two cycles after that, and the top registers it one edge later.
         STAT_READ: begin
-          state <= STAT_RETURN;
-        end
-
-        STAT_RETURN: begin
-          state <= STAT_CAPTURE;
-        end
-
-        STAT_CAPTURE: begin
-          state <= STAT_TAKE;
+          if (stat_take[access_port]) begin
+            state <= STAT_TAKE;
+          end
         end
 
         STAT_TAKE: begin
