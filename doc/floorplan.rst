@@ -1,0 +1,335 @@
+Floorplan
+=========
+
+Each ``port_correlator`` partition is a core of 84.024 x 133.92 um (1,556 sites by 496 rows, 1.59:1) inside a 2.16 um margin, so its die is 88.344 x 138.24 um. Five memories stand in two columns, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row along the south edge of a 794.934 x 170.1 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
+
+.. figure:: ../runs/port_correlator_placed.png
+   :width: 40%
+
+   The placed partition, from ``make picture-port`` on the database of ``make place-port`` for the netlist of 16,356 cells described below. North is up. The schedule banks and the frame buffer are on the west, the state banks in the east column, and the pass-through fence is the shaded box at mid-height of the strip.
+
+Partition outline
+-----------------
+
+We size the partition from the synthesized area at 54% utilization, counted as cells, taps and macros over the core. The macro columns fix the width, so only the height follows from the area.
+
+The width is the sum of what stands side by side at mid-height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - width (um)
+     - x in the core (um)
+   * - west column (256 x 64 SRAM, mirrored)
+     - 16.72
+     - 0 to 16.72
+   * - row keep-out
+     - 2.0
+     - 16.72 to 18.72
+   * - centre logic
+     - 29.28
+     - 18.72 to 48.0
+   * - row keep-out
+     - 2.0
+     - 48.0 to 50.0
+   * - east column (state banks)
+     - 16.72
+     - 50.0 to 66.72
+   * - row keep-out
+     - 2.0
+     - 66.72 to 68.72
+   * - pass-through strip rows
+     - 15.3
+     - 68.72 to 84.02
+
+The strip rows must be at least 14 um wide, because narrower rows beside a macro get no taps. With 15.3 um they keep a tap in every row and leave room for the fence. The core is 1,556 sites (84.024 um) wide.
+
+The height comes from the area after the flow has added what synthesis does not see. The figures are from ``make place-port`` on the partition's synthesized netlist of 16,356 cells and 3,974 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - area (um2)
+   * - cells after synthesis
+     - 2,296
+   * - scan flops in place of plain flops (3,974 x 0.073)
+     - +290
+   * - 367 taps and 992 row ends (0.029 each)
+     - +40
+   * - buffers and sizing of placement and electrical repair
+     - +145
+   * - cells and taps, placed
+     - 2,771
+   * - four 256 x 64 SRAMs and one 128 x 64 two-port
+     - 3,090
+
+At 54%, (2,771 + 3,090) / 0.54 = 10,854 um2, which is 129.2 um at the fixed width. We take 496 rows (133.92 um), which keeps the plan's 1.6:1 and gives 52.1% at placement. The 1.9 points left over hold growth of the RTL before the outline is frozen and the ECO's cells beside the state banks. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
+
+Regions
+-------
+
+Coordinates are from the core's lower left corner (add 2.16 um for die coordinates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 40
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west column
+     - 0 to 16.72
+     - 0 to 117.6
+     - schedule banks 0 and 1 from the south, the frame buffer above them, all mirrored (MY) so that their pins face east
+   * - east column
+     - 50.0 to 66.72
+     - 28.08 to 112.08
+     - the two state banks, abutted, pins facing west (R0)
+   * - centre
+     - 18.72 to 48.0
+     - full height
+     - input, window and header logic to the south, state and DBRu logic in the middle, frame output and report registers to the north
+   * - pass-through strip
+     - 68.72 to 84.02
+     - full height
+     - rows for any logic, with the ``ds_pass`` fence
+   * - ``ds_pass`` fence
+     - 68.72 to 84.02
+     - 62.1 to 71.82 (rows 230 to 266)
+     - the 144 pass-through registers alone (exclusive region)
+
+Macros are found by their module path and master: the two ``fakeram_256x64`` under ``sched_store`` (in name order from the south), the ``fakeregfile_128x64`` under ``frame_stage`` and the two ``fakeram_256x64`` under ``alloc_state``. Each has a 2 um halo, and rows are cut 2 um short of every macro. Every origin is a multiple of 0.048 um in y, so the memories' M4 pins sit on M4 tracks, and on the 1 nm manufacturing grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - instance
+     - master
+     - origin in the core (um)
+     - orientation
+   * - ``u_sched_store.g_bank[0].u_ram.u_ram``
+     - ``fakeram_256x64``
+     - (0, 0)
+     - MY
+   * - ``u_sched_store.g_bank[1].u_ram.u_ram``
+     - ``fakeram_256x64``
+     - (0, 42.0)
+     - MY
+   * - ``u_frame_stage.u_buffer.u_ram``
+     - ``fakeregfile_128x64``
+     - (0, 84.0)
+     - MY
+   * - ``u_alloc_state.g_bank[0].u_bank.u_ram.u_ram``
+     - ``fakeram_256x64``
+     - (50.0, 28.08)
+     - R0
+   * - ``u_alloc_state.g_bank[1].u_bank.u_ram.u_ram``
+     - ``fakeram_256x64``
+     - (50.0, 70.08)
+     - R0
+
+The frame buffer is only 8.36 um wide and stands flush with the west edge. Placed against the schedule banks' pin edge instead, it would leave a strip of rows 6.3 um wide against the core edge with no taps.
+
+The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north. Each half of the pass-through (north pins to the fence, fence to the south pins) is about 65 um long.
+
+Pins
+----
+
+All signal pins are on M5 on the north and south edges, two tracks (0.096 um) apart at least. The side edges hold no pins. ``clk`` and the pass-through bits are placed one by one, and the rest by interface into the regions below (die coordinates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 22 30
+
+   * - ports
+     - edge
+     - x (um)
+     - reason
+   * - ``phy_*``
+     - south
+     - 22 to 50
+     - below the input registers and the compare loop
+   * - ``ds_out[k]``
+     - south
+     - 71.68 to 85.40, 0.096 apart
+     - straight below ``ds_in[k]``
+   * - ``ds_in[k]``
+     - north
+     - 71.68 to 85.40, 0.096 apart
+     - above the strip
+   * - ``sched_*``, ``pon_*``, ``cfg_*``
+     - north
+     - 2.2 to 20
+     - above the schedule banks' column
+   * - ``dbru_*``, ``frame_*``, ``stat_*``, ``state_*``
+     - north
+     - 22 to 62
+     - above the report and frame output registers
+   * - ``clk``
+     - north
+     - 44.172
+     - middle of the edge, the same point on every copy
+   * - ``scan_*``, ``rst_n``
+     - north
+     - 62.4 to 68.6
+     - the free stretch between the centre and the strip
+
+Signals route on M2 to M6 (clocks on M4 to M6), and nothing of the partition goes above M6.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 18 34
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.27 (rows)
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12, pair 0.072 apart
+     - 5.4
+     - straps over the logic and over the memories, joined to their M4 supply bars
+   * - M6
+     - horizontal
+     - 0.288, pair 0.096 apart
+     - 5.4
+     - straps, which are the partition's supply pins
+
+The M5 straps start 2.7 um into each 5.4 um step, so that no strap pair straddles a memory's edge. At an offset of 0.3 um one pair fell on the mirrored column's edge and left 110 vias between M4 and M5 unmade. The grid stage checks that every shape of VDD and VSS joins its net's grid and that every supply pin of every instance is on its net.
+
+Top level
+---------
+
+The partitions stand at y = 2.16 um, port n at x = 2.16 + n x 100.32 um, all in R0. The pitch is the largest whole number of M5 tracks (2,090) that keeps the channels within 12 um, so the pins of every copy fall on the top's tracks, and the channels are 11.976 um wide. Rows narrower than 14 um are dropped, so the channels have no rows, and a placement blockage covers each channel as well. The top's logic is placed in a band of 94 rows (25.38 um) above the partitions.
+
+.. figure:: ../runs/burst_correlator_placed.png
+   :width: 100%
+
+   The placed top, from ``make picture-top`` on the database of ``make place-top``. Cells at this scale are below a pixel, so the band shows placement density.
+
+Every top port whose net reaches a partition pin (``phy_*``, ``ds_in``, ``ds_out``, and the partitions' ``scan_in`` and ``scan_out``) is placed straight above or below that pin, on M5. Port n's ``frame_*`` pins stand on the north edge within partition n's width. The shared interfaces (``bwmap_*``, ``dbru_*``, ``apb_*``, the clocks, resets and test pins, and the top's own scan chains) stand on the north edge within 120 um of the middle, where ``clk`` is.
+
+The top grid has the partition's rails and M5 and M6 straps in the band, M7 straps 0.544 um wide on a 10.8 um pitch over the whole die, M8 straps 1.6 um wide on a 25 um pitch and M9 straps 1.6 um wide on a 50 um pitch, which are the top's supply pins. M7 reaches the partitions' M6 pins through vias of a macro grid. The M7 straps take one M7 track in twelve over the partitions, where the top routes on M7 alone. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because pdngen's default arrays break the kit's via spacing there. M8 and M9 have no resistance in the kit's RC settings, so the drop analysis must give them one (8.4e-3 and 8.9e-3 ohm per square) before it runs.
+
+Clocks
+------
+
+Placement times ideal clocks. ``clk`` enters each partition at the middle of its north edge, which is the same point on all eight copies, and each partition builds its own tree after placement. At the top, ``clk`` enters at the middle of the north edge (x = 397.452 um) and its tree in the band reaches the eight partition ``clk`` pins at x = 46.332 + n x 100.32 um, y = 140.4 um. The memories' clock pins are to be taken about 60 ps early from the register tree, which is a step of the clock tree stage, not of placement.
+
+Scan
+----
+
+The kit's scan flop ``SDFHx*`` is swapped in for every ``DFFHQNx*`` flop after the floorplan, keeping the instance name, its connections and its fence. Its only output is QN, and in shift it gives the inverse of SI, so every chain inverts at each flop. Scan enable goes to every SE pin. Flops with an asynchronous clear have no scan twin and keep their cell.
+
+The chains are stitched by location after the first global placement. In the partition the flops are cut into four bands of equal count from west to east. Each chain runs down the west half of its band and back up the east half, snaking in bins of 2.7 um, so it starts and ends near the scan pins on the north edge. The netlist ties each ``scan_out`` to a constant through a port buffer, and the last flop of the chain takes that constant's place on the buffer's input. The chains hold 993, 994, 993 and 994 flops, and no flop of the partition is left out.
+
+At the top, one chain serves each clock: ``scan_in[32]`` to ``scan_out[32]`` for ``clk`` and ``scan_in[33]`` to ``scan_out[33]`` for ``pclk``. A chain never ends on the first stage of a synchronizer, because that stage would then feed a port. The clock chain holds 5,014 flops and the APB chain 68. The four flops of the reset synchronizers have an asynchronous clear and are left out. The partitions' chains pass through the top without logic.
+
+Placement results
+-----------------
+
+Figures are from ``make place-port`` and ``make place-top`` on the synthesized netlists of both levels (16,356 and 11,590 cells), at SS with the functional constraints, ideal clocks and the kit's wire values. The top is placed with the partition's views from the same placed partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``port_correlator``
+     - ``burst_correlator``
+   * - cells after placement (taps left out)
+     - 17,125
+     - 15,567
+   * - utilization
+     - 52.1% (cells, taps and macros over the core)
+     - 13.9% of the band's rows
+   * - worst setup slack
+     - +46.6 ps
+     - +7.2 ps
+   * - setup TNS
+     - 0
+     - 0
+   * - SLVT share of cells
+     - 4.4%
+     - 2.7%
+
+The partition meets the placement goal (no worse than -47 ps, 5% of the period) with 46.6 ps to spare. The worst slack of every unit is written to ``reports/placed_timing_units.rpt`` beside the database, with the full paths in ``placed_timing_paths.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - slack (ps)
+     - worst path
+   * - ``u_dbru_extract``
+     - 46.6
+     - ``pending[190]`` to ``repeat_index[0]``
+   * - ``u_sched_store``
+     - 51.2
+     - ``store_product[9]`` to ``last_end[9]``
+   * - ``u_grant_window``
+     - 82.5
+     - ``u_phy_input.pin_time[8]`` to ``current_overlapped``
+   * - ``u_frame_stage``
+     - 90.1
+     - ``frame_ready`` (port) to ``stored_words[7]``
+   * - ``u_header_check``
+     - 108.6
+     - ``u_phy_input.lane_data[52]`` to ``u_hec_half1.parity``
+   * - ``u_phy_input``
+     - 109.9
+     - ``pin_time[11]`` to ``second_word``
+   * - ``u_alloc_state``
+     - 116.5
+     - ``u_grant_window.missing[2]`` to the state bank's write data
+   * - ``u_status_counters``
+     - 142.8
+     - ``clear_addr[0]`` to ``g_counter[12].count_q[4]``
+   * - ``u_ds_pass``
+     - 363.8
+     - ``ds_in[88]`` to its register
+   * - outputs
+     - 243.5
+     - ``u_sched_store.sched_ready`` to ``sched_ready``
+
+Placement repair is free to use SLVT cells. In a trial on the previous netlist (16,319 cells) with SLVT barred during placement, the partition placed at -101.4 ps, in ``grant_window`` (``u_phy_input.pin_time[8]`` to ``ev_overlaps[0]``), against +33.0 ps with 5.3% SLVT. The placement therefore keeps SLVT, well under the limit of 35%, and every run reports the share.
+
+The top's worst paths are the configuration broadcast from ``u_apb_core_regs`` at the middle of the band to the outermost partitions (``cfg_guard[1]`` to ``u_port7`` at +7.2 ps, ``cfg_phy_latency[1]`` to ``u_port0`` at +13.3 ps), which cross about 400 um of wire. The same paths missed by 18.1 ps with channels of 11.928 um, and by 46.6 ps on the previous netlists, with ``stat_addr`` among them, so they swing by tens of picoseconds from one placement to the next. A register stage above each partition in the top would remove them. The top's figures rest on the partition's placed views, so they are estimates.
+
+Checks
+------
+
+Every stage that reads the constraints stops when a constraint query matches nothing or when a register, memory or output endpoint has no required time. The stages stop as well when a supply pin of any instance is off its supply net, when a macro is unfixed, outside the core, off the manufacturing grid or overlapping another, and (after the grid and after detailed placement) when a shape of VDD or VSS is cut off from its grid.
+
+``make check-floorplan-port`` and ``make check-floorplan-top`` run ``scripts/check_floorplan.tcl`` on the placed DEF. For the partition it checks the outline, utilization between 48% and 56%, each macro's origin (within 0.25 um) and orientation from the table above, that no cell or row lies within 2 um of a macro, the width of the strip's rows, the fence and its 144 registers, the edge and x range of every pin by interface, that each ``ds_in[k]`` stands above ``ds_out[k]``, that no pin, supply wire or routing setting of the flow goes above M6, and the four chains traced from ``scan_in`` to ``scan_out`` with every flop on one of them and their lengths within one flop. For the top it checks the die, the row of partitions with their order, orientation and channels of 12 um at most with no cell in them, the pins in line with the partitions' pins, layers up to M7 for signals and M9 for supplies, and the two top chains.
+
+``make check-floorplan-fault`` turns the state banks to MY in a copy of the placed DEF and must see the check fail on them:
+
+.. code-block:: text
+
+   FAIL: macro u_alloc_state.g_bank\[0\].u_bank.u_ram.u_ram at (50.000, 28.080) MY, expected (50.0, 28.0) R0
+   FAIL: macro u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram at (50.000, 70.080) MY, expected (50.0, 70.0) R0
+
+Open points
+-----------
+
+* The tap rule (every cell within 30 um of a tap) is left to the sign-off run with ``--early``; the floorplan check does not measure it.
+* The top band has no fences for each port's logic. Timing-driven placement pulls each port's queue and skid buffer over its partition, but nothing checks it.
+* The partition's views are written from the placed database with ideal clocks, so they carry no clock insertion delay.
+* The via cut pitches of the top grid follow the kit's known spacing faults and have not been through the deck yet.

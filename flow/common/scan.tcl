@@ -1,0 +1,220 @@
+# Scan insertion by odb: flop swap after the floorplan, stitch by location
+# after global placement
+
+# The kit's scan flop has QN only and no reset pins, so only the plain QN
+# flops have a scan twin. Its QN equals the inverse of D, or of SI in shift,
+# so every chain inverts at each stage.
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge size flavour]} {
+    return SDF${edge}x${size}_ASAP7_75t_${flavour}
+  }
+  return {}
+}
+
+proc port_net {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "port $port_name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc swap_scan_flops {enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [port_net $block $enable_port]
+  set swapped 0
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set twin_name [scan_twin [$master getName]]
+    if {$twin_name eq {}} {
+      lappend left "[$inst getName] ([$master getName])"
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      error "scan flop $twin_name is not in the libraries"
+    }
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $enable_net
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
+    incr swapped
+  }
+  puts "scan swap: $swapped flops swapped, [llength $left] registers without a scan twin"
+  foreach cell $left {
+    puts "  not scanned: $cell"
+  }
+  return $swapped
+}
+
+# Order the flops of one chain along a U: down the west half of its band in
+# bins of bin_height, up the east half, snaking within each bin.
+proc order_by_location {flops bin_height} {
+  set entries {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    lappend entries [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set entries [lsort -integer -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set ordered {}
+  foreach side {west east} part [list [lrange $entries 0 [expr {$half - 1}]] [lrange $entries $half end]] {
+    set bins [dict create]
+    foreach entry $part {
+      dict lappend bins [expr {[lindex $entry 2] / $bin_height}] $entry
+    }
+    set bin_order [lsort -integer [dict keys $bins]]
+    if {$side eq "west"} {
+      set bin_order [lreverse $bin_order]
+    }
+    set eastward 1
+    foreach bin $bin_order {
+      set row [lsort -integer -index 1 [dict get $bins $bin]]
+      if {!$eastward} {
+        set row [lreverse $row]
+      }
+      foreach entry $row {
+        lappend ordered [lindex $entry 0]
+      }
+      set eastward [expr {!$eastward}]
+    }
+  }
+  return $ordered
+}
+
+# flops: scan flops of one chain in shift order. The netlist ties each
+# scan_out port to a constant, through a port buffer or straight from a tie
+# cell; the last flop takes the place of that constant.
+proc stitch_chain {block flops in_port out_port buffer_master} {
+  set net [port_net $block $in_port]
+  set index 0
+  foreach flop $flops {
+    set scan_in [$flop findITerm SI]
+    if {[$scan_in getNet] ne "NULL"} {
+      error "[$flop getName]/SI is already connected"
+    }
+    $scan_in connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "${out_port}_stage_$index"]
+      $output connect $net
+    }
+    incr index
+  }
+
+  set port_net [port_net $block $out_port]
+  set drivers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] > 1} {
+    error "$out_port has [llength $drivers] drivers"
+  }
+  set driver [lindex $drivers 0]
+  if {$driver ne {} && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set constant_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+  } else {
+    if {$driver ne {}} {
+      $driver disconnect
+    }
+    set constant_net $port_net
+    set buffer [odb::dbInst_create $block $buffer_master "${out_port}_buffer"]
+    [$buffer findITerm Y] connect $port_net
+  }
+  [$buffer findITerm A] connect $net
+  remove_unused_ties $constant_net
+  set last_box [[lindex $flops end] getBBox]
+  $buffer setLocation [$last_box xMin] [$last_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+proc remove_unused_ties {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^TIE(HI|LO)x1_} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# chains: {in_port out_port flops ...} per chain, already ordered
+proc stitch_chains {chains} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  foreach {in_port out_port flops} $chains {
+    stitch_chain $block $flops $in_port $out_port $buffer_master
+    puts "scan chain $in_port -> $out_port: [llength $flops] flops"
+  }
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Split flops into count bands of equal size from west to east.
+proc split_into_bands {flops count} {
+  set entries {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    lappend entries [list $flop [expr {[$box xMin] + [$box xMax]}]]
+  }
+  set entries [lsort -integer -index 1 $entries]
+  set bands {}
+  set total [llength $entries]
+  for {set band 0} {$band < $count} {incr band} {
+    set first [expr {$band * $total / $count}]
+    set last [expr {($band + 1) * $total / $count - 1}]
+    set members {}
+    foreach entry [lrange $entries $first $last] {
+      lappend members [lindex $entry 0]
+    }
+    lappend bands $members
+  }
+  return $bands
+}

@@ -1,0 +1,122 @@
+# Floorplan through placement of both levels, the partition's views, the
+# layout pictures and the floorplan check. Each stage writes one database and
+# one DEF, so a run restarts from the stage whose script or input changed.
+
+PORT_BUILD ?= build/port_correlator
+TOP_BUILD ?= build/burst_correlator
+PORT_NETLIST ?= $(PORT_BUILD)/synth.v
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+PORT_SDC ?= constraints/port_correlator/func.sdc
+TOP_SDC ?= constraints/burst_correlator/func.sdc
+PORT_VIEWS := $(PORT_BUILD)/views
+LAYOUT_COMMON := $(wildcard flow/common/*.tcl)
+
+PORT_ENV = LAYOUT_BUILD=$(PORT_BUILD) LAYOUT_NETLIST=$(PORT_NETLIST) LAYOUT_SDC=$(PORT_SDC)
+TOP_ENV = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
+  PARTITION_VIEWS=$(PORT_VIEWS)
+
+# $(1) level, $(2) build folder, $(3) environment, $(4) stage, $(5) script,
+# $(6) what the stage reads
+define layout_stage
+$(2)/$(4).odb $(2)/$(4).def &: flow/$(1)/$(5).tcl $(6) $(LAYOUT_COMMON)
+	@mkdir -p $(2)/logs
+	$(3) $(PNR) -exit -threads $(THREADS) flow/$(1)/$(5).tcl > $(2)/logs/$(4).log 2>&1 \
+	  || { tail -20 $(2)/logs/$(4).log; exit 1; }
+endef
+
+# Partition stages
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),1_floorplan,floorplan,$(PORT_NETLIST) $(wildcard constraints/port_correlator/*.sdc)))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),2_grid,grid,$(PORT_BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),3_taps,taps,$(PORT_BUILD)/2_grid.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),4_scan_swap,scan_swap,$(PORT_BUILD)/3_taps.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),5_global_place,global_place,$(PORT_BUILD)/4_scan_swap.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),6_scan_stitch,scan_stitch,$(PORT_BUILD)/5_global_place.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),7_detail_place,detail_place,$(PORT_BUILD)/6_scan_stitch.odb))
+
+$(PORT_BUILD)/reports/placed_timing.rpt: flow/port_correlator/timing.tcl $(PORT_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
+	$(PORT_ENV) $(PNR) -exit -threads $(THREADS) $< > $(PORT_BUILD)/logs/timing.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/timing.log; exit 1; }
+	cat $(PORT_BUILD)/reports/placed_timing_units.rpt
+
+# One timing view per session: several corners in one session give every
+# view the slow corner's clock-to-output.
+$(PORT_VIEWS)/port_correlator_%.lib: flow/port_correlator/abstract.tcl $(PORT_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
+	@mkdir -p $(PORT_VIEWS)
+	$(PORT_ENV) ABSTRACT_CORNER=$(call upper,$*) $(PNR) -exit -threads $(THREADS) $< \
+	  > $(PORT_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/abstract_$*.log; exit 1; }
+$(PORT_VIEWS)/port_correlator.lef: $(PORT_VIEWS)/port_correlator_ss.lib
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Top stages
+TOP_PARTITION = $(PORT_VIEWS)/port_correlator.lef $(PORT_VIEWS)/port_correlator_ss.lib
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_PARTITION) $(wildcard constraints/burst_correlator/*.sdc)))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),2_grid,grid,$(TOP_BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),3_taps,taps,$(TOP_BUILD)/2_grid.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),4_scan_swap,scan_swap,$(TOP_BUILD)/3_taps.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),5_global_place,global_place,$(TOP_BUILD)/4_scan_swap.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),6_scan_stitch,scan_stitch,$(TOP_BUILD)/5_global_place.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb))
+
+$(TOP_BUILD)/reports/placed_timing.rpt: flow/burst_correlator/timing.tcl $(TOP_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
+	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) $< > $(TOP_BUILD)/logs/timing.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/timing.log; exit 1; }
+	cat $(TOP_BUILD)/reports/placed_timing_units.rpt
+
+# Pictures, committed under runs/
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/common/picture.tcl
+
+runs/port_correlator_placed.png: $(PORT_BUILD)/7_detail_place.def flow/common/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=360 $(PICTURE) > $(PORT_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/picture.log; exit 1; }
+	test -s $@
+
+runs/burst_correlator_placed.png: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$< PICTURE_LEFS=$(PORT_VIEWS)/port_correlator.lef PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=1200 PICTURE_DENSITY=1 \
+	  $(PICTURE) > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	test -s $@
+
+# Floorplan check of the placed levels, and once on a planted fault: the
+# state banks turned to face east must fail it.
+CHECK = $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+check-floorplan-port: $(PORT_BUILD)/7_detail_place.def scripts/check_floorplan.tcl
+	CHECK_LEVEL=port_correlator CHECK_DEF=$< $(CHECK) > $(PORT_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(PORT_BUILD)/logs/check_floorplan.log; exit $$status
+
+check-floorplan-top: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/port_correlator.lef scripts/check_floorplan.tcl
+	CHECK_LEVEL=burst_correlator CHECK_DEF=$< CHECK_LEFS=$(PORT_VIEWS)/port_correlator.lef $(CHECK) \
+	  > $(TOP_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(TOP_BUILD)/logs/check_floorplan.log; exit $$status
+
+check-floorplan-fault: $(PORT_BUILD)/7_detail_place.def scripts/check_floorplan.tcl
+	@mkdir -p $(PORT_BUILD)/fault
+	sed -E '/alloc_state.*fakeram_256x64/ s/\) N /) FN /' $< > $(PORT_BUILD)/fault/turned_state_banks.def
+	grep -q 'alloc_state.*fakeram_256x64.*) FN ' $(PORT_BUILD)/fault/turned_state_banks.def
+	if CHECK_LEVEL=port_correlator CHECK_DEF=$(PORT_BUILD)/fault/turned_state_banks.def $(CHECK) \
+	  > $(PORT_BUILD)/fault/check_floorplan.log 2>&1; then \
+	  echo "floorplan check passed a layout with turned state banks"; exit 1; fi
+	grep -E '^FAIL: macro .*alloc_state' $(PORT_BUILD)/fault/check_floorplan.log
+
+check-floorplan: check-floorplan-port check-floorplan-top
+
+# Targets
+.PHONY: place-port place-port-gpl abstract-port place-top picture-port picture-top \
+  check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fault
+place-port-gpl: $(PORT_BUILD)/6_scan_stitch.odb
+place-port: $(PORT_BUILD)/reports/placed_timing.rpt
+abstract-port: $(PORT_VIEWS)/port_correlator_ss.lib $(PORT_VIEWS)/port_correlator_tt.lib \
+  $(PORT_VIEWS)/port_correlator_ff.lib
+place-top: $(TOP_BUILD)/reports/placed_timing.rpt
+picture-port: runs/port_correlator_placed.png
+picture-top: runs/burst_correlator_placed.png
+
+# For CI and the checks in the main Makefile: the partition through global
+# placement and stitching, its floorplan check with the planted fault, and
+# its placed DEF for the early sign-off run.
+CI_LAYOUT = place-port-gpl check-floorplan-port check-floorplan-fault
+EARLY_port_correlator = $(PORT_BUILD)/6_scan_stitch.def
+EQUIV_NETLIST_port_correlator = $(PORT_BUILD)/6_scan_stitch.v
+EQUIV_STITCHED_port_correlator = 1
+$(PORT_BUILD)/6_scan_stitch.v: $(PORT_BUILD)/6_scan_stitch.odb

@@ -1,0 +1,154 @@
+# port_correlator floorplan: outline, macros, pass-through fence and pins
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+read_kit_lefs
+read_kit_liberty SS
+read_verilog $::env(LAYOUT_NETLIST)
+link_design port_correlator
+read_constraints $::env(LAYOUT_SDC)
+check_constrained_endpoints
+
+# Outline
+# The core is 1556 sites by 496 rows (84.024 x 133.92 um), inside a 2.16 um
+# margin. The margin is a whole number of rows and of M4 and M5 tracks, so
+# core coordinates keep the track grid of the die.
+set margin 2.16
+set core_width 84.024
+set core_height 133.92
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Macros
+# The kit's memories have every signal pin on their west edge. The west
+# column is mirrored so that its pins face east into the logic, and the
+# east column faces west. Origins are multiples of 0.048 um in y so that
+# the M4 pins sit on M4 tracks.
+proc macros_of {unit master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match *${unit}* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set schedule_banks [macros_of sched_store fakeram_256x64]
+set state_banks [macros_of alloc_state fakeram_256x64]
+set frame_buffer [macros_of frame_stage fakeregfile_128x64]
+if {[llength $schedule_banks] != 2 || [llength $state_banks] != 2 || [llength $frame_buffer] != 1} {
+  error "expected 2 schedule banks, 2 state banks and 1 frame buffer, found\
+    [llength $schedule_banks], [llength $state_banks] and [llength $frame_buffer]"
+}
+
+set west_x $margin
+set east_x [expr {$margin + 50.0}]
+set placements [list \
+  [lindex $schedule_banks 0] $west_x $margin MY \
+  [lindex $schedule_banks 1] $west_x [expr {$margin + 42.0}] MY \
+  [lindex $frame_buffer 0] $west_x [expr {$margin + 84.0}] MY \
+  [lindex $state_banks 0] $east_x [expr {$margin + 28.08}] R0 \
+  [lindex $state_banks 1] $east_x [expr {$margin + 70.08}] R0]
+foreach {inst x y orientation} $placements {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# Rows stop 2 um short of every macro.
+set macro_halo 2.0
+foreach {inst x y orientation} $placements {
+  set halo [expr {int($macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
+check_macro_legality
+
+# Pass-through fence
+# The ds_pass registers sit at mid-height of the strip east of the state
+# banks, so each half of the 144-bit path spans half the partition. 36 rows
+# across the strip hold the 144 scan flops at about a third full.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set strip_left [expr {$east_x + 16.72 + $macro_halo}]
+set strip_right [expr {$margin + $core_width}]
+set row_height 0.27
+set fence_rows 36
+set middle_row [expr {round($core_height / $row_height) / 2}]
+set fence_bottom [expr {$margin + ($middle_row - $fence_rows / 2) * $row_height}]
+set fence_top [expr {$fence_bottom + $fence_rows * $row_height}]
+set fence [odb::dbRegion_create $block ds_pass_fence]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [expr {round($strip_left * $units)}] [expr {round($fence_bottom * $units)}] \
+  [expr {round($strip_right * $units)}] [expr {round($fence_top * $units)}]
+set fence_group [odb::dbGroup_create $fence ds_pass_registers]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match *ds_pass* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $fence_group addInst $inst
+    incr fenced
+  }
+}
+if {$fenced != 144} {
+  error "expected 144 ds_pass registers for the fence, found $fenced"
+}
+
+# Pins
+# Every port belongs to one interface group. The pass-through pins are
+# placed one by one so that ds_in[k] stands straight above ds_out[k].
+set pin_groups {
+  north_west   {top:2.2-20.0}  {sched_* pon_* cfg_*}
+  north_centre {top:22.0-62.0} {dbru_* frame_* stat_* state_*}
+  north_test   {top:62.4-68.6} {scan_* rst_n}
+  south_centre {bottom:22.0-50.0} {phy_*}
+}
+
+set track_pitch 0.048
+set track_offset 0.012
+set clock_x [expr {$track_offset + round(($die_width / 2 - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -force_to_die_boundary
+
+set pass_pitch [expr {2 * $track_pitch}]
+set pass_width [expr {143 * $pass_pitch}]
+set pass_start [expr {($strip_left + $strip_right - $pass_width) / 2}]
+set pass_start [expr {$track_offset + round(($pass_start - $track_offset) / $track_pitch) * $track_pitch}]
+for {set bit 0} {$bit < 144} {incr bit} {
+  set x [expr {$pass_start + $bit * $pass_pitch}]
+  place_pin -pin_name "ds_in\[$bit\]" -layer M5 -location [list $x $die_height] -force_to_die_boundary
+  place_pin -pin_name "ds_out\[$bit\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+
+set grouped {clk ds_in* ds_out*}
+foreach {group region patterns} $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  if {$names eq {}} {
+    error "pin group $group matches no port"
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+  lappend grouped {*}$patterns
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set matched 0
+  foreach pattern $grouped {
+    if {[string match $pattern $name]} {
+      set matched 1
+      break
+    }
+  }
+  if {!$matched} {
+    error "port $name belongs to no pin group"
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude left:* -exclude right:*
+
+write_stage $::env(LAYOUT_BUILD)/1_floorplan
