@@ -1,0 +1,58 @@
+# Build, checks and sign-off of both levels. Tools are named in tools/.
+
+SHELL := /bin/bash
+.SECONDEXPANSION:
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+-include flow/layout.mk
+
+LEVELS = port_correlator burst_correlator
+
+.PHONY: synth-port synth-top function-port function-top early-port early-top ci signoff clean
+synth-port: build/port_correlator/synth.v
+synth-top: build/burst_correlator/synth.v
+
+# Function checks of CI: mutants join once the bench passes.
+CI_CHECKS ?= lock,design,bench
+
+function-port:
+	$(SIGNOFF) run signoff/port_correlator.toml --only $(CI_CHECKS) -j $(THREADS)
+
+function-top:
+	$(SIGNOFF) run signoff/burst_correlator.toml --only $(CI_CHECKS) -j $(THREADS)
+
+# Constraints and taps before routing: the partition on its placed layout
+# once the layout's make include names one, the top on its netlist.
+EARLY_port_correlator ?= build/port_correlator/synth.v
+EARLY_burst_correlator ?= build/burst_correlator/synth.v
+
+early-port: $$(EARLY_port_correlator)
+	$(SIGNOFF) run signoff/port_correlator.toml --early $< -j $(THREADS)
+
+early-top: $$(EARLY_burst_correlator)
+	$(SIGNOFF) run signoff/burst_correlator.toml --early $< -j $(THREADS)
+
+# CI_LAYOUT names the layout's targets for CI: the partition through global
+# placement and the floorplan check.
+ci: function-port function-top $(CI_LAYOUT) equiv-port early-port early-top
+
+# Every level from a clean checkout, outside CI. The top is synthesized
+# again once the partition's views exist, so each step is its own make call.
+# The layout's make include names its targets for the partition up to its
+# views, for the top, and for the project's own checks.
+SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
+SIGNOFF_TOP_LAYOUT ?= place-top
+SIGNOFF_CHECKS ?= check-floorplan
+
+signoff:
+	$(MAKE) synth-port
+	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
+	$(MAKE) synth-top
+	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
+	$(MAKE) $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run signoff/port_correlator.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/burst_correlator.toml -j $(THREADS)
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS) signoff)

@@ -1,0 +1,25 @@
+{
+  "top": "burst_correlator",
+  "files": ["rtl/common/*.sv", "rtl/port/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "burst_correlator_tb",
+    "files": ["model/burst_correlator_model_pkg.sv", "tb/burst_correlator_tb_pkg.sv", "tb/burst_correlator_tb.sv"],
+    "inc": ["tb"],
+    "plusargs": ["+test=workload", "+test=window", "+test=frames", "+test=stall", "+test=long_alloc",
+                 "+test=map", "+test=dbru", "+test=reset_core", "+test=reset_apb", "+test=random +seed=1"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/burst_correlator_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "port_correlator"],
+  "platform": "asap7",
+  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/burst_correlator/func.sdc"]},
+  "goal": {"figure": "bench_port_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
