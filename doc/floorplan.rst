@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-Each ``port_correlator`` partition is a core of 84.024 x 133.92 um (1,556 sites by 496 rows, 1.59:1) inside a 2.16 um margin, so its die is 88.344 x 138.24 um. Five memories stand in two columns, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row along the south edge of a 794.934 x 170.1 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
+Each ``port_correlator`` partition is a core of 84.024 x 138.24 um (1,556 sites by 512 rows, 1.65:1) inside a 2.16 um margin, so its die is 88.344 x 142.56 um. Five memories stand in two columns, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row along the south edge of a 794.934 x 174.42 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
 
 .. figure:: ../runs/port_correlator_placed.png
    :width: 40%
 
-   The placed partition, from ``make picture-port`` on the database of ``make place-port`` for the netlist of 16,356 cells described below. North is up. The schedule banks and the frame buffer are on the west, the state banks in the east column, and the pass-through fence is the shaded box at mid-height of the strip.
+   The placed partition, from ``make picture-port`` on the database of ``make place-port`` for the netlist of 18,224 cells described below. North is up. The schedule banks and the frame buffer are on the west, the state banks in the east column, and the pass-through fence is the shaded box at mid-height of the strip.
 
 Partition outline
 -----------------
@@ -46,7 +46,7 @@ The width is the sum of what stands side by side at mid-height:
 
 The strip rows must be at least 14 um wide, because narrower rows beside a macro get no taps. With 15.3 um they keep a tap in every row and leave room for the fence. The core is 1,556 sites (84.024 um) wide.
 
-The height comes from the area after the flow has added what synthesis does not see. The figures are from ``make place-port`` on the partition's synthesized netlist of 16,356 cells and 3,974 registers.
+The height comes from the area after the flow has added what synthesis does not see. The figures are from ``make place-port`` on the partition's synthesized netlist of 18,224 cells and 4,422 registers, with ``GRANT_LOOKAHEAD`` at 8.
 
 .. list-table::
    :header-rows: 1
@@ -55,19 +55,19 @@ The height comes from the area after the flow has added what synthesis does not 
    * - step
      - area (um2)
    * - cells after synthesis
-     - 2,296
-   * - scan flops in place of plain flops (3,974 x 0.073)
-     - +290
-   * - 367 taps and 992 row ends (0.029 each)
-     - +40
+     - 2,620
+   * - scan flops in place of plain flops (4,422 x 0.073)
+     - +323
+   * - 391 taps and 1,024 row ends (0.029 each)
+     - +41
    * - buffers and sizing of placement and electrical repair
-     - +145
+     - +155
    * - cells and taps, placed
-     - 2,771
+     - 3,139
    * - four 256 x 64 SRAMs and one 128 x 64 two-port
      - 3,090
 
-At 54%, (2,771 + 3,090) / 0.54 = 10,854 um2, which is 129.2 um at the fixed width. We take 496 rows (133.92 um), which keeps the plan's 1.6:1 and gives 52.1% at placement. The 1.9 points left over hold growth of the RTL before the outline is frozen and the ECO's cells beside the state banks. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
+At 54%, (3,139 + 3,090) / 0.54 = 11,535 um2, which is 137.3 um at the fixed width. We take 512 rows (138.24 um), which gives 1.65:1 and 53.6% at placement. The outline was 496 rows while the window was 4 entries deep; moving to 8 entries added about 1,870 cells, and the 16 extra rows keep the utilization at the plan's 54%. The ECO's cells beside the state banks fit in what is left. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
 
 Regions
 -------
@@ -238,12 +238,12 @@ The kit's scan flop ``SDFHx*`` is swapped in for every ``DFFHQNx*`` flop after t
 
 The chains are stitched by location after the first global placement. In the partition the flops are cut into four bands of equal count from west to east. Each chain runs down the west half of its band and back up the east half, snaking in bins of 2.7 um, so it starts and ends near the scan pins on the north edge. The netlist ties each ``scan_out`` to a constant through a port buffer, and the last flop of the chain takes that constant's place on the buffer's input. The chains hold 993, 994, 993 and 994 flops, and no flop of the partition is left out.
 
-At the top, one chain serves each clock: ``scan_in[32]`` to ``scan_out[32]`` for ``clk`` and ``scan_in[33]`` to ``scan_out[33]`` for ``pclk``. A chain never ends on the first stage of a synchronizer, because that stage would then feed a port. The clock chain holds 5,014 flops and the APB chain 68. The four flops of the reset synchronizers have an asynchronous clear and are left out. The partitions' chains pass through the top without logic.
+At the top, one chain serves each clock: ``scan_in[32]`` to ``scan_out[32]`` for ``clk`` and ``scan_in[33]`` to ``scan_out[33]`` for ``pclk``. A chain never ends on the first stage of a synchronizer, because that stage would then feed a port. The clock chain holds 5,405 flops and the APB chain 69. The four flops of the reset synchronizers have an asynchronous clear and are left out. The partitions' chains pass through the top without logic.
 
 Placement results
 -----------------
 
-Figures are from ``make place-port`` and ``make place-top`` on the synthesized netlists of both levels (16,356 and 11,590 cells), at SS with the functional constraints, ideal clocks and the kit's wire values. The top is placed with the partition's views from the same placed partition.
+Figures are from ``make place-port`` and ``make place-top`` on the synthesized netlists of both levels (18,224 and 12,188 cells), at SS with the functional constraints, ideal clocks and the kit's wire values. The top is placed with the partition's views from the same placed partition.
 
 .. list-table::
    :header-rows: 1
@@ -253,22 +253,22 @@ Figures are from ``make place-port`` and ``make place-top`` on the synthesized n
      - ``port_correlator``
      - ``burst_correlator``
    * - cells after placement (taps left out)
-     - 17,125
-     - 15,567
+     - 19,165
+     - 15,950
    * - utilization
-     - 52.1% (cells, taps and macros over the core)
-     - 13.9% of the band's rows
+     - 53.6% (cells, taps and macros over the core)
+     - 14.7% of the band's rows
    * - worst setup slack
-     - +46.6 ps
-     - +7.2 ps
+     - +53.6 ps
+     - +94.5 ps
    * - setup TNS
      - 0
      - 0
    * - SLVT share of cells
-     - 4.4%
-     - 2.7%
+     - 4.8%
+     - 0.8%
 
-The partition meets the placement goal (no worse than -47 ps, 5% of the period) with 46.6 ps to spare. The worst slack of every unit is written to ``reports/placed_timing_units.rpt`` beside the database, with the full paths in ``placed_timing_paths.rpt``:
+The partition meets the placement goal (no worse than -47 ps, 5% of the period) with 53.6 ps to spare. The worst slack of every unit is written to ``reports/placed_timing_units.rpt`` beside the database, with the full paths in ``placed_timing_paths.rpt``:
 
 .. list-table::
    :header-rows: 1
@@ -277,40 +277,40 @@ The partition meets the placement goal (no worse than -47 ps, 5% of the period) 
    * - unit
      - slack (ps)
      - worst path
-   * - ``u_dbru_extract``
-     - 46.6
-     - ``pending[190]`` to ``repeat_index[0]``
    * - ``u_sched_store``
-     - 51.2
-     - ``store_product[9]`` to ``last_end[9]``
-   * - ``u_grant_window``
-     - 82.5
-     - ``u_phy_input.pin_time[8]`` to ``current_overlapped``
-   * - ``u_frame_stage``
-     - 90.1
-     - ``frame_ready`` (port) to ``stored_words[7]``
-   * - ``u_header_check``
-     - 108.6
-     - ``u_phy_input.lane_data[52]`` to ``u_hec_half1.parity``
-   * - ``u_phy_input``
-     - 109.9
-     - ``pin_time[11]`` to ``second_word``
+     - 53.6
+     - ``write_entry[48]`` to ``store_product[24]``
    * - ``u_alloc_state``
-     - 116.5
-     - ``u_grant_window.missing[2]`` to the state bank's write data
+     - 84.9
+     - ``dbru_index[7]`` to the state bank's write data
+   * - ``u_grant_window``
+     - 87.1
+     - ``u_phy_input.pin_time[8]`` to ``ev_missing[0]``
+   * - ``u_dbru_extract``
+     - 90.3
+     - ``pending[54]`` to ``repeat_index[0]``
+   * - ``u_frame_stage``
+     - 98.4
+     - ``frame_ready`` (port) to ``frame_count[4]``
+   * - ``u_header_check``
+     - 107.4
+     - ``u_phy_input.lane_data[57]`` to ``u_hec_half1.parity``
+   * - ``u_phy_input``
+     - 146.5
+     - ``pin_time[8]`` to ``ev_bursts_short[0]``
    * - ``u_status_counters``
-     - 142.8
-     - ``clear_addr[0]`` to ``g_counter[12].count_q[4]``
+     - 145.1
+     - ``clear_addr[1]`` to ``g_counter[14].count_q[4]``
    * - ``u_ds_pass``
-     - 363.8
-     - ``ds_in[88]`` to its register
+     - 361.0
+     - ``ds_in[119]`` to its register
    * - outputs
-     - 243.5
-     - ``u_sched_store.sched_ready`` to ``sched_ready``
+     - 258.7
+     - ``u_dbru_extract.report_index[7]`` to ``dbru_index[7]``
 
 Placement repair is free to use SLVT cells. In a trial on the previous netlist (16,319 cells) with SLVT barred during placement, the partition placed at -101.4 ps, in ``grant_window`` (``u_phy_input.pin_time[8]`` to ``ev_overlaps[0]``), against +33.0 ps with 5.3% SLVT. The placement therefore keeps SLVT, well under the limit of 35%, and every run reports the share.
 
-The top's worst paths are the configuration broadcast from ``u_apb_core_regs`` at the middle of the band to the outermost partitions (``cfg_guard[1]`` to ``u_port7`` at +7.2 ps, ``cfg_phy_latency[1]`` to ``u_port0`` at +13.3 ps), which cross about 400 um of wire. The same paths missed by 18.1 ps with channels of 11.928 um, and by 46.6 ps on the previous netlists, with ``stat_addr`` among them, so they swing by tens of picoseconds from one placement to the next. A register stage above each partition in the top would remove them. The top's figures rest on the partition's placed views, so they are estimates.
+The top's worst paths were first the configuration broadcast from ``u_apb_core_regs`` at the middle of the band to the outermost partitions, about 400 um of wire, which placed between -46.6 and +7.2 ps from one run to the next. A register stage above each partition (``control_fanout``) now carries the configuration and the read requests, and the top's worst path is an output (``u_frame_out`` to ``frame_alloc_id[26]``, +94.5 ps). The top's figures rest on the partition's placed views, so they are estimates.
 
 Checks
 ------

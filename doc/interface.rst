@@ -329,7 +329,7 @@ A closed map is taken by the next strobe, which stores ``pon_time`` of the strob
 Grant window and bursts
 -----------------------
 
-The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (4 in this build).
+The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (8 in this build).
 
 A burst is the words from ``phy_start`` to ``phy_end``, counting only words with ``phy_valid``. Its first word carries the burst header in half 0 (ONU-ID [31:22], indication [21:13], HEC [12:0]), and its first allocation starts in half 1. An allocation of grant size s takes 2s halves. Further allocations follow without a gap, each the grant that follows the previous one in the map with its continuation flag set. The half after the last allocation is the burst trailer, so a burst of allocations of sizes s1 to sk is 1 + s1 + ... + sk words long, and its trailer is half 1 of its last word.
 

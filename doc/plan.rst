@@ -29,7 +29,7 @@ Names
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode`` (top only)
    * - sizing parameter
-     - ``GRANT_LOOKAHEAD``, 4 in this build, legal from 2 to 8
+     - ``GRANT_LOOKAHEAD``, 8 in this build, legal from 2 to 8
 
 Time units
 ----------
@@ -78,7 +78,7 @@ Partition
      - sixteen saturating status counters and their read port
      - 2,100
 
-The plan is 21,000 cells at a depth of 4. Most of the window's cost grows with each entry, so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
+The plan was 21,000 cells at a depth of 4. Most of the window's cost grows with each entry (about 570 cells an entry), so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The first synthesis gave 16,356 cells at depth 4, and depth 8, the largest legal value, gives 18,224, still the nearest to 21,000. The compare loop placed with +87 ps at depth 8, so the build uses 8. The figures are in the run records (``Runs``). The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
 
 The grant window holds each grant with its bounds already computed (start less guard, start plus guard), so the loop has only two compares an entry. Every cycle, each entry is compared with the registered stamp of a new burst and the head is compared with PHY time. The oldest matching entry wins, older entries leave as missing, and the window shifts and refills from the prefetch register in the same cycle. The loop begins at flops (the registered stamp and the entries) and ends at the entries, so the one-cycle requirement is a register-to-register path of the placed design. A burst that matches nothing is late while a grant that expired since the last match is still unclaimed, and early otherwise.
 
@@ -141,7 +141,7 @@ Scan is full. Each partition has four chains and the top one chain for each cloc
 Floorplan
 ---------
 
-The partition is about 84 um wide and 134 um tall (1.6:1). The outline is set from the first placed area and frozen at RTL freeze. The four 256 x 64 SRAMs (16.72 x 42.0 um) and the 128 x 64 two-port (8.36 x 33.6 um) have all their pins on one side, and every macro faces the logic.
+The partition core is 84.0 um wide and 138.2 um tall (1.65:1). The outline is set from the placed area at depth 8 and is frozen at RTL freeze. The four 256 x 64 SRAMs (16.72 x 42.0 um) and the 128 x 64 two-port (8.36 x 33.6 um) have all their pins on one side, and every macro faces the logic.
 
 .. list-table::
    :header-rows: 1

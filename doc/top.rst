@@ -66,7 +66,7 @@ Resets
 
 ``rst_n`` low for the specified 4 cycles holds ``top_reset_n`` low for at least 6 edges and every partition pin low for as long, which clears every pipeline in the top. After release the top spends 4 edges before the partition pins and 2 more edges after ``sched_ready`` rises (its sampling register and the ``bwmap_ready`` register). Of the 270 cycles the specification allows until ``bwmap_ready`` rises, 264 are left to the partition for its reset register, the 256-cycle state clear and ``sched_ready``.
 
-``presetn`` enters its own ``reset_sync`` on ``pclk`` and resets only the APB side. ``test_mode`` makes both synchronizers pass the raw reset, so scan controls them. The reset registers themselves are ordinary scan flops.
+``presetn`` enters its own ``reset_sync`` on ``pclk``, followed by one register so that the raw reset reaches only the synchronizer, and resets only the APB side. ``test_mode`` makes both synchronizers pass the raw reset, so scan controls them. The reset registers themselves are ordinary scan flops.
 
 Register file
 -------------

@@ -10,12 +10,12 @@ read_constraints $::env(LAYOUT_SDC)
 check_constrained_endpoints
 
 # Outline
-# The core is 1556 sites by 496 rows (84.024 x 133.92 um), inside a 2.16 um
+# The core is 1556 sites by 512 rows (84.024 x 138.24 um), inside a 2.16 um
 # margin. The margin is a whole number of rows and of M4 and M5 tracks, so
 # core coordinates keep the track grid of the die.
 set margin 2.16
 set core_width 84.024
-set core_height 133.92
+set core_height 138.24
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -1,6 +1,6 @@
 // Upstream burst correlator partition for one PON port
 module port_correlator #(
-  parameter int GRANT_LOOKAHEAD = 4
+  parameter int GRANT_LOOKAHEAD = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

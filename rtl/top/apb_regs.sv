@@ -34,18 +34,25 @@ module apb_regs (
     RELEASE
   } state_t;
 
+  logic       sync_reset_n;
   logic       reset_n;
   logic       acknowledge_sync;
   logic [1:0] settled;
   state_t     state;
 
   // pclk reset
+  // One register after the synchronizer, so the raw reset reaches only the
+  // synchronizer's own flops, as on the core side.
   reset_sync u_reset_sync (
     .clk       (pclk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
-    .rst_out_n (reset_n)
+    .rst_out_n (sync_reset_n)
   );
+
+  always_ff @(posedge pclk) begin
+    reset_n <= sync_reset_n;
+  end
 
   sync_bit u_acknowledge_sync (
     .clk   (pclk),
