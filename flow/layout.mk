@@ -20,7 +20,7 @@ TOP_ENV = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(T
 define layout_stage
 $(2)/$(4).odb $(2)/$(4).def &: flow/$(1)/$(5).tcl $(6) $(LAYOUT_COMMON)
 	@mkdir -p $(2)/logs
-	$(3) $(PNR) -exit -threads $(THREADS) flow/$(1)/$(5).tcl > $(2)/logs/$(4).log 2>&1 \
+	$(3) $(PNR_RUN) flow/$(1)/$(5).tcl > $(2)/logs/$(4).log 2>&1 \
 	  || { tail -20 $(2)/logs/$(4).log; exit 1; }
 endef
 
@@ -34,7 +34,7 @@ $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),6_scan_stit
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),7_detail_place,detail_place,$(PORT_BUILD)/6_scan_stitch.odb))
 
 $(PORT_BUILD)/reports/placed_timing.rpt: flow/port_correlator/timing.tcl $(PORT_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
-	$(PORT_ENV) $(PNR) -exit -threads $(THREADS) $< > $(PORT_BUILD)/logs/timing.log 2>&1 \
+	$(PORT_ENV) $(PNR_RUN) $< > $(PORT_BUILD)/logs/timing.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/timing.log; exit 1; }
 	cat $(PORT_BUILD)/reports/placed_timing_units.rpt
 
@@ -42,7 +42,7 @@ $(PORT_BUILD)/reports/placed_timing.rpt: flow/port_correlator/timing.tcl $(PORT_
 # view the slow corner's clock-to-output.
 $(PORT_VIEWS)/port_correlator_%.lib: flow/port_correlator/abstract.tcl $(PORT_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
 	@mkdir -p $(PORT_VIEWS)
-	$(PORT_ENV) ABSTRACT_CORNER=$(call upper,$*) $(PNR) -exit -threads $(THREADS) $< \
+	$(PORT_ENV) ABSTRACT_CORNER=$(call upper,$*) $(PNR_RUN) $< \
 	  > $(PORT_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/abstract_$*.log; exit 1; }
 $(PORT_VIEWS)/port_correlator.lef: $(PORT_VIEWS)/port_correlator_ss.lib
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
@@ -58,7 +58,7 @@ $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),6_scan_stitc
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb))
 
 $(TOP_BUILD)/reports/placed_timing.rpt: flow/burst_correlator/timing.tcl $(TOP_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
-	$(TOP_ENV) $(PNR) -exit -threads $(THREADS) $< > $(TOP_BUILD)/logs/timing.log 2>&1 \
+	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/timing.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/timing.log; exit 1; }
 	cat $(TOP_BUILD)/reports/placed_timing_units.rpt
 
