@@ -8,6 +8,9 @@ SIGNOFF  ?= signoff
 TCLSH    ?= tclsh
 THREADS  ?= 4
 
+# A layout stage: one Tcl script, run to its end at a fixed thread count
+PNR_RUN   = $(PNR) -exit -threads $(THREADS)
+
 # Threshold flavours for synthesis; SLVT is added only where timing fails
 SYNTH_VT ?= LVT RVT
 export SYNTH_VT THREADS
@@ -17,4 +20,4 @@ ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 slow_liberty = $(foreach vt,$(1),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 
-include tools/synth.mk tools/equiv.mk
+include tools/synth.mk tools/equiv.mk tools/checks.mk
