@@ -150,10 +150,18 @@ module bwmap_fanout #(
       .q       ({sched_index[port*8 +: 8], sched_entry[port*64 +: 64]})
     );
 
-    // Never open while the hold runs
+    // Never open while the hold runs. The hold is compared one edge late
+    // with a register of its own, so both sides of the check are sampled at
+    // the same edge.
+    logic held;
+
+    always_ff @(posedge clk) begin
+      held <= reset_n && hold_count != 3'd0;
+    end
+
     ready_held: assert property (
       @(posedge clk) disable iff (!reset_n)
-      hold_count != 3'd0 |=> !bwmap_ready[port]
+      held |-> !bwmap_ready[port]
     );
   end
 
