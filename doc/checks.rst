@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges function, timing, power and layout of both levels, but three targets of the requirements lie outside what it measures: that no control output is unknown after reset, the share of SLVT cells, and the channels between the partitions. We hold these with three short checks of our own, run by make. Each check has a second target that plants a fault in a copy of its input, and that target passes only when the check fails on the copy with the expected message. The make targets are in ``tools/checks.mk``, which also holds the simulator's command line, and ``Tools`` says which tool runs each step.
+Sign-off judges function, timing, power and layout of both levels, but some targets of the requirements lie outside what it measures: that no control output is unknown after reset, the share of SLVT cells, the channels between the partitions, the scan chains, which it does not trace, and timing across both levels at once, since it times the top with the partition's Liberty view. We hold these with short checks of our own, run by make. Each check has a second target that plants a fault in a copy of its input, and that target passes only when the check fails on the copy with the expected message. The make targets are in ``tools/checks.mk``, which also holds the simulator's and the timer's command lines, and ``Tools`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,20 @@ Sign-off judges function, timing, power and layout of both levels, but three tar
      - requirements, Floorplan and Targets; plan, Floorplan
      - ``make check-channels``
      - ``make check-channels-fault`` runs three small tops in ``tests/cases/channels``. The good one passes. The others printed ``FAIL: channel between u_port3 and u_port4 is 13.928 um, over 12.0 um``, ``FAIL: channel between u_port1 and u_port2 holds 1 cell: u_channel_buffer``, and a failure each for orientation, row, height above the south edge and order.
+   * - scan shift
+     - With ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns, each of the 34 ``scan_out`` pins of the top repeats its ``scan_in`` stream after as many clocks as its chain has flops in the stitched netlists, inverted when that count is odd. Every scan flop of each level is on one of its chains.
+     - the chain lengths of the layout
+     - plan, Test; ``Floorplan``, Scan
+     - ``make check-scan`` (``make check-scan-port`` for the partition alone)
+     - ``make check-scan-fault`` runs the top with a copy of the partition in which chain 1 skips its first flop and chain 2 has its first scan input tied low. It printed ``FAIL: chain 1: scan_out[1] follows scan_in[1] after 1105 flops, inverted, the layout has 1106 flops, not inverted`` and ``FAIL: chain 2: scan_out[2] is stuck at 1, the layout has 1105 flops``, the same for the other seven copies, and ``SCAN SHIFT FAIL: 16 of 34 chains``. Chain tracing on that copy printed ``FAIL: the chain from scan_in[1] forks after the port scan_in[1]``.
+   * - flat timing
+     - Setup and hold of both levels together, each copy of the partition linked to its netlist and its SPEF, in ``func`` and ``shift`` at SS and FF. The 20 worst paths across a partition boundary are listed. With a built tree, the mean clock arrival of the top's registers and of the partitions' registers must agree.
+     - no negative slack; means within the larger of 5% of the period or 30 ps
+     - requirements, Subsystem I/O budgets; plan, Clocks and resets
+     - ``make check-flat``
+     - ``make check-flat-fault`` times ``func`` at SS with the core clock cut to 500 ps in a copy of the top's SDC. It printed ``FAIL: setup WNS is -333.8 ps`` and ``FLAT TIMING FAIL: func_ss``.
 
-``make checks`` runs the three checks and ``make checks-fault`` the three demonstrations. The logs are in ``build/checks``. A check passes only when its run ends normally and prints its pass line, so a missing input, a crash or an unread report fails it.
+``make checks`` runs the five checks and ``make checks-fault`` the five demonstrations. The logs are in ``build/checks``. A check passes only when its run ends normally and prints its pass line, so a missing input, a crash or an unread report fails it.
 
 Four-state reset check
 ----------------------
@@ -65,6 +77,57 @@ The height is taken from the die and not from the core, because the core read ba
 
 The cases in ``tests/cases/channels`` are small tops of our own with a partition abstract that has only its outline (88.344 x 138.24 um). ``good.def`` puts the eight partitions 11.928 um apart with three cells in the band, one of them straight above a channel. ``wide_channel.def`` moves ``u_port4`` to ``u_port7`` 2 um east and puts a buffer between ``u_port1`` and ``u_port2``. ``broken_row.def`` swaps ``u_port5`` and ``u_port6``, mirrors ``u_port6`` and raises ``u_port7`` by 5.4 um.
 
+Scan shift simulation
+---------------------
+
+The testbench ``tests/scan_shift/scan_shift_tb.sv`` runs the top's netlist with the partition's netlist compiled as the module ``port_correlator``, so all eight copies and the top's two chains shift in one run of a few seconds. The cell models are written by Yosys from the functions in the kit's SS Liberty (``build/checks/scan/cells.v``, not committed), because the kit's own Verilog models cover RVT only. Liberty gives no function for the clock gate, so ``sim/models/ICGx1_ASAP7_75t_R.v`` stands in for it, with the memory models beside it. The models have no delays. Registers start unknown.
+
+``scripts/scan_chains.tcl`` first traces every chain in the netlists, from ``scan_in[N]`` through scan flops (SI to QN), buffers, inverters and, at the top, the partition's chain of the same number, to ``scan_out[N]``. It writes each chain's flop count and whether the chain inverts as plusargs for the bench, and it fails if a chain is broken, forks, loops, ends at another ``scan_out``, or leaves a scan flop of its level off every chain. The chains as traced are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - flops
+     - inverts
+     - level
+   * - 0, 2 of each partition (top 4n, 4n+2)
+     - 1,105
+     - yes
+     - ``port_correlator``
+   * - 1, 3 of each partition (top 4n+1, 4n+3)
+     - 1,106
+     - no
+     - ``port_correlator``
+   * - 32 (``clk``)
+     - 5,405
+     - yes
+     - ``burst_correlator``
+   * - 33 (``pclk``)
+     - 69
+     - yes
+     - ``burst_correlator``
+
+These agree with the stitching stage's own log. The bench then holds ``scan_en`` and ``test_mode`` at 1, drives a different random stream into every ``scan_in`` for the longest chain plus 256 clocks, and checks that from the chain's first full pass on, ``scan_out`` equals the input of L clocks before, inverted when the chain inverts. A chain that fails is searched over every other length and both polarities, and the message says what the chain does instead: a different length, a constant level, or no relation to its input (a chain wired to another pin gets this, since every pin has its own stream).
+
+The netlists are ``CHECK_PORT_NETLIST`` and ``CHECK_TOP_NETLIST``. By default they are written by ``scripts/write_netlist.tcl`` from the placed DEFs (``CHECK_PORT_DEF`` and ``CHECK_TOP_DEF``), because the top's layout writes no netlist yet, and they should point at the routed final netlists once the layout writes them.
+
+The fault target (``tests/scan_shift/plant_fault.tcl``) picks the pins to change from the partition's chains as traced, which the tracing script lists stage by stage beside the plusargs, so it needs no net names of its own. It gave the same messages on the routed partition, whose ``scan_in`` pins have port and hold buffers, as on the placed one. It stops with ``the fault was not planted`` when an edit would not hit exactly one pin.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the kit's Liberty for one corner with the SRAMs' typical views, the partition's netlist and the top's netlist, and links ``burst_correlator`` so that ``u_port0`` to ``u_port7`` take the partition's gates, not its Liberty view. Each SPEF is read with ``read_spef``, the partition's once for each copy with ``-path``. The link keeps the hierarchy (``link_design -hier``), because the router's timer refuses ``-path`` on a flattened link where a net leaves the copy by a port. The top's SDC for the mode gives the clocks, port budgets, 28 ps and 8 ps of uncertainty and the 5% derates on cells and nets. The partitions' own SDC is not read, so the script sets the SRAMs' 10% derate again. Every mode and corner runs in a session of its own, because several corners in one session mix their clock latencies.
+
+``make check-flat`` runs ``func`` and ``shift`` at SS and FF and writes ``build/checks/flat/summary.txt``, one row a session, with the worst paths of each session in ``MODE_CORNER.setup.rpt`` and ``.hold.rpt`` and the boundary paths in ``MODE_CORNER.boundary_setup.rpt`` and ``.boundary_hold.rpt``. A boundary path has one end on a register inside a copy and the other on a register of the top's own or on a top port. The check fails on a negative WNS, on a session that ends early or finds no timed or boundary path, and on a missing row.
+
+Parasitics come from ``FLAT_PORT_SPEF`` and ``FLAT_TOP_SPEF``, both or neither. With neither, the wires are ideal. Such a session can fail, but it prints ``FLAT TIMING INCOMPLETE`` where it would otherwise pass, and ``make check-flat`` then fails.
+
+When a clock tree is built, clocks are propagated and the top's SDC takes its budgets from the mean arrival, as sign-off does. The script takes the tree as built when no net carries more than 200 clock pins of flops and clock gates. The placed netlists have one net with 16,187, and the routed partition's widest leaf has 58. With ``FLAT_ARRIVAL`` at 1, which is the default once SPEF files are given, it also reports the clock arrival, midway between early and late, at the top's flops and at the partitions' flops on ``clk``, with mean and spread, and fails when the two means differ by more than the larger of 5% of the period or 30 ps (47.1 ps). It fails as well when that report is asked for and no tree is found.
+
+The timer is the router's by default (``FLAT_TIMER``). It takes about 4 seconds a session at this size, against 112 seconds in OpenROAD. On the placed netlists at SS in ``func`` it gave 107.2 ps of setup slack where OpenROAD gave 115.9 ps, on the same path (``u_port0/u_sched_store.write_entry[48]`` to ``store_product[24]``). The router's timer adds 8.2 ps to an ``OA332x1`` whose inputs switch together, which OpenROAD does not do, so its setup figures can be somewhat pessimistic against sign-off's. Hold was the same in both (-10.3 ps), and the planted 500 ps clock failed in both (-333.8 ps and -325.1 ps of setup slack).
+
 Results
 -------
 
@@ -87,5 +150,26 @@ Results
    * - channels
      - pass, every channel 11.928 um and empty
      - ``make check-channels`` on a development placement of the top, not yet on a DEF written by ``make place-top``
+   * - scan shift, both levels
+     - pass on all 34 chains (40,850 flops in 5,661 clocks). Every scan flop of each level is on a chain.
+     - ``make check-scan`` on netlists written from both levels' placed DEFs (``7_detail_place``)
+   * - scan shift, routed partition
+     - pass on all 34 chains, and on the partition's 4 chains alone
+     - ``make check-scan`` and ``make check-scan-port`` with ``CHECK_PORT_NETLIST`` set to the partition's routed netlist (``11_finish.v``) and the placed top
+   * - flat timing
+     - not passed. Setup WNS in ``func`` was 107.2 ps at SS and 299.5 ps at FF, in ``shift`` 734.4 ps at SS and 841.7 ps at FF, with no setup TNS. Hold WNS was -10.3 ps at SS and -11.3 ps at FF in both modes (TNS -15,225 ps and -22,747 ps in ``func``), on ``scan_in`` pins straight to the first flop of a partition chain, as no hold repair has run before the tree. The worst setup path across a boundary had 337.8 ps. No parasitics were read and the clocks were ideal, so the clock arrival was not measured.
+     - ``make check-flat`` on netlists written from both levels' placed DEFs, before either level had SPEF or the top a clock tree
+   * - flat timing, partition parasitics only
+     - a trial, not a pass. With the routed partition's netlist and a SPEF extracted from its final database in the same way as the layout's parasitics stage, read for each copy, and the placed top with ideal wires, ``func`` at SS gave 44.6 ps of setup slack and -10.3 ps of hold. The reader warned that 2,613 loads of 753 nets in that SPEF are not joined to their drivers by resistors.
+     - ``scripts/flat_timing.tcl`` in a scratch copy that accepts a partition SPEF without a top SPEF, which the check itself refuses
 
 The floorplan check (``scripts/check_floorplan.tcl``) also measures the width and contents of the top's channels, with the same limit.
+
+Open points
+-----------
+
+* Flat timing has not passed or run with parasitics. The top has no SPEF and no clock tree yet, and the partition's SPEF from the layout was not there when these runs were made. ``make check-flat`` must be run again with ``CHECK_PORT_NETLIST``, ``CHECK_TOP_NETLIST``, ``FLAT_PORT_SPEF`` and ``FLAT_TOP_SPEF`` set to the final files of both levels.
+* The clock arrival report has not run on a built tree. Its arithmetic ran only in a scratch copy of the script that took the placed netlists' ideal clock nets for a tree, so its figures there meant nothing.
+* The scan shift simulation is zero-delay, so it shows the chains' order and polarity but not shift timing, which sign-off's ``shift`` mode covers.
+* The simulation knows one clock gate, ``ICGx1_ASAP7_75t_R``. A netlist with another gate cell stops at compilation, which fails the check.
+* The chain tracing reads netlists as OpenROAD writes them. A netlist with ``assign`` statements stops it with an error.
