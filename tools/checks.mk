@@ -98,6 +98,127 @@ check-channels-fault: scripts/check_channels.tcl $(wildcard $(CHANNEL_CASES)/*)
 	grep -x 'FAIL: u_port7 stands 7.560 um above the die.s south edge' $(CHECKS_BUILD)/channels_fault/broken_row.log
 	grep -E '^FAIL: the partitions stand in the order .* u_port6 u_port5 ' $(CHECKS_BUILD)/channels_fault/broken_row.log
 
+# Netlists of both levels for the scan simulation and flat timing, written
+# from the layouts above. Point them at the final netlists once routing
+# writes them.
+CHECK_NETLISTS = $(CHECKS_BUILD)/netlists
+CHECK_PORT_NETLIST ?= $(CHECK_NETLISTS)/port_correlator.v
+CHECK_TOP_NETLIST ?= $(CHECK_NETLISTS)/burst_correlator.v
+
+$(CHECK_NETLISTS)/port_correlator.v: $(CHECK_PORT_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_NETLISTS)
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(OPENROAD_CHECK) scripts/write_netlist.tcl > $(CHECK_NETLISTS)/port_correlator.log 2>&1 \
+	  || { tail -5 $(CHECK_NETLISTS)/port_correlator.log; exit 1; }
+
+$(CHECK_NETLISTS)/burst_correlator.v: $(CHECK_TOP_DEF) $(CHECK_PORT_LEF) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_NETLISTS)
+	NETLIST_DEF=$< NETLIST_LEFS=$(CHECK_PORT_LEF) NETLIST_OUT=$@ $(OPENROAD_CHECK) scripts/write_netlist.tcl \
+	  > $(CHECK_NETLISTS)/burst_correlator.log 2>&1 || { tail -5 $(CHECK_NETLISTS)/burst_correlator.log; exit 1; }
+
+# Scan shift simulation of every chain. The cell models are read from the
+# kit's Liberty, whose functions do not depend on the corner. The clock
+# gate and the memories have models of our own.
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+YOSYS ?= yosys
+SCAN_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+SCAN_MODELS = $(SCAN_BUILD)/cells.v sim/models/ICGx1_ASAP7_75t_R.v sim/models/fakeram_256x64.v \
+  sim/models/fakeregfile_128x64.v
+SCAN_BENCH = tests/scan_shift/scan_shift_tb.sv
+SCAN_RUN = $(SIM) sim --timescale 1ns/1ps --top scan_shift_tb --threads $(THREADS)
+
+$(SCAN_BUILD)/cells.v:
+	@mkdir -p $(SCAN_BUILD)
+	test $(words $(SCAN_CELL_LIBERTY)) -eq 15 || { echo "the kit's SS Liberty files were not all found"; exit 1; }
+	$(YOSYS) -q -p "$(foreach lib,$(SCAN_CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Chain lengths and polarity as the stitched netlists give them
+$(SCAN_BUILD)/chains_top.f: scripts/scan_chains.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(SCAN_BUILD)
+	$(TCLSH) scripts/scan_chains.tcl $@ $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) > $(SCAN_BUILD)/chains_top.log 2>&1 \
+	  || { cat $(SCAN_BUILD)/chains_top.log; exit 1; }
+
+$(SCAN_BUILD)/chains_port.f: scripts/scan_chains.tcl $(CHECK_PORT_NETLIST)
+	@mkdir -p $(SCAN_BUILD)
+	$(TCLSH) scripts/scan_chains.tcl $@ $(CHECK_PORT_NETLIST) > $(SCAN_BUILD)/chains_port.log 2>&1 \
+	  || { cat $(SCAN_BUILD)/chains_port.log; exit 1; }
+
+# $(1) log, $(2) what failed
+scan_verdict = status=$$?; grep -E '^(FAIL|SCAN SHIFT)|SCAN SHIFT FAIL' $(1); \
+  if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(1); then \
+    echo "scan shift check failed on $(2) (exit $$status), see $(1)"; exit 1; fi
+
+.PHONY: check-scan check-scan-port check-scan-fault
+check-scan: $(SCAN_MODELS) $(SCAN_BUILD)/chains_top.f $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(SCAN_BENCH)
+	$(SCAN_RUN) -DSCAN_TOP $(SCAN_MODELS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(SCAN_BENCH) \
+	  -f $(SCAN_BUILD)/chains_top.f > $(SCAN_BUILD)/top.log 2>&1; \
+	  $(call scan_verdict,$(SCAN_BUILD)/top.log,burst_correlator)
+
+check-scan-port: $(SCAN_MODELS) $(SCAN_BUILD)/chains_port.f $(CHECK_PORT_NETLIST) $(SCAN_BENCH)
+	$(SCAN_RUN) $(SCAN_MODELS) $(CHECK_PORT_NETLIST) $(SCAN_BENCH) \
+	  -f $(SCAN_BUILD)/chains_port.f > $(SCAN_BUILD)/port.log 2>&1; \
+	  $(call scan_verdict,$(SCAN_BUILD)/port.log,port_correlator)
+
+# A copy of the partition in which the second flop of chain 1 takes the
+# first one's scan input, so that the chain skips a flop, and the first
+# flop of chain 2 has its scan input tied low. The top is then simulated
+# with that copy in all eight places, against the lengths of the real one.
+check-scan-fault: $(SCAN_MODELS) $(SCAN_BUILD)/chains_top.f $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(SCAN_BENCH) \
+  tests/scan_shift/plant_fault.tcl
+	@mkdir -p $(SCAN_BUILD)/fault
+	$(TCLSH) tests/scan_shift/plant_fault.tcl $(SCAN_BUILD)/chains_top.stages $(CHECK_PORT_NETLIST) \
+	  $(SCAN_BUILD)/fault/port_correlator.v
+	if $(SCAN_RUN) -DSCAN_TOP $(SCAN_MODELS) $(SCAN_BUILD)/fault/port_correlator.v $(CHECK_TOP_NETLIST) $(SCAN_BENCH) \
+	  -f $(SCAN_BUILD)/chains_top.f > $(SCAN_BUILD)/fault/top.log 2>&1; then \
+	  echo "scan shift check passed a partition with a skipped flop and a tied scan input"; exit 1; fi
+	test $$(grep -c -E '^FAIL: chain ([0-9]+): scan_out\[\1\] follows scan_in\[\1\] after [0-9]+ flops' $(SCAN_BUILD)/fault/top.log) -eq 8
+	test $$(grep -c -E '^FAIL: chain ([0-9]+): scan_out\[\1\] is stuck at [01]' $(SCAN_BUILD)/fault/top.log) -eq 8
+	grep -E '^FAIL: chain [12]:|SCAN SHIFT FAIL' $(SCAN_BUILD)/fault/top.log
+	if $(TCLSH) scripts/scan_chains.tcl $(SCAN_BUILD)/fault/chains_port.f $(SCAN_BUILD)/fault/port_correlator.v \
+	  > $(SCAN_BUILD)/fault/chains_port.log 2>&1; then \
+	  echo "chain tracing passed a partition whose chain 1 forks"; exit 1; fi
+	grep -E '^FAIL: the chain from scan_in\[1\] forks' $(SCAN_BUILD)/fault/chains_port.log
+
+# Flat timing of both levels, one session for each mode and corner. The
+# router's timer takes seconds where OpenROAD takes minutes; FLAT_TIMER
+# may name either. Without both SPEF files the wires are ideal, and a
+# session can then fail but never pass.
+FLAT_BUILD = $(CHECKS_BUILD)/flat
+FLAT_TIMER ?= $(PNR_RUN)
+FLAT_PORT_SPEF ?=
+FLAT_TOP_SPEF ?=
+FLAT_ARRIVAL ?= $(if $(FLAT_TOP_SPEF),1,0)
+FLAT_SESSIONS = func:SS func:FF shift:SS shift:FF
+FLAT_ENV = FLAT_PORT_NETLIST=$(CHECK_PORT_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ARRIVAL=$(FLAT_ARRIVAL)
+FLAT_HEADER = printf '%-6s %-6s %10s %12s %10s %12s  %-10s %s\n' mode corner 'setup WNS' 'setup TNS' 'hold WNS' 'hold TNS' parasitics result
+
+.PHONY: check-flat check-flat-fault
+check-flat: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/*.row
+	failed=0; for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_BUILD) $(FLAT_TIMER) scripts/flat_timing.tcl \
+	    > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(FAIL|FLAT TIMING)|^Error' $(FLAT_BUILD)/$$mode.$$corner.log; \
+	done; \
+	{ $(FLAT_HEADER); cat $(FLAT_BUILD)/*.row; } > $(FLAT_BUILD)/summary.txt; cat $(FLAT_BUILD)/summary.txt; \
+	if [ $$failed -ne 0 ] || [ $$(grep -c ' pass$$' $(FLAT_BUILD)/summary.txt) -ne 4 ]; then \
+	  echo "flat timing did not pass in every mode and corner, see $(FLAT_BUILD)"; exit 1; fi
+
+# The functional SDC with the core clock cut to 500 ps must fail on setup.
+check-flat-fault: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(FLAT_BUILD)/fault
+	cp constraints/burst_correlator/common.sdc $(FLAT_BUILD)/fault/
+	sed -E 's/^(create_clock -name clk -period) 941 /\1 500 /' constraints/burst_correlator/func.sdc > $(FLAT_BUILD)/fault/func.sdc
+	grep -q '^create_clock -name clk -period 500 ' $(FLAT_BUILD)/fault/func.sdc || { echo "the fault was not planted"; exit 1; }
+	if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(FLAT_BUILD)/fault/func.sdc FLAT_REPORTS=$(FLAT_BUILD)/fault \
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_BUILD)/fault/func.SS.log 2>&1; then \
+	  echo "flat timing passed a 500 ps core clock"; exit 1; fi
+	grep -E '^FAIL: setup WNS is -[0-9.]+ ps' $(FLAT_BUILD)/fault/func.SS.log
+	grep -E '^FLAT TIMING FAIL' $(FLAT_BUILD)/fault/func.SS.log
+
 .PHONY: checks checks-fault
-checks: check-reset-x check-vt check-channels
-checks-fault: check-reset-x-fault check-vt-fault check-channels-fault
+checks: check-reset-x check-vt check-channels check-scan check-flat
+checks-fault: check-reset-x-fault check-vt-fault check-channels-fault check-scan-fault check-flat-fault
