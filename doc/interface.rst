@@ -498,7 +498,7 @@ Each partition has sixteen 16-bit counters, which saturate at 65535. A read retu
      - DBRus that failed the CRC
    * - 8
      - ``dbru_refused``
-     - reports refused by ``dbru_ready``
+     - new reports refused by ``dbru_ready``; a repeated report that is refused stays pending and is not counted again
    * - 9
      - ``frames_forwarded``
      - frames sent whole

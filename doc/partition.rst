@@ -113,7 +113,7 @@ Writes are checked one stage after the input registers (index equal to the map's
 
 The overlap mark of a grant is computed as it is written, one stage after the checks, and stored in bit 59 of its entry, a reserved bit. The start offset is compared with the previous grant's end, the offset plus ``s + ((s * cfg_fec_ratio + 255) >> 8)``. The frame base adds to both sides, so the result is the same as a check on entry into the window. The 17 x 8 product is registered before the sum.
 
-The prefetch reads one entry at a time. The entry's offset is added to the active bank's base less and plus the guard (computed when the bank becomes active) straight from the memory's output, so a read at one edge fills the prefetch register at the next. This gives one grant every two cycles, while a grant takes at least two words. PHY time is the registered PON time less the registered ``cfg_phy_latency``. The three ``cfg_`` inputs are registered at the pins because they are quasi-static.
+The prefetch reads one entry at a time. The entry's offset is added to the active bank's base less and plus the guard (computed when the bank becomes active) straight from the memory's output, so a read at one edge fills the prefetch register at the next. Reads stream at one a cycle: a second register behind the prefetch register takes a grant that lands while the window is full, and a read issues whenever at most one grant will be held after the cycle's refill. The window can therefore take a new grant in every cycle, as back-to-back one-word bursts need. PHY time is the registered PON time less the registered ``cfg_phy_latency``. The three ``cfg_`` inputs are registered at the pins because they are quasi-static.
 
 DBRu path
 ---------
@@ -198,4 +198,4 @@ Where the interface specification leaves the behaviour open, the units do the fo
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
 - The overlap mark uses ``cfg_fec_ratio`` at the time of the write.
 
-The prefetch gives one grant every two cycles and the state queue drains one update every two cycles. A long run of minimum-size continuation grants, all of one bank, that arrives faster than the line rate can therefore fill the queue and hold the window. A degenerate run of one-word bursts with DBRus can also make a report wait past edge 4. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.
+The state queue drains one update every two cycles. A long run of minimum-size continuation grants, all of one bank, that arrives faster than the line rate can therefore fill the queue and hold the window. A degenerate run of one-word bursts with DBRus can also make a report wait past edge 4. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.

@@ -321,7 +321,8 @@ module dbru_extract (
     end else begin
       report_valid <= report_load;
       ev_crc_error <= commit & !flight_crc_ok;
-      ev_refused   <= report_valid & !report_ready;
+      // A repeated report that is refused stays pending and is not counted again.
+      ev_refused   <= report_valid & !report_ready & !report_status[1];
     end
   end
 

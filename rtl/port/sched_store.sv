@@ -123,8 +123,10 @@ module sched_store (
   logic       exhausted;
   logic       activate;
 
+  logic       second_valid;
+
   assign exhausted = (bank_state[active_bank] != ACTIVE)
-                   | ((read_address == bank_count[active_bank]) & !read_flight & !prefetch_valid);
+                   | ((read_address == bank_count[active_bank]) & !read_flight & !prefetch_valid & !second_valid);
   assign activate  = (bank_state[!active_bank] == ARMED) & exhausted;
 
   // Next bank state: writes first, then the strobe, then activation
@@ -281,21 +283,36 @@ module sched_store (
     base_upper <= bank_base[!active_bank] + {24'd0, guard};
   end
 
-  assign read_issue = (bank_state[active_bank] == ACTIVE) & (read_address != bank_count[active_bank])
-                    & !read_flight & (!prefetch_valid | prefetch_take);
+  // Reads stream at one a cycle: a grant in flight lands in the prefetch
+  // register, or behind it in the second register while the window is full,
+  // so a read may issue whenever at most one grant will be held after this
+  // cycle's take.
+  logic [1:0] held;
+  logic       head_free;
+  logic       head_load;
+  logic       second_load;
+
+  assign held        = 2'(prefetch_valid) + 2'(second_valid) + 2'(read_flight) - 2'(prefetch_take);
+  assign head_free   = !prefetch_valid | prefetch_take;
+  assign head_load   = head_free & (second_valid | read_flight);
+  assign second_load = read_flight & !(head_free & !second_valid);
+  assign read_issue  = (bank_state[active_bank] == ACTIVE) & (read_address != bank_count[active_bank])
+                     & (held < 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_address   <= 9'd0;
       read_flight    <= 1'b0;
       prefetch_valid <= 1'b0;
+      second_valid   <= 1'b0;
     end else begin
       if (activate)
         read_address <= 9'd0;
       else if (read_issue)
         read_address <= read_address + 9'd1;
       read_flight    <= read_issue;
-      prefetch_valid <= read_flight | (prefetch_valid & !prefetch_take);
+      prefetch_valid <= head_load | (prefetch_valid & !prefetch_take);
+      second_valid   <= second_load | (second_valid & !head_free);
     end
   end
 
@@ -325,22 +342,45 @@ module sched_store (
 
   assign fetched = read_word[active_bank][59:0];
 
+  // Grant fields as they land from the bank
+  logic [106:0] landed;
+  logic [106:0] second;
+
+  assign landed = {
+    base_lower + 32'(fetched[39:23]),
+    base_upper + 32'(fetched[39:23]),
+    fetched[13:0],
+    fetched[22:14],
+    fetched[56:40],
+    fetched[57],
+    fetched[58],
+    fetched[59]
+  };
+
   clock_gate u_prefetch_gate (
     .clk         (clk),
-    .enable      (read_flight),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (prefetch_clk)
   );
 
   always_ff @(posedge prefetch_clk) begin
-    prefetch_lower        <= base_lower + 32'(fetched[39:23]);
-    prefetch_upper        <= base_upper + 32'(fetched[39:23]);
-    prefetch_alloc_id     <= fetched[13:0];
-    prefetch_index        <= fetched[22:14];
-    prefetch_size         <= fetched[56:40];
-    prefetch_dbru         <= fetched[57];
-    prefetch_continuation <= fetched[58];
-    prefetch_overlapped   <= fetched[59];
+    {prefetch_lower, prefetch_upper, prefetch_alloc_id, prefetch_index, prefetch_size,
+     prefetch_dbru, prefetch_continuation, prefetch_overlapped} <= second_valid ? second : landed;
+  end
+
+  // Second register, behind the prefetch register
+  logic second_clk;
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second <= landed;
   end
 
   // A bank is never written while the prefetch reads it.
