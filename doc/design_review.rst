@@ -16,12 +16,12 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A 1,518-byte Ethernet frame is a 191-word XGEM frame, so a 128-word buffer that commits whole frames can never commit it, and it is dropped or blocks every later frame. The PHY lane has no ready.
      - high
      - Forward cut-through once the header HEC passes. A frame cut short by the end of its allocation, by ``phy_end`` or by a buffer held full is closed with ``frame_eop`` and ``frame_error``. The buffer covers only HEC latency and ready stalls.
-     - ``workload``, ``frames``
+     - ``workload``, ``stall``, ``frames``
    * - R2
      - Words reach the partition hundreds of slots after their stamp. Expiry on PON time with a guard of a few slots expires every grant before its burst arrives. Delaying expiry alone still loses the grants at the end of a frame when the strobe moves the prefetch and the old bank is overwritten.
      - high
      - Expiry runs on PHY time (PON time less ``cfg_phy_latency``). The prefetch leaves the old bank only after its last entry has entered the window, and the old bank opens for writes only then.
-     - every run (PHY latency 300); ``schedule``
+     - every run (PHY latency 300); ``window``
    * - R3
      - Realigning frames to word starts adds output words: at one word a cycle with 20-byte and 76-byte frames the buffer fills in about 2,400 cycles and frames drop.
      - medium
@@ -31,27 +31,27 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A 12-bit grant size caps an allocation at 4,095 slots, and a split grant cuts the XGEM frame that crosses the split.
      - medium
      - Entry fields are Alloc-ID 14, local index 9, start offset 17, grant size 17 and flags 7 bits.
-     - ``frames``
+     - ``long_alloc``
    * - R5
      - A DBRu in a burst's first word needs the state read at edge 2, but its grant is known only inside that cycle's compare, so the address path would hold the whole loop plus bank steering.
      - medium
      - Issue the read from the registered index of the oldest window entry and repeat it one cycle later when another entry wins. The 8-cycle bound covers uncontended reports.
-     - ``dbru``; placed timing of the read address path
+     - ``window``, ``dbru``; placed timing of the read address path (``port_place_2``)
    * - R6
      - Per-ID state is never initialized: the first missing grant adds to a random count and the four-state reset check sees X in report fields.
      - medium
      - Both banks are cleared in parallel for 256 cycles after ``rst_n`` is released, as part of reset. Both schedule banks start empty.
-     - ``resets``; the four-state reset simulation
+     - ``reset_core``; the four-state reset simulation
    * - R7
      - One DBRu output drops reports under a legal map: eight ports with 20 back-to-back two-word DBRu grants give 160 reports in 55 cycles, and about 60 are lost.
      - medium
      - ``dbru_ready`` from the top's queue. A refused report marks its index pending, and the index is reported again from its state word, which holds the newest BufOcc.
-     - ``dbru_storm``
+     - ``dbru``
    * - R8
      - ``presetn`` alone returns the guard tolerance to its default at a ``pclk`` edge, asynchronously to ``clk``, and changes classification mid-traffic.
      - medium
      - Configuration crosses by handshake into core-domain registers that only ``rst_n`` resets.
-     - ``resets``; sign-off's crossings check at the top
+     - ``reset_apb``; sign-off's crossings check at the top
    * - R9
      - The plan did not say which clock arrival the I/O budgets count from. Counted from the clock port, an insertion delay of 320 to 450 ps makes every ``frame_`` and ``ds_out`` output miss its budget.
      - medium
@@ -66,29 +66,29 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - The 790 ps register-to-register figure left out the 5% derate, and a depth-8 window with subtract-then-compare guard checks would not fit.
      - medium
      - 735 ps throughout. Entries store their bounds, so the loop has two compares an entry. ``GRANT_LOOKAHEAD`` is bounded by the loop's placed timing as well as by the cell count.
-     - placed timing at SS; a synthesis trial at depth 8
+     - placed timing at SS (``port_place_2``); synthesis at depth 8 (``synth_1``)
    * - S1
      - With a PHY latency of 400 slots the DBA engine may start the map of frame n+2 at the strobe of n+1, about 547 cycles before the partition swaps banks. Writes to the inactive bank destroy map n+1, and held writes have nowhere to wait.
      - high
      - ``bwmap_ready`` for each port, high only while the port has an open bank and is out of reset; it falls as soon as the pins take ``bwmap_last``.
-     - ``schedule``
+     - ``map``
    * - S2
      - A frame's first grant with start offset 0 is read from SRAM only after the strobe reaches PHY time, so its on-time burst finds no entry and is lost.
      - high
      - The strobe arms the closed bank on PON time and the prefetch opens it once the old bank has drained. Each bank keeps its frame base. Expiry stays on PHY time.
-     - ``schedule``
+     - ``window``
    * - S3
      - A late burst finds its grant already expired and the next grant's window ahead of it, so the plan's rule calls it early.
      - medium
      - The last grant that expired unmatched is kept. An unmatched burst is late while that grant is unclaimed, and early only when there is none.
-     - ``classify``
+     - ``window``
    * - S4
      - A repeated DBRu report has no source for its Alloc-ID once the grant has left the window and its bank may have been rewritten, and a table for 512 IDs would cost 7,168 bits.
      - medium
      - ``dbru_`` carries the 9-bit local index for every report. The DBA engine wrote both in the map and translates.
-     - ``dbru_storm``
+     - ``dbru``
    * - S5
      - Grant sizes in line slots do not match the FEC-decoded words that arrive: with 228 data words in a 270-slot codeword, allocation boundaries land 42 words late.
      - medium
      - Grant size counts decoded words. The grant overlap check adds the parity slots by ``cfg_fec_ratio`` to find a grant's end in line time.
-     - ``classify``
+     - ``frames``

@@ -321,8 +321,10 @@ Entries of one map must be written in start-time order, at ``bwmap_index`` 0, 1,
      - dropped, counted
    * - write with ``bwmap_ready[bwmap_port]`` low
      - no effect
-   * - ``bwmap_frame`` with no map written since the previous strobe
+   * - ``bwmap_frame`` with no map written since the previous strobe, or with every write of the open map dropped and no ``bwmap_last``
      - a frame with no grants; counted in ``frames_without_map``
+   * - ``bwmap_frame`` after a map closed by ``bwmap_last`` with every write dropped
+     - a frame with no grants; not counted, because the map was closed
 
 A closed map is taken by the next strobe, which stores ``pon_time`` of the strobe's cycle as the map's frame base. The start time of a grant is the frame base plus its start offset. The partition starts reading the new map once the last entry of the old map has entered the grant window, so the grants at the end of a frame are kept while their bursts are still in the PHY. The old bank then becomes empty and opens for the map after next. The strobe acts on PON time, not PHY time, so the first grants of a frame are in the window before their bursts arrive.
 
@@ -337,12 +339,14 @@ When a burst starts with stamp T (``phy_time`` of its first word), the partition
 
 * The oldest grant with ``start - cfg_guard <= T <= start + cfg_guard`` matches. Grants older than it leave the window as missing. The matched grant leaves the window and its allocation begins.
 * A burst that lies inside the bounds of two grants matches the older one. The younger one stays.
-* With no match, the burst is late if a grant has left the window as missing since the last matched burst and no late burst has claimed it yet; the burst then claims it. Otherwise it is early. An unmatched burst is not forwarded and updates no state.
+* With no match, the burst is late if a grant has expired at the head of the window (below) since the last matched burst and no late burst has claimed it yet; the burst then claims it. Otherwise it is early. Only the last such grant is kept, so one late burst at most follows any number of expiries, and grants that leave as missing because a younger grant matched give no claim. An unmatched burst is not forwarded and updates no state.
 * A burst whose stamp is not after the stamp of the previous burst's last word is an overlap. Its grant, if any, is marked overlapped.
 
 When the grant at the head of the window has ``PHY time > start + cfg_guard`` and no burst is in progress, it leaves the window as missing. Only the head expires, at most one grant a cycle. A grant that matches a burst in the same cycle in which it would expire is matched.
 
-When an allocation has taken its 2s halves and the burst goes on, the next allocation is the grant at the head of the window if it has the continuation flag. If it does not, the rest of the burst up to its trailer is ignored. A burst that ends (``phy_end``) before its last allocation is complete is short: the allocation in progress is cut and counted in ``bursts_short``, and continuation grants that were not reached stay in the window and expire as missing. Words after the trailer and before ``phy_end`` are ignored and counted in ``words_dropped``, as are words outside any matched burst.
+When an allocation has taken its 2s halves and the burst goes on, the next allocation is the grant at the head of the window if it has the continuation flag. If it does not, the rest of the burst up to its trailer is ignored. A burst that ends (``phy_end``) before its last allocation is complete is short: the allocation in progress is cut and counted in ``bursts_short``, and continuation grants that were not reached stay in the window and expire as missing. Words after the trailer and before ``phy_end`` are ignored and counted in ``words_dropped``, as are words outside any matched burst. A ``phy_start`` inside a burst ends that burst as if ``phy_end`` had come with the word before it, so the burst counts as short if its allocations were not complete, and starts a new burst.
+
+PHY time is taken from ``pon_time`` a few cycles after it reaches the partition, so an expiry that falls within a few slots of the arrival of a burst that could match the grant may be judged either way. The DBA engine's ``cfg_phy_latency`` must leave a margin of a few slots.
 
 When a grant enters the window, the partition also checks it against the previous grant of the same map. Unless it is a continuation, it is marked overlapped if its start is before the previous grant's end. The end is the start plus the line length, and the line length of a grant of s words is ``s + ((s * cfg_fec_ratio + 255) >> 8)`` slots, which adds the FEC parity slots.
 
@@ -377,7 +381,7 @@ A frame is forwarded from its header to its last payload half, with the header a
    * - case
      - outcome
    * - burst header HEC uncorrectable
-     - the whole burst is dropped, counted in ``hec_uncorrectable``; its DBRu and state updates still happen
+     - the whole burst is dropped, counted in ``hec_uncorrectable``; its DBRu and state updates still happen, and its XGEM headers are neither checked nor counted
    * - XGEM header HEC uncorrectable
      - the rest of the allocation is dropped, counted in ``hec_uncorrectable``
    * - header corrected
