@@ -13,14 +13,16 @@ LEVELS = port_correlator burst_correlator
 synth-port: build/port_correlator/synth.v
 synth-top: build/burst_correlator/synth.v
 
-# Function checks of CI: mutants join once the bench passes.
-CI_CHECKS ?= lock,design,bench
+# Function checks of CI: the bench passes, so mutants and coverage run too.
+# The mutant runs dominate CI's time, so they get more jobs than a layout run.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 8
 
 function-port:
-	$(SIGNOFF) run signoff/port_correlator.toml --only $(CI_CHECKS) -j $(THREADS)
+	$(SIGNOFF) run signoff/port_correlator.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS)
 
 function-top:
-	$(SIGNOFF) run signoff/burst_correlator.toml --only $(CI_CHECKS) -j $(THREADS)
+	$(SIGNOFF) run signoff/burst_correlator.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS)
 
 # Constraints and taps before routing: the partition on its placed layout
 # once the layout's make include names one, the top on its netlist.
