@@ -326,10 +326,133 @@ Every stage that reads the constraints stops when a constraint query matches not
    FAIL: macro u_alloc_state.g_bank\[0\].u_bank.u_ram.u_ram at (50.000, 28.080) MY, expected (50.0, 28.0) R0
    FAIL: macro u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram at (50.000, 70.080) MY, expected (50.0, 70.0) R0
 
+Clock trees and routing
+-----------------------
+
+Both levels go on from their placed databases through four more stages, each of which writes one database and one DEF: ``8_clock_tree``, ``9_global_route``, ``10_detail_route`` and ``11_finish``. ``make route-port`` and ``make route-top`` run them, ``make gds-port`` and ``make gds-top`` stream the GDS, and ``make views-port`` writes the partition's hand-off views. Repair after the tree runs with the SS and FF corners loaded together, and the constraints are read again once the tree is built, so that the port budgets count from the new mean arrival.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The partition's tree starts at its ``clk`` pin and uses LVT buffers, a BUFx24 at the root and BUFx12 down to BUFx4 below it. Its skew is bounded at 30 ps and the slew at the registers at 50 ps, because the port budgets count from the mean register arrival and a tree that spends skew on data paths moves the port registers away from it. Clock wires are priced on M5.
+
+Before the tree is built the five memories' clock pins come off ``clk``, since the tree builder would otherwise give them a tree of their own. Afterwards each memory gets a BUFx16f beside its clock pins, fed from the tree net within 40 um whose driver comes closest to the registers' mean less 60 ps and the buffer's own 30 ps. A memory clock pin loads about 25 fF, and smaller buffers or a bare leaf net gave edges of 120 to 160 ps (``port_cts_1``). The memories come out 37 to 60 ps ahead of the registers' mean at SS and 19 to 32 ps at FF (``port_route_2``), so the lead falls short of the planned 60 ps for four of the five. Hold into the memories is met by repair all the same.
+
+Every input and output of the partition gets a port buffer before the tree, as sign-off asks for a buffer at each port that switches.
+
+Top tree
+~~~~~~~~
+
+At the top the eight partition ``clk`` pins are sinks whose Liberty views carry the partition's own tree, so the builder delays the top's registers to meet the partitions' registers. The views are written from the routed partition, one corner to a session, from the constraints without ``set_driving_cell``. Each view's session also writes the mean arrival of the partition's registers behind its ``clk`` pin (180.5 ps at SS, 110.8 ps at FF), and the top's clock tree stage adds it to each pin's arrival to compare the two levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - mean register arrival (``top_route_3``)
+     - SS
+     - FF
+   * - the top's own registers
+     - 452.2 ps
+     - 267.0 ps
+   * - the partitions' registers, by partition
+     - 417.2 to 431.5 ps
+     - 248.9 to 270.8 ps
+
+The partitions' registers therefore arrive 21 to 35 ps ahead of the top's at SS and up to 18 ps ahead at FF. That is inside sign-off's window for port registers (47 ps), but flat timing of both levels will see it on every path between them.
+
+The nets that reach the partitions' ``clk`` pins keep the default routing rule. The pin is reached through a gap of two tracks at the partition's north edge, and the tree's double-spaced rule left two gcell edges over capacity there at ``u_port0`` and ``u_port7`` (``top_route_1``).
+
+Every top port that does not run straight to a partition pin gets a BUFx4 at the band's north edge. The 3,160 ports that do (``phy_*``, ``ds_in``, ``ds_out`` and the partitions' scan ports) keep none, and their nets are marked so that no later repair puts a cell on them. On the south edge the row of partitions leaves no row between their pins and the die edge, so a hold buffer on a ``phy_data`` net stood in the band and its 280 um detour cost 21 ps of setup. On the north edge a buffer for every ``ds_in`` bit and partition scan port crowded the band over its routing capacity above the pass-through strips (``top_route_3``). Sign-off asks for a buffer at each port that switches, so these ports remain a miss of the floorplan. Their hold at the partition pins now rests on the partition alone (``top_route_4``).
+
+``scan_en`` is held by case analysis in the functional constraints, and repair leaves such a net alone. The top's clock tree stage repairs it once with the case lifted, because the same net must meet its slew limit in shift mode.
+
+Routing
+~~~~~~~
+
+The partition routes signals on M2 to M6 and clocks on M4 to M6, the top on M2 to M7 and M4 to M7. Global routing holds back a quarter of every layer in the partition and a twentieth at the top, and writes its congestion report to ``reports/congestion.rpt``. The stage stops on any gcell edge in that report. The router itself goes on where free tracks remain, so the check is ours. In the top's band a quarter, a seventh and a tenth all left gcell edges over the reduced capacity, near the partitions' north pins and at the band's centre (``top_route_3``).
+
+Repair on the global routes runs inside an incremental global route. At the top it repairs hold only where it fails and skips ``repair_design``. On these routes that step buffered 4,600 nets that run over or into the partitions to sharpen their edges, which no limit asks for, and with either step the band went over its capacity. Slew and load limits are judged on the routed layout, where the router's repair mends them.
+
+The kit's technology LEF has no antenna rules, so ``check_antennas`` finds nothing, and the stage stops if it ever does, since the kit has no diode cell. After detailed routing the router's own repair on extracted wires runs with a hold margin of 5 ps in the partition and 10 ps at the top, and the router's violation report is read. The finish stage fills every gap with filler cells of the neighbouring flavour (decap cells placed after routing can break spacing to the wires) and writes the final DEF before anything is extracted.
+
+The GDS is streamed by ``flow/common/merge_gds.py`` in KLayout with the kit's layer map. Every LEF is named by its own path, because the technology file's LEF list counts from the DEF's folder. Cell layouts come from the kit's GDS files, and the top takes the partition's GDS for its eight copies. The kit's memories have no layout and stay black boxes.
+
+Results
+~~~~~~~
+
+Timing figures are sign-off's, on the routed layouts with extracted parasitics (runs ``port_route_2`` and ``top_route_4``, with the top's clock figures from ``top_route_3``, which has the same tree). Paths through the memories rest on their typical-only views and are estimates. The top's figures rest on the partition's views and leave out paths inside the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``port_correlator``
+     - ``burst_correlator``
+   * - worst setup slack at SS (TNS)
+     - +46.8 ps (0)
+     - +18.1 ps (0)
+   * - worst hold slack at FF (TNS)
+     - +7.6 ps (0)
+     - -8.5 ps (-239.5 ps)
+   * - clock latency at SS, skew of the registers
+     - 209.7 ps, 40.8 ps
+     - 445.4 ps, 31.2 ps
+   * - largest clock pin slew at TT
+     - 33.1 ps
+     - 34.5 ps
+   * - gcell edges over capacity after global route
+     - 0
+     - 0
+   * - router violations
+     - 3
+     - 0
+   * - cells (taps and fill left out), SLVT share
+     - 22,618, 4.1%
+     - 18,941, 0.6%
+   * - cell and tap area, utilization
+     - 3,454 um2, 56.3%
+     - 3,306 um2
+   * - signal wire
+     - 163,376 um
+     - 428,027 um
+
+The three router violations of the partition are M4 spacing between the lowest pin of a stacked memory and the obstruction of the memory below it. The two memories touch, and the technology LEF asks 0.072 um from wide metal, which the pin's 0.048 um above the edge does not give. A trial with the upper memories 0.096 um higher routed clean (``port_gap_trial``), but the floorplan is left as it is here.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+``make views-port`` writes these to ``build/port_correlator/views``. They come from ``11_finish`` once it exists, and from the placed database before that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``port_correlator.lef``
+     - abstract with every layer up to M6 blocked over the die, the signal pins on M5 and the supply pins on M6
+   * - ``port_correlator.gds``
+     - the routed partition with the kit's cell layouts, the memories as empty cells
+   * - ``port_correlator_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views, each written in a session of its own with the extracted parasitics and the built tree
+   * - ``port_correlator_ss.clock``, ``_tt.clock``, ``_ff.clock``
+     - the registers' mean clock arrival behind ``clk`` at that corner
+   * - ``port_correlator.v``, ``port_correlator.spef``
+     - the final netlist without taps and fill, and its extracted parasitics, for flat timing
+
 Open points
 -----------
 
 * The tap rule (every cell within 30 um of a tap) is left to the sign-off run with ``--early``; the floorplan check does not measure it.
 * The top band has no fences for each port's logic. Timing-driven placement pulls each port's queue and skid buffer over its partition, but nothing checks it.
-* The partition's views are written from the placed database with ideal clocks, so they carry no clock insertion delay.
+* The partition's views come from the placed database with ideal clocks until the partition is routed. The top's floorplan, placement and tree depend on them, so a new routed partition places the top again.
+* Four of the five memories are clocked less than the planned 60 ps ahead of the partition's registers (37 to 60 ps at SS).
+* The partition's three M4 spacing markers at the stacked memories stay until the floorplan leaves a gap of 0.096 um between stacked memories.
+* The top's registers arrive 21 to 35 ps after the partitions' registers at SS.
+* The 3,160 top ports that run straight to a partition pin have no buffer at the top.
+* The top misses hold at FF by up to 8.5 ps on 104 ``phy_*`` inputs into the partitions, which the top cannot pad without a row near the south pins (``top_route_4``).
+* ``scan_en`` at the top is over its slew limit by up to 3 ps on 15 pins in the last run.
+* Flat timing of both levels on the routed layouts has not been run.
 * The via cut pitches of the top grid follow the kit's known spacing faults and have not been through the deck yet.

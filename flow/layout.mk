@@ -1,6 +1,6 @@
-# Floorplan through placement of both levels, the partition's views, the
-# layout pictures and the floorplan check. Each stage writes one database and
-# one DEF, so a run restarts from the stage whose script or input changed.
+# Floorplan through routing and GDS of both levels, the partition's views,
+# the layout pictures and the floorplan check. Each stage writes one database
+# and one DEF, so a run restarts from the stage whose script or input changed.
 
 PORT_BUILD ?= build/port_correlator
 TOP_BUILD ?= build/burst_correlator
@@ -38,13 +38,48 @@ $(PORT_BUILD)/reports/placed_timing.rpt: flow/port_correlator/timing.tcl $(PORT_
 	  || { tail -20 $(PORT_BUILD)/logs/timing.log; exit 1; }
 	cat $(PORT_BUILD)/reports/placed_timing_units.rpt
 
-# One timing view per session: several corners in one session give every
-# view the slow corner's clock-to-output.
-$(PORT_VIEWS)/port_correlator_%.lib: flow/port_correlator/abstract.tcl $(PORT_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
+# Partition clock tree, routing and fill
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),8_clock_tree,clock_tree,$(PORT_BUILD)/7_detail_place.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),9_global_route,global_route,$(PORT_BUILD)/8_clock_tree.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),10_detail_route,detail_route,$(PORT_BUILD)/9_global_route.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),11_finish,finish,$(PORT_BUILD)/10_detail_route.odb))
+
+# GDS: the kit's cell layouts merged into the routed DEF. The kit's memories
+# have no layout and stay black boxes.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+KIT_GDS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS = $(PYTHON_EXE) flow/common/merge_gds.py --tech $(ASAP7)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fake.*'
+
+$(PORT_VIEWS)/port_correlator.gds: $(PORT_BUILD)/11_finish.def flow/common/merge_gds.py
 	@mkdir -p $(PORT_VIEWS)
-	$(PORT_ENV) ABSTRACT_CORNER=$(call upper,$*) $(PNR_RUN) $< \
+	$(MERGE_GDS) --def $< --out $@ > $(PORT_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/gds.log; exit 1; }
+
+# Extracted parasitics and netlist of the routed partition
+$(PORT_VIEWS)/port_correlator.spef $(PORT_VIEWS)/port_correlator.v &: flow/port_correlator/parasitics.tcl \
+  $(PORT_BUILD)/11_finish.odb $(LAYOUT_COMMON)
+	@mkdir -p $(PORT_VIEWS)
+	$(PORT_ENV) $(PNR_RUN) $< > $(PORT_BUILD)/logs/parasitics.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/parasitics.log; exit 1; }
+
+# One timing view per session: several corners in one session give every
+# view the slow corner's clock-to-output. The views come from the routed
+# partition, with its tree and extracted wires, once it exists, and from
+# the placed one before that.
+PORT_ABSTRACT_STAGE ?= $(if $(wildcard $(PORT_BUILD)/11_finish.odb),11_finish,7_detail_place)
+PORT_ABSTRACT_SPEF = $(if $(filter 11_finish,$(PORT_ABSTRACT_STAGE)),$(PORT_VIEWS)/port_correlator.spef)
+$(PORT_VIEWS)/port_correlator_%.lib: flow/port_correlator/abstract.tcl $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb \
+  $(PORT_ABSTRACT_SPEF) $(LAYOUT_COMMON)
+	@mkdir -p $(PORT_VIEWS)
+	$(PORT_ENV) ABSTRACT_CORNER=$(call upper,$*) ABSTRACT_STAGE=$(PORT_ABSTRACT_STAGE) \
+	  ABSTRACT_SPEF=$(PORT_ABSTRACT_SPEF) $(PNR_RUN) $< \
 	  > $(PORT_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/abstract_$*.log; exit 1; }
 $(PORT_VIEWS)/port_correlator.lef: $(PORT_VIEWS)/port_correlator_ss.lib
+$(PORT_VIEWS)/port_correlator_%.clock: $(PORT_VIEWS)/port_correlator_%.lib
+	@test -s $@ || { echo "$@ is written only from the routed partition"; exit 1; }
 upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # Top stages
@@ -56,6 +91,19 @@ $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),4_scan_swap,
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),5_global_place,global_place,$(TOP_BUILD)/4_scan_swap.odb))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),6_scan_stitch,scan_stitch,$(TOP_BUILD)/5_global_place.odb))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb))
+
+# Top clock trees, routing and fill
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),8_clock_tree,clock_tree,$(TOP_BUILD)/7_detail_place.odb \
+  $(TOP_PARTITION) $(PORT_VIEWS)/port_correlator_ff.lib $(PORT_VIEWS)/port_correlator_ss.clock $(PORT_VIEWS)/port_correlator_ff.clock))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),9_global_route,global_route,$(TOP_BUILD)/8_clock_tree.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),10_detail_route,detail_route,$(TOP_BUILD)/9_global_route.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),11_finish,finish,$(TOP_BUILD)/10_detail_route.odb))
+
+# The top's GDS takes the partition's own GDS for its eight copies.
+$(TOP_BUILD)/burst_correlator.gds: $(TOP_BUILD)/11_finish.def $(PORT_VIEWS)/port_correlator.gds \
+  $(PORT_VIEWS)/port_correlator.lef flow/common/merge_gds.py
+	$(MERGE_GDS) --lef $(PORT_VIEWS)/port_correlator.lef --gds $(PORT_VIEWS)/port_correlator.gds --def $< --out $@ \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 $(TOP_BUILD)/reports/placed_timing.rpt: flow/burst_correlator/timing.tcl $(TOP_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
 	$(TOP_ENV) $(PNR_RUN) $< > $(TOP_BUILD)/logs/timing.log 2>&1 \
@@ -103,11 +151,20 @@ check-floorplan: check-floorplan-port check-floorplan-top
 
 # Targets
 .PHONY: place-port place-port-gpl abstract-port place-top picture-port picture-top \
-  check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fault
+  check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fault \
+  cts-port route-port gds-port views-port cts-top route-top gds-top
 place-port-gpl: $(PORT_BUILD)/6_scan_stitch.odb
 place-port: $(PORT_BUILD)/reports/placed_timing.rpt
 abstract-port: $(PORT_VIEWS)/port_correlator_ss.lib $(PORT_VIEWS)/port_correlator_tt.lib \
   $(PORT_VIEWS)/port_correlator_ff.lib
+cts-top: $(TOP_BUILD)/8_clock_tree.odb
+route-top: $(TOP_BUILD)/11_finish.odb
+gds-top: $(TOP_BUILD)/burst_correlator.gds
+cts-port: $(PORT_BUILD)/8_clock_tree.odb
+route-port: $(PORT_BUILD)/11_finish.odb
+gds-port: $(PORT_VIEWS)/port_correlator.gds
+views-port: $(PORT_VIEWS)/port_correlator.gds $(PORT_VIEWS)/port_correlator.spef $(PORT_VIEWS)/port_correlator.v
+	$(MAKE) abstract-port PORT_ABSTRACT_STAGE=11_finish
 place-top: $(TOP_BUILD)/reports/placed_timing.rpt
 picture-port: runs/port_correlator_placed.png
 picture-top: runs/burst_correlator_placed.png
@@ -120,3 +177,8 @@ EARLY_port_correlator = $(PORT_BUILD)/6_scan_stitch.def
 EQUIV_NETLIST_port_correlator = $(PORT_BUILD)/6_scan_stitch.v
 EQUIV_STITCHED_port_correlator = 1
 $(PORT_BUILD)/6_scan_stitch.v: $(PORT_BUILD)/6_scan_stitch.odb
+
+# For make signoff: both levels to GDS, the partition's views from its
+# routed layout
+SIGNOFF_PORT_LAYOUT = place-port views-port
+SIGNOFF_TOP_LAYOUT = place-top gds-top

@@ -61,3 +61,75 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 14.7% of the band
+   * - ``port_cts_1``
+     - partition
+     - clock tree
+     - +29.5 (flow)
+     - 0
+     - +10.0 (flow)
+     - 
+     - 
+     - 55.3%
+   * - ``port_route_1``
+     - partition
+     - GDS and views
+     - +28.6
+     - 0
+     - +10.0
+     - 0
+     - 3
+     - 55.8%
+   * - ``port_gap_trial``
+     - partition, trial floorplan
+     - fill
+     - +26.5 (router)
+     - 0
+     - +8.7 (router)
+     - 0
+     - 0
+     - 55.8%
+   * - ``port_route_2``
+     - partition
+     - GDS and views
+     - +46.8
+     - 0
+     - +7.6
+     - 0
+     - 3
+     - 56.3%
+   * - ``top_route_1``
+     - top
+     - global route
+     - +5.4 (flow)
+     - 0
+     - +7.2 (flow)
+     - 4 tracks on 2 edges
+     - 
+     - 17.9% of the band
+   * - ``top_route_2``
+     - top
+     - GDS
+     - +8.8
+     - 0
+     - +5.1
+     - 47 edges into the reserve
+     - 0
+     - 18.3% of the band
+   * - ``top_route_3``
+     - top
+     - GDS
+     - -20.9
+     - -81.7
+     - +6.6
+     - 0
+     - 0
+     - 17.2% of the band
+   * - ``top_route_4``
+     - top
+     - GDS
+     - +18.1
+     - 0
+     - -8.5
+     - 0
+     - 0
+     - 16.5% of the band

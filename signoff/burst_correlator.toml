@@ -5,7 +5,8 @@ patience = 2
 
 [files]
 synth = "build/burst_correlator/synth.v"
-def = "build/burst_correlator/7_detail_place.def"
+def = "build/burst_correlator/11_finish.def"
+gds = "build/burst_correlator/burst_correlator.gds"
 
 [[mode]]
 name = "func"

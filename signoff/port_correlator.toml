@@ -4,7 +4,8 @@ design = "signoff/designs/port_correlator.json"
 
 [files]
 synth = "build/port_correlator/synth.v"
-def = "build/port_correlator/7_detail_place.def"
+def = "build/port_correlator/11_finish.def"
+gds = "build/port_correlator/views/port_correlator.gds"
 
 [[mode]]
 name = "func"

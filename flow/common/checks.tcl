@@ -140,3 +140,36 @@ proc check_supply_grid {} {
     }
   }
 }
+
+# Markers in the router's violation report; a missing report is an error,
+# not a clean route.
+proc count_route_violations {report} {
+  if {![file exists $report]} {
+    error "no router violation report at $report"
+  }
+  set file [open $report]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# The global router writes its congestion report only where gcell edges
+# carry more than their adjusted capacity. Any entry there is overflow, even
+# where the router itself goes on because free tracks remain.
+proc check_global_route_overflow {report} {
+  if {![file exists $report]} {
+    puts "global route: no gcell edge over its adjusted capacity"
+    return
+  }
+  set file [open $report]
+  set edges [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if {$edges > 0} {
+    error "global route: $edges gcell edges over their adjusted capacity, listed in $report"
+  }
+}

@@ -1,0 +1,230 @@
+# Clock tree helpers: memory clock pins, tree nets and arrival reports
+
+# The tree builder would balance the memories' clock pins on a macro tree
+# of their own, apart from the registers. They come off the clock net
+# before the tree is built and are hung back on it afterwards.
+proc detach_memory_clocks {clock_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $clock_port] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    puts "memory clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] taken off $clock_port"
+  }
+  return $pins
+}
+
+# Nets of the buffer tree below a port, not through clock gates, as
+# {net driver_pin_name} pairs; the port's own net has no driver pin.
+proc clock_tree_nets {clock_port} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $clock_port] getNet]
+  set found [list [list $start {}]]
+  set queue [list $start]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found [list [$output getNet] "[$inst getName]/[[$output getMTerm] getName]"]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Rising-edge clock arrival at a pin in one scene, midway between early and
+# late, in ps; empty where the clock does not reach it rising.
+proc clock_arrival_at {pin_name clock scene} {
+  sta::with_output_to_variable report [list report_arrival -scene $scene -digits 3 [get_pins $pin_name]]
+  foreach line [split $report "\n"] {
+    if {[regexp "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" [string trim $line] -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return {}
+}
+
+# Arrivals of the clock at the registers' clock pins, macros left out:
+# dict of scene -> {pin arrival ...}
+proc register_arrivals {clock scenes} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[is_block_pin $pin]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    foreach scene $scenes {
+      set time [clock_arrival_at $name $clock $scene]
+      if {$time ne {}} {
+        dict set arrivals $scene $name $time
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc is_block_pin {pin} {
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  expr {$master ne "NULL" && [$master isBlock]}
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Give each memory a clock buffer beside its clock pins, fed from the tree
+# net whose driver comes closest to the registers' mean arrival less the
+# lead and the buffer's own delay, among the nets with a pin within reach.
+# The memory clock pins load 25 fF each, so a leaf net with one more
+# pin on a long wire, or a small buffer, slowed the edge to 120 to 160 ps.
+proc attach_memory_clocks {memory_pins clock_port clock scene lead buffer_delay reach buffer_master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set arrivals [dict get [register_arrivals $clock [list $scene]] $scene]
+  set target [expr {[mean_of [dict values $arrivals]] - $lead - $buffer_delay}]
+  puts [format "memory clocks: register mean %.1f ps at %s, buffer input aimed at %.1f ps" \
+    [expr {$target + $lead + $buffer_delay}] $scene $target]
+
+  set candidates {}
+  foreach entry [clock_tree_nets $clock_port] {
+    lassign $entry net driver
+    set time [expr {$driver eq {} ? 0.0 : [clock_arrival_at $driver $clock $scene]}]
+    if {$time eq {}} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend points [list $x $y]
+      }
+    }
+    lappend candidates [list $net $time $points]
+  }
+
+  set by_memory [dict create]
+  foreach iterm $memory_pins {
+    dict lappend by_memory [$iterm getInst] $iterm
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  dict for {memory pins} $by_memory {
+    lassign [[lindex $pins 0] getAvgXY] ok x y
+    set best {}
+    set best_gap 1e9
+    foreach candidate $candidates {
+      lassign $candidate net time points
+      set near 0
+      foreach point $points {
+        lassign $point px py
+        if {abs($px - $x) + abs($py - $y) <= $reach * $units} {
+          set near 1
+          break
+        }
+      }
+      set gap [expr {abs($time - $target)}]
+      if {$near && $gap < $best_gap} {
+        set best $candidate
+        set best_gap $gap
+      }
+    }
+    if {$best eq {}} {
+      error "no clock tree net within $reach um of [$memory getName]"
+    }
+
+    set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$memory getName] _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm Y] connect $output
+    foreach iterm $pins {
+      $iterm connect $output
+    }
+    # Beside the pins, in the logic that the memory faces
+    set side [expr {[[$memory getBBox] xMin] + [[$memory getBBox] xMax] < 2 * $x ? 1 : -1}]
+    $buffer setLocation [expr {$x + $side * 3 * $units}] $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "memory clock %s fed by %s from %s (driver at %.1f ps)" [$memory getName] $name \
+      [[lindex $best 0] getName] [lindex $best 1]]
+  }
+}
+
+# Insertion delay, skew and the memories' lead at each scene, in ps
+proc report_clock_arrivals {clock scenes memory_pins} {
+  set arrivals [register_arrivals $clock $scenes]
+  foreach scene $scenes {
+    set times [dict values [dict get $arrivals $scene]]
+    set mean [mean_of $times]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "clock %s at %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f, farthest from mean %.1f" \
+      $clock $scene [llength $times] $low $high $mean [expr {$high - $low}] \
+      [expr {max($high - $mean, $mean - $low)}]]
+    foreach iterm $memory_pins {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set time [clock_arrival_at $name $clock $scene]
+      if {$time eq {}} {
+        error "the clock does not reach $name"
+      }
+      puts [format "  memory %s at %.1f ps, %.1f ps ahead of the mean" $name $time [expr {$mean - $time}]]
+    }
+  }
+}
+
+# Largest slew at any register or memory clock pin
+proc report_clock_pin_slew {clock} {
+  set worst 0.0
+  set worst_pin {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "clock %s: largest clock pin slew %.1f ps at %s" $clock $worst $worst_pin]
+}
+
+# The top's own registers against the partitions' registers, whose mean
+# arrival is the partition pin's plus the mean that its views give
+proc report_top_and_partition_arrivals {} {
+  report_clock_arrivals clk {ss ff} {}
+  set partitions [lsort [get_cells -filter "ref_name == port_correlator" *]]
+  foreach scene {ss ff} {
+    set file [open $::env(PARTITION_VIEWS)/port_correlator_$scene.clock]
+    if {![regexp {mean_register_arrival_ps ([-0-9.]+)} [read $file] -> inside]} {
+      error "no mean register arrival in the partition's $scene view"
+    }
+    close $file
+    set means {}
+    foreach partition $partitions {
+      set pin "[get_full_name $partition]/clk"
+      set arrival [clock_arrival_at $pin clk $scene]
+      if {$arrival eq {}} {
+        error "the clock does not reach $pin"
+      }
+      lappend means [expr {$arrival + $inside}]
+      puts [format "  partition %s at %s: pin %.1f ps, register mean %.1f ps" \
+        [get_full_name $partition] $scene $arrival [expr {$arrival + $inside}]]
+    }
+    puts [format "partitions at %s: register means %.1f to %.1f ps (%.1f ps behind the pin)" $scene \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $inside]
+  }
+}

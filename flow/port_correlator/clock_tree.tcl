@@ -1,0 +1,69 @@
+# port_correlator clock tree and repair at the slow and fast corners
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/clock.tcl
+source flow/common/report.tcl
+read_kit_corners
+read_db $::env(LAYOUT_BUILD)/7_detail_place.odb
+read_constraints $::env(LAYOUT_SDC)
+source $platform/setRC.tcl
+
+# Tree settings
+# Clock wires are priced on M5, where the tree's upper levels run, rather
+# than at the platform's estimate, which is about three times too resistive.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF?Qx4*}
+
+# Port buffers
+buffer_ports
+detailed_placement
+
+# Tree
+set memory_clock_pins [detach_memory_clocks clk]
+set clock_tree_options {
+  -root_buf BUFx24_ASAP7_75t_L
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+}
+set clock_skew_limit 30
+set clock_slew_limit 50
+layout_hook clock_tree_options
+clock_tree_synthesis {*}$clock_tree_options
+estimate_parasitics -placement
+
+# Memories on the tree
+# Each memory is aimed 60 ps ahead of the registers' mean, to cover its
+# 50 ps input hold and give the read path as much. The tree nets within
+# 40 um do not always reach that, and a wider reach pulled the registers
+# apart instead.
+attach_memory_clocks $memory_clock_pins clk clk ss 60 30 40 BUFx16f_ASAP7_75t_L
+detailed_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_arrivals clk {ss ff} $memory_clock_pins
+report_clock_pin_slew clk
+report_slack
+
+# Repair
+# The hold margin leaves room for the few picoseconds that flat timing
+# finds worse inside a partition than timing it alone.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+check_supply_grid
+
+estimate_parasitics -placement
+report_clock_arrivals clk {ss ff} $memory_clock_pins
+report_clock_pin_slew clk
+report_slack
+report_flavours_and_area
+
+write_stage $::env(LAYOUT_BUILD)/8_clock_tree
