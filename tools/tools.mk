@@ -8,8 +8,11 @@ SIGNOFF  ?= signoff
 TCLSH    ?= tclsh
 THREADS  ?= 4
 
-# A layout stage: one Tcl script, run to its end at a fixed thread count
+# A layout stage: one Tcl script, run to its end at a fixed thread count.
+# Steps that only this router offers are sourced from the hooks folder.
 PNR_RUN   = $(PNR) -exit -threads $(THREADS)
+LAYOUT_HOOKS ?= tools/hooks
+export LAYOUT_HOOKS
 
 # Threshold flavours for synthesis; SLVT is added only where timing fails
 SYNTH_VT ?= LVT RVT
