@@ -16,7 +16,11 @@ set core [at_mean_arrival clk]
 # die pin below, which leaves 517 ps for the first register here.
 set phy_inputs [get_ports {phy_data* phy_valid phy_start phy_end phy_time*}]
 set_input_delay {*}$core -max 396 $phy_inputs
-set_input_delay {*}$core -min 0 $phy_inputs
+# The lane's hold is timed at the top against the top's mean arrival, and
+# these registers can sit after it at the fast corner, with no cell of the
+# top's between the die pin and this pin. Holding the inputs 20 ps longer
+# puts the hold delay here, beside the pins, where the top has no rows.
+set_input_delay {*}$core -min -20 $phy_inputs
 
 # Pass-through
 # The top gives 423 ps in and 376 ps out, and its wire takes 30 ps from the

@@ -48,12 +48,15 @@ if {[llength $schedule_banks] != 2 || [llength $state_banks] != 2 || [llength $f
 
 set west_x $margin
 set east_x [expr {$margin + 50.0}]
+# A memory stacked on another stands 0.096 um (two M4 tracks) above it: its
+# lowest pin is 0.048 um from its edge, and the lower memory's obstruction
+# counts as wide metal, which needs 0.072 um of space.
 set placements [list \
   [lindex $schedule_banks 0] $west_x $margin MY \
-  [lindex $schedule_banks 1] $west_x [expr {$margin + 42.0}] MY \
-  [lindex $frame_buffer 0] $west_x [expr {$margin + 84.0}] MY \
+  [lindex $schedule_banks 1] $west_x [expr {$margin + 42.096}] MY \
+  [lindex $frame_buffer 0] $west_x [expr {$margin + 84.192}] MY \
   [lindex $state_banks 0] $east_x [expr {$margin + 28.08}] R0 \
-  [lindex $state_banks 1] $east_x [expr {$margin + 70.08}] R0]
+  [lindex $state_banks 1] $east_x [expr {$margin + 70.176}] R0]
 foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
