@@ -53,6 +53,16 @@ report_slack
 # finds worse inside a partition than timing it alone.
 repair_design
 repair_timing -setup -setup_margin 10
+
+# Scan enable
+# Case analysis holds scan_en in the functional constraints, so repair
+# leaves its net alone, yet the same net must meet its slew limit in shift
+# mode. It is repaired here with the case lifted, with a margin for the
+# routed wire.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
