@@ -59,9 +59,12 @@ model = ["sim/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# The SRAMs are inside the partitions, whose own runs give their power.
+# Each rail is fed from bumps on a 50 um pitch, one on every M9 strap of the
+# rail at y = 25, 75 and 125 um.
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
+sources.VDD = [["M9", 15.36, 25.0], ["M9", 15.36, 75.0], ["M9", 15.36, 125.0], ["M9", 65.36, 25.0], ["M9", 65.36, 75.0], ["M9", 65.36, 125.0], ["M9", 115.36, 25.0], ["M9", 115.36, 75.0], ["M9", 115.36, 125.0], ["M9", 165.36, 25.0], ["M9", 165.36, 75.0], ["M9", 165.36, 125.0], ["M9", 215.36, 25.0], ["M9", 215.36, 75.0], ["M9", 215.36, 125.0], ["M9", 265.36, 25.0], ["M9", 265.36, 75.0], ["M9", 265.36, 125.0], ["M9", 315.36, 25.0], ["M9", 315.36, 75.0], ["M9", 315.36, 125.0], ["M9", 365.36, 25.0], ["M9", 365.36, 75.0], ["M9", 365.36, 125.0], ["M9", 415.36, 25.0], ["M9", 415.36, 75.0], ["M9", 415.36, 125.0], ["M9", 465.36, 25.0], ["M9", 465.36, 75.0], ["M9", 465.36, 125.0], ["M9", 515.36, 25.0], ["M9", 515.36, 75.0], ["M9", 515.36, 125.0], ["M9", 565.36, 25.0], ["M9", 565.36, 75.0], ["M9", 565.36, 125.0], ["M9", 615.36, 25.0], ["M9", 615.36, 75.0], ["M9", 615.36, 125.0], ["M9", 665.36, 25.0], ["M9", 665.36, 75.0], ["M9", 665.36, 125.0], ["M9", 715.36, 25.0], ["M9", 715.36, 75.0], ["M9", 715.36, 125.0], ["M9", 765.36, 25.0], ["M9", 765.36, 75.0], ["M9", 765.36, 125.0]]
+sources.VSS = [["M9", 12.16, 25.0], ["M9", 12.16, 75.0], ["M9", 12.16, 125.0], ["M9", 62.16, 25.0], ["M9", 62.16, 75.0], ["M9", 62.16, 125.0], ["M9", 112.16, 25.0], ["M9", 112.16, 75.0], ["M9", 112.16, 125.0], ["M9", 162.16, 25.0], ["M9", 162.16, 75.0], ["M9", 162.16, 125.0], ["M9", 212.16, 25.0], ["M9", 212.16, 75.0], ["M9", 212.16, 125.0], ["M9", 262.16, 25.0], ["M9", 262.16, 75.0], ["M9", 262.16, 125.0], ["M9", 312.16, 25.0], ["M9", 312.16, 75.0], ["M9", 312.16, 125.0], ["M9", 362.16, 25.0], ["M9", 362.16, 75.0], ["M9", 362.16, 125.0], ["M9", 412.16, 25.0], ["M9", 412.16, 75.0], ["M9", 412.16, 125.0], ["M9", 462.16, 25.0], ["M9", 462.16, 75.0], ["M9", 462.16, 125.0], ["M9", 512.16, 25.0], ["M9", 512.16, 75.0], ["M9", 512.16, 125.0], ["M9", 562.16, 25.0], ["M9", 562.16, 75.0], ["M9", 562.16, 125.0], ["M9", 612.16, 25.0], ["M9", 612.16, 75.0], ["M9", 612.16, 125.0], ["M9", 662.16, 25.0], ["M9", 662.16, 75.0], ["M9", 662.16, 125.0], ["M9", 712.16, 25.0], ["M9", 712.16, 75.0], ["M9", 712.16, 125.0], ["M9", 762.16, 25.0], ["M9", 762.16, 75.0], ["M9", 762.16, 125.0]]
 
 # Resets
 [[crossing]]

@@ -27,7 +27,9 @@ set_input_delay {*}$core -min -20 $phy_inputs
 # north die pin and 20 ps to the south one. That leaves 460 ps into the flop
 # at mid-height and 517 ps out of it.
 set_input_delay {*}$core -max 453 [get_ports ds_in*]
-set_input_delay {*}$core -min 0 [get_ports ds_in*]
+# The same holds for the pass-through, whose north pins have no cell of the
+# top's in front of them either.
+set_input_delay {*}$core -min -20 [get_ports ds_in*]
 set_output_delay {*}$core -max 396 [get_ports ds_out*]
 set_output_delay {*}$core -min 0 [get_ports ds_out*]
 

@@ -76,10 +76,10 @@ puts "nets straight from a port to a partition, left as wires: $pass_nets"
 # Case analysis holds scan_en in the functional constraints, so repair
 # leaves its net alone. It is repaired here with the case lifted, because
 # the same net must meet its slew limit in shift mode.
-# A margin of 10% keeps its slowest clock-gate pin under the limit after
-# routing, which it missed by 3 ps without one.
+# A margin of 20% keeps its slowest pin under the limit after routing: the
+# partitions' scan_en pins allow only 300 ps, and with 10% they reached 338.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
