@@ -460,7 +460,7 @@ Each DBRu gives one report to the top.
 
 ``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output.
 
-The partition offers a report for one cycle. If ``dbru_ready`` is low in that cycle, the report is refused and the index is marked pending. While no new report is due and ``dbru_ready`` is high, the partition reports pending indexes again from their state words, lowest index first, with repeated set, BufOcc and crc_error from the state word, overlap 0 and missed from the state word. A report that is taken clears its pending mark. Reports of one index leave in the order of their state reads, so the last report of an index carries its newest BufOcc. The order of reports of different indexes is not defined.
+The partition offers a report for one cycle. If ``dbru_ready`` is low in that cycle, the report is refused and the index is marked pending. While no new report is due and ``dbru_ready`` is high, the partition reports pending indexes again from their state words, lowest index first, with repeated set, BufOcc and crc_error from the state word, overlap 0 and missed from the state word. A report that is taken clears its pending mark. Reports of one index leave in the order of their state reads, so the last report of an index carries its newest BufOcc. A repeated report whose state read was chosen while its index was pending may still leave after a newer report of the index has been taken and has cleared the mark; it then carries the newest state word, so the rule above still holds. The order of reports of different indexes is not defined.
 
 The top keeps a four-entry queue for each port and offers ``dbru_ready`` while it has two or more free entries. It merges the eight queues by round robin in two levels and sends one report a cycle at most. ``dbru_valid`` is a one-cycle pulse with no flow control.
 

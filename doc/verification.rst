@@ -24,13 +24,13 @@ The reference model
 ``port_model`` follows one partition cycle by cycle, in the order the specification gives, and keeps what each output stream must show.
 
 * Map writes are checked against the map written so far (index, start order, minimum grant), closed by ``bwmap_last`` or by the strobe, and taken by the strobe with the frame base of its cycle. A write that meets a closed bank in the cycles after a strobe is counted in ``map_errors``.
-* Taken grants form one queue in map order, and the window is its first four entries. A grant is checked for overlap with its predecessor in the same map when it enters the window.
+* Taken grants form one queue in map order, and the window is its first eight entries (``GRANT_LOOKAHEAD`` in this build). A grant is checked for overlap with its predecessor in the same map when it enters the window.
 * A burst is compared with every window grant that is not a continuation. The oldest match wins, older grants leave as missing, and an unmatched burst is late when a missing grant is left to claim and early otherwise. The head grant expires on PHY time (PON time less ``PHY_LATENCY``), at most one a cycle and never while a burst is in progress.
 * The walk through a burst decodes the burst header, steps through each allocation half by half, takes the DBRu, parses XGEM headers (HEC decode with correction), places each forwarded half in its output word and closes frames that an allocation end or ``phy_end`` cuts short.
 * Per-ID state words are updated once for every grant, in grant order, and every version of every word is kept with the cycle it was made in. Each DBRu gives one expected report.
 * ``correlator_model`` holds the configuration registers, ``STATE_SEL`` and the state word last read, and answers every register read with its expected data and ``apb_pslverr``.
 
-The HEC is computed bit by bit from the generator x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1 and the CRC-8 from x^8 + x^2 + x + 1, as the specification defines them. The stimulus uses the same functions to build good headers and then inverts one bit, the parity bit or two bits, and checks that the decoder gives the class it was built for.
+The HEC is computed bit by bit from the generator x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1 and the CRC-8 from x^8 + x^2 + x + 1, as the specification defines them. The stimulus uses the same functions to build good headers and then inverts one bit (a chosen one or a random one), the parity bit or two bits, and checks that the decoder gives the class it was built for.
 
 Checkers
 --------
@@ -44,17 +44,17 @@ Checkers
    * - ``frame_``
      - Every word taken (``frame_valid`` and ``frame_ready``) must be the next expected word of its port: data of every half that belongs to a forwarded frame, both ``frame_sop`` and ``frame_eop`` bits, ``frame_error`` and, with a ``frame_sop`` bit, ``frame_alloc_id``. Halves that carry no frame are not compared. While ``frame_valid`` is high and ``frame_ready`` low, every output of the port must hold.
    * - ``dbru_``
-     - A new report (``repeated`` clear) must equal an expected report of its port and index, and reports of one index must leave in order. A repeated report must carry the BufOcc, CRC error and missed bits of one version of its state word, made at or after its last report, with overlap clear, and its index must have a report that was not seen. At the end every index must have shown its newest BufOcc.
+     - A new report (``repeated`` clear) must equal an expected report of its port and index, and reports of one index must leave in order. A repeated report must carry the BufOcc, CRC error and missed bits of one version of its state word, made at or after its last report, with overlap clear, and its index must have a report that was not seen. Each such report allows one repeat. At the end every index must have shown its newest BufOcc.
    * - status counters
-     - Each read over APB must equal the model's count since the last read. ``dbru_refused`` must equal the number of new reports that were never seen. Counters are read only when traffic has settled, so the count cannot depend on the cycle of the read.
+     - A read after traffic has settled must equal the model's count since the last such read, less what was read in between. ``dbru_refused`` must equal the number of new reports that were never seen. The ``random`` runs also read the counters while traffic flows, and there only the sum of the reads is known, because an event may fall before or after the read. A counter that misses a clear or loses an event makes the sum wrong.
    * - state words
-     - A ``STATE_SEL`` read must return a version of the word that was current at some cycle between 16 cycles before the access started and the cycle it ended.
+     - A ``STATE_SEL`` read must return a version of the word that was current at some cycle between 16 cycles before the access started and the cycle it ended. At the end of ``random`` and ``depth`` each port has one even and one odd index read, chosen among the words with the most updates, a nonzero overlap count first and a nonzero missing count next.
    * - registers
      - Read data and ``apb_pslverr`` of every access, including writes to read-only registers, unused addresses and bits that read zero.
    * - ``bwmap_ready``
-     - Low from the cycle after a write with ``bwmap_last`` up to the next strobe. Never high while both banks hold grants, except in the cycles just after a strobe closed an open map.
+     - Low from the cycle after a write with ``bwmap_last`` up to the next strobe. Never high while both banks hold grants, except in the cycles just after a strobe closed an open map. High once the port has had no closed map and no grant for 64 cycles, plus two cycles for each grant of its last busy spell, because the state updates of missing grants can hold the window for up to two cycles each.
    * - reset
-     - ``frame_valid``, ``dbru_valid`` and ``bwmap_ready`` low while ``rst_n`` is low (from the second falling edge after it falls), and every ``bwmap_ready`` bit high at most 270 cycles after ``rst_n`` rises.
+     - ``frame_valid``, ``dbru_valid`` and ``bwmap_ready`` low while ``rst_n`` is low (from the second falling edge after it falls), and every ``bwmap_ready`` bit high at most 270 cycles after ``rst_n`` rises. ``frame_valid`` and ``dbru_valid`` also stay low from the rise of ``rst_n`` until every ``bwmap_ready`` bit is high, because the reset emptied every buffer and no word has been driven since.
    * - ``ds_out``
      - Equal to ``ds_in`` of the cycle before, in every cycle and through every reset.
 
@@ -76,7 +76,7 @@ Assertions
 
 Two assertions are in the bench. Both are immediate assertions, and a failure of either makes the run end in ``BENCH FAIL``.
 
-The first holds every uncontended DBRu report to 8 cycles. For each new report the model records the cycle in which the design sampled its word at the ``phy_`` pins. Nine cycles later the bench decides whether the report was uncontended: no other DBRu word on any lane within 8 cycles of it, no other report at ``dbru_`` in that span, and no refused report anywhere that could still be repeated. An uncontended report must then have been seen at ``dbru_`` at most 8 cycles after its word (``dbru_ latency`` in the message). The runs ``window``, ``dbru``, ``workload`` and ``random`` each check some uncontended reports, and ``window`` and ``dbru`` fail if none was checked.
+The first holds every uncontended DBRu report to 8 cycles. For each new report the model records the cycle in which the design sampled its word at the ``phy_`` pins. Nine cycles later the bench decides whether the report was uncontended: no other DBRu word on any lane within 8 cycles of it, no other report at ``dbru_`` in that span, and no refused report anywhere that could still be repeated. An uncontended report must then have been seen at ``dbru_`` at most 8 cycles after its word (``dbru_ latency`` in the message). The runs ``window``, ``dbru``, ``workload`` and ``random`` each check some uncontended reports. ``window`` fails if none was checked, and ``dbru`` fails unless all 32 of its isolated reports (four on each port) were checked.
 
 The second shows that the arrival compare and the window advance complete in one cycle. In run ``window``, port 4 gets 24 grants of two words, two slots apart, each with a DBRu and its own index, and 24 bursts of one word each (``phy_start`` and ``phy_end`` in the same word) on 24 consecutive cycles, stamped at the grants' start times. With a guard of 4 slots every burst lies inside the bounds of the grants up to two places before and after its own. If the window has not dropped the grant matched in the cycle before, the next burst matches that grant again or a later one, so a grant is counted missing, a burst early, or a report carries the wrong index. A window that compares and advances in one cycle matches every burst to its own grant. The run asserts 24 matched bursts, no missing grant and no early burst on port 4, and the model checks each report's index and BufOcc. One-word bursts are the only way to start a burst in every cycle. Each is short, so the run also expects 24 in ``bursts_short``.
 
@@ -116,21 +116,25 @@ Runs
      - That the kept entries serve bursts and the dropped ones do not.
      - Map collisions, registers
    * - ``dbru``
-     - Eight ports with 20 back-to-back two-word DBRu grants each, three times over the same indexes. One index updated every other cycle while ``STATE_SEL`` reads it, and isolated DBRus.
-     - Newest BufOcc of every index, refusals seen, first assertion.
+     - Eight ports with 20 back-to-back grants of two and three words each, three times over the same indexes. Two grants in three carry a DBRu, some fail their CRC, and the grant without one shares its index with the DBRu grant before it. The first round keeps every port to even indexes, the second to odd ones, so the updates of the grants without a DBRu meet the DBRu reads and the repeated reports of their own bank. One index updated every other cycle while ``STATE_SEL`` reads it, and four isolated DBRus on each port.
+     - Newest BufOcc of every index, refusals seen, first assertion on every port.
      - R7, refused then newer report, state read against updates
    * - ``reset_core``
-     - ``rst_n`` for 4 cycles in mid-traffic, with a ``STATE_SEL`` access waiting through it, and a burst and a map write in the first cycle after the clear. Later ``rst_n`` and ``presetn`` together at their minimum lengths, from random traffic.
+     - ``rst_n`` for 4 cycles in mid-traffic, with a ``STATE_SEL`` access waiting through it, and a burst and a map write in the first cycle after the clear. ``frame_ready`` is low from a cycle in which port 0 has frame words on their way until well after the core is out of reset, so a word held at the reset would still be there to leave. Later ``rst_n`` and ``presetn`` together at their minimum lengths, from random traffic.
      - The access completes with a cleared word, the burst is counted and the map write serves a burst.
      - R6, core reset
    * - ``reset_apb``
      - ``GUARD`` 6 with bursts five and six slots off their grants, and ``presetn`` for 2 ``pclk`` cycles in mid-traffic with an access in the first ``pclk`` cycle after. Then ``presetn`` started in each ``pclk`` cycle of a ``STATE_SEL`` write, and ``rst_n`` started in each ``clk`` cycle of one.
      - Classification and counters unchanged by ``presetn``. ``STATE_SEL`` takes the old or the new value, with a state word to match.
      - R8, APB reset, resets across a transfer
-   * - ``random +seed=1``
-     - Four frames of random grants, continuations, missing grants, early bursts, header errors, CRC errors, short bursts, trailing words and ``frame_ready`` gaps, with ``FEC_RATIO`` 0 or 16.
-     - A state word.
-     - The rules above in combination
+   * - ``random +seed=1``, ``random +seed=2``
+     - Four frames of random grants, continuations, missing grants, early bursts, header errors, CRC errors, short bursts, trailing words and ``frame_ready`` gaps, with ``FEC_RATIO`` 0 or 16. Each port makes its own choices, and the first burst of each port and frame takes one of five cases in turn (missing grant, burst header error, short burst, trailing words, XGEM header error), so that over the two seeds every port meets each of them. The status counters are read while the traffic flows.
+     - Sums of the counter reads. Two state words a port.
+     - The rules above in combination, on every port
+   * - ``depth``
+     - On every port, a match at each window position 0 to 7, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Last, port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read.
+     - Two state words a port, including the saturated count.
+     - Window depth, HEC correction at every position, bank start after a strobe, saturation of the overlap count
 
 Checks seen failing
 -------------------
@@ -177,24 +181,96 @@ Every checker was seen to fail on a bad input. For most of them the design under
    * - a frame buffer that never fills, and no refusals
      - ``stall``, ``dbru``
      - the run did not reach its case (no halves lost, no report refused)
+   * - port 4's ``bwmap_ready`` falling at every port's ``bwmap_last``
+     - ``window``
+     - ``port 4``: bwmap_ready low though the port has had an open bank and no grant for 224 cycles
+   * - a partition's ``frame_valid`` kept through ``rst_n``
+     - ``reset_core``
+     - frame_valid 10101101 dbru_valid 0 after rst_n rose and before the core is out of reset
+   * - a read of counter 0 of port 7 that does not clear it
+     - ``random +seed=2``
+     - ``stat port 7 bursts_matched``: expected 7, read 11
+   * - a saturated overlap count written back as 4,087 by the DBRu path
+     - ``depth``
+     - ``state port 0 index 402``: read 0004ffc0503c0978, expected 0004fff0503c0978
+   * - a zero remainder found in the burst header whenever the remainder is x^2
+     - ``depth``
+     - ``stat port 1 hec_uncorrectable``: expected 40, read 39
+   * - a parked state write that writes a word made from the bank's last read instead of the parked word
+     - ``dbru``
+     - ``dbru_ port 0``: repeated report matches no refused report and state word
 
-The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``.
+The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``. The last six rows were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number.
+
+Mutant check
+------------
+
+Sign-off's mutant check was run at both levels (``signoff run signoff/NAME.toml --only mutants``), first with the eleven runs and then with the twelve runs of this page, with ``+test=depth`` added to the plusargs of both design files. The partition is tested where it stands in the top's bench. A mutant counts as caught when any run fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level and draw
+     - eleven runs
+     - twelve runs
+     - needed
+   * - top, all modules
+     - 22 of 30
+     - 27 of 30
+     - 26
+   * - top, control logic
+     - 15 of 20
+     - 19 of 20
+     - 14
+   * - partition, all modules
+     - 24 of 30
+     - 30 of 30
+     - 26
+   * - partition, control logic
+     - 16 of 20
+     - 18 of 20
+     - 14
+
+Most of the mutants caught only by the twelve runs sit in a port or a window entry that the eleven runs never drove into the case: a CRC failure read for a later window entry, a continuation taken from a deep entry, HEC correction at a given bit and alignment, a saturated count, a parked state write, a state read that meets a queued update, and a bank that starts long after its strobe. The survivors below change nothing that the specification fixes at the ports, and no test at the ports can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant
+     - why no test at the ports catches it
+   * - top: clock gate enable of status counter 4 of port 4 stuck at 1
+     - With the gate always open, the counter loads its own value whenever no event and no clear is due, so no output changes. Sign-off's proof did not finish in its time on the full design.
+   * - top: first flop of the ``pclk`` reset synchronizer never reset
+     - After ``presetn`` the APB side leaves reset one ``pclk`` cycle earlier. Only the number of cycles before the first access completes changes, and the specification gives no APB latency.
+   * - top: ``state_ack`` of port 4 without its reset
+     - The top's logic enters and leaves reset one edge before the partitions. ``state_ack`` can differ only in the first cycle of the partition's reset, when the top is already in reset and ignores it.
+   * - top: port 6 takes non-first words as first words for the DBRu read
+     - The speculative state read for a DBRu in a burst's first word is never issued, so the report takes the repeated read and leaves one cycle later. The isolated reports of run ``dbru`` then leave 7 cycles after their word instead of 6, within the specification's 8.
+   * - partition: window entry 4 never taken as the oldest candidate
+     - The same as the previous row, for a burst whose oldest candidate sits in entry 4.
+   * - partition: the first-live search ignoring entries 0 and 1 from entry 3 on
+     - Entries that are not live always form a prefix of the occupied entries, because a match takes its grant and every older one, expiry takes the head, a continuation takes the first live entry and refills go to the end. The changed term therefore never matters.
 
 Run time
 --------
 
-The eleven runs (``random`` with seeds 1 and 2) took 29 seconds together on the RTL, one after another, built by the simulator with its default optimization. ``reset_apb`` is the longest (6 s, 42,000 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear), then ``long_alloc`` (4 s, 30,500 cycles). Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
+The twelve runs (``random`` with seeds 1 and 2) took 22.7 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only bench``), one after another. ``reset_apb`` is the longest (4.0 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear), then ``long_alloc`` (3.4 s, 30,531 cycles) and ``depth`` (3.1 s, 22,824 cycles). In the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, the same runs took 32.6 seconds together. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
 
 What is not checked
 -------------------
 
 * Scan and ``test_mode`` are held at 0. The scan shift simulation is a separate script.
 * ``ds_out`` is checked for its value one cycle later. A path with no register at all would also pass.
-* The cycle at which a status counter counts an event is not checked, because counters are read only when traffic has settled.
+* The cycle at which a status counter counts an event is not checked. Reads while traffic flows are checked only through their sum.
 * The exact cycle of an expiry is not checked, only its outcome, for the reason given above.
 * A read of a state word that meets an update on its bank is checked against every version current during the access, because the bench does not know the cycle in which the read was served.
 * The buffer depth is checked only as far as some halves must be lost when ``frame_ready`` stays low for 400 cycles of arriving words.
-* No run reaches the saturation of a status counter (65535) or of a missing or overlap count (4095).
+* Run ``depth`` takes the overlap count of one even index of port 0 past 4,095, through the DBRu path only. No run reaches the saturation of a missing count, of an overlap count through grants without a DBRu, or of a status counter (65,535).
+* The DBRu report bound is checked only at the top, as 8 cycles for an uncontended report. The partition's own bound of 4 cycles is not visible at the top's pins, so a report that leaves one cycle later than the design's usual path but within 8 cycles passes.
+* ``bwmap_ready`` is required high only once a port has had no grant for the time given in the checker table. A port whose ``bwmap_ready`` rises late within that time passes.
+* The window is filled to its depth with matches at each position, but a burst that needs a grant in the window while older grants of the same burst of matches are still leaving it is not driven. The model expects the window to hold the next eight grants at every cycle.
 * The lane has no flow control, so ``port_gbps`` counts the words driven in the window. It shows that the design kept up only together with the checkers, which compare every forwarded half at ``frame_`` and find no frame cut or dropped in that run.
 * A map write that meets a closed bank after a strobe can happen only while ``bwmap_ready`` still shows high at the pins. Run ``map`` drives such writes, and how many of them the design takes depends on how late its ``bwmap_ready`` falls.
 * Reports that meet another report within 8 cycles are checked for value and order, not for latency.
@@ -209,8 +285,9 @@ The specification leaves the following open. The bench keeps clear of each case,
 * Whether a strobe after a map whose writes were all dropped counts in ``frames_without_map``.
 * ``phy_start`` inside a burst, with no ``phy_end`` before it.
 
-The bench also reads the specification in three places where it could be read another way.
+The bench also reads the specification in four places where it could be read another way.
 
 * The HEC parity ``p`` covers the whole header, including its parity bit.
 * A burst overlap marks only the grant the burst matched, not its continuations.
 * A repeated report is offered only while ``dbru_ready`` is high, so it is never refused and ``dbru_refused`` counts new reports only.
+* A repeated report whose index was pending when its state read was chosen may still leave after a new report of the same index was taken. The design does this in run ``dbru``, and the repeat then carries the newest state word. The bench accepts one such repeat for each refused report.

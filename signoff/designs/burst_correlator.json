@@ -13,7 +13,7 @@
     "files": ["model/burst_correlator_model_pkg.sv", "tb/burst_correlator_tb_pkg.sv", "tb/burst_correlator_tb.sv"],
     "inc": ["tb"],
     "plusargs": ["+test=workload", "+test=window", "+test=frames", "+test=stall", "+test=long_alloc",
-                 "+test=map", "+test=dbru", "+test=reset_core", "+test=reset_apb", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=map", "+test=dbru", "+test=reset_core", "+test=reset_apb", "+test=random +seed=1", "+test=random +seed=2", "+test=depth"]
   },
   "spec": "doc/interface.rst",
   "model": "model/burst_correlator_model_pkg.sv",

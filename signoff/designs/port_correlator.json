@@ -10,7 +10,7 @@
     "inc": ["tb"],
     "instance": "dut.u_port0",
     "plusargs": ["+test=workload", "+test=window", "+test=frames", "+test=stall", "+test=long_alloc",
-                 "+test=map", "+test=dbru", "+test=reset_core", "+test=reset_apb", "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=map", "+test=dbru", "+test=reset_core", "+test=reset_apb", "+test=random +seed=1", "+test=random +seed=2", "+test=depth"]
   },
   "spec": "doc/interface.rst",
   "model": "model/burst_correlator_model_pkg.sv",
