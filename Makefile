@@ -45,16 +45,30 @@ ci: function-port function-top $(CI_LAYOUT) equiv-port early-port early-top
 # views, for the top, and for the project's own checks.
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
-SIGNOFF_CHECKS ?= check-floorplan
+SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan
 
+# The own checks read the routed layouts and the final netlists. Flat
+# timing reads the top's parasitics as sign-off extracts them, so it runs
+# after the top's sign-off.
+FINAL_LAYOUT = CHECK_PORT_DEF=build/port_correlator/11_finish.def \
+  CHECK_TOP_DEF=build/burst_correlator/11_finish.def \
+  CHECK_PORT_NETLIST=build/port_correlator/views/port_correlator.v \
+  CHECK_TOP_NETLIST=build/burst_correlator/11_finish.v \
+  FLAT_PORT_SPEF=build/port_correlator/views/port_correlator.spef \
+  FLAT_TOP_SPEF=build/signoff/burst_correlator/parasitics/SS.spef
+
+# Every step runs, and the target fails if any of them failed.
 signoff:
 	$(MAKE) synth-port
 	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
 	$(MAKE) synth-top
 	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
-	$(MAKE) $(SIGNOFF_CHECKS)
-	$(SIGNOFF) run signoff/port_correlator.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/burst_correlator.toml -j $(THREADS)
+	status=0; \
+	$(MAKE) $(SIGNOFF_CHECKS) $(FINAL_LAYOUT) || status=1; \
+	$(SIGNOFF) run signoff/port_correlator.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/burst_correlator.toml -j $(THREADS) || status=1; \
+	$(MAKE) check-flat $(FINAL_LAYOUT) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) signoff)
