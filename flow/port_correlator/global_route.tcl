@@ -25,6 +25,14 @@ report_slack
 # Repair on routed estimates
 global_route -start_incremental
 repair_design
+
+# scan_en again, with the case lifted, now that its wires are known: from
+# placement estimates it looked clean, yet eleven of its pins reached
+# 360 ps after routing against the 320 ps limit.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
