@@ -133,3 +133,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 16.5% of the band
+   * - ``port_signoff_1``
+     - partition
+     - whole sign-off
+     - +45.4
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 57.0%
