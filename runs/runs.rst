@@ -142,3 +142,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 57.0%
+   * - ``flat_1``
+     - both, flat
+     - flat timing with parasitics
+     - +35.8
+     - 0
+     - +6.3
+     - 
+     - 
+     - 

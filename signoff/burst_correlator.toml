@@ -61,10 +61,11 @@ model = ["sim/models/fakeregfile_128x64.v"]
 
 # The SRAMs are inside the partitions, whose own runs give their power.
 # Each rail is fed from bumps on a 50 um pitch, one on every M9 strap of the
-# rail at y = 25, 75 and 125 um.
+# rail at y = 25, 75 and 125 um. A bump's pad covers about 16 um of its
+# strap, so each bump feeds four points 4 um apart along it.
 [power]
-sources.VDD = [["M9", 15.36, 25.0], ["M9", 15.36, 75.0], ["M9", 15.36, 125.0], ["M9", 65.36, 25.0], ["M9", 65.36, 75.0], ["M9", 65.36, 125.0], ["M9", 115.36, 25.0], ["M9", 115.36, 75.0], ["M9", 115.36, 125.0], ["M9", 165.36, 25.0], ["M9", 165.36, 75.0], ["M9", 165.36, 125.0], ["M9", 215.36, 25.0], ["M9", 215.36, 75.0], ["M9", 215.36, 125.0], ["M9", 265.36, 25.0], ["M9", 265.36, 75.0], ["M9", 265.36, 125.0], ["M9", 315.36, 25.0], ["M9", 315.36, 75.0], ["M9", 315.36, 125.0], ["M9", 365.36, 25.0], ["M9", 365.36, 75.0], ["M9", 365.36, 125.0], ["M9", 415.36, 25.0], ["M9", 415.36, 75.0], ["M9", 415.36, 125.0], ["M9", 465.36, 25.0], ["M9", 465.36, 75.0], ["M9", 465.36, 125.0], ["M9", 515.36, 25.0], ["M9", 515.36, 75.0], ["M9", 515.36, 125.0], ["M9", 565.36, 25.0], ["M9", 565.36, 75.0], ["M9", 565.36, 125.0], ["M9", 615.36, 25.0], ["M9", 615.36, 75.0], ["M9", 615.36, 125.0], ["M9", 665.36, 25.0], ["M9", 665.36, 75.0], ["M9", 665.36, 125.0], ["M9", 715.36, 25.0], ["M9", 715.36, 75.0], ["M9", 715.36, 125.0], ["M9", 765.36, 25.0], ["M9", 765.36, 75.0], ["M9", 765.36, 125.0]]
-sources.VSS = [["M9", 12.16, 25.0], ["M9", 12.16, 75.0], ["M9", 12.16, 125.0], ["M9", 62.16, 25.0], ["M9", 62.16, 75.0], ["M9", 62.16, 125.0], ["M9", 112.16, 25.0], ["M9", 112.16, 75.0], ["M9", 112.16, 125.0], ["M9", 162.16, 25.0], ["M9", 162.16, 75.0], ["M9", 162.16, 125.0], ["M9", 212.16, 25.0], ["M9", 212.16, 75.0], ["M9", 212.16, 125.0], ["M9", 262.16, 25.0], ["M9", 262.16, 75.0], ["M9", 262.16, 125.0], ["M9", 312.16, 25.0], ["M9", 312.16, 75.0], ["M9", 312.16, 125.0], ["M9", 362.16, 25.0], ["M9", 362.16, 75.0], ["M9", 362.16, 125.0], ["M9", 412.16, 25.0], ["M9", 412.16, 75.0], ["M9", 412.16, 125.0], ["M9", 462.16, 25.0], ["M9", 462.16, 75.0], ["M9", 462.16, 125.0], ["M9", 512.16, 25.0], ["M9", 512.16, 75.0], ["M9", 512.16, 125.0], ["M9", 562.16, 25.0], ["M9", 562.16, 75.0], ["M9", 562.16, 125.0], ["M9", 612.16, 25.0], ["M9", 612.16, 75.0], ["M9", 612.16, 125.0], ["M9", 662.16, 25.0], ["M9", 662.16, 75.0], ["M9", 662.16, 125.0], ["M9", 712.16, 25.0], ["M9", 712.16, 75.0], ["M9", 712.16, 125.0], ["M9", 762.16, 25.0], ["M9", 762.16, 75.0], ["M9", 762.16, 125.0]]
+sources.VDD = [["M9", 15.36, 19.0], ["M9", 15.36, 23.0], ["M9", 15.36, 27.0], ["M9", 15.36, 31.0], ["M9", 15.36, 69.0], ["M9", 15.36, 73.0], ["M9", 15.36, 77.0], ["M9", 15.36, 81.0], ["M9", 15.36, 119.0], ["M9", 15.36, 123.0], ["M9", 15.36, 127.0], ["M9", 15.36, 131.0], ["M9", 65.36, 19.0], ["M9", 65.36, 23.0], ["M9", 65.36, 27.0], ["M9", 65.36, 31.0], ["M9", 65.36, 69.0], ["M9", 65.36, 73.0], ["M9", 65.36, 77.0], ["M9", 65.36, 81.0], ["M9", 65.36, 119.0], ["M9", 65.36, 123.0], ["M9", 65.36, 127.0], ["M9", 65.36, 131.0], ["M9", 115.36, 19.0], ["M9", 115.36, 23.0], ["M9", 115.36, 27.0], ["M9", 115.36, 31.0], ["M9", 115.36, 69.0], ["M9", 115.36, 73.0], ["M9", 115.36, 77.0], ["M9", 115.36, 81.0], ["M9", 115.36, 119.0], ["M9", 115.36, 123.0], ["M9", 115.36, 127.0], ["M9", 115.36, 131.0], ["M9", 165.36, 19.0], ["M9", 165.36, 23.0], ["M9", 165.36, 27.0], ["M9", 165.36, 31.0], ["M9", 165.36, 69.0], ["M9", 165.36, 73.0], ["M9", 165.36, 77.0], ["M9", 165.36, 81.0], ["M9", 165.36, 119.0], ["M9", 165.36, 123.0], ["M9", 165.36, 127.0], ["M9", 165.36, 131.0], ["M9", 215.36, 19.0], ["M9", 215.36, 23.0], ["M9", 215.36, 27.0], ["M9", 215.36, 31.0], ["M9", 215.36, 69.0], ["M9", 215.36, 73.0], ["M9", 215.36, 77.0], ["M9", 215.36, 81.0], ["M9", 215.36, 119.0], ["M9", 215.36, 123.0], ["M9", 215.36, 127.0], ["M9", 215.36, 131.0], ["M9", 265.36, 19.0], ["M9", 265.36, 23.0], ["M9", 265.36, 27.0], ["M9", 265.36, 31.0], ["M9", 265.36, 69.0], ["M9", 265.36, 73.0], ["M9", 265.36, 77.0], ["M9", 265.36, 81.0], ["M9", 265.36, 119.0], ["M9", 265.36, 123.0], ["M9", 265.36, 127.0], ["M9", 265.36, 131.0], ["M9", 315.36, 19.0], ["M9", 315.36, 23.0], ["M9", 315.36, 27.0], ["M9", 315.36, 31.0], ["M9", 315.36, 69.0], ["M9", 315.36, 73.0], ["M9", 315.36, 77.0], ["M9", 315.36, 81.0], ["M9", 315.36, 119.0], ["M9", 315.36, 123.0], ["M9", 315.36, 127.0], ["M9", 315.36, 131.0], ["M9", 365.36, 19.0], ["M9", 365.36, 23.0], ["M9", 365.36, 27.0], ["M9", 365.36, 31.0], ["M9", 365.36, 69.0], ["M9", 365.36, 73.0], ["M9", 365.36, 77.0], ["M9", 365.36, 81.0], ["M9", 365.36, 119.0], ["M9", 365.36, 123.0], ["M9", 365.36, 127.0], ["M9", 365.36, 131.0], ["M9", 415.36, 19.0], ["M9", 415.36, 23.0], ["M9", 415.36, 27.0], ["M9", 415.36, 31.0], ["M9", 415.36, 69.0], ["M9", 415.36, 73.0], ["M9", 415.36, 77.0], ["M9", 415.36, 81.0], ["M9", 415.36, 119.0], ["M9", 415.36, 123.0], ["M9", 415.36, 127.0], ["M9", 415.36, 131.0], ["M9", 465.36, 19.0], ["M9", 465.36, 23.0], ["M9", 465.36, 27.0], ["M9", 465.36, 31.0], ["M9", 465.36, 69.0], ["M9", 465.36, 73.0], ["M9", 465.36, 77.0], ["M9", 465.36, 81.0], ["M9", 465.36, 119.0], ["M9", 465.36, 123.0], ["M9", 465.36, 127.0], ["M9", 465.36, 131.0], ["M9", 515.36, 19.0], ["M9", 515.36, 23.0], ["M9", 515.36, 27.0], ["M9", 515.36, 31.0], ["M9", 515.36, 69.0], ["M9", 515.36, 73.0], ["M9", 515.36, 77.0], ["M9", 515.36, 81.0], ["M9", 515.36, 119.0], ["M9", 515.36, 123.0], ["M9", 515.36, 127.0], ["M9", 515.36, 131.0], ["M9", 565.36, 19.0], ["M9", 565.36, 23.0], ["M9", 565.36, 27.0], ["M9", 565.36, 31.0], ["M9", 565.36, 69.0], ["M9", 565.36, 73.0], ["M9", 565.36, 77.0], ["M9", 565.36, 81.0], ["M9", 565.36, 119.0], ["M9", 565.36, 123.0], ["M9", 565.36, 127.0], ["M9", 565.36, 131.0], ["M9", 615.36, 19.0], ["M9", 615.36, 23.0], ["M9", 615.36, 27.0], ["M9", 615.36, 31.0], ["M9", 615.36, 69.0], ["M9", 615.36, 73.0], ["M9", 615.36, 77.0], ["M9", 615.36, 81.0], ["M9", 615.36, 119.0], ["M9", 615.36, 123.0], ["M9", 615.36, 127.0], ["M9", 615.36, 131.0], ["M9", 665.36, 19.0], ["M9", 665.36, 23.0], ["M9", 665.36, 27.0], ["M9", 665.36, 31.0], ["M9", 665.36, 69.0], ["M9", 665.36, 73.0], ["M9", 665.36, 77.0], ["M9", 665.36, 81.0], ["M9", 665.36, 119.0], ["M9", 665.36, 123.0], ["M9", 665.36, 127.0], ["M9", 665.36, 131.0], ["M9", 715.36, 19.0], ["M9", 715.36, 23.0], ["M9", 715.36, 27.0], ["M9", 715.36, 31.0], ["M9", 715.36, 69.0], ["M9", 715.36, 73.0], ["M9", 715.36, 77.0], ["M9", 715.36, 81.0], ["M9", 715.36, 119.0], ["M9", 715.36, 123.0], ["M9", 715.36, 127.0], ["M9", 715.36, 131.0], ["M9", 765.36, 19.0], ["M9", 765.36, 23.0], ["M9", 765.36, 27.0], ["M9", 765.36, 31.0], ["M9", 765.36, 69.0], ["M9", 765.36, 73.0], ["M9", 765.36, 77.0], ["M9", 765.36, 81.0], ["M9", 765.36, 119.0], ["M9", 765.36, 123.0], ["M9", 765.36, 127.0], ["M9", 765.36, 131.0]]
+sources.VSS = [["M9", 12.16, 19.0], ["M9", 12.16, 23.0], ["M9", 12.16, 27.0], ["M9", 12.16, 31.0], ["M9", 12.16, 69.0], ["M9", 12.16, 73.0], ["M9", 12.16, 77.0], ["M9", 12.16, 81.0], ["M9", 12.16, 119.0], ["M9", 12.16, 123.0], ["M9", 12.16, 127.0], ["M9", 12.16, 131.0], ["M9", 62.16, 19.0], ["M9", 62.16, 23.0], ["M9", 62.16, 27.0], ["M9", 62.16, 31.0], ["M9", 62.16, 69.0], ["M9", 62.16, 73.0], ["M9", 62.16, 77.0], ["M9", 62.16, 81.0], ["M9", 62.16, 119.0], ["M9", 62.16, 123.0], ["M9", 62.16, 127.0], ["M9", 62.16, 131.0], ["M9", 112.16, 19.0], ["M9", 112.16, 23.0], ["M9", 112.16, 27.0], ["M9", 112.16, 31.0], ["M9", 112.16, 69.0], ["M9", 112.16, 73.0], ["M9", 112.16, 77.0], ["M9", 112.16, 81.0], ["M9", 112.16, 119.0], ["M9", 112.16, 123.0], ["M9", 112.16, 127.0], ["M9", 112.16, 131.0], ["M9", 162.16, 19.0], ["M9", 162.16, 23.0], ["M9", 162.16, 27.0], ["M9", 162.16, 31.0], ["M9", 162.16, 69.0], ["M9", 162.16, 73.0], ["M9", 162.16, 77.0], ["M9", 162.16, 81.0], ["M9", 162.16, 119.0], ["M9", 162.16, 123.0], ["M9", 162.16, 127.0], ["M9", 162.16, 131.0], ["M9", 212.16, 19.0], ["M9", 212.16, 23.0], ["M9", 212.16, 27.0], ["M9", 212.16, 31.0], ["M9", 212.16, 69.0], ["M9", 212.16, 73.0], ["M9", 212.16, 77.0], ["M9", 212.16, 81.0], ["M9", 212.16, 119.0], ["M9", 212.16, 123.0], ["M9", 212.16, 127.0], ["M9", 212.16, 131.0], ["M9", 262.16, 19.0], ["M9", 262.16, 23.0], ["M9", 262.16, 27.0], ["M9", 262.16, 31.0], ["M9", 262.16, 69.0], ["M9", 262.16, 73.0], ["M9", 262.16, 77.0], ["M9", 262.16, 81.0], ["M9", 262.16, 119.0], ["M9", 262.16, 123.0], ["M9", 262.16, 127.0], ["M9", 262.16, 131.0], ["M9", 312.16, 19.0], ["M9", 312.16, 23.0], ["M9", 312.16, 27.0], ["M9", 312.16, 31.0], ["M9", 312.16, 69.0], ["M9", 312.16, 73.0], ["M9", 312.16, 77.0], ["M9", 312.16, 81.0], ["M9", 312.16, 119.0], ["M9", 312.16, 123.0], ["M9", 312.16, 127.0], ["M9", 312.16, 131.0], ["M9", 362.16, 19.0], ["M9", 362.16, 23.0], ["M9", 362.16, 27.0], ["M9", 362.16, 31.0], ["M9", 362.16, 69.0], ["M9", 362.16, 73.0], ["M9", 362.16, 77.0], ["M9", 362.16, 81.0], ["M9", 362.16, 119.0], ["M9", 362.16, 123.0], ["M9", 362.16, 127.0], ["M9", 362.16, 131.0], ["M9", 412.16, 19.0], ["M9", 412.16, 23.0], ["M9", 412.16, 27.0], ["M9", 412.16, 31.0], ["M9", 412.16, 69.0], ["M9", 412.16, 73.0], ["M9", 412.16, 77.0], ["M9", 412.16, 81.0], ["M9", 412.16, 119.0], ["M9", 412.16, 123.0], ["M9", 412.16, 127.0], ["M9", 412.16, 131.0], ["M9", 462.16, 19.0], ["M9", 462.16, 23.0], ["M9", 462.16, 27.0], ["M9", 462.16, 31.0], ["M9", 462.16, 69.0], ["M9", 462.16, 73.0], ["M9", 462.16, 77.0], ["M9", 462.16, 81.0], ["M9", 462.16, 119.0], ["M9", 462.16, 123.0], ["M9", 462.16, 127.0], ["M9", 462.16, 131.0], ["M9", 512.16, 19.0], ["M9", 512.16, 23.0], ["M9", 512.16, 27.0], ["M9", 512.16, 31.0], ["M9", 512.16, 69.0], ["M9", 512.16, 73.0], ["M9", 512.16, 77.0], ["M9", 512.16, 81.0], ["M9", 512.16, 119.0], ["M9", 512.16, 123.0], ["M9", 512.16, 127.0], ["M9", 512.16, 131.0], ["M9", 562.16, 19.0], ["M9", 562.16, 23.0], ["M9", 562.16, 27.0], ["M9", 562.16, 31.0], ["M9", 562.16, 69.0], ["M9", 562.16, 73.0], ["M9", 562.16, 77.0], ["M9", 562.16, 81.0], ["M9", 562.16, 119.0], ["M9", 562.16, 123.0], ["M9", 562.16, 127.0], ["M9", 562.16, 131.0], ["M9", 612.16, 19.0], ["M9", 612.16, 23.0], ["M9", 612.16, 27.0], ["M9", 612.16, 31.0], ["M9", 612.16, 69.0], ["M9", 612.16, 73.0], ["M9", 612.16, 77.0], ["M9", 612.16, 81.0], ["M9", 612.16, 119.0], ["M9", 612.16, 123.0], ["M9", 612.16, 127.0], ["M9", 612.16, 131.0], ["M9", 662.16, 19.0], ["M9", 662.16, 23.0], ["M9", 662.16, 27.0], ["M9", 662.16, 31.0], ["M9", 662.16, 69.0], ["M9", 662.16, 73.0], ["M9", 662.16, 77.0], ["M9", 662.16, 81.0], ["M9", 662.16, 119.0], ["M9", 662.16, 123.0], ["M9", 662.16, 127.0], ["M9", 662.16, 131.0], ["M9", 712.16, 19.0], ["M9", 712.16, 23.0], ["M9", 712.16, 27.0], ["M9", 712.16, 31.0], ["M9", 712.16, 69.0], ["M9", 712.16, 73.0], ["M9", 712.16, 77.0], ["M9", 712.16, 81.0], ["M9", 712.16, 119.0], ["M9", 712.16, 123.0], ["M9", 712.16, 127.0], ["M9", 712.16, 131.0], ["M9", 762.16, 19.0], ["M9", 762.16, 23.0], ["M9", 762.16, 27.0], ["M9", 762.16, 31.0], ["M9", 762.16, 69.0], ["M9", 762.16, 73.0], ["M9", 762.16, 77.0], ["M9", 762.16, 81.0], ["M9", 762.16, 119.0], ["M9", 762.16, 123.0], ["M9", 762.16, 127.0], ["M9", 762.16, 131.0]]
 
 # Resets
 [[crossing]]
