@@ -151,3 +151,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 
+   * - ``top_signoff_1``
+     - top
+     - whole sign-off
+     - +35.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 
