@@ -119,11 +119,11 @@ Macros are found by their module path and master: the two ``fakeram_256x64`` und
      - MY
    * - ``u_sched_store.g_bank[1].u_ram.u_ram``
      - ``fakeram_256x64``
-     - (0, 42.0)
+     - (0, 42.096)
      - MY
    * - ``u_frame_stage.u_buffer.u_ram``
      - ``fakeregfile_128x64``
-     - (0, 84.0)
+     - (0, 84.192)
      - MY
    * - ``u_alloc_state.g_bank[0].u_bank.u_ram.u_ram``
      - ``fakeram_256x64``
@@ -131,8 +131,10 @@ Macros are found by their module path and master: the two ``fakeram_256x64`` und
      - R0
    * - ``u_alloc_state.g_bank[1].u_bank.u_ram.u_ram``
      - ``fakeram_256x64``
-     - (50.0, 70.08)
+     - (50.0, 70.176)
      - R0
+
+A memory stacked on another stands two M4 tracks (0.096 um) above it. Its lowest pin is 0.048 um from its edge, and the lower memory's obstruction counts as wide metal, which needs 0.072 um of space, so with the memories abutted the router left three spacing markers (``port_route_1``).
 
 The frame buffer is only 8.36 um wide and stands flush with the west edge. Placed against the schedule banks' pin edge instead, it would leave a strip of rows 6.3 um wide against the core edge with no taps.
 
