@@ -43,3 +43,47 @@ proc report_flavours_and_area {} {
   puts [format "area: cells and taps %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
     $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
+
+# Worst slew, in ps, over the pins that a net reaches through its buffer
+# tree, against the slowest limit of the library, with the count of pins
+# over it. The net's case analysis must be lifted for its slews to count.
+proc report_scan_enable_slew {port_name} {
+  set limit 320.0
+  set worst 0.0
+  set over 0
+  set pins [tree_pins [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "no slew on [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "$port_name reaches no pin"
+  }
+  puts [format "%s tree: %d pins, worst slew %.1f ps, %d over %.0f ps" $port_name [llength $pins] $worst $over $limit]
+}
+
+# Input pins reached from a net through buffers and inverters, by odb
+proc tree_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pins {*}[tree_pins [$out getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
