@@ -2,11 +2,12 @@
 
 source flow/common/kit.tcl
 
-# Floorplan rules of the plan, section Floorplan. The south tolerance covers
-# the flow's margin between die and core.
+# Floorplan rules of the plan, section Floorplan. The partitions stand on
+# the south band of port buffers: the flow's margin of 2.16 um, 16 rows and
+# a gap of 8 rows.
 set ports 8
 set channel_limit_um 12.0
-set south_tolerance_um 3.0
+set south_height_um 8.64
 
 read_kit_lefs
 foreach lef [expr {[info exists ::env(CHANNEL_LEFS)] ? $::env(CHANNEL_LEFS) : ""}] {
@@ -77,8 +78,8 @@ if {[llength $bottoms] != 1} {
 # of the rows, and the top has rows only above the partitions.
 foreach inst $partitions {
   set height [microns [expr {[[$inst getBBox] yMin] - [$die yMin]}]]
-  if {$height > $south_tolerance_um} {
-    fail [format "%s stands %.3f um above the die's south edge" [$inst getName] $height]
+  if {abs($height - $south_height_um) > 0.01} {
+    fail [format "%s stands %.3f um above the die's south edge, expected %.2f um" [$inst getName] $height $south_height_um]
   }
 }
 set west_to_east [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]

@@ -489,17 +489,18 @@ if {$level eq "port_correlator"} {
 } elseif {$level eq "burst_correlator"} {
   set flow_folder flow/burst_correlator
 
-  # Die about 792 x 170 um
+  # Die about 792 x 181 um
   set die_width [expr {$die_right - $die_left}]
   set die_height [expr {$die_top - $die_bottom}]
-  if {![near $die_width 792.0 10.0] || ![near $die_height 170.0 5.0]} {
-    fail [format "die %.2f x %.2f um, expected about 792 x 170 um" $die_width $die_height]
+  if {![near $die_width 792.0 10.0] || ![near $die_height 181.0 5.0]} {
+    fail [format "die %.2f x %.2f um, expected about 792 x 181 um" $die_width $die_height]
   } else {
     pass [format "outline: die %.3f x %.3f um" $die_width $die_height]
   }
 
-  # Partitions: one row on the south edge, port n at position n from the
-  # west, one orientation, channels of 12 um at most with nothing in them
+  # Partitions: one row on the south band of 16 rows and a gap of 8, port n
+  # at position n from the west, one orientation, channels of 12 um at most
+  # with nothing in them
   set partitions {}
   for {set port 0} {$port < 8} {incr port} {
     set inst [$block findInst u_port$port]
@@ -515,8 +516,8 @@ if {$level eq "port_correlator"} {
   foreach inst $partitions {
     lappend orientations [$inst getOrient]
     lassign [box_microns [$inst getBBox]] left bottom right top
-    if {$bottom - $core_bottom > 3.0} {
-      fail [format "[$inst getName] stands %.2f um above the core's south edge" [expr {$bottom - $core_bottom}]]
+    if {![near [expr {$bottom - $die_bottom}] 8.64 0.01]} {
+      fail [format "[$inst getName] stands %.3f um above the die's south edge, expected 8.64 um" [expr {$bottom - $die_bottom}]]
     }
     if {$previous ne {}} {
       lassign [box_microns [$previous getBBox]] previous_left previous_bottom previous_right previous_top
@@ -527,7 +528,7 @@ if {$level eq "port_correlator"} {
       }
       foreach cell $cells {
         lassign [box_microns [$cell getBBox]] cell_left cell_bottom cell_right cell_top
-        if {$cell_right > $previous_right && $cell_left < $left && $cell_bottom < $top} {
+        if {$cell_right > $previous_right && $cell_left < $left && $cell_bottom < $top && $cell_top > $bottom} {
           fail "cell [$cell getName] stands in the channel east of [$previous getName]"
         }
       }
@@ -538,6 +539,20 @@ if {$level eq "port_correlator"} {
     fail "partitions have different orientations: $orientations"
   }
   pass "partitions: [llength $partitions] in a row, orientation [lsort -unique $orientations], channels $channels um"
+
+  # South band: 16 full rows under the partitions for the port buffers
+  set band_rows 0
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] left bottom right top
+    if {$top <= 8.64 - 2.0 + 1e-3 && $right - $left > 0.9 * $die_width} {
+      incr band_rows
+    }
+  }
+  if {$band_rows != 16} {
+    fail "$band_rows full rows under the partitions, expected 16"
+  } else {
+    pass "south band: 16 full rows under the partitions"
+  }
 
   # Top pins above or below their partition's pins
   set pin_failures 0

@@ -18,16 +18,33 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF?Qx4*}
 
 # Port buffers
-# Ports that run straight to a partition pin keep none. On the south edge
-# (phy_* and ds_out) the row of partitions leaves no row between those pins
-# and the die edge. On the north edge a buffer for each ds_in bit and scan
-# port crowded the band over its routing capacity above the pass-through
-# strips. Every other port gets one at the band's north edge.
+# Every port gets one. A port on a partition's net gets it beside the pin:
+# phy_* and ds_out in the south band under the partition, ds_in in its
+# fence above the partition, and the partitions' scan ports at the band's
+# north edge like every other north port.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set band_edge [expr {[[$block getCoreArea] yMax] / double($units) - 1.0}]
-set buffered 0
-set unbuffered 0
+set core [$block getCoreArea]
+set band_edge [expr {[$core yMax] / double($units) - 1.0}]
+set partition_bottom 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set south_middle [expr {([$core yMin] + $partition_bottom - 2.0 * $units) / 2.0 / $units}]
+
+proc partition_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set counts [dict create south 0 ds_in 0 north 0]
+set ds_in_nets {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -35,42 +52,58 @@ foreach bterm [$block getBTerms] {
       || $net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set to_partition 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set to_partition 1
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {$x / double($units)}]
+  set iterm [partition_pin $net]
+  if {$iterm ne {} && [string match {ds_in*} $name]} {
+    set group [$block findGroup ds_in_[[$iterm getInst] getName]]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set kind ds_in
+  } elseif {$iterm ne {} && $y < $partition_bottom} {
+    set y $south_middle
+    set group {}
+    set kind south
+  } else {
+    set y $band_edge
+    set group {}
+    set kind north
+  }
+  set net_name [$net getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $net_name] \
+    -location [list $x $y] -buffer_name port_buffer -net_name ${net_name}_buffered
+  set buffer {}
+  foreach port_iterm [[$bterm getNet] getITerms] {
+    if {[string match port_buffer* [[$port_iterm getInst] getName]]} {
+      set buffer [$port_iterm getInst]
     }
   }
-  if {$to_partition} {
-    incr unbuffered
-    continue
+  if {$buffer eq {}} {
+    error "no port buffer on $name after insertion"
   }
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-    -location [list [expr {$x / double($units)}] $band_edge] -buffer_name port_buffer
-  incr buffered
+
+  # Timing repair would take a port buffer out where it sees no gain.
+  set_dont_touch [get_cells [$buffer getName]]
+  if {$group ne {}} {
+    $group addInst $buffer
+    lappend ds_in_nets [$bterm getNet]
+    foreach out [$buffer getITerms] {
+      if {[$out isOutputSignal]} {
+        lappend ds_in_nets [$out getNet]
+      }
+    }
+  }
+  dict incr counts $kind
 }
-puts "port buffers: $buffered, ports straight to a partition without one: $unbuffered"
+puts "port buffers: [dict get $counts south] south, [dict get $counts ds_in] ds_in, [dict get $counts north] north"
 detailed_placement
 
-# Wires from a port straight to a partition pin take no cell in any later
-# repair. A hold buffer on a south port's net stood in the band, 140 um
-# away, and its detour cost the phy_data path 21 ps of setup.
-set pass_nets 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk scan_en} || $net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set_dont_touch [get_nets [$net getName]]
-      incr pass_nets
-      break
-    }
-  }
+# The ds_in nets take no further cell: their fences admit no repair buffer,
+# and a buffer outside would take the net out of its column.
+foreach net $ds_in_nets {
+  set_dont_touch [get_nets [$net getName]]
 }
-puts "nets straight from a port to a partition, left as wires: $pass_nets"
+puts "ds_in nets left to their port buffers: [llength $ds_in_nets]"
 
 # Scan enable
 # Case analysis holds scan_en in the functional constraints, so repair

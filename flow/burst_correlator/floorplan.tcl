@@ -33,8 +33,18 @@ set site_width 0.054
 set row_height 0.27
 set row_width [expr {7 * $partition_pitch + $partition_width}]
 set core_width [expr {ceil($row_width / $site_width) * $site_width}]
+
+# Rows: the port buffers' band on the south edge, a gap of eight rows to
+# the partitions (over their 2 um halo), the partitions, and the top's band.
+# The south band holds one buffer for each of a partition's 243 south pins
+# (phy_* and ds_out) within the partition's pitch of 100 um, at about a
+# quarter of its sites, with room for hold buffers on the PHY lanes.
+set south_rows 16
+set south_gap_rows 8
 set band_rows 94
-set core_height [expr {ceil(($partition_height + 2.0) / $row_height) * $row_height + $band_rows * $row_height}]
+set partition_y [expr {$margin + ($south_rows + $south_gap_rows) * $row_height}]
+set partition_rows [expr {ceil(($partition_height + 2.0) / $row_height)}]
+set core_height [expr {($south_rows + $south_gap_rows + $partition_rows + $band_rows) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -50,7 +60,7 @@ for {set port 0} {$port < 8} {incr port} {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "port_correlator"} {
     error "u_port$port is not a port_correlator"
   }
-  place_macro -macro_name u_port$port -location [list [expr {$margin + $port * $partition_pitch}] $margin] \
+  place_macro -macro_name u_port$port -location [list [expr {$margin + $port * $partition_pitch}] $partition_y] \
     -orientation R0 -exact
   lappend partitions $inst
 }
@@ -60,10 +70,39 @@ cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_widt
 check_macro_legality
 
 # Channels hold no cells.
-set channel_top [expr {round(($margin + $partition_height + $macro_halo) * $units)}]
+set channel_bottom [expr {round(($partition_y - $macro_halo) * $units)}]
+set channel_top [expr {round(($partition_y + $partition_height + $macro_halo) * $units)}]
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-  odb::dbBlockage_create $block [[$left getBBox] xMax] [expr {round($margin * $units)}] \
-    [[$right getBBox] xMin] $channel_top
+  odb::dbBlockage_create $block [[$left getBBox] xMax] $channel_bottom [[$right getBBox] xMin] $channel_top
+}
+
+# ds_in buffers
+# Each partition's ds_in buffers get a fence of 20 rows straight above its
+# ds_in pins, which no other cell of the top may enter: the 144 wires of
+# the column leave little room there for other cells' pins.
+set fence_rows 20
+set fence_bottom [expr {$partition_y + $partition_rows * $row_height}]
+set fence_top [expr {$fence_bottom + $fence_rows * $row_height}]
+foreach inst $partitions {
+  set left {}
+  set right {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {ds_in*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set left [expr {$left eq {} ? [$box xMin] : min($left, [$box xMin])}]
+    set right [expr {$right eq {} ? [$box xMax] : max($right, [$box xMax])}]
+  }
+  set site_units [expr {round($site_width * $units)}]
+  set core_left [[$block getCoreArea] xMin]
+  set left [expr {$core_left + (($left - $core_left - $units) / $site_units) * $site_units}]
+  set right [expr {$core_left + (($right - $core_left + $units + $site_units - 1) / $site_units) * $site_units}]
+  set name ds_in_[$inst getName]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left [expr {round($fence_bottom * $units)}] $right [expr {round($fence_top * $units)}]
+  odb::dbGroup_create $region $name
 }
 
 # Pins
