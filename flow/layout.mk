@@ -182,3 +182,21 @@ $(PORT_BUILD)/6_scan_stitch.v: $(PORT_BUILD)/6_scan_stitch.odb
 # routed layout
 SIGNOFF_PORT_LAYOUT = place-port views-port
 SIGNOFF_TOP_LAYOUT = place-top gds-top
+
+# Bump feed points of the top's drop analysis: generated into the sign-off
+# configuration, and checked to lie on their nets' M9 straps in the layout.
+# The fault swaps the rails and must fail.
+BUMP_SOURCES = signoff/burst_correlator.bumps.toml
+.PHONY: bump-sources check-bumps check-bumps-fault
+bump-sources: $(TOP_BUILD)/2_grid.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --out $(BUMP_SOURCES) --def $<
+
+check-bumps: $(TOP_BUILD)/11_finish.def scripts/bump_sources.py
+	@mkdir -p build/checks
+	python3 scripts/bump_sources.py --out build/checks/bumps.toml --def $<
+	cmp build/checks/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is not what the generator writes"; exit 1; }
+
+check-bumps-fault: $(TOP_BUILD)/2_grid.def scripts/bump_sources.py
+	@mkdir -p build/checks
+	if python3 scripts/bump_sources.py --out build/checks/bumps_swapped.toml --def $< --swap; then \
+	  echo "the bump check passed with the rails swapped"; exit 1; fi
