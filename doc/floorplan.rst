@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Each ``port_correlator`` partition is a core of 84.024 x 138.24 um (1,556 sites by 512 rows, 1.65:1) inside a 2.16 um margin, so its die is 88.344 x 142.56 um. Five memories stand in two columns, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row along the south edge of a 794.934 x 174.42 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
+Each ``port_correlator`` partition is a core of 84.024 x 138.24 um (1,556 sites by 512 rows, 1.65:1) inside a 2.16 um margin, so its die is 88.344 x 142.56 um. Five memories stand in two columns, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row above a band of port buffers along the south edge of a 794.934 x 180.9 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
 
 .. figure:: ../runs/port_correlator_placed.png
    :width: 40%
@@ -217,7 +217,9 @@ The M5 straps start 2.7 um into each 5.4 um step, so that no strap pair straddle
 Top level
 ---------
 
-The partitions stand at y = 2.16 um, port n at x = 2.16 + n x 100.32 um, all in R0. The pitch is the largest whole number of M5 tracks (2,090) that keeps the channels within 12 um, so the pins of every copy fall on the top's tracks, and the channels are 11.976 um wide. Rows narrower than 14 um are dropped, so the channels have no rows, and a placement blockage covers each channel as well. The top's logic is placed in a band of 94 rows (25.38 um) above the partitions.
+The die is 794.934 x 180.9 um. From the south, the core holds a band of 16 rows (4.32 um) for port buffers, a gap of 8 rows (2.16 um, over the partitions' 2 um halo), the row of partitions, and the top's band of 94 rows (25.38 um) above them. The partitions stand at y = 8.64 um, port n at x = 2.16 + n x 100.32 um, all in R0. The pitch is the largest whole number of M5 tracks (2,090) that keeps the channels within 12 um, so the pins of every copy fall on the top's tracks, and the channels are 11.976 um wide. Rows narrower than 14 um are dropped, so the channels have no rows, and a placement blockage covers each channel over the partitions' height as well.
+
+Every top port has a buffer of its own (``BUFx4``), which the clock tree stage inserts beside the pin it serves and keeps out of timing repair. A partition has 243 pins on its south edge (99 ``phy_*`` and 144 ``ds_out``), spread over 63 um. Their buffers stand in the south band straight below the pins. At 0.486 um a buffer, the 243 buffers take about 118 um of row, which is 7% of the 16 rows under one partition pitch (1,605 um of row). That leaves room for the hold buffers that the router's repair adds on the PHY lanes, next to their pins rather than in the top's band 150 um away, and leaves the band's routing to the 486 vertical wires between die pins, buffers and partition pins. The ``ds_in`` buffers of each partition stand in a fence of 20 rows straight above its ``ds_in`` pins (the pins' x range with 1 um on each side), which no other cell of the top may enter, because the column already carries 144 wires to the north edge. Nets of ``ds_in`` take no further cell. Global placement runs with the south band blocked, so the top's logic stays in its own band, and the blockage is lifted before the port buffers go in.
 
 .. figure:: ../runs/burst_correlator_placed.png
    :width: 100%
@@ -226,12 +228,40 @@ The partitions stand at y = 2.16 um, port n at x = 2.16 + n x 100.32 um, all in 
 
 Every top port whose net reaches a partition pin (``phy_*``, ``ds_in``, ``ds_out``, and the partitions' ``scan_in`` and ``scan_out``) is placed straight above or below that pin, on M5. Port n's ``frame_*`` pins stand on the north edge within partition n's width. The shared interfaces (``bwmap_*``, ``dbru_*``, ``apb_*``, the clocks, resets and test pins, and the top's own scan chains) stand on the north edge within 120 um of the middle, where ``clk`` is.
 
-The top grid has the partition's rails and M5 and M6 straps in the band, M7 straps 0.544 um wide on a 10.8 um pitch over the whole die, M8 straps 1.6 um wide on a 25 um pitch and M9 straps 1.6 um wide on a 50 um pitch, which are the top's supply pins. M7 reaches the partitions' M6 pins through vias of a macro grid. The M7 straps take one M7 track in twelve over the partitions, where the top routes on M7 alone. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because pdngen's default arrays break the kit's via spacing there. M8 and M9 have no resistance in the kit's RC settings, so the drop analysis must give them one (8.4e-3 and 8.9e-3 ohm per square) before it runs.
+The top grid has the partition's rails and M5 and M6 straps in both bands, M7 straps 0.544 um wide on a 10.8 um pitch over the whole die, and a mesh of M8 and M9, whose M9 straps are the top's supply pins. M7 reaches the partitions' M6 pins through vias of a macro grid. The M7 straps take one M7 track in twelve over the partitions, where the top routes on M7 alone. The V6 arrays use a cut pitch of 0.078 um and the V8 arrays 0.114 um, because pdngen's default arrays break the kit's via spacing there. M8 and M9 have no resistance in the kit's RC settings, so the flow gives them the extraction rules' values (8.4e-3 and 8.9e-3 ohm per square). Sign-off's drop analysis uses its own, 0.401 ohm per square on M7 to M9.
+
+Power mesh
+~~~~~~~~~~
+
+Each rail is fed from bumps on a 50 um pitch in x and y, with 16 um pads. VDD bumps stand at x = 25 + 50 i and y = 15.45 + 50 j um, VSS bumps at x = 28.125 + 50 i and y = 40.45 + 50 j um, so the rails' rows alternate 25 um apart and every pad stays 7 um inside the die. That gives 64 VDD and 48 VSS bumps. ``scripts/bump_sources.py`` writes their feed points into the top's sign-off configuration: four points along each strap of the bump's own net under its pad.
+
+The mesh is sized from the top's 2% (14 mV of the 0.7 V at which sign-off runs the drop). A partition takes 32.4 mW (``port_signoff_1``), 46 mA at 0.7 V over 12,594 um2, which is 3.7 mA for every 1,000 um2. One bump of a rail serves 50 x 50 um, 9.2 mA. Along the strap that runs through a bump, half of that current flows each way and is drawn off evenly over the 25 um to the midpoint between bumps, so the strap drops I x R / 2, with I = 4.6 mA and R the strap's resistance over 25 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - M9, per rail
+     - straps of 1.6 um every 50 um (first cut)
+     - straps of 1.8 um every 6.25 um
+   * - current along one strap next to a bump
+     - 4.6 mA
+     - 0.58 mA (eight straps share it)
+   * - resistance of 25 um of strap (0.401 ohm per square)
+     - 6.3 ohm
+     - 5.6 ohm
+   * - drop to the midpoint
+     - 14.4 mV (2.1%)
+     - 1.6 mV (0.23%)
+
+The first cut lost its whole budget on M9 alone and measured 4.08% (``top_signoff_1``). The kit limits M8 and M9 to straps of 2 um (rules M8.W.5 and M9.W.5), so wider straps were no way out. The mesh now gives each rail a 1.8 um strap every 6.25 um on both layers, 1.325 um from the other rail's strap, which takes 58% of each layer. M8 runs the same way in x and adds about as much again, which leaves most of the budget for M7, the vias and the current's spreading from the pads. The M9 offset puts a VDD strap on every VDD bump's centre and a VSS strap on every VSS bump's centre, and ``make check-bumps`` confirms on the routed layout that every feed point lies on a strap of its own net (``make check-bumps-fault`` swaps the rails and must fail).
+
+Over the partitions, M7 carries current from the M8 straps (one of each rail every 6.25 um) to the partitions' M6 pins (5.4 um pitch), so no M7 segment runs more than about 3 um between an M8 via and an M6 via.
 
 Clocks
 ------
 
-Placement times ideal clocks. ``clk`` enters each partition at the middle of its north edge, which is the same point on all eight copies, and each partition builds its own tree after placement. At the top, ``clk`` enters at the middle of the north edge (x = 397.452 um) and its tree in the band reaches the eight partition ``clk`` pins at x = 46.332 + n x 100.32 um, y = 140.4 um. The memories' clock pins are to be taken about 60 ps early from the register tree, which is a step of the clock tree stage, not of placement.
+Placement times ideal clocks. ``clk`` enters each partition at the middle of its north edge, which is the same point on all eight copies, and each partition builds its own tree after placement. At the top, ``clk`` enters at the middle of the north edge (x = 397.452 um) and its tree in the band reaches the eight partition ``clk`` pins at x = 46.332 + n x 100.32 um, y = 146.88 um. The memories' clock pins are to be taken about 60 ps early from the register tree, which is a step of the clock tree stage, not of placement.
 
 Scan
 ----
