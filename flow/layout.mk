@@ -125,6 +125,16 @@ runs/burst_correlator_placed.png: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/
 	  $(PICTURE) > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 	test -s $@
 
+runs/port_correlator_routed.png: $(PORT_BUILD)/11_finish.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=360 PICTURE_ROUTED=1 $(PICTURE) > $(PORT_BUILD)/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/picture_routed.log; exit 1; }
+	test -s $@
+
+runs/burst_correlator_routed.png: $(TOP_BUILD)/11_finish.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS=$(PORT_VIEWS)/port_correlator.lef PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=1600 PICTURE_ROUTED=1 \
+	  $(PICTURE) > $(TOP_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+	test -s $@
+
 # Floorplan check of the placed levels, and once on a planted fault: the
 # state banks turned to face east must fail it.
 CHECK = $(OPENROAD) -exit scripts/check_floorplan.tcl
@@ -152,7 +162,7 @@ check-floorplan: check-floorplan-port check-floorplan-top
 # Targets
 .PHONY: place-port place-port-gpl abstract-port place-top picture-port picture-top \
   check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fault \
-  cts-port route-port gds-port views-port cts-top route-top gds-top
+  cts-port route-port gds-port views-port cts-top route-top gds-top picture-routed
 place-port-gpl: $(PORT_BUILD)/6_scan_stitch.odb
 place-port: $(PORT_BUILD)/reports/placed_timing.rpt
 abstract-port: $(PORT_VIEWS)/port_correlator_ss.lib $(PORT_VIEWS)/port_correlator_tt.lib \
@@ -168,6 +178,7 @@ views-port: $(PORT_VIEWS)/port_correlator.gds $(PORT_VIEWS)/port_correlator.spef
 place-top: $(TOP_BUILD)/reports/placed_timing.rpt
 picture-port: runs/port_correlator_placed.png
 picture-top: runs/burst_correlator_placed.png
+picture-routed: runs/port_correlator_routed.png runs/burst_correlator_routed.png
 
 # For CI and the checks in the main Makefile: the partition through global
 # placement and stitching, its floorplan check with the planted fault, and

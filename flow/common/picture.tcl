@@ -1,4 +1,4 @@
-# Layout picture of a placed DEF: openroad -gui -exit flow/common/picture.tcl
+# Layout picture of a placed or routed DEF: openroad -gui -exit flow/common/picture.tcl
 # with PICTURE_DEF, PICTURE_PNG, PICTURE_WIDTH and, for a top, PICTURE_LEFS
 # and PICTURE_DENSITY
 
@@ -17,6 +17,13 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Regions" visible true
+# A routed picture shows the signal wires too, without the supply mesh.
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+}
 if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
