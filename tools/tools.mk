@@ -10,7 +10,10 @@ THREADS  ?= 4
 
 # A layout stage: one Tcl script, run to its end at a fixed thread count.
 # Steps that only this router offers are sourced from the hooks folder.
-PNR_RUN   = $(PNR) -exit -threads $(THREADS)
+# Synthesis and layout results depend on the thread count, so both run at
+# one fixed count, whatever THREADS the caller gives.
+BUILD_THREADS := 8
+PNR_RUN   = $(PNR) -exit -threads $(BUILD_THREADS)
 LAYOUT_HOOKS ?= tools/hooks
 export LAYOUT_HOOKS
 
