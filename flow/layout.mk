@@ -9,7 +9,7 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 PORT_SDC ?= constraints/port_correlator/func.sdc
 TOP_SDC ?= constraints/burst_correlator/func.sdc
 PORT_VIEWS := $(PORT_BUILD)/views
-LAYOUT_COMMON := $(wildcard flow/common/*.tcl)
+LAYOUT_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
 
 PORT_ENV = LAYOUT_BUILD=$(PORT_BUILD) LAYOUT_NETLIST=$(PORT_NETLIST) LAYOUT_SDC=$(PORT_SDC)
 TOP_ENV = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
