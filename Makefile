@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/layout.mk
+-include eco/eco.mk
+-include flow/handoff.mk
 
 LEVELS = port_correlator burst_correlator
 
@@ -45,7 +47,7 @@ ci: function-port function-top $(CI_LAYOUT) equiv-port early-port early-top
 # views, for the top, and for the project's own checks.
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
-SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan
+SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault
 
 # The own checks read the routed layouts and the final netlists. Flat
 # timing reads the top's parasitics as sign-off extracts them, so it runs

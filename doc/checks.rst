@@ -128,6 +128,35 @@ When a clock tree is built, clocks are propagated and the top's SDC takes its bu
 
 The timer is the router's by default (``FLAT_TIMER``). It takes about 4 seconds a session at this size, against 112 seconds in OpenROAD. On the placed netlists at SS in ``func`` it gave 107.2 ps of setup slack where OpenROAD gave 115.9 ps, on the same path (``u_port0/u_sched_store.write_entry[48]`` to ``store_product[24]``). The router's timer adds 8.2 ps to an ``OA332x1`` whose inputs switch together, which OpenROAD does not do, so its setup figures can be somewhat pessimistic against sign-off's. Hold was the same in both (-10.3 ps), and the planted 500 ps clock failed in both (-333.8 ps and -325.1 ps of setup slack).
 
+Partition abstract after the ECO
+--------------------------------
+
+The ECO partition replaces all eight copies without a change to the top, so it must keep the frozen partition's abstract and leave its memories where they were. Sign-off's frozen check compares the ECO's DEF with the database it started from, but the top reads the LEF, which a later step writes. ``scripts/check_abstract.py`` therefore compares the two LEF files and the two routed DEF files exactly. From each LEF it takes the macro's size, class, origin and symmetry, every pin with its direction, use and shapes layer by layer, and the obstructions. From each DEF it takes the die area and the name, master, placement status, location, orientation and halo of every ``fakeram_256x64`` and ``fakeregfile_128x64``. Coordinates are compared as numbers, without rounding, and every difference is printed as a ``FAIL:`` line with both values. A LEF statement that the script does not know, a component that it cannot read, or a frozen layout without memories stops it with ``ABSTRACT CHECK FAIL``. The log also lists the frozen abstract's pins by interface, edge and layer.
+
+``make check-abstract`` compares ``FROZEN_LEF`` and ``FROZEN_DEF`` (the partition's views and ``11_finish.def``) with ``ECO_LEF`` and ``ECO_DEF``, which default to the files that the ECO's make include writes under ``build/eco``. The target is in ``flow/handoff.mk``, and its logs are in ``build/checks/abstract``. ``make check-abstract-fault`` first compares the frozen partition with itself, which must pass. It then moves the pin ``cfg_fec_ratio[0]`` east by one M5 track (0.048 um) in a copy of the LEF, and the second state bank up by one row (0.27 um) in a copy of the DEF, and the check must fail on each copy with the expected message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - result
+     - run
+   * - frozen against frozen
+     - ``ABSTRACT CHECK PASS: 760 pins, outline 88.344 x 142.56 um, obstructions on 12 layers, 5 memories in place``
+     - ``make check-abstract-fault`` on the partition routed from commit ``453f8c0``
+   * - moved pin
+     - ``FAIL: pin cfg_fec_ratio[0]: frozen has M5 RECT (10.320 142.476 10.344 142.560), ECO has M5 RECT (10.368 142.476 10.392 142.560)``
+     - the same
+   * - moved state bank
+     - ``FAIL: memory u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram: frozen fakeram_256x64 + FIXED ( 52160 72336 ) N + HALO 2000 2000 2000 2000, ECO fakeram_256x64 + FIXED ( 52160 72606 ) N + HALO 2000 2000 2000 2000``
+     - the same
+   * - ECO partition
+     - pass, with the same figures as frozen against frozen
+     - ``make check-abstract`` on a development database of the ECO, not its final one
+
+The check reads only the LEF and the DEF. It does not compare the Liberty views or the GDS, and it does not look at the standard cells.
+
 Results
 -------
 

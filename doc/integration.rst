@@ -1,70 +1,329 @@
 Integration
 ===========
 
-The block is handed over as the routed top level ``burst_correlator`` with eight copies of the routed partition ``port_correlator``. ``make signoff`` rebuilds both from the checkout and writes every view under ``build/``. Nothing built is committed.
+The burst correlator is handed to chip integration as the routed top level ``burst_correlator``, a block of 794.934 x 180.9 um that holds eight copies of the hardened partition ``port_correlator`` (88.344 x 142.56 um) in one row along its south edge. The late change to the DBRu rule is made as an ECO on the routed partition, and the ECO partition takes the place of all eight copies without a change to the top's layout. ``make handoff`` builds every view of the frozen partition, the ECO partition and the top into ``build/handoff`` with a manifest. Nothing built is committed. The design is not signed off yet. *Burst correlator* (Status) and ``signoff/pending`` list what is open.
 
 Hand-off views
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 24 76
 
-   * - view
-     - where ``make`` writes it
-   * - partition abstract (LEF)
-     - ``build/port_correlator/views/port_correlator.lef``
-   * - partition timing views (Liberty at SS, TT and FF)
-     - ``build/port_correlator/views/port_correlator_{ss,tt,ff}.lib``, each written in a session of its own from the functional constraints without the driving cell
-   * - partition GDS, netlist and SPEF
-     - ``build/port_correlator/views/``
-   * - top GDS, netlist and routed database (DEF)
-     - ``build/burst_correlator/``
-   * - constraints
-     - ``constraints/<level>/func.sdc`` and ``shift.sdc``, committed
+   * - folder in ``build/handoff``
+     - contents
+   * - ``port_correlator``
+     - the frozen partition: GDS, LEF, Liberty at SS, TT and FF with the registers' mean clock arrival behind ``clk`` at each, netlist, SPEF at SS, TT and FF, the routed database (ODB and DEF), and the SDC files (``common.sdc``, ``func.sdc``, ``shift.sdc``)
+   * - ``port_correlator_eco``
+     - the same views of the ECO partition
+   * - ``burst_correlator``
+     - the top with the frozen partition: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, ODB, DEF and SDC files
+   * - ``burst_correlator_eco``
+     - the top's GDS with the ECO partition in all eight places, and the top's Liberty views timed with the ECO partition's views; everything else of the top is unchanged and stands in ``burst_correlator``
+   * - ``flat``, ``flat_eco``
+     - flat timing of both levels, with the frozen and with the ECO partition, in ``func`` and ``shift`` at SS and FF
+   * - ``MANIFEST.tsv``
+     - every file with its size, SHA-256, origin and source, and the commit
 
-Ports and budgets
------------------
+The partition's GDS, LEF, Liberty views and netlist are those of its own flow (``make views-port``), and the top's GDS, netlist and routed database those of ``make gds-top``. The ECO partition's views and the top's GDS with it come from the ECO's own make targets. The hand-off writes the rest itself. The top's LEF and Liberty views come from ``flow/handoff/abstract.tcl``, one corner a session, with the partition's view of the same corner and the functional constraints. The SPEF of each level comes from ``flow/handoff/parasitics.tcl``, which extracts the routed DEF in OpenROAD with the kit's RC rules and the kit's via resistances, as sign-off does. The kit's rules hold a single RC model, so the SS, TT and FF files are one extraction under three names (their checksums differ only by the date in the header). Flat timing is run by ``make check-flat`` on the handed-off netlists and SPEF (*Project checks*, Flat timing).
 
-The top's ports and their subsystem budgets are in the interface specification (``Interface``) and the plan (``Budgets``). Every budget counts from the mean clock arrival at the registers, so the chip's clock must reach the top's ``clk`` pin with its own latency accounted for by the chip-level budget. The top's ``phy_`` and ``ds_out`` pins are on the south edge, every other pin on the north edge, and each port's pins stand directly above or below its partition.
-
-The partition's own budgets are set by the project and are checked by the flat timing of both levels.
+Every file copied into the hand-off is a prerequisite of its copy, and ``make handoff`` first builds both levels in the order of ``make signoff`` and the ECO with its own make targets (``ECO_TARGETS``, by default ``eco``). From a clean checkout this takes as long as those flows. A missing file for which make has no rule stops the target with that file's name. Three variables change what is built:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 28 72
 
-   * - partition ports
-     - budget outside
-     - reason
-   * - ``phy_`` inputs
-     - 396 ps
-     - the subsystem's 376 ps and 20 ps of the top's wire from the die pin below
-   * - ``ds_in``
-     - 453 ps
-     - the subsystem's 423 ps and 30 ps of wire from the north die pin through the band
+   * - variable
+     - effect
+   * - ``HANDOFF_ECO=0``
+     - leaves the ECO partition and the top with it out, and says so in the manifest
+   * - ``HANDOFF_AS_BUILT=1``
+     - takes the results as they stand without building them, stops with the name of every missing file, and marks in the manifest each source that make would have rebuilt
+   * - ``ECO_BUILD``, ``ECO_DEF``, ``ECO_LEF`` and the other ``ECO_`` names
+     - where the ECO's results are, by default as its make include writes them under ``build/eco``
+
+The manifest is a tab-separated table with one row a file: the path in the hand-off, its bytes and SHA-256, its origin (the make target or stage, the script and its input), the file that it was copied from, and in an as-built hand-off whether make had that file up to date. Lines starting with ``#`` above the table give the commit from ``git rev-parse HEAD``, whether the working tree was clean, whether the ECO is included, the verdict of each flat timing folder, and, for each level's last sign-off report under ``build/signoff``, its verdict and which of its input files are the same as the ones handed off.
+
+Abstracts and pins
+------------------
+
+The partition's LEF blocks M1 to M6 and the threshold layers over its whole outline. The top routes over the partitions on M7 only. Every signal pin is one M5 shape of 0.024 x 0.084 um on the north or south edge, and the supply pins are the M6 straps, 27 for each of ``VDD`` and ``VSS`` on a 5.4 um pitch. The pins' places are given in *Floorplan* (Pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - partition pins
+     - edge
+     - count
+     - layer
+   * - ``phy_data``, ``phy_valid``, ``phy_start``, ``phy_end``, ``phy_time``
+     - south
+     - 99
+     - M5
    * - ``ds_out``
-     - 396 ps
+     - south
+     - 144
+     - M5
+   * - ``ds_in``
+     - north
+     - 144
+     - M5
+   * - ``sched_``
+     - north
+     - 75
+     - M5
+   * - ``pon_``
+     - north
+     - 33
+     - M5
+   * - ``cfg_``
+     - north
+     - 32
+     - M5
+   * - ``dbru_``
+     - north
+     - 39
+     - M5
+   * - ``frame_``
+     - north
+     - 85
+     - M5
+   * - ``stat_``
+     - north
+     - 21
+     - M5
+   * - ``state_``
+     - north
+     - 75
+     - M5
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - 9
+     - M5
+   * - ``clk``, ``rst_n``
+     - north
+     - 2
+     - M5
+   * - ``VDD``, ``VSS``
+     - over the die
+     - 2
+     - M6
+
+The top's LEF blocks M1 to M9 over its whole outline. Its 4,090 signal pins are on M5, and its supply pins are the M9 straps of ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 14 20
+
+   * - top pins
+     - edge
+     - count
+     - layer
+   * - ``phy_`` of all eight ports
+     - south
+     - 792
+     - M5
+   * - ``ds_out``
+     - south
+     - 1,152
+     - M5
+   * - ``ds_in``
+     - north
+     - 1,152
+     - M5
+   * - ``frame_``
+     - north
+     - 680
+     - M5
+   * - ``bwmap_``
+     - north
+     - 118
+     - M5
+   * - ``dbru_``
+     - north
+     - 41
+     - M5
+   * - ``apb_``
+     - north
+     - 81
+     - M5
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - north
+     - 70
+     - M5
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - north
+     - 4
+     - M5
+   * - ``VDD``, ``VSS``
+     - over the die
+     - 2
+     - M9
+
+Each port's ``phy_``, ``ds_in`` and ``ds_out`` pins stand straight above or below the partition pins that they feed, and its ``frame_`` pins within its partition's width. The shared pins stand within 120 um of the middle of the north edge, where ``clk`` is (x = 397.452 um).
+
+Partition port budgets
+----------------------
+
+The partition's budgets are set by the project. Each value is the input or output delay outside the partition, counted from the mean clock arrival at the partition's registers, and flat timing of both levels checks them (*Project checks*, Flat timing). The top's own budgets are those of the requirements, and their derivation is in *Burst correlator plan* (Budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 16 16 24
+
+   * - ports
+     - dir
+     - ``func`` max, min (ps)
+     - ``shift`` max, min (ps)
+     - reason in ``func``
+   * - ``phy_data``, ``phy_valid``, ``phy_start``, ``phy_end``, ``phy_time``
+     - in
+     - 396, -20
+     - 4000, 0
+     - the subsystem's 376 ps and 20 ps of the top's wire and buffer from the die pin
+   * - ``ds_in``
+     - in
+     - 453, -20
+     - 4000, 0
+     - the subsystem's 423 ps and 30 ps of wire from the north die pin
+   * - ``ds_out``
+     - out
+     - 396, 0
+     - 4000, 0
      - the subsystem's 376 ps and 20 ps of wire to the south die pin
-   * - every other port
-     - 423 ps
-     - 0.45 of the period on the top's side of each register path between the levels
+   * - ``rst_n``, ``sched_valid``, ``sched_index``, ``sched_entry``, ``sched_last``, ``pon_time``, ``pon_frame``, ``cfg_``, ``dbru_ready``, ``stat_read``, ``stat_addr``, ``state_req``, ``state_index``, ``frame_ready``, ``scan_in``
+     - in
+     - 423, 0
+     - 4000, 0
+     - 0.45 of the period on the top's side of a register path between the levels
+   * - ``sched_ready``, ``dbru_valid``, ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data``, ``state_ack``, ``state_data``, ``frame_`` outputs, ``scan_out``
+     - out
+     - 423, 0
+     - 4000, 0
+     - the same
+   * - ``scan_en``
+     - in
+     - held at 0
+     - held at 1
+     - selects the mode
 
-Clocks, resets and test
------------------------
+``clk`` has a period of 941 ps in ``func`` and 10 ns in ``shift``. Both modes take 28 ps of setup and 8 ps of hold uncertainty and derate cells and nets by 5% early and late, and the memories by 10% because their views are typical only. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The timing views are written without the driving cell, which would otherwise count into every arc. The -20 ps minimum on the PHY lane and on ``ds_in`` makes the partition hold those inputs 20 ps longer, beside its own pins, where the top has no rows. The sign-off configuration of the partition holds the same budgets, and the ECO keeps them.
 
-``clk`` and ``pclk`` are asynchronous. ``rst_n`` and ``presetn`` are asserted asynchronously and released through synchronizers in the top. ``rst_n`` must be low for at least 4 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles. The core takes traffic, and every ``bwmap_ready`` bit rises, 264 ``clk`` cycles after ``rst_n`` rises (the four-state reset check), within the 270 that the interface allows.
+Clocks and resets
+-----------------
 
-There are 34 scan chains at the top's pins: four for each partition (``scan_in[4n]`` to ``scan_in[4n+3]`` for port n, 1,105 or 1,106 flops each), one for the top's ``clk`` registers (``scan_in[32]``, 5,405 flops) and one for its ``pclk`` registers (``scan_in[33]``, 69 flops). The kit's scan flop has only an inverted output, so a chain of odd length inverts its data. ``scan_en`` high shifts, with both clocks at 10 ns. ``test_mode`` high makes the reset synchronizers transparent. The four flops of the two reset synchronizers have an asynchronous clear and are on no chain.
+``clk`` (941 ps at SS) and ``pclk`` (10 ns) are asynchronous. ``clk`` enters the top at the middle of its north edge and reaches each partition's ``clk`` pin at the middle of the partition's north edge. Every budget counts from the mean clock arrival at the registers, so the chip's clock must reach the top's ``clk`` pin with its own latency accounted for in the chip-level budget. The top's tree gives the top's registers the same mean arrival as the partitions' registers, whose mean arrival behind ``clk`` at each corner is in the handed-off ``.clock`` files. Flat timing fails when the mean arrivals at the two levels' registers differ by more than the larger of 5% of the period or 30 ps. In ``shift`` both clocks run at 10 ns.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through reset synchronizers in the top. ``rst_n`` must be low for at least 4 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles. The top carries ``rst_n`` to each partition through two register stages, and the partition registers it once more. The core takes traffic, and every ``bwmap_ready`` bit rises, 264 ``clk`` cycles after ``rst_n`` rises, within the 270 that *Interface* (Resets) allows. ``presetn`` alone never changes what the partitions see. ``test_mode`` high makes the reset synchronizers transparent for scan, and must be low in normal operation, as must ``scan_en``.
 
 Power
 -----
 
-Each partition's supply pins are its M6 straps (``VDD`` and ``VSS``). The top joins them through M7 to its own mesh on M8 and M9, which is fed from bumps on a 50 um pitch for each rail. The static drop budget is 1% inside a partition and 2% in the top. Every SRAM is counted at 2 mW.
+Each partition's supply pins are its M6 straps. The top joins them through M7 to its own mesh of M8 and M9 straps, which is fed from bumps of each rail on a 50 um pitch (*Floorplan*, Power mesh). The 3% static drop of the specification is shared out as 1% inside a partition and 2% in the top on each rail, because the two drops add. Every SRAM is counted at 2 mW, all active.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 24 30
+
+   * - level
+     - rail
+     - budget
+     - measured
+     - run
+   * - ``port_correlator``
+     - ``VDD``, ``VSS``
+     - 1%
+     - 0.70%
+     - ``port_signoff_1``
+   * - ``burst_correlator``
+     - ``VDD``
+     - 2%
+     - 4.08%, over the budget
+     - ``top_signoff_1``, first mesh
+   * - ``burst_correlator``
+     - ``VSS``
+     - 2%
+     - 3.04%, over the budget
+     - ``top_signoff_1``, first mesh
+   * - ECO partition
+     - ``VDD``, ``VSS``
+     - 1%
+     - not run
+     - 
+
+The top's mesh was widened after ``top_signoff_1`` to 1.8 um M8 and M9 straps every 6.25 um for each rail, and no run of the new mesh is recorded in ``runs/`` yet. The measured column takes the figures of the final sign-off runs of the frozen design and of the ECO.
+
+Scan
+----
+
+There are 34 scan chains at the top's pins. Port n's partition has chains ``scan_in[4n]`` to ``scan_in[4n+3]``, and the top has one chain for each clock. ``scan_en`` high shifts, with both clocks at 10 ns. The kit's scan flop has only an inverted output, so a chain of odd length inverts its data. The ECO adds no register, so the chains of the ECO partition are those of the frozen one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - chains
+     - flops
+     - inverts
+     - clock
+   * - ``4n`` and ``4n+2``, for ports 0 to 7
+     - 1,105
+     - yes
+     - ``clk``, inside partition n
+   * - ``4n+1`` and ``4n+3``, for ports 0 to 7
+     - 1,106
+     - no
+     - ``clk``, inside partition n
+   * - 32
+     - 5,405
+     - yes
+     - ``clk``, the top's registers
+   * - 33
+     - 69
+     - yes
+     - ``pclk``, the top's APB registers
+
+The four flops of the two reset synchronizers have an asynchronous clear and are on no chain. The lengths are those of *Floorplan* (Scan), and ``make check-scan`` shifts every chain in simulation (*Project checks*, Scan shift simulation).
+
+The ECO
+-------
+
+After closure the rule for a DBRu that fails its CRC-8 changed. Such a report now leaves the stored report of its index untouched and adds one to an 8-bit saturating count in bits [63:56] of the state word, which a ``state_`` read returns and the top shows in ``STATE_HI`` [31:24]. Bit 48 is written only by a report that passed, so it reads 0. A repeated report is read from the state word and carries the BufOcc of the last report that passed. *Interface* (ECO: failed DBRu reports) gives the rule in full, with the outcome of every update.
+
+The frozen design's RTL and scripts stay as they are. The change to the RTL is ``eco/rtl.patch``, which make applies to a copy of the sources for the ECO's synthesis and bench runs. ``eco/port_correlator_eco.tcl`` makes the change on the frozen partition's routed database: it adds the new gates next to the pins that they are wired to, which are by the state banks, moves no other cell while it legalizes them into free sites, and routes again only the nets whose pins changed. Its limit is 2% of the partition's instances. ``make eco`` runs these steps, writes the ECO partition's views and merges the top's GDS with the ECO partition in all eight places. The top's own layout does not change, so chip integration takes the ECO design as the top's LEF, netlist, SPEF and SDC from ``burst_correlator`` with its GDS and Liberty views from ``burst_correlator_eco``, and the ECO partition's own views wherever the partition itself is needed. ``make check-abstract`` confirms that the ECO partition's pins, outline, obstructions and memory places are exactly the frozen ones (*Project checks*, Partition abstract after the ECO), and ``flat_eco`` holds flat timing of both levels with the ECO partition.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - result
+     - run
+   * - partition timing
+     - setup +45.4 ps (SS), hold +13.1 ps (FF), extracted
+     - ``port_signoff_1``
+   * - top timing, partitions by their views
+     - setup +35.6 ps (SS), hold +10.3 ps (FF), extracted
+     - ``top_signoff_1``
+   * - flat timing, both levels
+     - setup +35.8 ps, hold +6.3 ps, every mode and corner
+     - ``flat_1``
+
+The hand-off repeats flat timing on its own files and gives each folder's verdict in the manifest. Those figures belong to the layouts of that hand-off and are not recorded here.
 
 Known limits
 ------------
 
+* The design is not signed off. Each open item stands in ``signoff/pending`` with its figure.
+* The ODB files are in the router's own database format, which OpenROAD cannot read. The DEF files hold the same layouts in a portable form.
+* The kit's RC rules hold one model, so the SPEF files of the three corners are the same extraction, and the corners differ only in their cell views.
+* The partition's Liberty views were written with the router's own extraction, which carries more capacitance on the same layout than the OpenROAD extraction that sign-off times with and that the hand-off's SPEF holds, so the views are somewhat pessimistic.
+* The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which ties each budget to the mean register arrival. Outside this project that file must be provided, or each budget given its clock and reference pin by hand.
+* The top's timing views leave out the exceptions with ``-to`` or ``-through``, which are the maximum delays and hold exceptions between ``clk`` and ``pclk``, so those paths are timed more tightly in the views than in the design.
+* The memories have typical views only, so every figure that rests on them is an estimate, and they stand in the GDS as empty cells because the kit has no layout for them.
 * The frame buffer holds 128 words and at most 16 frames. With 20-byte frames a stall of ``frame_ready`` longer than about 40 words drops frames whole.
-* Each per-ID state bank drains one update every two cycles. Traffic that stays within the line rate cannot fill its queue, but a long run of minimum continuation grants on one bank at one word a cycle can hold the window for a few cycles.
-* Figures that rest on the SRAMs' typical-only timing view are estimates.
+* Each per-ID state bank drains one update every two cycles. Traffic within the line rate cannot fill its queue, but a long run of minimum continuation grants on one bank at one word a cycle can hold the window for a few cycles.

@@ -1,0 +1,276 @@
+# Hand-off views of both levels and of the ECO partition into one folder,
+# with a manifest, and the check that the ECO kept the partition's abstract.
+# Included after the ECO's make include, whose file names it takes.
+
+HANDOFF = build/handoff
+HANDOFF_ECO ?= 1
+HANDOFF_AS_BUILT ?= 0
+PYTHON ?= python3
+HANDOFF_CORNERS = ss tt ff
+comma := ,
+tab := $(shell printf '\t')
+define newline
+
+
+endef
+
+# The ECO partition as its make include writes it
+ECO_BUILD ?= build/eco
+ECO_VIEWS ?= $(ECO_BUILD)/views
+ECO_ODB ?= $(ECO_BUILD)/port_correlator_eco.odb
+ECO_DEF ?= $(ECO_BUILD)/port_correlator_eco.def
+ECO_NETLIST ?= $(ECO_BUILD)/port_correlator_eco.v
+ECO_GDS ?= $(ECO_VIEWS)/port_correlator.gds
+ECO_LEF ?= $(ECO_VIEWS)/port_correlator.lef
+ECO_LIBERTY ?= $(ECO_VIEWS)/port_correlator_%.lib
+ECO_CLOCK ?= $(ECO_VIEWS)/port_correlator_%.clock
+ECO_TOP_GDS ?= $(ECO_BUILD)/burst_correlator_eco.gds
+ECO_MAKE ?= the ECO's make include (eco/eco.mk)
+
+# Each file copied into the hand-off is a prerequisite of its copy, so make
+# builds it first. With HANDOFF_AS_BUILT=1 the files are taken as they
+# stand, copied again only when they changed, and the manifest says which
+# of them make would have rebuilt.
+HANDOFF_FILES :=
+HANDOFF_SOURCES :=
+HANDOFF_FOLDERS :=
+
+# $(1) file in the hand-off, $(2) file that it copies, $(3) origin
+handoff_copy = $(eval $(call handoff_copy_rule,$(strip $(1)),$(strip $(2)),$(strip $(3))))
+define handoff_copy_rule
+HANDOFF_FILES += $(1)
+HANDOFF_SOURCES += $(2)
+handoff_source.$(1) := $(2)
+handoff_origin.$(1) := $(3)
+$(1): $(if $(filter 1,$(HANDOFF_AS_BUILT)),handoff-sources,$(2))
+	@mkdir -p $$(@D)
+	@test -e $(2) || { echo "hand-off: $(2) is missing, and $(1) is copied from it"; exit 1; }
+	@if [ ! -e $$@ ] || [ $(2) -nt $$@ ] || [ $$@ -nt $(2) ]; then echo "copy $(2)"; cp -p $(2) $$@; fi
+endef
+
+# $(1) file that the hand-off writes itself, $(2) origin
+handoff_product = $(eval $(call handoff_product_rule,$(strip $(1)),$(strip $(2))))
+define handoff_product_rule
+HANDOFF_FILES += $(1)
+handoff_source.$(1) := -
+handoff_origin.$(1) := $(2)
+endef
+
+.PHONY: handoff-sources
+handoff-sources:
+	@missing=0; for source in $(sort $(HANDOFF_SOURCES)); do \
+	  test -e $$source || { echo "hand-off: $$source is missing"; missing=1; }; \
+	done; exit $$missing
+
+# Frozen partition
+PORT_HANDOFF = $(HANDOFF)/port_correlator
+$(call handoff_copy,$(PORT_HANDOFF)/port_correlator.gds,$(PORT_VIEWS)/port_correlator.gds,\
+  make gds-port: flow/common/merge_gds.py on $(PORT_BUILD)/11_finish.def)
+$(call handoff_copy,$(PORT_HANDOFF)/port_correlator.lef,$(PORT_VIEWS)/port_correlator.lef,\
+  make abstract-port: flow/port_correlator/abstract.tcl on $(PORT_BUILD)/11_finish.odb)
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(PORT_HANDOFF)/port_correlator_$(corner).lib,\
+  $(PORT_VIEWS)/port_correlator_$(corner).lib,\
+  make abstract-port: flow/port_correlator/abstract.tcl on $(PORT_BUILD)/11_finish.odb with the router's SPEF$(comma) func mode))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(PORT_HANDOFF)/port_correlator_$(corner).clock,\
+  $(PORT_VIEWS)/port_correlator_$(corner).clock,\
+  make abstract-port: the registers' mean clock arrival behind clk from flow/port_correlator/abstract.tcl))
+$(call handoff_copy,$(PORT_HANDOFF)/port_correlator.v,$(PORT_VIEWS)/port_correlator.v,\
+  make views-port: flow/port_correlator/parasitics.tcl on $(PORT_BUILD)/11_finish.odb)
+$(call handoff_copy,$(PORT_HANDOFF)/port_correlator.odb,$(PORT_BUILD)/11_finish.odb,\
+  make route-port: flow/port_correlator/finish.tcl$(comma) in the router's own database format)
+$(call handoff_copy,$(PORT_HANDOFF)/port_correlator.def,$(PORT_BUILD)/11_finish.def,\
+  make route-port: flow/port_correlator/finish.tcl)
+$(foreach sdc,common func shift,$(call handoff_copy,$(PORT_HANDOFF)/$(sdc).sdc,\
+  constraints/port_correlator/$(sdc).sdc,committed constraints))
+
+# Top level
+# The final netlist is written with the routed database.
+TOP_HANDOFF = $(HANDOFF)/burst_correlator
+$(TOP_BUILD)/11_finish.v: $(TOP_BUILD)/11_finish.odb
+$(call handoff_copy,$(TOP_HANDOFF)/burst_correlator.gds,$(TOP_BUILD)/burst_correlator.gds,\
+  make gds-top: flow/common/merge_gds.py on $(TOP_BUILD)/11_finish.def with the frozen partition's GDS)
+$(call handoff_copy,$(TOP_HANDOFF)/burst_correlator.v,$(TOP_BUILD)/11_finish.v,\
+  make route-top: flow/burst_correlator/finish.tcl)
+$(call handoff_copy,$(TOP_HANDOFF)/burst_correlator.odb,$(TOP_BUILD)/11_finish.odb,\
+  make route-top: flow/burst_correlator/finish.tcl$(comma) in the router's own database format)
+$(call handoff_copy,$(TOP_HANDOFF)/burst_correlator.def,$(TOP_BUILD)/11_finish.def,\
+  make route-top: flow/burst_correlator/finish.tcl)
+$(foreach sdc,common func shift,$(call handoff_copy,$(TOP_HANDOFF)/$(sdc).sdc,\
+  constraints/burst_correlator/$(sdc).sdc,committed constraints))
+
+# ECO partition, and the top's GDS with it
+ECO_HANDOFF = $(HANDOFF)/port_correlator_eco
+ECO_TOP_HANDOFF = $(HANDOFF)/burst_correlator_eco
+ifeq ($(HANDOFF_ECO),1)
+$(call handoff_copy,$(ECO_HANDOFF)/port_correlator.gds,$(ECO_GDS),$(ECO_MAKE))
+$(call handoff_copy,$(ECO_HANDOFF)/port_correlator.lef,$(ECO_LEF),$(ECO_MAKE))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(ECO_HANDOFF)/port_correlator_$(corner).lib,\
+  $(subst %,$(corner),$(ECO_LIBERTY)),$(ECO_MAKE)))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(ECO_HANDOFF)/port_correlator_$(corner).clock,\
+  $(subst %,$(corner),$(ECO_CLOCK)),$(ECO_MAKE)))
+$(call handoff_copy,$(ECO_HANDOFF)/port_correlator.v,$(ECO_NETLIST),$(ECO_MAKE))
+$(call handoff_copy,$(ECO_HANDOFF)/port_correlator.odb,$(ECO_ODB),$(ECO_MAKE)$(comma) in the router's own database format)
+$(call handoff_copy,$(ECO_HANDOFF)/port_correlator.def,$(ECO_DEF),$(ECO_MAKE))
+$(foreach sdc,common func shift,$(call handoff_copy,$(ECO_HANDOFF)/$(sdc).sdc,\
+  constraints/port_correlator/$(sdc).sdc,committed constraints$(comma) which the ECO keeps))
+$(call handoff_copy,$(ECO_TOP_HANDOFF)/burst_correlator.gds,$(ECO_TOP_GDS),\
+  $(ECO_MAKE)$(comma) make eco-gds-top: the top's routed DEF with the ECO partition's GDS in every copy)
+endif
+
+# Parasitics
+# Extracted by OpenROAD from the DEF, as sign-off extracts them. The SPEF
+# that the router writes for the partition's own views is not taken,
+# because its extraction of the same layout carries more capacitance than
+# the one that sign-off times with.
+PARASITICS_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/handoff/parasitics.tcl
+PARASITICS_ORIGIN = make handoff: flow/handoff/parasitics.tcl on the DEF of this folder$(comma) \
+  one extraction for SS$(comma) TT and FF because the kit's RC rules hold a single model
+
+# $(1) folder, $(2) level, $(3) abstracts that its DEF places
+define handoff_parasitics
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef) &: flow/handoff/parasitics.tcl $(1)/$(2).def $(3)
+	@mkdir -p $(HANDOFF)/logs
+	PARASITICS_DEF=$(1)/$(2).def PARASITICS_LEFS="$(3)" PARASITICS_OUT=$(1)/$(2) $(PARASITICS_RUN) \
+	  > $(HANDOFF)/logs/parasitics_$(notdir $(1)).log 2>&1 || { tail -20 $(HANDOFF)/logs/parasitics_$(notdir $(1)).log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_product,$(1)/$(2)_$(corner).spef,$(PARASITICS_ORIGIN)))
+endef
+
+$(eval $(call handoff_parasitics,$(PORT_HANDOFF),port_correlator,))
+$(eval $(call handoff_parasitics,$(TOP_HANDOFF),burst_correlator,$(PORT_HANDOFF)/port_correlator.lef))
+ifeq ($(HANDOFF_ECO),1)
+$(eval $(call handoff_parasitics,$(ECO_HANDOFF),port_correlator,))
+endif
+
+# Top abstract
+# The top's Liberty views, one session for each corner with the partition's
+# view of that corner, and its LEF
+# $(1) folder, $(2) partition folder, $(3) 1 to write the LEF
+define handoff_top_views
+$(1)/burst_correlator_%.lib: flow/handoff/abstract.tcl $(TOP_HANDOFF)/burst_correlator.odb $(TOP_HANDOFF)/burst_correlator_%.spef \
+  $(2)/port_correlator_%.lib $(TOP_HANDOFF)/func.sdc $(TOP_HANDOFF)/common.sdc $(LAYOUT_COMMON)
+	@mkdir -p $(HANDOFF)/logs
+	ABSTRACT_CORNER=$$(call upper,$$*) ABSTRACT_DB=$(TOP_HANDOFF)/burst_correlator.odb ABSTRACT_SPEF=$(TOP_HANDOFF)/burst_correlator_$$*.spef \
+	  ABSTRACT_PARTITION_LIBERTY=$(2)/port_correlator_$$*.lib ABSTRACT_SDC=$(TOP_HANDOFF)/func.sdc ABSTRACT_OUT=$(1) \
+	  ABSTRACT_LEF=$(3) $(PNR_RUN) $$< > $(HANDOFF)/logs/abstract_$(notdir $(1))_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/abstract_$(notdir $(1))_$$*.log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_product,$(1)/burst_correlator_$(corner).lib,\
+  make handoff: flow/handoff/abstract.tcl on $(TOP_HANDOFF)/burst_correlator.odb with its SPEF and \
+  $(2)/port_correlator_$(corner).lib$(comma) func mode))
+endef
+
+$(eval $(call handoff_top_views,$(TOP_HANDOFF),$(PORT_HANDOFF),1))
+$(TOP_HANDOFF)/burst_correlator.lef: $(TOP_HANDOFF)/burst_correlator_ss.lib
+$(call handoff_product,$(TOP_HANDOFF)/burst_correlator.lef,\
+  make handoff: flow/handoff/abstract.tcl on $(TOP_HANDOFF)/burst_correlator.odb$(comma) in the SS session)
+ifeq ($(HANDOFF_ECO),1)
+$(eval $(call handoff_top_views,$(ECO_TOP_HANDOFF),$(ECO_HANDOFF),0))
+endif
+
+# Flat timing of both levels on the hand-off's own netlists and SPEF. A
+# session that fails stays in the reports and the manifest, and one that
+# does not finish stops the hand-off.
+# $(1) folder, $(2) partition folder
+define handoff_flat
+$(1)/summary.txt: scripts/flat_timing.tcl $(2)/port_correlator.v $(2)/port_correlator_ss.spef \
+  $(TOP_HANDOFF)/burst_correlator.v $(TOP_HANDOFF)/burst_correlator_ss.spef
+	@mkdir -p $(1)
+	rm -f $(1)/*
+	-$(MAKE) --no-print-directory check-flat FLAT_BUILD=$(1) CHECK_PORT_NETLIST=$(2)/port_correlator.v \
+	  CHECK_TOP_NETLIST=$(TOP_HANDOFF)/burst_correlator.v FLAT_PORT_SPEF=$(2)/port_correlator_ss.spef \
+	  FLAT_TOP_SPEF=$(TOP_HANDOFF)/burst_correlator_ss.spef
+	@test "$$$$(grep -c -E ' (pass|fail)$$$$' $$@ 2>/dev/null)" = 4 || { echo "flat timing did not finish every session, see $(1)"; exit 1; }
+HANDOFF_FOLDERS += $(1)
+handoff_origin.$(1) := make handoff: make check-flat (scripts/flat_timing.tcl) on the netlists and SS SPEF of this hand-off
+endef
+
+$(eval $(call handoff_flat,$(HANDOFF)/flat,$(PORT_HANDOFF)))
+ifeq ($(HANDOFF_ECO),1)
+$(eval $(call handoff_flat,$(HANDOFF)/flat_eco,$(ECO_HANDOFF)))
+endif
+
+# Manifest
+# Every file of the hand-off with its size, checksum, origin and source,
+# the commit, and whether each level's last sign-off report was made on the
+# same files. Files left from an earlier hand-off are removed.
+HANDOFF_TARGETS = $(HANDOFF_FILES) $(addsuffix /summary.txt,$(HANDOFF_FOLDERS))
+HANDOFF_LEVELS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco flat flat_eco
+HANDOFF_SIGNOFF = port_correlator burst_correlator $(if $(filter 1,$(HANDOFF_ECO)),port_correlator_eco burst_correlator_eco)
+
+.PHONY: handoff-manifest
+handoff-manifest: $(HANDOFF_TARGETS) scripts/handoff_manifest.py
+	$(shell mkdir -p $(HANDOFF))$(file >$(HANDOFF)/plan.tsv,$(foreach entry,$(HANDOFF_FILES),$(entry)$(tab)$(handoff_source.$(entry))$(tab)$(handoff_origin.$(entry))$(newline))$(foreach folder,$(HANDOFF_FOLDERS),$(folder)/$(tab)-$(tab)$(handoff_origin.$(folder))$(newline)))
+	@rm -f $(HANDOFF)/current.tsv
+	@if [ $(HANDOFF_AS_BUILT) = 1 ]; then \
+	  for source in $(sort $(HANDOFF_SOURCES)); do \
+	    $(MAKE) --no-print-directory -q $$source HANDOFF_AS_BUILT=0 > /dev/null 2>&1; \
+	    printf '%s\t%s\n' $$source $$? >> $(HANDOFF)/current.tsv; \
+	  done; \
+	fi
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --plan $(HANDOFF)/plan.tsv $(addprefix --level ,$(HANDOFF_LEVELS)) \
+	  $(if $(filter 1,$(HANDOFF_AS_BUILT)),--current $(HANDOFF)/current.tsv) \
+	  $(foreach name,$(HANDOFF_SIGNOFF),--signoff build/signoff/$(name)/report.json) \
+	  --note "ECO partition: $(if $(filter 1,$(HANDOFF_ECO)),included,left out (HANDOFF_ECO=0))"
+
+# The levels are built in the order of make signoff, each step a make call
+# of its own, because the top's synthesis reads the partition's views. The
+# partition's views then come from its routed database.
+ECO_TARGETS ?= eco
+
+.PHONY: handoff
+handoff:
+ifneq ($(HANDOFF_AS_BUILT),1)
+	$(MAKE) synth-port
+	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
+	$(MAKE) synth-top
+	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
+ifeq ($(HANDOFF_ECO),1)
+	$(MAKE) $(ECO_TARGETS)
+endif
+endif
+	$(MAKE) --no-print-directory handoff-manifest PORT_ABSTRACT_STAGE=11_finish
+
+# Abstract check of the ECO partition
+# The pins, outline and obstructions of the two abstracts and the places of
+# the memories in the two routed DEFs must agree exactly.
+ABSTRACT_BUILD = build/checks/abstract
+FROZEN_LEF ?= $(PORT_VIEWS)/port_correlator.lef
+FROZEN_DEF ?= $(PORT_BUILD)/11_finish.def
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --frozen-lef $(FROZEN_LEF) --frozen-def $(FROZEN_DEF)
+
+# $(1) log
+abstract_verdict = status=$$?; grep -E '^(FAIL|ABSTRACT CHECK)' $(1); \
+  if [ $$status -ne 0 ] || ! grep -q '^ABSTRACT CHECK PASS' $(1); then \
+    echo "abstract check failed (exit $$status), see $(1)"; exit 1; fi
+
+.PHONY: check-abstract check-abstract-fault
+check-abstract: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF) $(ECO_LEF) $(ECO_DEF)
+	@mkdir -p $(ABSTRACT_BUILD)
+	$(CHECK_ABSTRACT) --eco-lef $(ECO_LEF) --eco-def $(ECO_DEF) > $(ABSTRACT_BUILD)/check.log 2>&1; \
+	  $(call abstract_verdict,$(ABSTRACT_BUILD)/check.log)
+
+# The frozen partition against itself must pass. A copy of its LEF with the
+# pin cfg_fec_ratio[0] moved east by one M5 track (48 nm), and a copy of its
+# DEF with the second state bank moved up by one row (270 nm), must fail.
+ABSTRACT_FAULT = $(ABSTRACT_BUILD)/fault
+MOVED_PIN = cfg_fec_ratio[0]
+MOVED_MEMORY = u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram
+
+check-abstract-fault: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF)
+	@mkdir -p $(ABSTRACT_FAULT)
+	$(CHECK_ABSTRACT) --eco-lef $(FROZEN_LEF) --eco-def $(FROZEN_DEF) > $(ABSTRACT_FAULT)/same.log 2>&1; \
+	  $(call abstract_verdict,$(ABSTRACT_FAULT)/same.log)
+	PIN='$(MOVED_PIN)' awk '$$1 == "PIN" && $$2 == ENVIRON["PIN"] { inside = 1 } \
+	  inside && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); $$0 = "        " $$0 } \
+	  $$1 == "END" && $$2 == ENVIRON["PIN"] { inside = 0 } { print }' $(FROZEN_LEF) > $(ABSTRACT_FAULT)/moved_pin.lef
+	test "$$(diff $(FROZEN_LEF) $(ABSTRACT_FAULT)/moved_pin.lef | grep -c '^>')" = 1 \
+	  || { echo "the fault was not planted: $(MOVED_PIN) is not one shape"; exit 1; }
+	if $(CHECK_ABSTRACT) --eco-lef $(ABSTRACT_FAULT)/moved_pin.lef --eco-def $(FROZEN_DEF) \
+	  > $(ABSTRACT_FAULT)/moved_pin.log 2>&1; then echo "abstract check passed a moved pin"; exit 1; fi
+	grep -F 'FAIL: pin $(MOVED_PIN): frozen has M5 RECT' $(ABSTRACT_FAULT)/moved_pin.log
+	MEMORY='$(MOVED_MEMORY)' awk '$$1 == "-" && $$2 == ENVIRON["MEMORY"] && $$5 == "FIXED" { $$8 += 270; $$0 = "    " $$0 } { print }' \
+	  $(FROZEN_DEF) > $(ABSTRACT_FAULT)/moved_memory.def
+	test "$$(diff $(FROZEN_DEF) $(ABSTRACT_FAULT)/moved_memory.def | grep -c '^>')" = 1 \
+	  || { echo "the fault was not planted: $(MOVED_MEMORY) is not placed on one line"; exit 1; }
+	if $(CHECK_ABSTRACT) --eco-lef $(FROZEN_LEF) --eco-def $(ABSTRACT_FAULT)/moved_memory.def \
+	  > $(ABSTRACT_FAULT)/moved_memory.log 2>&1; then echo "abstract check passed a moved memory"; exit 1; fi
+	grep -F 'FAIL: memory $(MOVED_MEMORY): frozen' $(ABSTRACT_FAULT)/moved_memory.log
