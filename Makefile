@@ -56,7 +56,7 @@ FINAL_LAYOUT = CHECK_PORT_DEF=build/port_correlator/11_finish.def \
   CHECK_TOP_DEF=build/burst_correlator/11_finish.def \
   CHECK_PORT_NETLIST=build/port_correlator/views/port_correlator.v \
   CHECK_TOP_NETLIST=build/burst_correlator/11_finish.v \
-  FLAT_PORT_SPEF=build/port_correlator/views/port_correlator.spef \
+  FLAT_PORT_SPEF=build/signoff/port_correlator/parasitics/SS.spef \
   FLAT_TOP_SPEF=build/signoff/burst_correlator/parasitics/SS.spef
 
 # Every step runs, and the target fails if any of them failed.
