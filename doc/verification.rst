@@ -74,11 +74,35 @@ The pins do not fix how many cycles lie between the PHY lane and the PON time in
 Assertions
 ----------
 
-Two assertions are in the bench. Both are immediate assertions, and a failure of either makes the run end in ``BENCH FAIL``.
+Three assertions are in the bench. All are immediate assertions, and a failure of any makes the run end in ``BENCH FAIL``.
 
 The first holds every uncontended DBRu report to 8 cycles. For each new report the model records the cycle in which the design sampled its word at the ``phy_`` pins. Nine cycles later the bench decides whether the report was uncontended: no other DBRu word on any lane within 8 cycles of it, no other report at ``dbru_`` in that span, and no refused report anywhere that could still be repeated. An uncontended report must then have been seen at ``dbru_`` at most 8 cycles after its word (``dbru_ latency`` in the message). The runs ``window``, ``dbru``, ``workload`` and ``random`` each check some uncontended reports. ``window`` fails if none was checked, and ``dbru`` fails unless all 32 of its isolated reports (four on each port) were checked.
 
 The second shows that the arrival compare and the window advance complete in one cycle. In run ``window``, port 4 gets 24 grants of two words, two slots apart, each with a DBRu and its own index, and 24 bursts of one word each (``phy_start`` and ``phy_end`` in the same word) on 24 consecutive cycles, stamped at the grants' start times. With a guard of 4 slots every burst lies inside the bounds of the grants up to two places before and after its own. If the window has not dropped the grant matched in the cycle before, the next burst matches that grant again or a later one, so a grant is counted missing, a burst early, or a report carries the wrong index. A window that compares and advances in one cycle matches every burst to its own grant. The run asserts 24 matched bursts, no missing grant and no early burst on port 4, and the model checks each report's index and BufOcc. One-word bursts are the only way to start a burst in every cycle. Each is short, so the run also expects 24 in ``bursts_short``.
+
+The third, also in run ``window``, holds the window to the next eight grants right after a deep match. On port 6, seven grants end their bounds one slot before a burst, so they are still live when it arrives, and it matches window entry 7. All seven leave as missing in that cycle, and the next burst then needs a grant that sat behind the matched one. The next burst comes in four ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - first burst
+     - next burst
+     - its grant
+   * - one word
+     - in the cycle after
+     - the next grant
+   * - three words, one a cycle
+     - in the cycle after, one a cycle
+     - seven grants further on, the seven between leaving as missing
+   * - three words at line rate
+     - one slot after, at line rate
+     - the next grant
+   * - three words at line rate
+     - at its stamp, eight slots after the first
+     - seven grants further on
+
+Every grant has its own index and the matched ones a DBRu, so the model checks each report's index. The run then asserts 8 matched bursts, 42 missing grants and no early burst on port 6, and reads three of the state words.
 
 Runs
 ----
@@ -96,9 +120,9 @@ Runs
      - Prints ``FIGURE port_gbps``, measured over the window in which every lane carried a word in every cycle. Its activity is the one for power.
      - R1 (1,518-byte frames at full rate), R3, throughput target
    * - ``window``
-     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32.
-     - Both assertions. A late burst whose grant expired must be late. State words.
-     - R2, R5, grant window rules
+     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at window entry 7, so that seven older grants leave as missing at once (described under Assertions).
+     - All three assertions. A late burst whose grant expired must be late. State words.
+     - R2, R5, grant window rules, the window after a deep match
    * - ``frames``
      - Burst and XGEM headers corrected (one bit, parity bit) and uncorrectable, a DBRu CRC failure, frames cut by an allocation end and by ``phy_end``, a padding half and words after the trailer. Also two updates of one index back to back after a missing grant, allocations of a burst that end at their size in words with ``FEC_RATIO`` 32, a grant that overlaps only by its FEC parity, and ``frame_ready`` low on 20% of cycles.
      - State words.
@@ -108,9 +132,9 @@ Runs
      - Halves lost to a full buffer on each stalled lane, and cut frames that end with ``frame_eop`` and ``frame_error``.
      - R1, buffer full
    * - ``long_alloc``
-     - One allocation of 19,440 words at one word a cycle with frames across each 4,096-word boundary, then another burst.
-     - That a frame crosses each boundary.
-     - R4
+     - One allocation of 19,440 words at one word a cycle with frames across each 4,096-word boundary, then another burst. Meanwhile, over 17 maps, port 2 gets 4,159 grants of one index that are never sent and leave as missing, two slots apart. Port 3 gets 4,176 grants of one index two slots apart, each (but the first of its map) overlapping the one before, and each matched by a two-word burst that carries a 12-byte frame and no DBRu. The allocation is cut after the frame, so the update comes from the allocation's end.
+     - That a frame crosses each boundary. Both state words when each count has just reached 4,095, and again when 64 more grants have gone past it.
+     - R4, saturation of the missing count and of the overlap count of grants without a DBRu
    * - ``map``
      - A map kept open past the strobe, with a write in the strobe's cycle and writes after it. Writes out of order, with a wrong index and below the minimum grant, a bad last write, a write with ``bwmap_ready`` low and strobes with no map. Register accesses that must end in ``apb_pslverr``.
      - That the kept entries serve bursts and the dropped ones do not.
@@ -135,6 +159,44 @@ Runs
      - On every port, a match at each window position 0 to 7, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Last, port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read.
      - Two state words a port, including the saturated count.
      - Window depth, HEC correction at every position, bank start after a strobe, saturation of the overlap count
+
+Known failure
+-------------
+
+Run ``window`` fails on the design, at both levels, in its third assertion. The interface specification (Interface, section Grant window and bursts) has the window hold the next ``GRANT_LOOKAHEAD`` grants and compares a new burst with every grant in it, with no exception for the cycles after a match. The design retires one window entry a cycle and refills behind it, so for a few cycles after a match at a deep entry it holds entries that have already left and lacks the grants behind them. Partition control (section Choices and limits) puts the live lookahead at one or two grants short for a few cycles. After a match at entry 7 the whole window is short. A burst that arrives in those cycles is classed early, and its grant later leaves as missing. On port 6 of the run this happens to the first two of the four cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - case
+     - bursts at cycles
+     - outcome in the design
+   * - one-word burst, then the next grant in the cycle after
+     - 1858, 1859
+     - early, index 360 missing
+   * - three words one a cycle, then seven grants further on
+     - 1995, 1998
+     - early, index 367 missing
+   * - three words at line rate, then the next grant
+     - 2131, 2137
+     - matched
+   * - three words at line rate, then seven grants further on
+     - 2268, 2279
+     - matched
+
+The first failures printed (the RTL in Verilator, and the same in the simulator):
+
+.. code-block:: text
+
+   BENCH FAIL stat port 6 bursts_matched: expected 8, read 6 (at 2688.2 ns)
+   BENCH FAIL port 6: 6 of 8 bursts matched around deep matches (at 2688.2 ns)
+   BENCH FAIL stat port 6 grants_missing: expected 42, read 44 (at 2768.2 ns)
+   BENCH FAIL stat port 6 bursts_early: expected 0, read 2 (at 2838.2 ns)
+   BENCH FAIL state port 6 index 360: read 0002000001000000, expected 00040000006dc37e (at 3688.2 ns)
+   BENCH FAIL state port 6 index 367: read 0002000001000000, expected 0004000000e3334d (at 3898.2 ns)
+
+The case stays in the run. Sign-off's coverage and mutant checks need every run to pass on the unchanged design, so they end in an error while it fails. This was seen at the partition level, and the top's bench check fails the same run.
 
 Checks seen failing
 -------------------
@@ -199,8 +261,14 @@ Every checker was seen to fail on a bad input. For most of them the design under
    * - a parked state write that writes a word made from the bank's last read instead of the parked word
      - ``dbru``
      - ``dbru_ port 0``: repeated report matches no refused report and state word
+   * - a missing count that the state queue's update adds to without saturating
+     - ``long_alloc``
+     - ``state port 2 index 200``: read 000200003f000000, expected 0002000fff000000
+   * - the same for the overlap count of a grant without a DBRu
+     - ``long_alloc``
+     - ``state port 3 index 201``: read 000003e000000000, expected 0000fff000000000
 
-The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``. The last six rows were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number.
+The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third assertion fails on it now (see Known failure). The six rows before the last two were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The last two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator.
 
 Mutant check
 ------------
@@ -232,6 +300,8 @@ Sign-off's mutant check was run at both levels (``signoff run signoff/NAME.toml 
      - 18 of 20
      - 14
 
+Since the window case of port 6 and the saturation cases of ``long_alloc`` were added, the mutant and coverage checks of the partition end in an error, because they first run every run on the unchanged design and ``window`` fails there (Known failure). The top's were not run. To see what the new cases change, the partition's checks were run on a scratch copy of the bench without the two failing cases of port 6 (``--only coverage,mutants`` on a copy of its configuration). That copy gave 98.6% of lines, 94.3% of branches, 30 of 30 mutants and 18 of 20 in control logic, the same as before the new cases. The two survivors in control logic are the partition's two rows in the table below.
+
 Most of the mutants caught only by the twelve runs sit in a port or a window entry that the eleven runs never drove into the case: a CRC failure read for a later window entry, a continuation taken from a deep entry, HEC correction at a given bit and alignment, a saturated count, a parked state write, a state read that meets a queued update, and a bank that starts long after its strobe. The survivors below change nothing that the specification fixes at the ports, and no test at the ports can catch them.
 
 .. list-table::
@@ -256,7 +326,7 @@ Most of the mutants caught only by the twelve runs sit in a port or a window ent
 Run time
 --------
 
-The twelve runs (``random`` with seeds 1 and 2) took 22.7 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only bench``), one after another. ``reset_apb`` is the longest (4.0 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear), then ``long_alloc`` (3.4 s, 30,531 cycles) and ``depth`` (3.1 s, 22,824 cycles). In the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, the same runs took 32.6 seconds together. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
+The twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
 
 What is not checked
 -------------------
@@ -267,13 +337,13 @@ What is not checked
 * The exact cycle of an expiry is not checked, only its outcome, for the reason given above.
 * A read of a state word that meets an update on its bank is checked against every version current during the access, because the bench does not know the cycle in which the read was served.
 * The buffer depth is checked only as far as some halves must be lost when ``frame_ready`` stays low for 400 cycles of arriving words.
-* Run ``depth`` takes the overlap count of one even index of port 0 past 4,095, through the DBRu path only. No run reaches the saturation of a missing count, of an overlap count through grants without a DBRu, or of a status counter (65,535).
+* Run ``depth`` takes the overlap count of one index past 4,095 through the DBRu path, and run ``long_alloc`` takes a missing count and the overlap count of grants without a DBRu past it, each through the state queue. No run reaches the saturation of a status counter (65,535).
 * The DBRu report bound is checked only at the top, as 8 cycles for an uncontended report. The partition's own bound of 4 cycles is not visible at the top's pins, so a report that leaves one cycle later than the design's usual path but within 8 cycles passes.
 * ``bwmap_ready`` is required high only once a port has had no grant for the time given in the checker table. A port whose ``bwmap_ready`` rises late within that time passes.
-* The window is filled to its depth with matches at each position, but a burst that needs a grant in the window while older grants of the same burst of matches are still leaving it is not driven. The model expects the window to hold the next eight grants at every cycle.
 * The lane has no flow control, so ``port_gbps`` counts the words driven in the window. It shows that the design kept up only together with the checkers, which compare every forwarded half at ``frame_`` and find no frame cut or dropped in that run.
 * A map write that meets a closed bank after a strobe can happen only while ``bwmap_ready`` still shows high at the pins. Run ``map`` drives such writes, and how many of them the design takes depends on how late its ``bwmap_ready`` falls.
 * Reports that meet another report within 8 cycles are checked for value and order, not for latency.
+* No run of the frozen bench makes a DBRu read wait in the hold queue or a DBRu write take in a parked update of its own word. Sign-off's coverage lists the hold queue's lines as not reached, and probes in a scratch copy of the RTL found no parked word taken in. The bench of the ECO reaches both in run ``dbru`` (Bench of the ECO).
 
 The specification leaves the following open. The bench keeps clear of each case, and the model fails a run that reaches one.
 
@@ -291,3 +361,68 @@ The bench also reads the specification in four places where it could be read ano
 * A burst overlap marks only the grant the burst matched, not its continuations.
 * A repeated report is offered only while ``dbru_ready`` is high, so it is never refused and ``dbru_refused`` counts new reports only.
 * A repeated report whose index was pending when its state read was chosen may still leave after a new report of the same index was taken. The design does this in run ``dbru``, and the repeat then carries the newest state word. The bench accepts one such repeat for each refused report.
+
+Bench of the ECO
+----------------
+
+The ECO on failed DBRu reports (Interface, section ECO: failed DBRu reports) has its own bench, kept as a patch of the model and the testbench (``eco/bench.patch``) that is applied together with the RTL patch to a copy of the project. It keeps the twelve runs, changes the model and adds cases to ``dbru`` and ``reset_core``.
+
+In the patched model a DBRu that fails its CRC leaves BufOcc, the CRC error bit and the reported bit of its word as they were and adds one to the failed count in bits [63:56], which stops at 255. The missing and overlap counts, the missed bit and every report are as before. Two things change in the check of repeated reports. A word whose DBRus have all failed may be repeated, with BufOcc 0 and ``crc_error`` 0. And because a failed DBRu leaves the report fields alone, several versions of a word can match a repeat, so the version after the newest report still waiting for its repeat is tried first. Without that, a repeat could match an older version and leave the reports between it and its read looking unanswered, and the latency assertion would then take every later report as contended. The busy words that the ``random`` and ``depth`` runs read are now also chosen for a failed count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - run
+     - case
+     - state word read
+   * - ``dbru``
+     - Every port sends 255 failed DBRus of one index in back-to-back grants. Most reports are refused and repeated from the word.
+     - count 255, BufOcc 0, reported 0
+   * - ``dbru``
+     - Five more failures and then a good DBRu on each of those indexes.
+     - count 255, the good BufOcc
+   * - ``dbru``
+     - Port 0 steps one index through a good, a failed and a good DBRu (BufOcc 0x000100, 0x000200, 0x000300) in three frames.
+     - after each: 0x000100 with count 0, 0x000100 with count 1, 0x000300 with count 1
+   * - ``dbru``
+     - Port 1 sends the same three in back-to-back grants.
+     - 0x000300 with count 1
+   * - ``dbru``
+     - Port 2 alternates DBRus and grants without one, all of one index (good, none, failed, none, failed, none, failed, good).
+     - count 3, the last good BufOcc
+   * - ``dbru``
+     - On ports 3 to 7 a burst skips one or two older grants of its index and then brings failed DBRus of that index. On port 3 the second DBRu's read waits in the hold queue for the write-back of the first. On ports 4 and 5 the update of a skipped grant is parked when the failed DBRu writes back.
+     - missing count and failed count together
+   * - ``reset_core``
+     - Three failed DBRus of port 2 index 5 in the random traffic before ``rst_n``, which comes in mid-traffic. After the reset, two more.
+     - count 3 before the reset, 0 after it (the access that waited through it), 2 after the two
+
+Every word is read whole through ``STATE_SEL``, ``STATE_LO`` and ``STATE_HI``, count included. Probes put into a scratch copy of the patched RTL found the hold queue used twice and a parked write of the DBRu's word taken in twice in the twelve runs, all in these cases of ``dbru``. The frozen bench reaches neither.
+
+The patched bench passes 11 of the 12 runs on the patched RTL in sign-off's bench check of the ECO partition (``signoff run signoff/port_correlator_eco.toml --only lock,design,bench``). ``window`` fails on port 6 as on the frozen design (Known failure), since the ECO does not touch the window. The top's ECO configuration, run on a copy of the patched sources, gives the same. ``dbru`` now takes 29,512 cycles and ``reset_core`` 23,960. The coverage and mutant checks of the ECO partition end in the same error as the frozen ones while ``window`` fails. On a scratch copy of the patched bench without the two failing cases of port 6 they gave 99.5% of lines, 97.4% of branches, 30 of 30 mutants and 18 of 20 in control logic, with the same two survivors as the frozen partition. All of the gain in coverage is in the DBRu hold queue. The new checks were seen failing on copies of the RTL, in the simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - RTL
+     - run
+     - first failure printed
+   * - the frozen RTL
+     - ``dbru``
+     - ``dbru_ port 4 cycle 3396``: repeated report matches no refused report and state word, seen index 173 bufocc 99f344 status 0011
+   * - the frozen RTL
+     - ``reset_core``
+     - ``state port 2 index 5``: read 0005000000b0c7c0, expected 0300000000000000
+   * - the patched RTL with a failed count that wraps past 255
+     - ``dbru``
+     - ``state port 0 index 480``: read 0404000000aee019, expected ff04000000aee019
+   * - the patched RTL with the reported bit set by a failed DBRu
+     - ``dbru``
+     - ``state port 0 index 480``: read ff04000000000000, expected ff00000000000000
+   * - the patched RTL with a good DBRu clearing the count
+     - ``dbru``
+     - ``state port 0 index 480``: read 0004000000aee019, expected ff04000000aee019
+
+One copy was not caught. With the kept fields and the count taken from the word read even when the parked write holds the same word, all runs but ``window`` still pass, also with the parked cases of ports 4 and 5. The parked word is read in the cycle before the DBRu's read, with no write between, so it differs from the word read only in the fields that the parked update changes, none of which is kept. We take that copy to be equal to the patched RTL at the ports. This rests on reading the design, not on a proof.
