@@ -464,6 +464,66 @@ The partition offers a report for one cycle. If ``dbru_ready`` is low in that cy
 
 The top keeps a four-entry queue for each port and offers ``dbru_ready`` while it has two or more free entries. It merges the eight queues by round robin in two levels and sends one report a cycle at most. ``dbru_valid`` is a one-cycle pulse with no flow control.
 
+ECO: failed DBRu reports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the RTL freeze the rule for a DBRu that fails its CRC-8 was changed, and the change is made as an ECO on the routed partition. The ECO partition stands in all eight copies at the top. Where this section and the rest of this page differ, this section holds for the ECO design.
+
+A DBRu that passes its CRC updates its state word as before. A DBRu that fails its CRC leaves the stored report untouched and adds one to a count of failed reports in bits [63:56]. The stored report is therefore always the last one that passed. Both kinds of update change the missing and overlap counts, the missed bit and the pending marks exactly as before. The ECO adds no register, because the new write data is formed from the word that the update already reads.
+
+The fields with a new meaning:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - bits
+     - field
+     - meaning
+   * - [23:0]
+     - BufOcc
+     - last DBRu that passed its CRC, 0 until one has
+   * - [48]
+     - CRC error
+     - written only by a DBRu that passed, so it reads 0 in every word
+   * - [50]
+     - reported
+     - a DBRu that passed its CRC has been received since reset
+   * - [63:56]
+     - failed count
+     - DBRu that failed their CRC since reset, saturating at 255
+
+The outcome of each update of a word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - update
+     - BufOcc [23:0], CRC error [48], reported [50]
+     - failed count [63:56]
+   * - DBRu passes its CRC
+     - received BufOcc, 0, 1
+     - kept
+   * - DBRu fails, count below 255
+     - kept
+     - count + 1
+   * - DBRu fails, count at 255
+     - kept
+     - stays 255
+   * - grant without DBRu, or missing
+     - kept
+     - kept
+   * - clearing sweep after ``rst_n``
+     - 0, 0, 0
+     - 0
+
+A kept field takes its value from the same base as the counts: the parked queue update when it holds the same word, else the word read by the DBRu update. Updates of one index still take effect in the order of their grants, so close updates are counted exactly once each. A second DBRu read of the same bank waits in the hold queue while the first is written back, and a queue update parked in the same cycle is taken in by the DBRu write. For example, three DBRu of one index in back-to-back grants, with BufOcc 0x000100 (passes), 0x000200 (fails) and 0x000300 (passes), leave BufOcc 0x000100 with count 1 after the second and BufOcc 0x000300 with count 1 after the third.
+
+The clearing sweep after ``rst_n`` zeroes every word, so the count reads 0 after reset, and a reset in the middle of traffic restarts it from 0. A ``state_`` read returns the whole word with the count, which the top shows in ``STATE_HI`` [31:24].
+
+Reports to the top keep their form. A new report of a failing DBRu carries the received BufOcc with ``crc_error`` set, and the status counter of CRC errors counts it as before. A repeated report is read from the state word, so it carries the stored BufOcc of the last DBRu that passed and ``crc_error`` from bit 48, which is 0. The repeat of a refused failing report therefore carries the BufOcc of the last passing DBRu of its index (0 if none has passed since reset) with ``crc_error`` 0.
+
 Status counters
 ---------------
 

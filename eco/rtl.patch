@@ -1,0 +1,50 @@
+--- a/rtl/port/state_bank.sv
++++ b/rtl/port/state_bank.sv
+@@ -111,6 +111,10 @@
+   logic [11:0] base_missing;
+   logic [11:0] base_overlap;
+   logic        base_missed;
++  logic [23:0] base_bufocc;
++  logic        base_crc_error;
++  logic        base_reported;
++  logic [7:0]  base_failed;
+   logic [3:0]  queue_hit;
+   logic [3:0]  missing_add;
+   logic [3:0]  overlap_add;
+@@ -123,6 +127,11 @@
+   assign base_overlap = parked_hit ? parked_word[47:36] : read_word[47:36];
+   assign base_missed  = parked_hit ? parked_word[49] : read_word[49];
+ 
++  assign base_bufocc    = parked_hit ? parked_word[23:0] : read_word[23:0];
++  assign base_crc_error = parked_hit ? parked_word[48] : read_word[48];
++  assign base_reported  = parked_hit ? parked_word[50] : read_word[50];
++  assign base_failed    = parked_hit ? parked_word[63:56] : read_word[63:56];
++
+   always_comb begin
+     missing_add    = window_missing_add;
+     overlap_add    = window_overlap_add + 4'(dbru_overlap);
+@@ -145,13 +154,21 @@
+ 
+   assign dbru_missed_before = newest_valid ? newest_missing : base_missed;
+ 
++  // A DBRu that fails its CRC keeps the last good report in the word and
++  // counts the failure in [63:56], saturating at 255.
+   always_comb begin
+     dbru_word        = 64'd0;
+-    dbru_word[23:0]  = dbru_bufocc;
+     dbru_word[35:24] = saturate(base_missing, missing_add);
+     dbru_word[47:36] = saturate(base_overlap, overlap_add);
+-    dbru_word[48]    = dbru_crc_error;
+-    dbru_word[50]    = 1'b1;
++    dbru_word[63:56] = base_failed + 8'(dbru_crc_error & (base_failed != 8'hff));
++    if (dbru_crc_error) begin
++      dbru_word[23:0] = base_bufocc;
++      dbru_word[48]   = base_crc_error;
++      dbru_word[50]   = base_reported;
++    end else begin
++      dbru_word[23:0] = dbru_bufocc;
++      dbru_word[50]   = 1'b1;
++    end
+   end
+ 
+   // Queue registers
