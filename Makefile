@@ -59,17 +59,31 @@ FINAL_LAYOUT = CHECK_PORT_DEF=build/port_correlator/11_finish.def \
   FLAT_PORT_SPEF=build/signoff/port_correlator/parasitics/SS.spef \
   FLAT_TOP_SPEF=build/signoff/burst_correlator/parasitics/SS.spef
 
-# Every step runs, and the target fails if any of them failed.
+# Flat timing with the ECO partition's netlist and parasitics in all eight
+# copies, beside the frozen design's
+ECO_FLAT = CHECK_PORT_NETLIST=build/eco/port_correlator_eco.v \
+  FLAT_PORT_SPEF=build/signoff/port_correlator_eco/parasitics/SS.spef \
+  FLAT_TOP_SPEF=build/signoff/burst_correlator_eco/parasitics/SS.spef \
+  FLAT_BUILD=build/checks/flat_eco
+
+SIGNOFF_CONFIGS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco
+
+# Every step runs, and the target fails if any of them failed. The ECO
+# starts from the frozen partition's routed database, and the top with the
+# ECO partition keeps the frozen top's layout.
 signoff:
 	$(MAKE) synth-port
 	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
 	$(MAKE) synth-top
 	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
+	$(MAKE) eco
 	status=0; \
-	$(MAKE) $(SIGNOFF_CHECKS) $(FINAL_LAYOUT) || status=1; \
-	$(SIGNOFF) run signoff/port_correlator.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/burst_correlator.toml -j $(THREADS) || status=1; \
+	$(MAKE) $(SIGNOFF_CHECKS) check-abstract check-abstract-fault $(FINAL_LAYOUT) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || status=1; \
+	done; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) || status=1; \
+	$(MAKE) check-flat $(FINAL_LAYOUT) $(ECO_FLAT) || status=1; \
 	exit $$status
 
 clean:
