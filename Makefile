@@ -68,6 +68,10 @@ ECO_FLAT = CHECK_PORT_NETLIST=build/eco/port_correlator_eco.v \
 
 SIGNOFF_CONFIGS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco
 
+# --record writes runs/signoff.csv from these runs, and --release judges
+# the release bars instead (the two do not go together).
+SIGNOFF_RUN_FLAGS ?=
+
 # Every step runs, and the target fails if any of them failed. The ECO
 # starts from the frozen partition's routed database, and the top with the
 # ECO partition keeps the frozen top's layout.
@@ -80,7 +84,7 @@ signoff:
 	status=0; \
 	$(MAKE) $(SIGNOFF_CHECKS) check-abstract check-abstract-fault $(FINAL_LAYOUT) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) $(ECO_FLAT) || status=1; \
