@@ -93,12 +93,12 @@ The testbench ``tests/scan_shift/scan_shift_tb.sv`` runs the top's netlist with 
      - inverts
      - level
    * - 0, 2 of each partition (top 4n, 4n+2)
-     - 1,105
-     - yes
+     - 1,132
+     - no
      - ``port_correlator``
    * - 1, 3 of each partition (top 4n+1, 4n+3)
-     - 1,106
-     - no
+     - 1,133
+     - yes
      - ``port_correlator``
    * - 32 (``clk``)
      - 5,405

@@ -235,24 +235,24 @@ Each partition's supply pins are its M6 straps. The top joins them through M7 to
      - ``VDD``, ``VSS``
      - 1%
      - 0.70%
-     - ``port_signoff_1``
+     - ``release_1``
+   * - ``port_correlator_eco``
+     - ``VDD``, ``VSS``
+     - 1%
+     - 0.70%
+     - ``release_1``
    * - ``burst_correlator``
      - ``VDD``
      - 2%
-     - 4.08%, over the budget
-     - ``top_signoff_1``, first mesh
+     - 1.40%
+     - ``release_1``
    * - ``burst_correlator``
      - ``VSS``
      - 2%
-     - 3.04%, over the budget
-     - ``top_signoff_1``, first mesh
-   * - ECO partition
-     - ``VDD``, ``VSS``
-     - 1%
-     - not run
-     - 
+     - 1.37%
+     - ``release_1``
 
-The top's mesh was widened after ``top_signoff_1`` to 1.8 um M8 and M9 straps every 6.25 um for each rail, and no run of the new mesh is recorded in ``runs/`` yet. The measured column takes the figures of the final sign-off runs of the frozen design and of the ECO.
+The worst point of the top lies at the middle of a partition, at its M6 pins, where the partition's own drop adds to it, so the two levels together stay at 2.1% of the 3% on each rail.
 
 Scan
 ----
@@ -268,12 +268,12 @@ There are 34 scan chains at the top's pins. Port n's partition has chains ``scan
      - inverts
      - clock
    * - ``4n`` and ``4n+2``, for ports 0 to 7
-     - 1,105
-     - yes
+     - 1,132
+     - no
      - ``clk``, inside partition n
    * - ``4n+1`` and ``4n+3``, for ports 0 to 7
-     - 1,106
-     - no
+     - 1,133
+     - yes
      - ``clk``, inside partition n
    * - 32
      - 5,405
@@ -304,14 +304,20 @@ Results
      - result
      - run
    * - partition timing
-     - setup +45.4 ps (SS), hold +13.1 ps (FF), extracted
-     - ``port_signoff_1``
+     - setup +30.4 ps (SS), hold +8.5 ps (FF), extracted
+     - ``release_1``
+   * - ECO partition timing
+     - setup +30.2 ps (SS), hold +8.0 ps (FF), extracted
+     - ``release_1``
    * - top timing, partitions by their views
-     - setup +35.6 ps (SS), hold +10.3 ps (FF), extracted
-     - ``top_signoff_1``
+     - setup +68.8 ps (SS), hold +8.4 ps (FF), extracted
+     - ``release_1``
    * - flat timing, both levels
-     - setup +35.8 ps, hold +6.3 ps, every mode and corner
-     - ``flat_1``
+     - setup +30.1 ps (func, SS), hold +2.6 ps (func, FF), every mode and corner passes
+     - ``release_1``
+   * - flat timing, ECO partition in all eight copies
+     - setup +30.0 ps (func, SS), hold +2.7 ps (func, FF), every mode and corner passes
+     - ``release_1``
 
 The hand-off repeats flat timing on its own files and gives each folder's verdict in the manifest. Those figures belong to the layouts of that hand-off and are not recorded here.
 

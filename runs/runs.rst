@@ -160,3 +160,39 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 
+   * - ``port_signoff_2``
+     - partition
+     - whole sign-off, PASS
+     - +30.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 56.6%
+   * - ``top_signoff_2``
+     - top
+     - whole sign-off
+     - +68.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 74.8% of the band
+   * - ``eco_1``
+     - partition, ECO
+     - ECO, ``--only`` sign-off checks
+     - +30.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 56.9%
+   * - ``release_1``
+     - all four, flat
+     - ``make signoff`` from a clean checkout
+     - +30.4 / +68.8, flat +30.1
+     - 0
+     - +8.5 / +8.4, flat +2.6
+     - 0
+     - 0
+     - 56.6%, ECO 56.9%
