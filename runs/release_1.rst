@@ -101,3 +101,15 @@ Flat timing
 Flat hold at FF is +2.6 ps, against +8.5 ps in the partition alone and +8.4 ps at the top with the partitions by their views: hold inside a partition reads some 6 ps worse once the top's clock tree and wires are in front of it. It passes, but with little to spare. ``flat_1`` read +6.3 ps with the router's extraction of the partition, where this run reads sign-off's at both levels.
 
 ``make handoff`` then collected 110 files (1.4 GB) into ``build/handoff`` with their manifest. The manifest lists the ECO top's GDS as differing from the one its sign-off read: the ECO's make rule merges that GDS again on every call.
+
+Release bars
+------------
+
+With ``runs/signoff.csv`` committed (``4aff93b``), ``signoff run signoff/NAME.toml --release -j 8`` ran on the same build for each configuration in turn, about 75 minutes in all. The record check passed at every level, so the figures of ``release_1`` were met again. Each run failed on run ``window`` alone, and on the checks that wait for it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL port_correlator (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL burst_correlator (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL port_correlator_eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL burst_correlator_eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels; not applicable: antenna, rebuilt, faults
