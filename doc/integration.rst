@@ -208,7 +208,7 @@ The partition's budgets are set by the project. Each value is the input or outpu
      - held at 1
      - selects the mode
 
-``clk`` has a period of 941 ps in ``func`` and 10 ns in ``shift``. Both modes take 28 ps of setup and 8 ps of hold uncertainty and derate cells and nets by 5% early and late, and the memories by 10% because their views are typical only. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The timing views are written without the driving cell, which would otherwise count into every arc. The -20 ps minimum on the PHY lane and on ``ds_in`` makes the partition hold those inputs 20 ps longer, beside its own pins, where the top has no rows. The sign-off configuration of the partition holds the same budgets, and the ECO keeps them.
+``clk`` has a period of 941 ps in ``func`` and 10 ns in ``shift``. Both modes take 28 ps of setup and 8 ps of hold uncertainty and derate cells and nets by 5% early and late, and the memories by 10% because their views are typical only. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The timing views are written without the driving cell, which would otherwise count into every arc. The -20 ps minimum on the PHY lane and on ``ds_in`` makes the partition hold those inputs 20 ps longer, beside its own pins. The top now has a port buffer in front of each of these pins, which adds a little delay, but flat timing reads hold inside a partition some 6 ps worse than the partition alone (+2.6 ps flat against +8.5 ps, ``release_1``), so the 20 ps stay. The ``ds_in`` nets take no cell at the top beyond their port buffers. The sign-off configuration of the partition holds the same budgets, and the ECO keeps them.
 
 Clocks and resets
 -----------------

@@ -17,9 +17,11 @@ set core [at_mean_arrival clk]
 set phy_inputs [get_ports {phy_data* phy_valid phy_start phy_end phy_time*}]
 set_input_delay {*}$core -max 396 $phy_inputs
 # The lane's hold is timed at the top against the top's mean arrival, and
-# these registers can sit after it at the fast corner, with no cell of the
-# top's between the die pin and this pin. Holding the inputs 20 ps longer
-# puts the hold delay here, beside the pins, where the top has no rows.
+# these registers can sit after it at the fast corner. The top's port
+# buffer in its south band adds a little delay in front of this pin, yet
+# flat timing reads hold inside the partition some 6 ps worse than alone
+# (+2.6 ps flat), so the inputs are still held 20 ps longer here, beside
+# the pins, where the margin costs no wire.
 set_input_delay {*}$core -min -20 $phy_inputs
 
 # Pass-through
@@ -27,8 +29,8 @@ set_input_delay {*}$core -min -20 $phy_inputs
 # north die pin and 20 ps to the south one. That leaves 460 ps into the flop
 # at mid-height and 517 ps out of it.
 set_input_delay {*}$core -max 453 [get_ports ds_in*]
-# The same holds for the pass-through, whose north pins have no cell of the
-# top's in front of them either.
+# The same holds for the pass-through, whose port buffers stand in fences
+# just above these pins and whose nets take no further cell at the top.
 set_input_delay {*}$core -min -20 [get_ports ds_in*]
 set_output_delay {*}$core -max 396 [get_ports ds_out*]
 set_output_delay {*}$core -min 0 [get_ports ds_out*]
