@@ -9,8 +9,8 @@
 +  logic        base_reported;
 +  logic [7:0]  base_failed;
    logic [3:0]  queue_hit;
-   logic [3:0]  missing_add;
-   logic [3:0]  overlap_add;
+   logic [4:0]  missing_add;
+   logic [4:0]  overlap_add;
 @@ -123,6 +127,11 @@
    assign base_overlap = parked_hit ? parked_word[47:36] : read_word[47:36];
    assign base_missed  = parked_hit ? parked_word[49] : read_word[49];
@@ -22,7 +22,7 @@
 +
    always_comb begin
      missing_add    = window_missing_add;
-     overlap_add    = window_overlap_add + 4'(dbru_overlap);
+     overlap_add    = window_overlap_add + 5'(dbru_overlap);
 @@ -145,13 +154,21 @@
  
    assign dbru_missed_before = newest_valid ? newest_missing : base_missed;

@@ -6,7 +6,7 @@
 // an idle bank and are tried again if an older update of their word is still
 // pending, so they always return the newest word.
 module alloc_state #(
-  parameter int GRANT_LOOKAHEAD = 4
+  parameter int WINDOW_SLOTS = 8
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -28,11 +28,11 @@ module alloc_state #(
   input  logic [8:0]                      head_op_index,
   input  logic                            head_op_overlap,
   output logic                            head_op_taken,
-  input  logic [GRANT_LOOKAHEAD-1:0][8:0] entry_index,
-  input  logic [GRANT_LOOKAHEAD-1:0]      entry_missing,
-  input  logic [GRANT_LOOKAHEAD-1:0]      entry_ended,
-  input  logic [GRANT_LOOKAHEAD-1:0]      entry_overlapped,
-  output logic [GRANT_LOOKAHEAD-1:0]      absorb,
+  input  logic [WINDOW_SLOTS-1:0][8:0] entry_index,
+  input  logic [WINDOW_SLOTS-1:0]      entry_missing,
+  input  logic [WINDOW_SLOTS-1:0]      entry_ended,
+  input  logic [WINDOW_SLOTS-1:0]      entry_overlapped,
+  output logic [WINDOW_SLOTS-1:0]      absorb,
 
   // repeated reports
   input  logic                            repeat_req,
@@ -49,7 +49,7 @@ module alloc_state #(
   output logic [63:0]                     state_data
 );
 
-  localparam int DEPTH = GRANT_LOOKAHEAD;
+  localparam int DEPTH = WINDOW_SLOTS;
 
   // Clear after reset
   logic       clearing;
@@ -85,22 +85,22 @@ module alloc_state #(
   // Window entries with an update still to hand over
   logic [DEPTH-1:0] entry_pending;
   logic [DEPTH-1:0] window_hit;
-  logic [3:0]       window_missing_add;
-  logic [3:0]       window_overlap_add;
+  logic [4:0]       window_missing_add;
+  logic [4:0]       window_overlap_add;
   logic             window_newest_valid;
   logic             window_newest_missing;
 
   assign entry_pending = entry_missing | entry_ended;
 
   always_comb begin
-    window_missing_add    = 4'd0;
-    window_overlap_add    = 4'd0;
+    window_missing_add    = 5'd0;
+    window_overlap_add    = 5'd0;
     window_newest_valid   = 1'b0;
     window_newest_missing = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       window_hit[i]      = entry_pending[i] & (entry_index[i] == dbru_index);
-      window_missing_add = window_missing_add + 4'(window_hit[i] & entry_missing[i]);
-      window_overlap_add = window_overlap_add + {3'd0, window_hit[i] & entry_ended[i] & entry_overlapped[i]};
+      window_missing_add = window_missing_add + 5'(window_hit[i] & entry_missing[i]);
+      window_overlap_add = window_overlap_add + 5'(window_hit[i] & entry_ended[i] & entry_overlapped[i]);
       if (window_hit[i]) begin
         window_newest_valid   = 1'b1;
         window_newest_missing = entry_missing[i];

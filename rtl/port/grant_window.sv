@@ -5,6 +5,13 @@
 // that leaves is only marked (matched, missing, ended or done) and the window
 // retires one entry a cycle from its head, handing its state update to the
 // state banks, so the compare loop ends in a few status bits per entry.
+//
+// The entries live in 2 * GRANT_LOOKAHEAD slots. Marked entries form a
+// prefix of the occupied slots and the live grants follow them in order, so
+// the window is the first GRANT_LOOKAHEAD live slots, wherever they start.
+// The slots behind it are a read-ahead: when a burst matches a deep entry,
+// the grants after it are already in the window at the next edge, while the
+// marked entries still retire one a cycle.
 module grant_window #(
   parameter int GRANT_LOOKAHEAD = 4
 ) (
@@ -59,11 +66,11 @@ module grant_window #(
   output logic [8:0]                      head_op_index,
   output logic                            head_op_overlap,
   input  logic                            head_op_taken,
-  output logic [GRANT_LOOKAHEAD-1:0][8:0] entry_index,
-  output logic [GRANT_LOOKAHEAD-1:0]      entry_missing,
-  output logic [GRANT_LOOKAHEAD-1:0]      entry_ended,
-  output logic [GRANT_LOOKAHEAD-1:0]      entry_overlapped,
-  input  logic [GRANT_LOOKAHEAD-1:0]      absorb,
+  output logic [2*GRANT_LOOKAHEAD-1:0][8:0] entry_index,
+  output logic [2*GRANT_LOOKAHEAD-1:0]      entry_missing,
+  output logic [2*GRANT_LOOKAHEAD-1:0]      entry_ended,
+  output logic [2*GRANT_LOOKAHEAD-1:0]      entry_overlapped,
+  input  logic [2*GRANT_LOOKAHEAD-1:0]      absorb,
 
   // status events
   output logic                            ev_matched,
@@ -73,7 +80,9 @@ module grant_window #(
   output logic [1:0]                      ev_overlaps
 );
 
-  localparam int DEPTH = GRANT_LOOKAHEAD;
+  localparam int WINDOW = GRANT_LOOKAHEAD;
+  localparam int DEPTH  = 2 * GRANT_LOOKAHEAD;
+  localparam int COUNT  = $clog2(DEPTH + 1);
 
   // Times wrap, so a is before b when a - b is negative as a signed number.
   function automatic logic precedes(input logic [31:0] a, input logic [31:0] b);
@@ -134,11 +143,24 @@ module grant_window #(
     last_time <= word_time;
   end
 
+  // The window: live slots with fewer than WINDOW live slots before them.
+  // Live slots are contiguous, so that is a live slot whose slot WINDOW
+  // places earlier is not live.
+  logic [DEPTH-1:0] in_window;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_window
+    if (i < WINDOW) begin : g_front
+      assign in_window[i] = live[i];
+    end else begin : g_back
+      assign in_window[i] = live[i] & !live[i-WINDOW];
+    end
+  end
+
   // Arrival compare
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] hit;
 
-  assign candidate = live & ~continuation;
+  assign candidate = in_window & ~continuation;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_compare
     assign hit[i] = candidate[i] & !precedes(word_time, lower[i]) & !precedes(upper[i], word_time);
@@ -457,23 +479,56 @@ module grant_window #(
 
   // A matched burst takes its grant and every older live grant out of the
   // live set at the next edge, whatever else the window does in that cycle.
-  logic [3:0] live_count;
-  logic [3:0] leaving_count;
+  logic [COUNT-1:0] live_count;
+  logic [COUNT-1:0] leaving_count;
 
   always_comb begin
     live_count    = '0;
     leaving_count = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      live_count    = live_count + 4'(live[i]);
-      leaving_count = leaving_count + 4'(win_select[i] | skip_select[i]);
+      live_count    = live_count + COUNT'(live[i]);
+      leaving_count = leaving_count + COUNT'(win_select[i] | skip_select[i]);
     end
   end
 
   property match_leaves_in_one_cycle;
     @(posedge clk) disable iff (!rst_n)
-      arrival_matched |=> live_count == $past(live_count - leaving_count + 4'(refill_take));
+      arrival_matched |=> live_count == $past(live_count - leaving_count + COUNT'(refill_take));
   endproperty
 
   assert property (match_leaves_in_one_cycle);
+
+  // The window rule above rests on the slot order: occupied slots form a
+  // prefix, and no marked slot follows a live one.
+  logic order_broken;
+
+  always_comb begin
+    order_broken = 1'b0;
+    for (int i = 0; i + 1 < DEPTH; i++)
+      order_broken = order_broken | (!occupied[i] & occupied[i+1]) | (live[i] & occupied[i+1] & !live[i+1]);
+  end
+
+  property slots_in_order;
+    @(posedge clk) disable iff (!rst_n) !order_broken;
+  endproperty
+
+  assert property (slots_in_order);
+
+  // A matched burst leaves the next WINDOW grants in the window at the next
+  // edge when the read-ahead holds them.
+  logic [COUNT-1:0] window_count;
+
+  always_comb begin
+    window_count = '0;
+    for (int i = 0; i < DEPTH; i++)
+      window_count = window_count + COUNT'(in_window[i]);
+  end
+
+  property window_full_after_match;
+    @(posedge clk) disable iff (!rst_n)
+      arrival_matched && live_count - leaving_count >= COUNT'(WINDOW) |=> window_count == COUNT'(WINDOW);
+  endproperty
+
+  assert property (window_full_after_match);
 
 endmodule

@@ -1,6 +1,6 @@
 // Upstream burst correlator partition for one PON port
 module port_correlator #(
-  parameter int GRANT_LOOKAHEAD = 8
+  parameter int GRANT_LOOKAHEAD = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -63,7 +63,8 @@ module port_correlator #(
   output logic [3:0]   scan_out
 );
 
-  localparam int DEPTH = GRANT_LOOKAHEAD;
+  // window slots: the window and its read-ahead
+  localparam int DEPTH = 2 * GRANT_LOOKAHEAD;
 
   // Reset, registered once at the partition
   logic reset_n;
@@ -329,7 +330,7 @@ module port_correlator #(
 
   // Per-ID state
   alloc_state #(
-    .GRANT_LOOKAHEAD (GRANT_LOOKAHEAD)
+    .WINDOW_SLOTS (DEPTH)
   ) u_alloc_state (
     .clk                (clk),
     .rst_n              (reset_n),

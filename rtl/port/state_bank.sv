@@ -22,8 +22,8 @@ module state_bank (
   input  logic [23:0] dbru_bufocc,
   input  logic        dbru_crc_error,
   input  logic        dbru_overlap,
-  input  logic [3:0]  window_missing_add,
-  input  logic [3:0]  window_overlap_add,
+  input  logic [4:0]  window_missing_add,
+  input  logic [4:0]  window_overlap_add,
   input  logic        window_newest_valid,
   input  logic        window_newest_missing,
   output logic        dbru_missed_before,
@@ -45,7 +45,7 @@ module state_bank (
   output logic [63:0] read_word
 );
 
-  function automatic logic [11:0] saturate(input logic [11:0] value, input logic [3:0] increment);
+  function automatic logic [11:0] saturate(input logic [11:0] value, input logic [4:0] increment);
     logic [12:0] sum;
     sum = {1'b0, value} + 13'(increment);
     return sum[12] ? 12'hfff : sum[11:0];
@@ -98,10 +98,10 @@ module state_bank (
   always_comb begin
     update_word = read_word;
     if (update_missing) begin
-      update_word[35:24] = saturate(read_word[35:24], 4'd1);
+      update_word[35:24] = saturate(read_word[35:24], 5'd1);
       update_word[49]    = 1'b1;
     end else begin
-      update_word[47:36] = saturate(read_word[47:36], 4'(update_overlap));
+      update_word[47:36] = saturate(read_word[47:36], 5'(update_overlap));
       update_word[49]    = 1'b0;
     end
   end
@@ -112,8 +112,8 @@ module state_bank (
   logic [11:0] base_overlap;
   logic        base_missed;
   logic [3:0]  queue_hit;
-  logic [3:0]  missing_add;
-  logic [3:0]  overlap_add;
+  logic [4:0]  missing_add;
+  logic [4:0]  overlap_add;
   logic        newest_valid;
   logic        newest_missing;
   logic [63:0] dbru_word;
@@ -125,13 +125,13 @@ module state_bank (
 
   always_comb begin
     missing_add    = window_missing_add;
-    overlap_add    = window_overlap_add + 4'(dbru_overlap);
+    overlap_add    = window_overlap_add + 5'(dbru_overlap);
     newest_valid   = 1'b0;
     newest_missing = 1'b0;
     for (int k = 0; k < 4; k++) begin
       queue_hit[k] = queue_valid[k] & (queue_address[k] == dbru_address);
-      missing_add  = missing_add + 4'(queue_hit[k] & queue_missing[k]);
-      overlap_add  = overlap_add + {3'd0, queue_hit[k] & !queue_missing[k] & queue_overlap[k]};
+      missing_add  = missing_add + 5'(queue_hit[k] & queue_missing[k]);
+      overlap_add  = overlap_add + 5'(queue_hit[k] & !queue_missing[k] & queue_overlap[k]);
       if (queue_hit[k]) begin
         newest_valid   = 1'b1;
         newest_missing = queue_missing[k];
