@@ -326,12 +326,12 @@ Entries of one map must be written in start-time order, at ``bwmap_index`` 0, 1,
    * - ``bwmap_frame`` after a map closed by ``bwmap_last`` with every write dropped
      - a frame with no grants; not counted, because the map was closed
 
-A closed map is taken by the next strobe, which stores ``pon_time`` of the strobe's cycle as the map's frame base. The start time of a grant is the frame base plus its start offset. The partition starts reading the new map once the last entry of the old map has entered the grant window, so the grants at the end of a frame are kept while their bursts are still in the PHY. The old bank then becomes empty and opens for the map after next. The strobe acts on PON time, not PHY time, so the first grants of a frame are in the window before their bursts arrive.
+A closed map is taken by the next strobe, which stores ``pon_time`` of the strobe's cycle as the map's frame base. The start time of a grant is the frame base plus its start offset. The partition starts reading the new map once the last entry of the old map has been read into the grant window or its read-ahead (below), so the grants at the end of a frame are kept while their bursts are still in the PHY. The old bank then becomes empty and opens for the map after next. The strobe acts on PON time, not PHY time, so the first grants of a frame are in the window before their bursts arrive.
 
 Grant window and bursts
 -----------------------
 
-The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (8 in this build).
+The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (4 in this build). Behind it the partition reads up to ``GRANT_LOOKAHEAD`` further grants from its bank, the read-ahead, so that after a burst matches the last grant of the window, the next ``GRANT_LOOKAHEAD`` grants are in the window from the next cycle. The read-ahead refills at one grant a cycle, so two bursts that each match deep in the window within a few cycles of each other, which only grants that overlap in time can bring, may still find the window short for the second.
 
 A burst is the words from ``phy_start`` to ``phy_end``, counting only words with ``phy_valid``. Its first word carries the burst header in half 0 (ONU-ID [31:22], indication [21:13], HEC [12:0]), and its first allocation starts in half 1. An allocation of grant size s takes 2s halves. Further allocations follow without a gap, each the grant that follows the previous one in the map with its continuation flag set. The half after the last allocation is the burst trailer, so a burst of allocations of sizes s1 to sk is 1 + s1 + ... + sk words long, and its trailer is half 1 of its last word.
 
@@ -348,7 +348,7 @@ When an allocation has taken its 2s halves and the burst goes on, the next alloc
 
 PHY time is taken from ``pon_time`` a few cycles after it reaches the partition, so an expiry that falls within a few slots of the arrival of a burst that could match the grant may be judged either way. The DBA engine's ``cfg_phy_latency`` must leave a margin of a few slots.
 
-When a grant enters the window, the partition also checks it against the previous grant of the same map. Unless it is a continuation, it is marked overlapped if its start is before the previous grant's end. The end is the start plus the line length, and the line length of a grant of s words is ``s + ((s * cfg_fec_ratio + 255) >> 8)`` slots, which adds the FEC parity slots.
+When a grant is read into the window or its read-ahead, the partition also checks it against the previous grant of the same map. Unless it is a continuation, it is marked overlapped if its start is before the previous grant's end. The end is the start plus the line length, and the line length of a grant of s words is ``s + ((s * cfg_fec_ratio + 255) >> 8)`` slots, which adds the FEC parity slots.
 
 Headers and frames
 ------------------

@@ -72,11 +72,13 @@ Every signal of the lane is a register output of ``phy_input``. Bit h of a two-b
 Grant window
 ------------
 
-Each entry holds the grant's bounds (``lower`` = start - guard, ``upper`` = start + guard, both from the prefetch), Alloc-ID, local index, size, the DBRu and continuation flags, and a status. The status is one of live, matched (its allocation is in progress), missing, ended (its allocation ended and its state update is still to go), done, or empty. Entries are kept in grant order from position 0.
+Each entry holds the grant's bounds (``lower`` = start - guard, ``upper`` = start + guard, both from the prefetch), Alloc-ID, local index, size, the DBRu and continuation flags, and a status. The status is one of live, matched (its allocation is in progress), missing, ended (its allocation ended and its state update is still to go), done, or empty. Entries are kept in grant order from position 0, in 2 x ``GRANT_LOOKAHEAD`` positions (8 in this build).
 
-When the word at the pins starts a burst, every live entry that is not a continuation is compared with its stamp T, two signed differences an entry (``T - lower`` and ``upper - T`` both not negative). The oldest hit wins. In the same cycle the winner becomes matched (done if it has a DBRu, because the DBRu path makes its update), every older live entry becomes missing, and the winner's fields are loaded into the registers of the grant in progress (``current_*``). The loop runs from the pin registers and the window registers back into the status bits and ``current_*``, and nothing wide moves in it. An assertion in ``grant_window`` checks that a matched burst takes the winner and all older live entries out of the live set at the next edge.
+Entries that have left the live set (matched, missing, ended, done) always come before the live ones, and the live entries stand together. The window is the first ``GRANT_LOOKAHEAD`` live entries: a live entry is in it unless the entry ``GRANT_LOOKAHEAD`` positions earlier is live too, one gate an entry from the status registers. The live entries behind the window are the read-ahead. When a burst matches the last entry of the window, the window at the next edge is the read-ahead, while the entries that left still retire one a cycle. Two assertions in ``grant_window`` check the order of the positions and that a matched burst leaves a full window when enough live entries remain.
 
-The wide fields move only when the head retires. The head retires when it is done, or when it is missing or ended and its bank's update queue takes its update, so updates leave the window in grant order, one a cycle. The prefetch register refills the first free position when the window had a free position at the start of the cycle.
+When the word at the pins starts a burst, every live entry in the window that is not a continuation is compared with its stamp T, two signed differences an entry (``T - lower`` and ``upper - T`` both not negative). The oldest hit wins. In the same cycle the winner becomes matched (done if it has a DBRu, because the DBRu path makes its update), every older live entry becomes missing, and the winner's fields are loaded into the registers of the grant in progress (``current_*``). The loop runs from the pin registers and the window registers back into the status bits and ``current_*``, and nothing wide moves in it. An assertion in ``grant_window`` checks that a matched burst takes the winner and all older live entries out of the live set at the next edge.
+
+The wide fields move only when the head retires. The head retires when it is done, or when it is missing or ended and its bank's update queue takes its update, so updates leave the window in grant order, one a cycle. The prefetch register refills the first free position when the last position was free at the start of the cycle.
 
 The head expires when it is live, PHY time has passed its upper bound and no burst is in progress (from ``phy_start`` up to ``phy_end``, matched or not). A grant that expires gives one late credit, which a matched burst clears and an unmatched burst claims (it is then late, and without the credit it is early). Grants skipped by a match give no credit, because a later burst cannot be late for a grant older than one that was just matched.
 
@@ -109,9 +111,9 @@ Each bank is in one of the following states.
    * - active
      - the prefetch reads its grants into the window
 
-Writes are checked one stage after the input registers (index equal to the map's count, start offset not below the previous kept entry's, size at least 2) and counted in ``map_errors`` when they are dropped. The strobe is handled in the same stage, after the write of its cycle. The armed bank becomes active once the active bank's last grant has entered the window, and the old bank becomes empty. ``sched_ready`` is registered, and is high while the write bank is empty or open and the state clear has finished.
+Writes are checked one stage after the input registers (index equal to the map's count, start offset not below the previous kept entry's, size at least 2) and counted in ``map_errors`` when they are dropped. The strobe is handled in the same stage, after the write of its cycle. The armed bank becomes active once the active bank's last grant has been read into the window's positions, and the old bank becomes empty. ``sched_ready`` is registered, and is high while the write bank is empty or open and the state clear has finished.
 
-The overlap mark of a grant is computed as it is written, one stage after the checks, and stored in bit 59 of its entry, a reserved bit. The start offset is compared with the previous grant's end, the offset plus ``s + ((s * cfg_fec_ratio + 255) >> 8)``. The frame base adds to both sides, so the result is the same as a check on entry into the window. The 17 x 8 product is registered before the sum.
+The overlap mark of a grant is computed as it is written, one stage after the checks, and stored in bit 59 of its entry, a reserved bit. The start offset is compared with the previous grant's end, the offset plus ``s + ((s * cfg_fec_ratio + 255) >> 8)``. The frame base adds to both sides, so the result is the same as a check when the grant is read into the window. The 17 x 8 product is registered before the sum.
 
 The prefetch reads one entry at a time. The entry's offset is added to the active bank's base less and plus the guard (computed when the bank becomes active) straight from the memory's output, so a read at one edge fills the prefetch register at the next. Reads stream at one a cycle: a second register behind the prefetch register takes a grant that lands while the window is full, and a read issues whenever at most one grant will be held after the cycle's refill. The window can therefore take a new grant in every cycle, as back-to-back one-word bursts need. PHY time is the registered PON time less the registered ``cfg_phy_latency``. The three ``cfg_`` inputs are registered at the pins because they are quasi-static.
 
@@ -193,7 +195,7 @@ Where the interface specification leaves the behaviour open, the units do the fo
 
 - Only the expiry of the head gives a late credit, and only one credit is kept (the last expired grant).
 - The head expires only from position 0, so an expired grant that waits for a full queue delays the expiry of the next.
-- Entries that wait to retire (matched, ended, missing) take window positions, so the live lookahead can be one or two grants short of ``GRANT_LOOKAHEAD`` for a few cycles.
+- Entries that wait to retire (matched, ended, missing) take positions of the read-ahead, which refills one grant a cycle. A deep match leaves the window full, but a second deep match within a few cycles, which only grants that overlap in time can bring, can find it short.
 - A continuation taken in the word with ``phy_end`` still gets its DBRu processed, because its DBRu half was received.
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
 - The overlap mark uses ``cfg_fec_ratio`` at the time of the write.

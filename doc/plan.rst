@@ -29,7 +29,7 @@ Names
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode`` (top only)
    * - sizing parameter
-     - ``GRANT_LOOKAHEAD``, 8 in this build, legal from 2 to 8
+     - ``GRANT_LOOKAHEAD``, 4 in this build, legal from 2 to 8; the window keeps 2 x ``GRANT_LOOKAHEAD`` grants, the window and its read-ahead
 
 Time units
 ----------
@@ -78,11 +78,11 @@ Partition
      - sixteen saturating status counters and their read port
      - 2,100
 
-The plan was 21,000 cells at a depth of 4. Most of the window's cost grows with each entry (about 570 cells an entry), so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The first synthesis gave 16,356 cells at depth 4, and depth 8, the largest legal value, gives 18,224, still the nearest to 21,000. The compare loop placed with +87 ps at depth 8, so the build uses 8. The figures are in the run records (``Runs``). The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
+The plan was 21,000 cells at a depth of 4. Most of the window's cost grows with each entry (about 570 cells an entry), so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The first synthesis gave 16,356 cells at depth 4, and depth 8, the largest legal value, gives 18,224, still the nearest to 21,000. The compare loop placed with +87 ps at depth 8, so the build used 8 up to release 1.0. A directed case of the bench then showed that a window which retires and refills one entry a cycle is short for a few cycles after a deep match (*Verification*, section Window after a deep match). The window now keeps a read-ahead of ``GRANT_LOOKAHEAD`` grants behind it in as many entries again. The partition's outline was fixed at the RTL freeze for eight entries, so the build now uses a depth of 4, the plan's figure, in eight entries: 19,150 cells from synthesis against 19,123 for depth 8 without the read-ahead. A depth of 8 would need 16 entries, about 3,700 cells more, which the fixed outline cannot hold within the floorplan check's 56%. The figures are in the run records (``Runs``). The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
 
 The grant window holds each grant with its bounds already computed (start less guard, start plus guard), so the loop has only two compares an entry. Every cycle, each entry is compared with the registered stamp of a new burst and the head is compared with PHY time. The oldest matching entry wins, older entries leave as missing, and the window shifts and refills from the prefetch register in the same cycle. The loop begins at flops (the registered stamp and the entries) and ends at the entries, so the one-cycle requirement is a register-to-register path of the placed design. A burst that matches nothing is late while a grant that expired since the last match is still unclaimed, and early otherwise.
 
-The schedule banks are 256 x 64 single-port SRAMs. The top writes the next frame's map into the bank that is open, and ``bwmap_last`` closes it. The next ``bwmap_frame`` strobe arms the closed bank with its frame base, and the prefetch moves to it once the last entry of the old bank has entered the window. The old bank is then empty and opens for the map after next. ``bwmap_ready`` tells the DBA engine when a port has an open bank, because the interface has no room to hold writes while a partition still reads the old bank hundreds of cycles after the strobe.
+The schedule banks are 256 x 64 single-port SRAMs. The top writes the next frame's map into the bank that is open, and ``bwmap_last`` closes it. The next ``bwmap_frame`` strobe arms the closed bank with its frame base, and the prefetch moves to it once the last entry of the old bank has been read into the window or its read-ahead. The old bank is then empty and opens for the map after next. ``bwmap_ready`` tells the DBA engine when a port has an open bank, because the interface has no room to hold writes while a partition still reads the old bank hundreds of cycles after the strobe.
 
 The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. An update takes two port cycles on a single-port bank, and a grant lasts at least two words (2.7 clock cycles), so one bank keeps up even if every grant falls on it. A four-entry queue a bank absorbs expiries that come together. A read whose index is in the write stage or in the queue takes the pending value, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
 

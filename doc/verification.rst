@@ -24,7 +24,7 @@ The reference model
 ``port_model`` follows one partition cycle by cycle, in the order the specification gives, and keeps what each output stream must show.
 
 * Map writes are checked against the map written so far (index, start order, minimum grant), closed by ``bwmap_last`` or by the strobe, and taken by the strobe with the frame base of its cycle. A write that meets a closed bank in the cycles after a strobe is counted in ``map_errors``.
-* Taken grants form one queue in map order, and the window is its first eight entries (``GRANT_LOOKAHEAD`` in this build). A grant is checked for overlap with its predecessor in the same map when it enters the window.
+* Taken grants form one queue in map order. The window is its first four entries (``GRANT_LOOKAHEAD`` in this build), and the next four are the read-ahead. A grant is checked for overlap with its predecessor in the same map when it enters the window or the read-ahead, and a map's bank counts as free once its last grant has entered either.
 * A burst is compared with every window grant that is not a continuation. The oldest match wins, older grants leave as missing, and an unmatched burst is late when a missing grant is left to claim and early otherwise. The head grant expires on PHY time (PON time less ``PHY_LATENCY``), at most one a cycle and never while a burst is in progress.
 * The walk through a burst decodes the burst header, steps through each allocation half by half, takes the DBRu, parses XGEM headers (HEC decode with correction), places each forwarded half in its output word and closes frames that an allocation end or ``phy_end`` cuts short.
 * Per-ID state words are updated once for every grant, in grant order, and every version of every word is kept with the cycle it was made in. Each DBRu gives one expected report.
@@ -80,7 +80,7 @@ The first holds every uncontended DBRu report to 8 cycles. For each new report t
 
 The second shows that the arrival compare and the window advance complete in one cycle. In run ``window``, port 4 gets 24 grants of two words, two slots apart, each with a DBRu and its own index, and 24 bursts of one word each (``phy_start`` and ``phy_end`` in the same word) on 24 consecutive cycles, stamped at the grants' start times. With a guard of 4 slots every burst lies inside the bounds of the grants up to two places before and after its own. If the window has not dropped the grant matched in the cycle before, the next burst matches that grant again or a later one, so a grant is counted missing, a burst early, or a report carries the wrong index. A window that compares and advances in one cycle matches every burst to its own grant. The run asserts 24 matched bursts, no missing grant and no early burst on port 4, and the model checks each report's index and BufOcc. One-word bursts are the only way to start a burst in every cycle. Each is short, so the run also expects 24 in ``bursts_short``.
 
-The third, also in run ``window``, holds the window to the next eight grants right after a deep match. On port 6, seven grants end their bounds one slot before a burst, so they are still live when it arrives, and it matches window entry 7. All seven leave as missing in that cycle, and the next burst then needs a grant that sat behind the matched one. The next burst comes in four ways:
+The third, also in run ``window``, holds the window to the next ``GRANT_LOOKAHEAD`` grants right after a deep match. On port 6, three grants (``LOOKAHEAD - 1``) end their bounds one slot before a burst, so they are still live when it arrives, and it matches the last window entry, entry 3. All three leave as missing in that cycle, and the next burst then needs a grant that sat behind the matched one. The next burst comes in four ways:
 
 .. list-table::
    :header-rows: 1
@@ -94,15 +94,15 @@ The third, also in run ``window``, holds the window to the next eight grants rig
      - the next grant
    * - three words, one a cycle
      - in the cycle after, one a cycle
-     - seven grants further on, the seven between leaving as missing
+     - three grants further on, the three between leaving as missing
    * - three words at line rate
      - one slot after, at line rate
      - the next grant
    * - three words at line rate
      - at its stamp, eight slots after the first
-     - seven grants further on
+     - three grants further on
 
-Every grant has its own index and the matched ones a DBRu, so the model checks each report's index. The run then asserts 8 matched bursts, 42 missing grants and no early burst on port 6, and reads three of the state words.
+Every grant has its own index and the matched ones a DBRu, so the model checks each report's index. The run then asserts 8 matched bursts, 18 missing grants (six times ``LOOKAHEAD - 1``) and no early burst on port 6, and reads three of the state words.
 
 Runs
 ----
@@ -120,7 +120,7 @@ Runs
      - Prints ``FIGURE port_gbps``, measured over the window in which every lane carried a word in every cycle. Its activity is the one for power.
      - R1 (1,518-byte frames at full rate), R3, throughput target
    * - ``window``
-     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at window entry 7, so that seven older grants leave as missing at once (described under Assertions).
+     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at the last window entry, so that three older grants leave as missing at once (described under Assertions).
      - All three assertions. A late burst whose grant expired must be late. State words.
      - R2, R5, grant window rules, the window after a deep match
    * - ``frames``
@@ -156,14 +156,14 @@ Runs
      - Sums of the counter reads. Two state words a port.
      - The rules above in combination, on every port
    * - ``depth``
-     - On every port, a match at each window position 0 to 7, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Last, port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read.
+     - On every port, a match at each window position 0 to 3, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Last, port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read.
      - Two state words a port, including the saturated count.
      - Window depth, HEC correction at every position, bank start after a strobe, saturation of the overlap count
 
-Known failure
--------------
+Window after a deep match
+-------------------------
 
-Run ``window`` fails on the design, at both levels, in its third assertion. The interface specification (Interface, section Grant window and bursts) has the window hold the next ``GRANT_LOOKAHEAD`` grants and compares a new burst with every grant in it, with no exception for the cycles after a match. The design retires one window entry a cycle and refills behind it, so for a few cycles after a match at a deep entry it holds entries that have already left and lacks the grants behind them. Partition control (section Choices and limits) puts the live lookahead at one or two grants short for a few cycles. After a match at entry 7 the whole window is short. A burst that arrives in those cycles is classed early, and its grant later leaves as missing. On port 6 of the run this happens to the first two of the four cases:
+Up to release 1.0, run ``window`` failed on the design at both levels, in its third assertion. The window was then 8 entries deep and retired and refilled one entry a cycle, so for a few cycles after a match at a deep entry it held entries that had already left and lacked the grants behind them. After a match at entry 7 the whole window was short, and a burst that arrived in those cycles was classed early while its grant later left as missing. On port 6 this happened to the first two of the four cases:
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ Run ``window`` fails on the design, at both levels, in its third assertion. The 
 
    * - case
      - bursts at cycles
-     - outcome in the design
+     - outcome in the design up to release 1.0
    * - one-word burst, then the next grant in the cycle after
      - 1858, 1859
      - early, index 360 missing
@@ -185,7 +185,7 @@ Run ``window`` fails on the design, at both levels, in its third assertion. The 
      - 2268, 2279
      - matched
 
-The first failures printed (the RTL in Verilator, and the same in the simulator):
+The first failures printed then (the RTL in Verilator, and the same in the simulator):
 
 .. code-block:: text
 
@@ -196,7 +196,11 @@ The first failures printed (the RTL in Verilator, and the same in the simulator)
    BENCH FAIL state port 6 index 360: read 0002000001000000, expected 00040000006dc37e (at 3688.2 ns)
    BENCH FAIL state port 6 index 367: read 0002000001000000, expected 0004000000e3334d (at 3898.2 ns)
 
-The case stays in the run. Sign-off's coverage and mutant checks need every run to pass on the unchanged design, so they end in an error while it fails. This was seen at the partition level, and the top's bench check fails the same run.
+The RTL change that followed has this failure as its reason. The window now keeps ``GRANT_LOOKAHEAD`` grants and a read-ahead of as many more in 2 x ``GRANT_LOOKAHEAD`` entries, and the window is the first ``GRANT_LOOKAHEAD`` live entries (*Partition control*, section Grant window). The outline was fixed for 8 entries, so the depth went from 8 to 4. The depth alone does not mend the case: before the change went in, the old RTL with the depth and the model's ``LOOKAHEAD`` set to 4 failed the run the same way in Verilator (6 of 8 bursts matched, 20 grants missing against 18, 2 early, indexes 360 and 367 wrong), in a scratch build that is not kept.
+
+The model moved with the design in one rule. With the read-ahead, a map's last grant leaves its bank up to four grants earlier, so the model now counts a bank as free once its last grant has entered the window or the read-ahead (the interface specification, section Bandwidth map, says the same). Before that change to the model, runs ``long_alloc`` and ``depth`` failed on the new RTL with ``bwmap_ready high while both schedule banks hold grants`` at every frame of ports 0 and 2, in Verilator.
+
+With both changes all twelve runs pass, in Verilator and in sign-off's bench check of the partition. Two assertions in ``grant_window`` stand with the read-ahead (*Partition control*, section Grant window), and each was seen failing in run ``window`` on a scratch copy of the RTL in Verilator: ``window_full_after_match`` with the window's mask taken out (every live entry compared), at 1,109 ns on port 5, and ``slots_in_order`` with refills written only into the last entry, at 755 ns on port 0.
 
 Checks seen failing
 -------------------
@@ -268,7 +272,7 @@ Every checker was seen to fail on a bad input. For most of them the design under
      - ``long_alloc``
      - ``state port 3 index 201``: read 000003e000000000, expected 0000fff000000000
 
-The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third assertion fails on it now (see Known failure). The six rows before the last two were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The last two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator.
+The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third on the RTL of release 1.0 (see Window after a deep match). The six rows before the last two were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The last two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator.
 
 Mutant check
 ------------

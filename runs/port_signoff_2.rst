@@ -52,4 +52,4 @@ The partition as commit ``57c6de3`` builds it (RTL of ``aac43a8``), from synthes
 
 Setup is 15 ps less than in ``port_signoff_1`` and hold 4.6 ps less, on a layout rebuilt with another scan-enable tree and at another thread count. Both stay inside their limits. The hold figure is the one to watch, since flat timing reads hold inside a block a few picoseconds worse than the block alone.
 
-Once the bench gained its case of a burst right after a deep match, run ``window`` fails on this design (see *Verification*, section Known failure), so bench, gate-level simulation, coverage and mutants of this configuration are open until the design is mended. They stand in ``signoff/pending``.
+Once the bench gained its case of a burst right after a deep match, run ``window`` fails on this design (see *Verification*, section Window after a deep match), so bench, gate-level simulation, coverage and mutants of this configuration are open until the design is mended. They stand in ``signoff/pending``.

@@ -33,7 +33,7 @@ Sign-off
    SIGNOFF FAIL port_correlator_eco (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF FAIL burst_correlator_eco (not signed off): 25 passed; failed: record; open: bench, coverage, mutants, gatesim, levels; not applicable: antenna, rebuilt, faults
 
-Every open item is run ``window`` (see *Verification*, section Known failure), and the top's levels item follows the partition's open verdict. The three record failures are only the pending rows of records that this run wrote: ``--record`` makes the record check not applicable, so those rows had nothing left to fail under. They were removed with the commit of ``runs/signoff.csv``.
+Every open item is run ``window`` (see *Verification*, section Window after a deep match), and the top's levels item follows the partition's open verdict. The three record failures are only the pending rows of records that this run wrote: ``--record`` makes the record check not applicable, so those rows had nothing left to fail under. They were removed with the commit of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

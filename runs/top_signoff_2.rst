@@ -7,7 +7,7 @@ The top as commit ``85a6cb2`` builds it, on the partition of ``port_signoff_2``.
 * Static drop. The M8 and M9 mesh went from 1.6 um straps every 25 and 50 um to 1.8 um straps every 6.25 um for each rail, with bumps of each rail on a 50 um pitch and four feed points on each strap under a pad (see *Floorplan*, section Power mesh). 
 * The partition's scan-enable tree (``port_signoff_2``).
 
-``signoff run signoff/burst_correlator.toml`` took 25 minutes at eight jobs. The bench of this run already held the case of a burst right after a deep match, so bench, coverage, mutants and gate-level simulation are open on run ``window`` (see *Verification*, section Known failure).
+``signoff run signoff/burst_correlator.toml`` took 25 minutes at eight jobs. The bench of this run already held the case of a burst right after a deep match, so bench, coverage, mutants and gate-level simulation are open on run ``window`` (see *Verification*, section Window after a deep match).
 
 .. code-block:: text
 
