@@ -18,22 +18,29 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# ds_in fences
+# ds_in fences and the register file's region
 # Nothing is placed after this stage, so the fences leave the database once
 # every buffer is seen inside its own. OpenROAD's placement check stops on
 # a vector range error when a fence lies above a gap in the rows (here the
 # partitions' height), and the final layout needs no placement constraint.
+# The register file's region goes the same way, once its cells are seen
+# inside it.
 set block [ord::get_db_block]
 set fenced 0
+set in_region 0
 foreach group [$block getGroups] {
   set region [$group getRegion]
   set box [lindex [$region getBoundaries] 0]
   foreach inst [$group getInsts] {
     set cell [$inst getBBox]
     if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-      error "[$inst getName] lies outside its fence [$region getName]"
+      error "[$inst getName] lies outside its region [$region getName]"
     }
-    incr fenced
+    if {[$region getName] eq "register_file"} {
+      incr in_region
+    } else {
+      incr fenced
+    }
   }
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
@@ -41,7 +48,11 @@ foreach group [$block getGroups] {
 if {$fenced != 1152} {
   error "$fenced ds_in buffers in their fences, expected 1152"
 }
+if {$in_region == 0} {
+  error "no register file cell in its region"
+}
 puts "ds_in fences: 1152 buffers inside, fences taken out"
+puts "register file: $in_region cells inside its region, region taken out"
 check_supply_pins
 check_supply_grid
 report_flavours_and_area

@@ -105,6 +105,33 @@ foreach inst $partitions {
   odb::dbGroup_create $region $name
 }
 
+# Register file
+# The core-side register file gathers the 640 read-data bits of all eight
+# partitions (stat_data, state_data) at the middle of the die and sends the
+# configuration back. Left free, it sits just above the partitions, and those
+# wires run along the band's lowest rows beside the partitions' own pin
+# wires. A region in the band's upper rows moves them there.
+set core_area [$block getCoreArea]
+set rf_half_width 160.0
+set rf_left [expr {round(([$core_area xMin] + [$core_area xMax]) / 2.0 - $rf_half_width * $units)}]
+set rf_right [expr {round(([$core_area xMin] + [$core_area xMax]) / 2.0 + $rf_half_width * $units)}]
+set rf_bottom [expr {round(($fence_top + 10.0) * $units)}]
+set rf_region [odb::dbRegion_create $block register_file]
+$rf_region setRegionType INCLUSIVE
+odb::dbBox_create $rf_region $rf_left $rf_bottom $rf_right [$core_area yMax]
+set rf_group [odb::dbGroup_create $rf_region register_file]
+set rf_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_apb_core_regs.*} [$inst getName]]} {
+    $rf_group addInst $inst
+    incr rf_cells
+  }
+}
+if {$rf_cells == 0} {
+  error "no cell of u_apb_core_regs for the register file's region"
+}
+puts "register file region: $rf_cells cells"
+
 # Pins
 # A top port on the net of a partition pin stands straight above or below
 # that pin, on the same layer. Each port's frame pins stand above its
