@@ -92,3 +92,43 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - medium
      - Grant size counts decoded words. The grant overlap check adds the parity slots by ``cfg_fec_ratio`` to find a grant's end in line time.
      - ``frames``
+
+Grant window read-ahead
+-----------------------
+
+The read-ahead that followed release 1.0 (*Plan*, section Partition) changed the grant window's architecture, so it was reviewed the same way, against the requirements and the plan, by a reviewer who had no part in the change. The review read the documents and the window's RTL and worked each case by hand; nothing was simulated in it. The cases W1 to W5 came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A silent ONU with five allocations (a grant and four continuations 3 slots apart) ends 4 slots before another ONU's grant, with a margin of ``cfg_phy_latency`` and a guard that add up to 13 slots or more. The on-time burst finds its grant as the sixth live entry, behind the window of four, and is early. Release 1.0 compared all eight entries and matched it.
+     - high
+     - None in the design: depth 8 needs 16 entries, which the fixed outline cannot hold. The interface specification now gives the DBA engine the rule that follows from the depth (at most three grants in the ``m + 2 * cfg_guard`` slots before any grant), and the plan derives it.
+     - ``window`` (port 7)
+   * - W2
+     - Only position 0 expired, and an expired grant must retire through a full state queue before the next one reaches position 0. Grants that fell due during a long burst then expire one every two cycles, so an on-time burst right after it finds its grant behind the window of four, where the specification expires one grant a cycle.
+     - medium
+     - Every position has its own expiry compare, and the first live entry expires wherever it stands.
+     - ``window`` (port 7)
+   * - W3
+     - A burst matches window entry 0 and the next one, a cycle later, the last window entry. The first grant still waits to retire, the last position was full, so only three grants are live, and a third burst a cycle later for the next grant is early.
+     - low
+     - The guarantee after a deep match now holds only while no earlier entry waits to retire, in the interface specification and the partition document. At the line rate such a burst comes at least 7 slots later, when the window has refilled.
+     - ``window`` (port 6)
+   * - W4
+     - An assertion that a deep match leaves a full window restated the window's definition and could not catch a wrong compare mask.
+     - low
+     - Removed. The mask is covered by the directed case of W1.
+     - ``window`` (port 7)
+   * - W5
+     - The plan gave about 570 cells a window entry, where its own synthesis figures give 467.
+     - low
+     - Corrected to about 470.
+     - ``synth_1``

@@ -331,7 +331,9 @@ A closed map is taken by the next strobe, which stores ``pon_time`` of the strob
 Grant window and bursts
 -----------------------
 
-The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (4 in this build). Behind it the partition reads up to ``GRANT_LOOKAHEAD`` further grants from its bank, the read-ahead, so that after a burst matches the last grant of the window, the next ``GRANT_LOOKAHEAD`` grants are in the window from the next cycle. The read-ahead refills at one grant a cycle, so two bursts that each match deep in the window within a few cycles of each other, which only grants that overlap in time can bring, may still find the window short for the second.
+The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (4 in this build). Behind it the partition reads up to ``GRANT_LOOKAHEAD`` further grants from its bank (the read-ahead). After a burst matches the last grant of the window, the next ``GRANT_LOOKAHEAD`` grants are in the window from the next cycle, provided that no grant that left the window earlier still waits for its state update. Grants leave for the state banks one a cycle, and the read-ahead refills one a cycle, so a burst that follows a deep match within a few slots can find its grant not yet in the window, and is then early.
+
+Only the grants in the window are compared. A grant that a burst does not match stays in the window until it expires, so the DBA engine must not start more than ``GRANT_LOOKAHEAD - 1`` grants (3 in this build), continuations included, in the ``m + 2 * cfg_guard`` slots before the start of any grant, where m is the margin of ``cfg_phy_latency`` over the PHY's delay. Otherwise an on-time burst can find its grant behind the window, and it is early. For example, with ``cfg_guard`` at 4 and a margin of 4 slots, three grants may start in the 12 slots before a grant, and a fourth may not.
 
 A burst is the words from ``phy_start`` to ``phy_end``, counting only words with ``phy_valid``. Its first word carries the burst header in half 0 (ONU-ID [31:22], indication [21:13], HEC [12:0]), and its first allocation starts in half 1. An allocation of grant size s takes 2s halves. Further allocations follow without a gap, each the grant that follows the previous one in the map with its continuation flag set. The half after the last allocation is the burst trailer, so a burst of allocations of sizes s1 to sk is 1 + s1 + ... + sk words long, and its trailer is half 1 of its last word.
 

@@ -74,13 +74,13 @@ Grant window
 
 Each entry holds the grant's bounds (``lower`` = start - guard, ``upper`` = start + guard, both from the prefetch), Alloc-ID, local index, size, the DBRu and continuation flags, and a status. The status is one of live, matched (its allocation is in progress), missing, ended (its allocation ended and its state update is still to go), done, or empty. Entries are kept in grant order from position 0, in 2 x ``GRANT_LOOKAHEAD`` positions (8 in this build).
 
-Entries that have left the live set (matched, missing, ended, done) always come before the live ones, and the live entries stand together. The window is the first ``GRANT_LOOKAHEAD`` live entries: a live entry is in it unless the entry ``GRANT_LOOKAHEAD`` positions earlier is live too, one gate an entry from the status registers. The live entries behind the window are the read-ahead. When a burst matches the last entry of the window, the window at the next edge is the read-ahead, while the entries that left still retire one a cycle. Two assertions in ``grant_window`` check the order of the positions and that a matched burst leaves a full window when enough live entries remain.
+Entries that have left the live set (matched, missing, ended, done) always come before the live ones, and the live entries stand together. The window is the first ``GRANT_LOOKAHEAD`` live entries: a live entry is in it unless the entry ``GRANT_LOOKAHEAD`` positions earlier is live too, one gate an entry from the status registers. The live entries behind the window are the read-ahead. When a burst matches the last entry of the window and no earlier entry still waits to retire, the window at the next edge is the read-ahead, while the entries that left retire one a cycle. An assertion in ``grant_window`` checks the order of the positions, on which the window's rule rests.
 
 When the word at the pins starts a burst, every live entry in the window that is not a continuation is compared with its stamp T, two signed differences an entry (``T - lower`` and ``upper - T`` both not negative). The oldest hit wins. In the same cycle the winner becomes matched (done if it has a DBRu, because the DBRu path makes its update), every older live entry becomes missing, and the winner's fields are loaded into the registers of the grant in progress (``current_*``). The loop runs from the pin registers and the window registers back into the status bits and ``current_*``, and nothing wide moves in it. An assertion in ``grant_window`` checks that a matched burst takes the winner and all older live entries out of the live set at the next edge.
 
 The wide fields move only when the head retires. The head retires when it is done, or when it is missing or ended and its bank's update queue takes its update, so updates leave the window in grant order, one a cycle. The prefetch register refills the first free position when the last position was free at the start of the cycle.
 
-The head expires when it is live, PHY time has passed its upper bound and no burst is in progress (from ``phy_start`` up to ``phy_end``, matched or not). A grant that expires gives one late credit, which a matched burst clears and an unmatched burst claims (it is then late, and without the credit it is early). Grants skipped by a match give no credit, because a later burst cannot be late for a grant older than one that was just matched.
+The head of the window (the first live entry, wherever it stands) expires when PHY time has passed its upper bound and no burst is in progress (from ``phy_start`` up to ``phy_end``, matched or not). A grant that expires gives one late credit, which a matched burst clears and an unmatched burst claims (it is then late, and without the credit it is early). Grants skipped by a match give no credit, because a later burst cannot be late for a grant older than one that was just matched.
 
 The window also keeps the stamp of the last word of the previous burst. A burst whose stamp is not after it is an overlap, and its winner is marked overlapped.
 
@@ -194,8 +194,8 @@ Choices and limits
 Where the interface specification leaves the behaviour open, the units do the following:
 
 - Only the expiry of the head gives a late credit, and only one credit is kept (the last expired grant).
-- The head expires only from position 0, so an expired grant that waits for a full queue delays the expiry of the next.
-- Entries that wait to retire (matched, ended, missing) take positions of the read-ahead, which refills one grant a cycle. A deep match leaves the window full, but a second deep match within a few cycles, which only grants that overlap in time can bring, can find it short.
+- Every position has its own expiry compare, so the head expires wherever it stands, one grant a cycle, while marked entries wait for a full queue.
+- Entries that wait to retire (matched, ended, missing) take positions of the read-ahead, which refills one grant a cycle. A deep match leaves the window full only if no earlier entry still waits to retire, and the read-ahead refills one grant a cycle. A burst that follows a deep match within a few slots can therefore find its grant not yet in the window.
 - A continuation taken in the word with ``phy_end`` still gets its DBRu processed, because its DBRu half was received.
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
 - The overlap mark uses ``cfg_fec_ratio`` at the time of the write.

@@ -200,7 +200,7 @@ The RTL change that followed has this failure as its reason. The window now keep
 
 The model moved with the design in one rule. With the read-ahead, a map's last grant leaves its bank up to four grants earlier, so the model now counts a bank as free once its last grant has entered the window or the read-ahead (the interface specification, section Bandwidth map, says the same). Before that change to the model, runs ``long_alloc`` and ``depth`` failed on the new RTL with ``bwmap_ready high while both schedule banks hold grants`` at every frame of ports 0 and 2, in Verilator.
 
-With both changes all twelve runs pass, in Verilator and in sign-off's bench check of the partition. Two assertions in ``grant_window`` stand with the read-ahead (*Partition control*, section Grant window), and each was seen failing in run ``window`` on a scratch copy of the RTL in Verilator: ``window_full_after_match`` with the window's mask taken out (every live entry compared), at 1,109 ns on port 5, and ``slots_in_order`` with refills written only into the last entry, at 755 ns on port 0.
+With both changes all twelve runs pass, in Verilator and in sign-off's bench check of the partition. The assertion ``slots_in_order`` in ``grant_window`` stands with the read-ahead (*Partition control*, section Grant window). It was seen failing in run ``window`` on a scratch copy of the RTL in Verilator with refills written only into the last entry, at 755 ns on port 0.
 
 Checks seen failing
 -------------------

@@ -1,17 +1,11 @@
-// Holds the next GRANT_LOOKAHEAD grants in start-time order and matches the
-// first word of each burst against them. Each entry carries its bounds
-// start - guard and start + guard, so the compare is two signed differences
-// an entry, and the oldest matching grant wins in the same cycle. A grant
-// that leaves is only marked (matched, missing, ended or done) and the window
-// retires one entry a cycle from its head, handing its state update to the
-// state banks, so the compare loop ends in a few status bits per entry.
-//
-// The entries live in 2 * GRANT_LOOKAHEAD slots. Marked entries form a
-// prefix of the occupied slots and the live grants follow them in order, so
-// the window is the first GRANT_LOOKAHEAD live slots, wherever they start.
-// The slots behind it are a read-ahead: when a burst matches a deep entry,
-// the grants after it are already in the window at the next edge, while the
-// marked entries still retire one a cycle.
+// Keeps the next GRANT_LOOKAHEAD grants (the window) and up to as many again
+// behind them (the read-ahead) in 2 * GRANT_LOOKAHEAD entries, and matches
+// the first word of each burst against the window in one cycle. Each entry
+// holds its bounds start - guard and start + guard, so the compare is two
+// signed differences an entry. A grant that leaves is only marked, and marked
+// entries retire one a cycle from position 0, handing their state updates to
+// the state banks. They stay ahead of the live entries, so the window is the
+// first GRANT_LOOKAHEAD live entries wherever they stand.
 module grant_window #(
   parameter int GRANT_LOOKAHEAD = 4
 ) (
@@ -195,12 +189,19 @@ module grant_window #(
 
   assign arrival_matched = arrival & any_hit;
 
-  // Head expiry on PHY time while no burst is in progress
+  // Head expiry on PHY time while no burst is in progress. The head is the
+  // first live entry, which need not stand in position 0 while marked
+  // entries still wait to retire, so every position has its compare.
+  logic [DEPTH-1:0] passed;
   logic             expire;
   logic [DEPTH-1:0] expire_head;
 
-  assign expire      = live[0] & precedes(upper[0], phy_time) & !burst_open & !arrival;
-  assign expire_head = DEPTH'(expire);
+  for (genvar i = 0; i < DEPTH; i++) begin : g_expiry
+    assign passed[i] = precedes(upper[i], phy_time);
+  end
+
+  assign expire      = |(first_live & passed) & !burst_open & !arrival;
+  assign expire_head = expire ? first_live : '0;
 
   // Grants that begin an allocation this cycle
   logic [DEPTH-1:0] win_select;
@@ -513,22 +514,5 @@ module grant_window #(
   endproperty
 
   assert property (slots_in_order);
-
-  // A matched burst leaves the next WINDOW grants in the window at the next
-  // edge when the read-ahead holds them.
-  logic [COUNT-1:0] window_count;
-
-  always_comb begin
-    window_count = '0;
-    for (int i = 0; i < DEPTH; i++)
-      window_count = window_count + COUNT'(in_window[i]);
-  end
-
-  property window_full_after_match;
-    @(posedge clk) disable iff (!rst_n)
-      arrival_matched && live_count - leaving_count >= COUNT'(WINDOW) |=> window_count == COUNT'(WINDOW);
-  endproperty
-
-  assert property (window_full_after_match);
 
 endmodule
