@@ -196,3 +196,39 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 56.6%, ECO 56.9%
+   * - ``port_signoff_3``
+     - partition, read-ahead
+     - whole sign-off, PASS
+     - +46.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 56.6%
+   * - ``top_route_5``
+     - top
+     - global route, register file in its region
+     - +20.9 (router)
+     - 0
+     - +7.4 (router)
+     - 0
+     - 
+     - 74.8% of the band
+   * - ``top_signoff_3``
+     - top
+     - whole sign-off
+     - +32.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 74.8% of the band
+   * - ``port_signoff_4``
+     - partition, expiry in every position
+     - whole sign-off
+     - +45.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 56.6%
