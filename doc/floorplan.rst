@@ -67,7 +67,7 @@ The height comes from the area after the flow has added what synthesis does not 
    * - four 256 x 64 SRAMs and one 128 x 64 two-port
      - 3,090
 
-At 54%, (3,139 + 3,090) / 0.54 = 11,535 um2, which is 137.3 um at the fixed width. We take 512 rows (138.24 um), which gives 1.65:1 and 53.6% at placement. The outline was 496 rows while the window was 4 entries deep; moving to 8 entries added about 1,870 cells, and the 16 extra rows keep the utilization at the plan's 54%. Since the read-ahead went in, the window keeps 4 grants and 4 more behind them in the same 8 entries (*Plan*), so the outline still fits: the netlist has 19,150 cells and 4,530 registers against 19,123 and 4,530 before, and places at 54.2% as before. The ECO's cells beside the state banks fit in what is left. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
+At 54%, (3,139 + 3,090) / 0.54 = 11,535 um2, which is 137.3 um at the fixed width. We take 512 rows (138.24 um), which gives 1.65:1 and 53.6% at placement. The outline was 496 rows while the window was 4 entries deep; moving to 8 entries added about 1,870 cells, and the 16 extra rows keep the utilization at the plan's 54%. Since the read-ahead went in, the window keeps 4 grants and 4 more behind them in the same 8 entries (*Plan*), so the outline still fits. With an expiry compare in every entry as well, the netlist has 19,382 cells and 4,530 registers against 19,123 and 4,530 before, and places at 54.6% (``port_signoff_4``). The ECO's cells beside the state banks fit in what is left. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
 
 Regions
 -------

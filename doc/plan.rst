@@ -78,7 +78,7 @@ Partition
      - sixteen saturating status counters and their read port
      - 2,100
 
-The plan was 21,000 cells at a depth of 4. Most of the window's cost grows with each entry (about 470 cells an entry), so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The first synthesis gave 16,356 cells at depth 4, and depth 8, the largest legal value, gives 18,224, still the nearest to 21,000. The compare loop placed with +87 ps at depth 8, so the build used 8 up to release 1.0. A directed case of the bench then showed that a window which retires and refills one entry a cycle is short for a few cycles after a deep match (*Verification*, section Window after a deep match). The window now keeps a read-ahead of ``GRANT_LOOKAHEAD`` grants behind it in as many entries again. The partition's outline was fixed at the RTL freeze for eight entries, so the build now uses a depth of 4, the plan's figure, in eight entries: 19,150 cells from synthesis against 19,123 for depth 8 without the read-ahead. A depth of 8 would need 16 entries, about 3,700 cells more, which the fixed outline cannot hold within the floorplan check's 56%. The depth bounds the traffic. A grant that a burst does not match stays in the window until PHY time passes its upper bound, so when a burst arrives on time for grant Y (its stamp as early as Y's start less the guard g, with PHY time a margin m behind the stamp), every grant that starts in the m + 2g slots before Y can still be live ahead of it. Y is compared only if at most ``GRANT_LOOKAHEAD - 1`` grants start in that span, which the interface specification makes a rule for the DBA engine (section Grant window and bursts). At depth 4 that is three grants. For example, a silent ONU with five allocations 3 slots apart whose last one starts 4 slots before another ONU's grant needs m + 2g below 13 slots. At depth 8 the rule allowed seven. The figures are in the run records (``Runs``). The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
+The plan was 21,000 cells at a depth of 4. Most of the window's cost grows with each entry (about 470 cells an entry), so ``GRANT_LOOKAHEAD`` is the knob that sets the size, within what the compare loop allows at 941 ps. The first synthesis gave 16,356 cells at depth 4, and depth 8, the largest legal value, gives 18,224, still the nearest to 21,000. The compare loop placed with +87 ps at depth 8, so the build used 8 up to release 1.0. A directed case of the bench then showed that a window which retires and refills one entry a cycle is short for a few cycles after a deep match (*Verification*, section Window after a deep match). The window now keeps a read-ahead of ``GRANT_LOOKAHEAD`` grants behind it in as many entries again. The partition's outline was fixed at the RTL freeze for eight entries, so the build now uses a depth of 4, the plan's figure, in eight entries: 19,382 cells from synthesis, with an expiry compare in every entry, against 19,123 for depth 8 without the read-ahead. A depth of 8 would need 16 entries, about 3,700 cells more, which the fixed outline cannot hold within the floorplan check's 56%. The depth bounds the traffic. A grant that a burst does not match stays in the window until PHY time passes its upper bound, so when a burst arrives on time for grant Y (its stamp as early as Y's start less the guard g, with PHY time a margin m behind the stamp), every grant that starts in the m + 2g slots before Y can still be live ahead of it. Y is compared only if at most ``GRANT_LOOKAHEAD - 1`` grants start in that span, which the interface specification makes a rule for the DBA engine (section Grant window and bursts). At depth 4 that is three grants. For example, a silent ONU with five allocations 3 slots apart whose last one starts 4 slots before another ONU's grant needs m + 2g below 13 slots. At depth 8 the rule allowed seven. The figures are in the run records (``Runs``). The unit descriptions are in the partition and frame path documents (``Partition control`` and ``Frame path``).
 
 The grant window holds each grant with its bounds already computed (start less guard, start plus guard), so the loop has only two compares an entry. Every cycle, each entry is compared with the registered stamp of a new burst and the head is compared with PHY time. The oldest matching entry wins, older entries leave as missing, and the window shifts and refills from the prefetch register in the same cycle. The loop begins at flops (the registered stamp and the entries) and ends at the entries, so the one-cycle requirement is a register-to-register path of the placed design. A burst that matches nothing is late while a grant that expired since the last match is still unclaimed, and early otherwise.
 

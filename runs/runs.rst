@@ -231,4 +231,4 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - +8.6
      - 0
      - 0
-     - 56.6%
+     - 57.3%
