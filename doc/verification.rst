@@ -104,6 +104,47 @@ The third, also in run ``window``, holds the window to the next ``GRANT_LOOKAHEA
 
 Every grant has its own index and the matched ones a DBRu, so the model checks each report's index. The run then asserts 8 matched bursts, 18 missing grants (six times ``LOOKAHEAD - 1``) and no early burst on port 6, and reads three of the state words.
 
+Port 7 of the same run drives grants that stand deep in the window's eight positions, where entries that left the live set wait at the front (*Partition control*, section Grant window). All three cases follow from the rules of the interface specification, section Grant window and bursts, whatever positions the grants take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - case (offset)
+     - stimulus
+     - rule checked
+   * - read-ahead grant (60)
+     - Seven grants end their bounds one slot before a burst, so they are still live when it arrives. Only the eighth, with a DBRu, holds the stamp, and it stands in the read-ahead, position 7.
+     - Only window grants are compared. The burst is early, its words are dropped, no report is given, and all eight grants later expire as missing.
+   * - match behind a deep match, overlapped (200)
+     - A one-word burst matches window entry 3. In the next cycle a second burst matches the third grant behind it, which has a DBRu and a continuation. The entries that left with the first burst still wait to retire, so the matched grant stands in position 6 and its continuation in position 5 when it is taken. The second skipped grant is 10 words long and overlaps the matched one.
+     - The window after a deep match holds the next four grants, skipped grants leave as missing, the continuation at the head is taken, and the overlapped grant adds one to its overlap count and reports overlap 1.
+   * - match behind a deep match, plain (320)
+     - The same with a skipped grant of 2 words.
+     - As above, with overlap 0.
+   * - plain match (370)
+     - One matched burst, so that no skipped grant stands behind the early burst of the next case, which the model would refuse as ambiguous.
+     - 
+   * - silent chain (400)
+     - A grant and four continuations of 3 words (start offsets 400 to 412), none of them sent. Another ONU's grant with a DBRu starts at 416, and its burst comes on time.
+     - The grant is the sixth live grant, behind the window of four, so the burst is early and gives no report (*Design review*, row W1). All six grants then expire as missing.
+   * - overdue grants (470)
+     - A matched grant of 120 words keeps its burst going from stamp 470 to 590. Six grants that are never sent start at 490 to 540, so they fall due while no expiry can happen. The next grant (DBRu) starts 4 slots after the long burst's last word, and its burst comes on time. Every index is even, so all updates go through one bank's queue.
+     - The head of the window expires one grant a cycle from the cycle after ``phy_end``, so the last grant is in the window from the fourth cycle and its burst, in the fifth, matches (*Design review*, row W2).
+
+The first four cases break the DBA engine's rule on purpose (at most ``GRANT_LOOKAHEAD - 1`` grants in the ``m + 2 * cfg_guard`` slots before any grant, 28 slots in this bench). The specification gives the outcome for the read-ahead grant and the silent chain, an early burst, and in the two matches behind a deep match the second burst's grant is among the next four grants after a deep match that no earlier entry waits behind. The overdue grants keep the rule. The run asserts 7 matched bursts, 2 early bursts, no late burst and 30 missing grants on port 7, checks the overlap counts and the reports through the model, and reads seven state words.
+
+The overdue case leaves one cycle of margin. On scratch copies of the bench with a probe of port 7's window, the current RTL expired the six grants in the first four cycles after ``phy_end`` and had the last grant in the window from cycle 4. The grant window of commit ``659c219``, before every position got its expiry compare, expired them in cycles 2, 4 and 6, had the grant in the window only from cycle 7, and classed the burst late. With that grant window run ``window`` fails, in Verilator:
+
+.. code-block:: text
+
+   BENCH FAIL dbru_ latency: port 7 index 498 word taken at cycle 1986, no report within 8 cycles (at 1879.0 ns)
+   BENCH FAIL stat port 7 bursts_matched: expected 7, read 6 (at 2918.2 ns)
+   BENCH FAIL stat port 7 bursts_late: expected 0, read 1 (at 3078.2 ns)
+   BENCH FAIL stat port 7 grants_missing: expected 30, read 31 (at 3158.2 ns)
+
+The silent chain passes on both, since neither compares more than the first four live entries. Its checks were seen failing on a scratch copy whose compare takes every live entry (``no report of index 482 expected``, then 9 of 7 bursts matched and none early on port 7).
+
 Runs
 ----
 
@@ -120,7 +161,7 @@ Runs
      - Prints ``FIGURE port_gbps``, measured over the window in which every lane carried a word in every cycle. Its activity is the one for power.
      - R1 (1,518-byte frames at full rate), R3, throughput target
    * - ``window``
-     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at the last window entry, so that three older grants leave as missing at once (described under Assertions).
+     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at the last window entry, so that three older grants leave as missing at once (described under Assertions). On port 7, a burst inside the bounds of a read-ahead grant only, two matches right behind a deep match (in position 6, with a continuation taken from position 5), a grant behind a silent chain of five, and overdue grants that expire right after a long burst.
      - All three assertions. A late burst whose grant expired must be late. State words.
      - R2, R5, grant window rules, the window after a deep match
    * - ``frames``
@@ -271,8 +312,23 @@ Every checker was seen to fail on a bad input. For most of them the design under
    * - the same for the overlap count of a grant without a DBRu
      - ``long_alloc``
      - ``state port 3 index 201``: read 000003e000000000, expected 0000fff000000000
+   * - the window's mask taken out, so that every live entry is compared
+     - ``window``
+     - ``dbru_ port 7``: no report of index 427 expected, seen index 427; then ``port 7``: 5 of 4 bursts matched behind deep matches
+   * - position 7 compared when it is not a window candidate (mutant 20)
+     - ``window``
+     - the same as the row before
+   * - the overlap mark of a grant matched in position 6 inverted (mutant 3)
+     - ``window``
+     - ``dbru_ port 7``: expected index 447 with status 0100, seen status 0000
+   * - a continuation that is first live in position 5 never taken (mutant 99)
+     - ``window``
+     - traffic did not settle in 20000 cycles, 6 words expected at ``frame_`` of port 7
+   * - refills written only into the last entry
+     - ``window``
+     - assertion ``slots_in_order`` in ``grant_window`` failed on port 0
 
-The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third on the RTL of release 1.0 (see Window after a deep match). The six rows before the last two were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The last two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator.
+The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third on the RTL of release 1.0 (see Window after a deep match). The six rows after the first eleven were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The next two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator. The last five were seen on scratch copies of the RTL after the read-ahead went in, with the change made by hand, in Verilator.
 
 Mutant check
 ------------
