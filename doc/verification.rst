@@ -386,7 +386,7 @@ Most of the mutants caught only by the twelve runs sit in a port or a window ent
 Run time
 --------
 
-The twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
+On release 1.0, before the read-ahead and the cases on port 7, the twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
 
 What is not checked
 -------------------
