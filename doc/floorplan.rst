@@ -221,6 +221,8 @@ The die is 794.934 x 180.9 um. From the south, the core holds a band of 16 rows 
 
 Every top port has a buffer of its own (``BUFx4``), which the clock tree stage inserts beside the pin it serves and keeps out of timing repair. A partition has 243 pins on its south edge (99 ``phy_*`` and 144 ``ds_out``), spread over 63 um. Their buffers stand in the south band straight below the pins. At 0.486 um a buffer, the 243 buffers take about 118 um of row, which is 7% of the 16 rows under one partition pitch (1,605 um of row). That leaves room for the hold buffers that the router's repair adds on the PHY lanes, next to their pins rather than in the top's band 150 um away, and leaves the band's routing to the 486 vertical wires between die pins, buffers and partition pins. The ``ds_in`` buffers of each partition stand in a fence of 20 rows straight above its ``ds_in`` pins (the pins' x range with 1 um on each side), which no other cell of the top may enter, because the column already carries 144 wires to the north edge. Nets of ``ds_in`` take no further cell. Global placement runs with the south band blocked, so the top's logic stays in its own band, and the blockage is lifted before the port buffers go in.
 
+The core-side register file (``u_apb_core_regs``, about 900 cells) gathers the 640 read-data bits of all eight partitions (``stat_data`` and ``state_data``) at the middle of the die and sends the configuration back. Placed freely it sat just above the partitions, and its wires then ran along the band's lowest rows beside the partitions' own pin wires, which left one gcell edge over capacity at global routing (``top_route_5``). It therefore has a region of its own in the band's upper rows, 320 um wide at the middle of the die, from 10 um above the ``ds_in`` fences to the core's top edge. Other cells may enter it. Like the fences, the region leaves the database in the finish stage, after a check that its cells are inside.
+
 .. figure:: ../runs/burst_correlator_placed.png
    :width: 100%
 
