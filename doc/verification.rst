@@ -197,7 +197,7 @@ Runs
      - Sums of the counter reads. Two state words a port.
      - The rules above in combination, on every port
    * - ``depth``
-     - On every port, a match at each window position 0 to 3, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Last, port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read.
+     - On every port, a match at each window position 0 to 3, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Then port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read. A last frame drives the deep-position cases of run ``window`` on every port, with four more matches behind a deep match whose continuations are taken from positions 4, 3, 2 and 1, and asserts 16 matched, 2 early, no late and 50 missing grants on each port.
      - Two state words a port, including the saturated count.
      - Window depth, HEC correction at every position, bank start after a strobe, saturation of the overlap count
 
@@ -333,36 +333,43 @@ The second assertion and the ``dbru_refused`` comparison were first seen failing
 Mutant check
 ------------
 
-Sign-off's mutant check was run at both levels (``signoff run signoff/NAME.toml --only mutants``), first with the eleven runs and then with the twelve runs of this page, with ``+test=depth`` added to the plusargs of both design files. The partition is tested where it stands in the top's bench. A mutant counts as caught when any run fails on it.
+Sign-off's mutant check draws 30 mutants of all modules and 20 of the control logic at each level, and a mutant counts as caught when any run fails on it. The partition is tested where it stands in the top's bench, and at the top each mutant sits in one instance of the partition or in the top's own logic. Before the read-ahead the check was run with the eleven runs and then with the twelve runs of this page (``signoff run signoff/NAME.toml --only mutants``). The last column is ``release_2``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 17 17 18 18
 
    * - level and draw
      - eleven runs
      - twelve runs
+     - ``release_2``
      - needed
    * - top, all modules
      - 22 of 30
      - 27 of 30
+     - 26 of 30 (27 on ``fd9850d``)
      - 26
    * - top, control logic
      - 15 of 20
+     - 19 of 20
      - 19 of 20
      - 14
    * - partition, all modules
      - 24 of 30
      - 30 of 30
+     - 30 of 30
      - 26
    * - partition, control logic
      - 16 of 20
      - 18 of 20
+     - 18 of 20
      - 14
 
-Since the window case of port 6 and the saturation cases of ``long_alloc`` were added, the mutant and coverage checks of the partition end in an error, because they first run every run on the unchanged design and ``window`` fails there (Known failure). The top's were not run. To see what the new cases change, the partition's checks were run on a scratch copy of the bench without the two failing cases of port 6 (``--only coverage,mutants`` on a copy of its configuration). That copy gave 98.6% of lines, 94.3% of branches, 30 of 30 mutants and 18 of 20 in control logic, the same as before the new cases. The two survivors in control logic are the partition's two rows in the table below.
+With the read-ahead in, the first draw of the partition left five survivors in the grant window (28 of 30 and 17 of 20). The cases on port 7 of run ``window`` (Assertions) catch three of them, a match in position 6, a continuation taken from position 5 and a compare of position 7 outside the window. Most of the mutants caught only by the twelve runs sit in a port or a window entry that the eleven runs never drove into the case: a CRC failure read for a later window entry, a continuation taken from a deep entry, HEC correction at a given bit and alignment, a saturated count, a parked state write, a state read that meets a queued update, and a bank that starts long after its strobe.
 
-Most of the mutants caught only by the twelve runs sit in a port or a window entry that the eleven runs never drove into the case: a CRC failure read for a later window entry, a continuation taken from a deep entry, HEC correction at a given bit and alignment, a saturated count, a parked state write, a state read that meets a queued update, and a bank that starts long after its strobe. The survivors below change nothing that the specification fixes at the ports, and no test at the ports can catch them.
+``release_2`` also left a survivor at the top in port 5, the first live entry never reported in position 3. The cases on port 7 took continuations only from position 5, and no case drove port 5 at all. Run ``depth`` now drives the deep-position cases on every port in a last frame, with four more matches behind a deep match whose continuations are taken from positions 4, 3, 2 and 1. On a scratch copy with position 3 forced off, ``depth`` fails on every port, in Verilator (``frame_ port 0 cycle 23943``: expected data of alloc_id 3556, seen that of 3572). The top's check on that bench (``signoff run signoff/burst_correlator.toml --only lock,design,bench,coverage,mutants`` at commit ``fd9850d``) then caught 27 of 30 and 19 of 20, and the partition's 30 of 30 and 18 of 20 as before. The half of that mutant that delays an expiry in position 3 by a retire or two is not seen at the ports, because the model leaves open any outcome that an expiry up to 8 cycles later would change.
+
+The remaining survivors are below. None of them changes anything that the specification fixes at the ports, and no test at the ports can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -378,15 +385,14 @@ Most of the mutants caught only by the twelve runs sit in a port or a window ent
      - The top's logic enters and leaves reset one edge before the partitions. ``state_ack`` can differ only in the first cycle of the partition's reset, when the top is already in reset and ignores it.
    * - top: port 6 takes non-first words as first words for the DBRu read
      - The speculative state read for a DBRu in a burst's first word is never issued, so the report takes the repeated read and leaves one cycle later. The isolated reports of run ``dbru`` then leave 7 cycles after their word instead of 6, within the specification's 8.
-   * - partition: window entry 4 never taken as the oldest candidate
-     - The same as the previous row, for a burst whose oldest candidate sits in entry 4.
-   * - partition: the first-live search ignoring entries 0 and 1 from entry 3 on
-     - Entries that are not live always form a prefix of the occupied entries, because a match takes its grant and every older one, expiry takes the head, a continuation takes the first live entry and refills go to the end. The changed term therefore never matters.
-
+   * - partition: position 4 never taken as the oldest window candidate
+     - The same as the previous row, for a burst whose oldest candidate sits in position 4. The report leaves at edge 4 instead of edge 3, within the partition's 4 and the top's 8, and the specification fixes no exact latency.
+   * - partition: the first-live search ignoring positions 0 and 1 from position 3 on
+     - Entries that left the live set always stand ahead of the live ones, and the live ones stand together (the assertion ``slots_in_order`` holds it in every run). If position 0 or 1 and a later position are live, position 2 is live too, so the changed term never matters. A k-induction proof of depth 8 on a scratch copy of ``grant_window`` alone, with every input and entry field free, showed the same. The proof files are not kept.
 Run time
 --------
 
-On release 1.0, before the read-ahead and the cases on port 7, the twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run.
+On release 1.0, before the read-ahead and the cases on port 7, the twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run. With the cases of the read-ahead (commit ``fd9850d``), ``window`` takes 16,911 cycles and ``depth`` 44,543, the longest run, and the twelve runs took 28.2 seconds in sign-off's bench check of the partition.
 
 What is not checked
 -------------------

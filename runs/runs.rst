@@ -232,3 +232,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 57.3%
+   * - ``release_2``
+     - all four, flat
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at all four
+     - +45.0 / +28.2, flat +39.2
+     - 0
+     - +8.6 / +9.2, flat +6.4
+     - 0
+     - 0
+     - 57.3%, ECO 57.6%
