@@ -466,7 +466,7 @@ In the patched model a DBRu that fails its CRC leaves BufOcc, the CRC error bit 
 
 Every word is read whole through ``STATE_SEL``, ``STATE_LO`` and ``STATE_HI``, count included. Probes put into a scratch copy of the patched RTL found the hold queue used twice and a parked write of the DBRu's word taken in twice in the twelve runs, all in these cases of ``dbru``. The frozen bench reaches neither.
 
-The patched bench passes 11 of the 12 runs on the patched RTL in sign-off's bench check of the ECO partition (``signoff run signoff/port_correlator_eco.toml --only lock,design,bench``). ``window`` fails on port 6 as on the frozen design (Known failure), since the ECO does not touch the window. The top's ECO configuration, run on a copy of the patched sources, gives the same. ``dbru`` now takes 29,512 cycles and ``reset_core`` 23,960. The coverage and mutant checks of the ECO partition end in the same error as the frozen ones while ``window`` fails. On a scratch copy of the patched bench without the two failing cases of port 6 they gave 99.5% of lines, 97.4% of branches, 30 of 30 mutants and 18 of 20 in control logic, with the same two survivors as the frozen partition. All of the gain in coverage is in the DBRu hold queue. The new checks were seen failing on copies of the RTL, in the simulator:
+On release 1.0 the patched bench passed 11 of the 12 runs on the patched RTL in sign-off's bench check of the ECO partition (``signoff run signoff/port_correlator_eco.toml --only lock,design,bench``), and ``window`` failed on port 6 as on the frozen design (Window after a deep match), since the ECO does not touch the window. ``dbru`` then took 29,512 cycles and ``reset_core`` 23,960. In ``release_2``, with the read-ahead, all twelve runs pass in both ECO configurations, and the ECO partition's checks gave 99.5% of lines, 97.4% of branches, 30 of 30 mutants and 18 of 20 in control logic, with the same two survivors as the frozen partition. All of the gain in coverage over the frozen partition is in the DBRu hold queue. The new checks were seen failing on copies of the RTL, in the simulator:
 
 .. list-table::
    :header-rows: 1
