@@ -325,7 +325,7 @@ Known limits
 ------------
 
 * The design is not signed off. Each open item stands in ``signoff/pending`` with its figure.
-* The grant window holds 4 grants (``GRANT_LOOKAHEAD``) and reads 4 more ahead of it, and it retires and refills one entry a cycle. After a burst matches the last entry of the window, the next 4 grants are in the window at the next edge (run ``window`` of the bench, *Verification*, section Window after a deep match). A second deep match within a few cycles of the first, which only grants that overlap in time can bring, can find the window short, and its burst is then classed early.
+* The grant window holds 4 grants (``GRANT_LOOKAHEAD``) and reads 4 more ahead of it, and it retires and refills one entry a cycle. After a burst matches the last entry of the window, the next 4 grants are in the window at the next edge (run ``window`` of the bench, *Verification*, section Window after a deep match). A burst that follows a deep match within a few slots, while an earlier grant still waits for its state update, can find the window short, and is then classed early. The DBA engine must start at most three grants in the ``m + 2 * cfg_guard`` slots before any grant, where m is the margin of ``cfg_phy_latency`` over the PHY's delay (*Interface*, section Grant window and bursts), or an on-time burst can find its grant behind the window.
 * The ODB files are in the router's own database format, which OpenROAD cannot read. The DEF files hold the same layouts in a portable form.
 * The kit's RC rules hold one model, so the SPEF files of the three corners are the same extraction, and the corners differ only in their cell views.
 * The partition's Liberty views were written with the router's own extraction, which carries more capacitance on the same layout than the OpenROAD extraction that sign-off times with and that the hand-off's SPEF holds, so the views are somewhat pessimistic.
