@@ -105,4 +105,4 @@ Flat timing
 Not covered by this run
 -----------------------
 
-The top's mutant check left a survivor in port 5 (the first live entry never reported in position 3), which no run drove. The bench then gained the deep-position cases on every port in run ``depth`` (commit ``fd9850d``), after this run. The partition's design, bench, coverage and mutant checks were run again on that commit (``signoff run signoff/port_correlator.toml --only lock,design,bench,coverage,mutants``), with the same figures as above. The top's are in *Verification*, section Mutant check. The ECO partition's passed too, with 30 of 30 and 18 of 20 mutants, and the ECO top's function checks were not run again on that bench.
+The top's mutant check left a survivor in port 5 (the first live entry never reported in position 3), which no run drove. The bench then gained the deep-position cases on every port in run ``depth`` (commit ``fd9850d``), after this run. The partition's design, bench, coverage and mutant checks were run again on that commit (``signoff run signoff/port_correlator.toml --only lock,design,bench,coverage,mutants``), with the same figures as above. The top's are in *Verification*, section Mutant check. The ECO partition's passed too, with 30 of 30 and 18 of 20 mutants, and so did the ECO top's, with 27 of 30 and 19 of 20 and the same survivors as the frozen top.
