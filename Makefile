@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
+-include eco/metal.mk
 -include flow/handoff.mk
 
 LEVELS = port_correlator burst_correlator

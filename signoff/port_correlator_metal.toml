@@ -1,0 +1,103 @@
+# Sign-off of the partition after the metal-only change on failed DBRu
+# reports, tested where it stands in the top's bench
+include = "signoff/port_correlator.limits.toml"
+name = "port_correlator_metal"
+design = "signoff/designs/port_correlator_metal.json"
+
+# The late ECO's routed partition that the change starts from. A run may
+# name a copy (-D start=FOLDER).
+[vars]
+start = "build/eco"
+
+[files]
+synth = "build/metal/synth.v"
+def = "build/metal/port_correlator_metal.def"
+gds = "build/metal/views/port_correlator.gds"
+
+# A metal-only change: every cell stays where it is, with the fill, and
+# only spare cells are connected. The clock tree and the abstract stay too.
+[frozen]
+start = "$start/port_correlator_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/port_correlator/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/port_correlator/shift.sdc"]
+
+# Port budgets as for the frozen partition
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_ns = [0.0, 0.396]
+
+[[timing.port]]
+name = "ds_in*"
+modes = ["func"]
+input_ns = [0.0, 0.453]
+
+[[timing.port]]
+name = "ds_out*"
+modes = ["func"]
+output_ns = [0.0, 0.396]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.423]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Our own models: the kit's fakeram ORs a write into the old word, and its
+# fakeregfile has other ports than its LEF and Liberty
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["sched_entry[59]", "sched_entry[60]", "sched_entry[61]", "sched_entry[62]", "sched_entry[63]"]
+reason = "the bandwidth map entry's reserved bits, which the partition ignores"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties the scan outputs low"
