@@ -9,7 +9,7 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 PORT_SDC ?= constraints/port_correlator/func.sdc
 TOP_SDC ?= constraints/burst_correlator/func.sdc
 PORT_VIEWS := $(PORT_BUILD)/views
-LAYOUT_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+LAYOUT_COMMON := $(filter-out flow/common/picture.tcl flow/common/spares.tcl,$(wildcard flow/common/*.tcl))
 
 PORT_ENV = LAYOUT_BUILD=$(PORT_BUILD) LAYOUT_NETLIST=$(PORT_NETLIST) LAYOUT_SDC=$(PORT_SDC)
 TOP_ENV = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
@@ -31,7 +31,7 @@ $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),3_taps,taps
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),4_scan_swap,scan_swap,$(PORT_BUILD)/3_taps.odb))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),5_global_place,global_place,$(PORT_BUILD)/4_scan_swap.odb))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),6_scan_stitch,scan_stitch,$(PORT_BUILD)/5_global_place.odb))
-$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),7_detail_place,detail_place,$(PORT_BUILD)/6_scan_stitch.odb))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),7_detail_place,detail_place,$(PORT_BUILD)/6_scan_stitch.odb flow/common/spares.tcl))
 
 $(PORT_BUILD)/reports/placed_timing.rpt: flow/port_correlator/timing.tcl $(PORT_BUILD)/7_detail_place.odb $(LAYOUT_COMMON)
 	$(PORT_ENV) $(PNR_RUN) $< > $(PORT_BUILD)/logs/timing.log 2>&1 \
@@ -90,7 +90,7 @@ $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),3_taps,taps,
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),4_scan_swap,scan_swap,$(TOP_BUILD)/3_taps.odb))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),5_global_place,global_place,$(TOP_BUILD)/4_scan_swap.odb))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),6_scan_stitch,scan_stitch,$(TOP_BUILD)/5_global_place.odb))
-$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),7_detail_place,detail_place,$(TOP_BUILD)/6_scan_stitch.odb flow/common/spares.tcl))
 
 # Top clock trees, routing and fill
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),8_clock_tree,clock_tree,$(TOP_BUILD)/7_detail_place.odb \
@@ -157,11 +157,23 @@ check-floorplan-fault: $(PORT_BUILD)/7_detail_place.def scripts/check_floorplan.
 	  echo "floorplan check passed a layout with turned state banks"; exit 1; fi
 	grep -E '^FAIL: macro .*alloc_state' $(PORT_BUILD)/fault/check_floorplan.log
 
+# A second planted fault: ten spare groups of the partition (g10 to g19)
+# renamed, so that they no longer count as spares, must fail the reach of
+# the remaining groups.
+check-spares-fault: $(PORT_BUILD)/7_detail_place.def scripts/check_floorplan.tcl
+	@mkdir -p $(PORT_BUILD)/fault
+	sed -E 's/spare_g1([0-9])_/removed_g1\1_/g' $< > $(PORT_BUILD)/fault/fewer_spares.def
+	test "$$(grep -c 'removed_g1[0-9]_' $(PORT_BUILD)/fault/fewer_spares.def)" -gt 100
+	if CHECK_LEVEL=port_correlator CHECK_DEF=$(PORT_BUILD)/fault/fewer_spares.def $(CHECK) \
+	  > $(PORT_BUILD)/fault/check_spares.log 2>&1; then \
+	  echo "floorplan check passed a layout with ten spare groups fewer"; exit 1; fi
+	grep -E '^FAIL: .* has no spare group within 15.0 um' $(PORT_BUILD)/fault/check_spares.log
+
 check-floorplan: check-floorplan-port check-floorplan-top
 
 # Targets
 .PHONY: place-port place-port-gpl abstract-port place-top picture-port picture-top \
-  check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fault \
+  check-floorplan check-floorplan-port check-floorplan-top check-floorplan-fault check-spares-fault \
   cts-port route-port gds-port views-port cts-top route-top gds-top picture-routed
 place-port-gpl: $(PORT_BUILD)/6_scan_stitch.odb
 place-port: $(PORT_BUILD)/reports/placed_timing.rpt
@@ -183,7 +195,7 @@ picture-routed: runs/port_correlator_routed.png runs/burst_correlator_routed.png
 # For CI and the checks in the main Makefile: the partition through global
 # placement and stitching, its floorplan check with the planted fault, and
 # its placed DEF for the early sign-off run.
-CI_LAYOUT = place-port-gpl check-floorplan-port check-floorplan-fault
+CI_LAYOUT = place-port-gpl check-floorplan-port check-floorplan-fault check-spares-fault
 EARLY_port_correlator = $(PORT_BUILD)/6_scan_stitch.def
 EQUIV_NETLIST_port_correlator = $(PORT_BUILD)/6_scan_stitch.v
 EQUIV_STITCHED_port_correlator = 1

@@ -70,9 +70,12 @@ proc check_utilization {low high} {
   global cells macros core_width core_height
   set cell_area [area_of $cells]
   set macro_area [area_of $macros]
+  set spare_area [area_of [lmap cell $cells {expr {[string match spare_* [$cell getName]] ? $cell : [continue]}}]]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-  set figures [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area [expr {$core_width * $core_height}]]
+  set without [expr {100.0 * ($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}]
+  set figures [format "%.1f%% (cells and taps %.0f um2 with %.0f um2 of spare cells, macros %.0f um2,\
+    core %.0f um2), %.1f%% without the spare cells" \
+    $utilization $cell_area $spare_area $macro_area [expr {$core_width * $core_height}] $without]
   if {$utilization > $high || $utilization < $low} {
     fail "utilization $figures is outside $low% to $high%"
   } else {
@@ -282,9 +285,14 @@ proc check_scan_chains {chains balanced} {
   global block
   set flops_in_design {}
   set plain {}
+  set spare_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match SDF* [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      if {[$master isSequential]} {
+        lappend spare_flops [$inst getName]
+      }
+    } elseif {[string match SDF* [$master getName]]} {
       lappend flops_in_design [$inst getName]
     } elseif {[regexp {^DFF} [$master getName]]} {
       lappend plain [$inst getName]
@@ -306,6 +314,11 @@ proc check_scan_chains {chains balanced} {
   foreach name $seen {
     dict set on_chain $name 1
   }
+  foreach name $spare_flops {
+    if {[dict exists $on_chain $name]} {
+      fail "spare flop $name is on a scan chain"
+    }
+  }
   set unchained 0
   foreach name $flops_in_design {
     if {![dict exists $on_chain $name]} {
@@ -318,8 +331,146 @@ proc check_scan_chains {chains balanced} {
   if {$balanced && $counts ne {} && [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
     fail "scan chains are unbalanced: $counts flops"
   }
-  pass "scan chains: [expr {[llength $chains] / 2}] chains of $counts flops, [llength $plain] flops without scan"
+  pass "scan chains: [expr {[llength $chains] / 2}] chains of $counts flops, [llength $plain] flops without scan,\
+    [llength $spare_flops] spare flops on none"
   return $plain
+}
+
+# Spare groups: whole, fixed, inputs on their own tie cell and outputs open.
+# Returns the groups' boxes in microns.
+set spare_kinds {nand2_0 nand2_1 nor2 aoi21 tie oai21 inv_0 inv_1 buf flop}
+
+proc check_spare_groups {low_count high_count} {
+  global block cells spare_kinds
+  set groups [dict create]
+  foreach cell $cells {
+    if {[regexp {^spare_(g\d+)_(\w+)$} [$cell getName] -> group kind]} {
+      dict lappend groups $group [list $kind $cell]
+    }
+  }
+  set design 0
+  foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    if {![string match spare_* [$cell getName]] && ![string match TAPCELL* $master] && ![string match FILLER* $master]} {
+      incr design
+    }
+  }
+  set spares 0
+  set boxes [dict create]
+  dict for {group members} $groups {
+    set kinds [lsort [lmap member $members {lindex $member 0}]]
+    set expected [lsort [concat $spare_kinds [expr {"xor" in $kinds ? "xor" : "xnor"}]]]
+    if {$kinds ne $expected} {
+      fail "spare group $group holds $kinds, expected $expected"
+    }
+    set tie_net {}
+    foreach member $members {
+      lassign $member kind cell
+      if {$kind eq "tie"} {
+        set tie_net [[$cell findITerm L] getNet]
+      }
+    }
+    set box {}
+    foreach member $members {
+      lassign $member kind cell
+      incr spares
+      if {[$cell getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "spare cell [$cell getName] is [$cell getPlacementStatus], not fixed"
+      }
+      foreach iterm [$cell getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+          if {$tie_net eq {} || $tie_net eq "NULL" || $net ne $tie_net} {
+            fail "spare pin [$cell getName]/[[$iterm getMTerm] getName] is not on its group's tie cell"
+          }
+        } elseif {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "spare output [$cell getName]/[[$iterm getMTerm] getName] drives net [$net getName]"
+        }
+      }
+      lassign [box_microns [$cell getBBox]] left bottom right top
+      if {$box eq {}} {
+        set box [list $left $bottom $right $top]
+      } else {
+        lassign $box box_left box_bottom box_right box_top
+        set box [list [expr {min($box_left, $left)}] [expr {min($box_bottom, $bottom)}] \
+          [expr {max($box_right, $right)}] [expr {max($box_top, $top)}]]
+      }
+    }
+    dict set boxes $group $box
+  }
+  set share [expr {$design > 0 ? 100.0 * $spares / ($design + $spares) : 0.0}]
+  set figures [format "%d spare cells in %d groups, %.2f%% of %d cells with the design's %d" \
+    $spares [dict size $groups] $share [expr {$design + $spares}] $design]
+  if {$spares < $low_count || $spares > $high_count} {
+    fail "$figures, outside $low_count to $high_count spare cells"
+  } else {
+    pass $figures
+  }
+  return $boxes
+}
+
+proc distance_to_box {x y box} {
+  lassign $box left bottom right top
+  set dx [expr {max($left - $x, 0.0, $x - $right)}]
+  set dy [expr {max($bottom - $y, 0.0, $y - $top)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# Every register and every memory signal pin has a spare group within reach.
+proc check_spare_reach {boxes reach} {
+  global cells macros
+  set points {}
+  foreach cell $cells {
+    if {[[$cell getMaster] isSequential] && ![string match spare_* [$cell getName]]} {
+      lassign [box_microns [$cell getBBox]] left bottom right top
+      lappend points "register [$cell getName]" [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+    }
+  }
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [box_microns [$iterm getBBox]] left bottom right top
+      lappend points "pin [$macro getName]/[[$iterm getMTerm] getName]" [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+    }
+  }
+  set worst 0.0
+  set worst_name {}
+  set beyond 0
+  foreach {name x y} $points {
+    set nearest {}
+    dict for {group box} $boxes {
+      set distance [distance_to_box $x $y $box]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq {}} {
+      set nearest inf
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name $name
+    }
+    if {$nearest > $reach} {
+      incr beyond
+      if {$beyond <= 3} {
+        fail [format "%s has no spare group within %.1f um (nearest %.1f um)" $name $reach $nearest]
+      }
+    }
+  }
+  if {$beyond > 3} {
+    fail "[expr {$beyond - 3}] more registers or memory pins have no spare group within $reach um"
+  }
+  if {$beyond == 0} {
+    pass [format "spare reach: %d registers and memory pins, each within %.1f um of a group (farthest %.1f um, %s)" \
+      [expr {[llength $points] / 3}] $reach $worst $worst_name]
+  }
 }
 
 # Keep-outs: no cell and no row within the halo of a macro
@@ -482,6 +633,9 @@ if {$level eq "port_correlator"} {
 
   check_layers $flow_folder 6 6
 
+  set spare_boxes [check_spare_groups 250 360]
+  check_spare_reach $spare_boxes 15.0
+
   set plain [check_scan_chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]} 1]
   if {$plain ne {}} {
     fail "[llength $plain] flops are not scan flops, such as [lrange $plain 0 2]"
@@ -552,6 +706,42 @@ if {$level eq "port_correlator"} {
     fail "$band_rows full rows under the partitions, expected 16"
   } else {
     pass "south band: 16 full rows under the partitions"
+  }
+
+  # Spare groups only in the north band, above the partitions, outside the
+  # ds_in fences
+  set spare_boxes [check_spare_groups 90 150]
+  set partition_top 0.0
+  foreach inst $partitions {
+    set partition_top [expr {max($partition_top, [lindex [box_microns [$inst getBBox]] 3])}]
+  }
+  set fences {}
+  foreach region [$block getRegions] {
+    if {[string match ds_in_* [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend fences [box_microns $box]
+      }
+    }
+  }
+  set misplaced 0
+  dict for {group box} $spare_boxes {
+    lassign $box left bottom right top
+    if {$bottom < $partition_top} {
+      fail "spare group $group lies below the north band"
+      incr misplaced
+    }
+    foreach fence $fences {
+      lassign $fence fence_left fence_bottom fence_right fence_top
+      if {$left < $fence_right && $right > $fence_left && $bottom < $fence_top && $top > $fence_bottom} {
+        fail "spare group $group lies in a ds_in fence"
+        incr misplaced
+      }
+    }
+  }
+  if {$fences eq {}} {
+    fail "no ds_in fence found for the spare groups' check"
+  } elseif {$misplaced == 0} {
+    pass "spare groups: [dict size $spare_boxes] in the north band, none in the [llength $fences] ds_in fences"
   }
 
   # Top pins above or below their partition's pins

@@ -183,10 +183,11 @@ proc trace_level {netlist partitions} {
   return $chains
 }
 
-proc scan_flop_count {netlist} {
+# Spare flops (spare_*) stand on no chain and are counted apart.
+proc scan_flop_count {netlist {spares 0}} {
   set count 0
   dict for {instance cell} [dict get $netlist cells] {
-    if {[is_scan_flop [lindex $cell 0]]} {
+    if {[is_scan_flop [lindex $cell 0]] && [string match spare_* $instance] == $spares} {
       incr count
     }
   }
@@ -244,6 +245,7 @@ foreach {module netlist chains} $levels {
     puts "FAIL: $module has $own_flops scan flops of its own, and its chains pass $own_on_chains of them"
     set failed 1
   }
+  puts "$module: $own_flops scan flops on its chains, [scan_flop_count $netlist 1] spare flops on none"
 }
 if {$failed} {
   exit 1

@@ -7,6 +7,27 @@ read_kit_liberty SS
 read_db $::env(LAYOUT_BUILD)/6_scan_stitch.odb
 read_constraints $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
+source flow/common/spares.tcl
+
+# Spare groups
+# A grid of at most 20 um over the core, and one more group beside each state
+# bank's address and control pins and at the middle of the grant window and
+# the DBRu extraction, as global placement left them. The banks' groups stay
+# clear of the write data pins, where the late ECO puts its cells. Groups
+# are fixed before legalization.
+set spare_points [spare_grid_points 20.0]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match u_alloc_state.* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend spare_points [list state_bank [expr {double([$box xMin]) / $units - 4.5}] \
+      [expr {double([$box yMin]) / $units + 40.0}] 6.0]
+  }
+}
+foreach unit {u_grant_window u_dbru_extract} {
+  lappend spare_points [list $unit {*}[spare_unit_centre $unit.] 6.0]
+}
+place_spare_groups $spare_points
 
 # Repair settings
 set_routing_layers -signal M2-M6 -clock M4-M6
