@@ -49,6 +49,7 @@ ci: function-port function-top $(CI_LAYOUT) equiv-port early-port early-top
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
 SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault
+SIGNOFF_METAL_CHECKS ?= metal-lef-check
 
 # The own checks read the routed layouts and the final netlists. Flat
 # timing reads the top's parasitics as sign-off extracts them, so it runs
@@ -67,29 +68,45 @@ ECO_FLAT = CHECK_PORT_NETLIST=build/eco/port_correlator_eco.v \
   FLAT_TOP_SPEF=build/signoff/burst_correlator_eco/parasitics/SS.spef \
   FLAT_BUILD=build/checks/flat_eco
 
-SIGNOFF_CONFIGS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco
+# And with the metal-only partition
+METAL_FLAT = CHECK_PORT_NETLIST=build/metal/port_correlator_metal.v \
+  FLAT_PORT_SPEF=build/signoff/port_correlator_metal/parasitics/SS.spef \
+  FLAT_TOP_SPEF=build/signoff/burst_correlator_metal/parasitics/SS.spef \
+  FLAT_BUILD=build/checks/flat_metal
+
+# The metal-only partition keeps the abstract and the macros' places too.
+METAL_ABSTRACT = ECO_LEF=build/metal/views/port_correlator.lef ECO_DEF=build/metal/port_correlator_metal.def \
+  ABSTRACT_BUILD=build/checks/abstract_metal
+
+SIGNOFF_CONFIGS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco \
+  port_correlator_metal burst_correlator_metal
 
 # --record writes runs/signoff.csv from these runs, and --release judges
 # the release bars instead (the two do not go together).
 SIGNOFF_RUN_FLAGS ?=
 
-# Every step runs, and the target fails if any of them failed. The ECO
-# starts from the frozen partition's routed database, and the top with the
-# ECO partition keeps the frozen top's layout.
+# Every step runs, and the target fails if any of them failed. The late
+# ECO starts from the frozen partition's routed database, the metal-only
+# change from the late ECO's, and the tops with either keep the frozen top's
+# layout.
 signoff:
 	$(MAKE) synth-port
 	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
 	$(MAKE) synth-top
 	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
 	$(MAKE) eco
+	$(MAKE) metal
 	status=0; \
 	$(MAKE) $(SIGNOFF_CHECKS) check-abstract check-abstract-fault $(FINAL_LAYOUT) || status=1; \
+	$(MAKE) check-abstract $(METAL_ABSTRACT) || status=1; \
+	$(MAKE) $(SIGNOFF_METAL_CHECKS) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) $(ECO_FLAT) || status=1; \
+	$(MAKE) check-flat $(FINAL_LAYOUT) $(METAL_FLAT) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff)
+	rm -rf $(addprefix build/,$(LEVELS) signoff eco metal)
