@@ -526,6 +526,27 @@ The clearing sweep after ``rst_n`` zeroes every word, so the count reads 0 after
 
 Reports to the top keep their form. A new report of a failing DBRu carries the received BufOcc with ``crc_error`` set, and the status counter of CRC errors counts it as before. A repeated report is read from the state word, so it carries the stored BufOcc of the last DBRu that passed and ``crc_error`` from bit 48, which is 0. The repeat of a refused failing report therefore carries the BufOcc of the last passing DBRu of its index (0 if none has passed since reset) with ``crc_error`` 0.
 
+Metal-only change: failed DBRu give no report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DBA engine acts on no report whose DBRu failed its CRC, so after the late ECO the partition stops sending them. The change is made in metal only, on the late ECO's routed partition, by connecting spare cells of the base layout. The metal-only partition stands in all eight copies at the top. Where this section and the sections above differ, this section holds for the metal-only design.
+
+A DBRu that fails its CRC gives no report. The partition does not offer it on ``dbru_``, so it is never refused, never counted in ``dbru_refused``, and neither sets nor clears a pending mark. An index that is already pending when a failing DBRu of it arrives stays pending, and its repeat is read from the state word as before. Everything else that the late ECO specifies for a failing DBRu stands: ``dbru_crc_errors`` counts it, the state word keeps BufOcc, CRC error and reported, the failed count in [63:56] goes up and saturates at 255, and the missing and overlap counts and the missed bit change exactly as for a passing DBRu. Reports of passing DBRus and repeated reports are unchanged.
+
+This changes the rules above in these points:
+
+* Each DBRu that passes its CRC gives one report, with the latency bounds given above. A grant with the DBRu flag therefore gives one report or none, and the engine keeps the last BufOcc of an index when none comes.
+* ``dbru_status`` [0] (``crc_error``) is 0 in every report. A new report is sent only for a passing DBRu, and a repeated report carries bit 48 of the state word, which only a passing DBRu writes.
+* ``dbru_refused`` counts refused new reports of passing DBRus.
+* Since a failing DBRu never marks its index pending, a pending index always has a passing report behind it, and its state word has reported [50] set. Its repeat carries the BufOcc of the last DBRu that passed.
+* ``dbru_crc_errors`` counts every failing DBRu, whatever ``dbru_ready``, the pending marks and the repeats do. It is a 16-bit counter cleared by its read, while the failed count of a state word is 8 bits wide and cleared only by the sweep after ``rst_n``, so the two can differ.
+
+The overlap and missed indications of a grant whose DBRu fails reach the top only through the state word's counts and the status counters. Its update clears the missed bit as any DBRu update does, so a later passing report of the index shows missed 0.
+
+The ``dbru_`` data lines carry a report only in a cycle with ``dbru_valid`` high. The partition still loads its report register for a failing DBRu, so ``dbru_index``, ``dbru_bufocc`` and ``dbru_status`` may change while ``dbru_valid`` is low. A failing DBRu also takes the report slot of its cycle. A repeat whose state read returns in that cycle is not offered then, and its index is read again, as when a passing DBRu takes the slot.
+
+For example, with index 5 pending after a refused report of BufOcc 0x000100, a failing DBRu of index 5 with ``dbru_ready`` high gives no report. The top then sees one repeat of index 5 with BufOcc 0x000100 and ``crc_error`` 0, ``dbru_refused`` stays at 1 and ``dbru_crc_errors`` reads 1.
+
 Status counters
 ---------------
 
