@@ -9,6 +9,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/metal.mk
 -include flow/handoff.mk
+-include formal/formal.mk
 
 LEVELS = port_correlator burst_correlator
 
