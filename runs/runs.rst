@@ -241,3 +241,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 57.3%, ECO 57.6%
+   * - ``window_proof_1``
+     - partition, ``grant_window``
+     - slot order and mutant 103 proved by k-induction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
