@@ -388,7 +388,8 @@ The remaining survivors are below. None of them changes anything that the specif
    * - partition: position 4 never taken as the oldest window candidate
      - The same as the previous row, for a burst whose oldest candidate sits in position 4. The report leaves at edge 4 instead of edge 3, within the partition's 4 and the top's 8, and the specification fixes no exact latency.
    * - partition: the first-live search ignoring positions 0 and 1 from position 3 on
-     - Entries that left the live set always stand ahead of the live ones, and the live ones stand together (the assertion ``slots_in_order`` holds it in every run). If position 0 or 1 and a later position are live, position 2 is live too, so the changed term never matters. A k-induction proof of depth 8 on a scratch copy of ``grant_window`` alone, with every input and entry field free, showed the same. The proof files are not kept.
+     - Entries that left the live set always stand ahead of the live ones, and the live ones stand together (the assertion ``slots_in_order`` holds it in every run). If position 0 or 1 and a later position are live, position 2 is live too, so the changed term never matters. ``make prove-window`` proves it by k-induction (SBY, ``formal/window_order.sby``) on ``grant_window`` as committed, with every input free after reset and every register behind a clock gate, the entry fields among them, free in every cycle. It asserts that the occupied positions form a prefix, that the live entries stand together behind those that left, and that ``first_live`` with the mutated term equals ``first_live``. It passes, with the induction closing in one step in under 2 seconds (run ``window_proof_1``), and fails on scratch copies that break the order or the term. It runs outside CI.
+
 Run time
 --------
 
