@@ -77,16 +77,24 @@ eco-lef-check: $(ECO_VIEWS)/port_correlator.lef
 
 # The top with the ECO partition in all eight copies: the frozen top's
 # routed DEF, copied as the ECO top's layout, and its GDS merged again with
-# the ECO partition's. That DEF is only read: as a prerequisite, make could
-# start the top's own flow, so the copy and merge run each time.
+# the ECO partition's. Both are files, so the hand-off takes the GDS that
+# sign-off read. make signoff and make handoff route the top before they
+# call make eco, so none of the top's flow runs again here. A lone make eco
+# brings a stale top up to date first, as it does the frozen partition.
 ECO_TOP_DEF = $(ECO_TOP_START)/11_finish.def
+ECO_TOP_GDS = $(ECO_BUILD)/burst_correlator_eco.gds
 
-eco-gds-top: $(ECO_VIEWS)/port_correlator.gds $(ECO_VIEWS)/port_correlator.lef flow/common/merge_gds.py
-	test -s $(ECO_TOP_DEF) || { echo "no routed top at $(ECO_TOP_DEF)"; exit 1; }
-	cp $(ECO_TOP_DEF) $(ECO_BUILD)/burst_correlator_eco.def
+$(ECO_BUILD)/burst_correlator_eco.def: $(ECO_TOP_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_GDS): $(ECO_BUILD)/burst_correlator_eco.def $(ECO_VIEWS)/port_correlator.gds \
+  $(ECO_VIEWS)/port_correlator.lef flow/common/merge_gds.py
+	@mkdir -p $(ECO_BUILD)/logs
 	$(MERGE_GDS) --lef $(ECO_VIEWS)/port_correlator.lef --gds $(ECO_VIEWS)/port_correlator.gds \
-	  --def $(ECO_BUILD)/burst_correlator_eco.def --out $(ECO_BUILD)/burst_correlator_eco.gds \
-	  > $(ECO_BUILD)/logs/gds_top.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds_top.log; exit 1; }
+	  --def $< --out $@ > $(ECO_BUILD)/logs/gds_top.log 2>&1 || { rm -f $@; tail -20 $(ECO_BUILD)/logs/gds_top.log; exit 1; }
+
+eco-gds-top: $(ECO_TOP_GDS)
 
 # Sign-off checks while working, each set in a folder of its own
 ECO_CHECKS ?= frozen,goals,equiv,rtl
