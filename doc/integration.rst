@@ -44,6 +44,28 @@ Every file copied into the hand-off is a prerequisite of its copy, and ``make ha
 
 The manifest is a tab-separated table with one row a file: the path in the hand-off, its bytes and SHA-256, its origin (the make target or stage, the script and its input), the file that it was copied from, and in an as-built hand-off whether make had that file up to date. Lines starting with ``#`` above the table give the commit from ``git rev-parse HEAD``, whether the working tree was clean, whether the ECO is included, the verdict of each flat timing folder, and, for each level's last sign-off report under ``build/signoff``, its verdict and which of its input files are the same as the ones handed off.
 
+Top views and clock exceptions
+------------------------------
+
+The top's constraints bound every path between ``clk`` and ``pclk`` to 941 ps and drop its hold check (*Top level*, Clock-domain crossings). The router's abstract writer can't carry an exception with ``-to`` or ``-through`` and warns that it leaves them out, so the four lines are missing from the top's Liberty views. They would change an arc only where a path between the clocks starts at an input or ends at an output. ``make check-top-views`` shows that there is none, and ``make handoff`` runs it on its own files. It writes the views of all three corners again from a copy of the constraints without those four lines and compares them with the handed-off views pin by pin and arc by arc (``scripts/compare_liberty_arcs.py``), and it counts in the router's timer, with the same copy, the paths between the two clocks that start at an input or end at an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check on the layouts of ``release_2``
+     - result
+   * - arcs with and without the exceptions
+     - the same in all 8,146 arcs and 4,121 pin groups at SS, TT and FF
+   * - ``pclk`` to ``clk``
+     - no path from an input or to an output, 56 endpoints inside the top
+   * - ``clk`` to ``pclk``
+     - no path from an input or to an output, 66 endpoints inside the top
+   * - paths of one clock (the queries' own test)
+     - ``clk``: 4,352 from inputs and 3,812 to outputs, ``pclk``: 132 and 70
+
+The APB inputs and outputs are registered on ``pclk`` and the crossings lie between registers inside the top, so the views are exact without the exceptions. ``make check-top-views-fault`` must fail twice: on a copy of the SS view with one setup value of ``apb_psel`` raised by 0.01 ps, and on constraints that launch ``apb_psel`` on ``clk`` as well, which gives 76 paths from an input to ``pclk`` registers.
+
 Abstracts and pins
 ------------------
 
@@ -330,7 +352,7 @@ Known limits
 * The kit's RC rules hold one model, so the SPEF files of the three corners are the same extraction, and the corners differ only in their cell views.
 * The partition's Liberty views were written with the router's own extraction, which carries more capacitance on the same layout than the OpenROAD extraction that sign-off times with and that the hand-off's SPEF holds, so the views are somewhat pessimistic.
 * The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which ties each budget to the mean register arrival. Outside this project that file must be provided, or each budget given its clock and reference pin by hand.
-* The top's timing views leave out the exceptions with ``-to`` or ``-through``, which are the maximum delays and hold exceptions between ``clk`` and ``pclk``, so those paths are timed more tightly in the views than in the design.
+* The top's timing views hold no exception between ``clk`` and ``pclk``. No boundary path runs between the two clocks, so no arc changes (see Top views and clock exceptions), but a change to the APB interface could add one, and ``make handoff`` then stops at ``make check-top-views``.
 * The memories have typical views only, so every figure that rests on them is an estimate, and they stand in the GDS as empty cells because the kit has no layout for them.
 * The frame buffer holds 128 words and at most 16 frames. With 20-byte frames a stall of ``frame_ready`` longer than about 40 words drops frames whole.
 * Each per-ID state bank drains one update every two cycles. Traffic within the line rate cannot fill its queue, but a long run of minimum continuation grants on one bank at one word a cycle can hold the window for a few cycles.

@@ -166,6 +166,69 @@ ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_top_views,$(ECO_TOP_HANDOFF),$(ECO_HANDOFF),0))
 endif
 
+# Top views and the clock exceptions
+# The router's abstract writer leaves out exceptions with -to or -through,
+# which are the max delays and hold false paths between clk and pclk. The
+# views are written again from constraints without those four lines and
+# must match arc for arc, and no path between the two clocks may start at
+# an input or end at an output, where the exceptions could change an arc.
+VIEW_CHECK = build/checks/top_views
+VIEW_CHECK_SDC = $(VIEW_CHECK)/sdc
+VIEW_CHECK_RUN = $(PNR) -exit -threads $(THREADS)
+CLOCK_EXCEPTIONS = ^set_(max_delay|false_path) .*-from \[get_clocks (clk|pclk)\] -to \[get_clocks (clk|pclk)\]
+COMPARE_ARCS = $(PYTHON) scripts/compare_liberty_arcs.py --cell burst_correlator
+CROSSINGS_ENV = CROSSINGS_CORNER=SS CROSSINGS_DB=$(TOP_HANDOFF)/burst_correlator.odb \
+  CROSSINGS_SPEF=$(TOP_HANDOFF)/burst_correlator_ss.spef CROSSINGS_PARTITION_LIBERTY=$(PORT_HANDOFF)/port_correlator_ss.lib
+
+$(VIEW_CHECK_SDC)/func.sdc: constraints/burst_correlator/func.sdc constraints/burst_correlator/common.sdc
+	@mkdir -p $(@D)
+	grep -v -E '$(CLOCK_EXCEPTIONS)' constraints/burst_correlator/common.sdc > $(@D)/common.sdc || true
+	test "$$(diff constraints/burst_correlator/common.sdc $(@D)/common.sdc | grep -c '^<')" = 4 \
+	  || { echo "common.sdc does not hold exactly four exceptions between clk and pclk"; exit 1; }
+	cp constraints/burst_correlator/func.sdc $@
+
+.PHONY: check-top-views check-top-views-fault
+check-top-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/burst_correlator_$(corner).lib) \
+  $(VIEW_CHECK_SDC)/func.sdc scripts/compare_liberty_arcs.py flow/handoff/crossings.tcl flow/handoff/abstract.tcl
+	@mkdir -p $(VIEW_CHECK)/views
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  ABSTRACT_CORNER=$$(echo $$corner | tr a-z A-Z) ABSTRACT_DB=$(TOP_HANDOFF)/burst_correlator.odb \
+	    ABSTRACT_SPEF=$(TOP_HANDOFF)/burst_correlator_$$corner.spef ABSTRACT_PARTITION_LIBERTY=$(PORT_HANDOFF)/port_correlator_$$corner.lib \
+	    ABSTRACT_SDC=$(VIEW_CHECK_SDC)/func.sdc ABSTRACT_OUT=$(VIEW_CHECK)/views ABSTRACT_LEF=0 \
+	    $(VIEW_CHECK_RUN) flow/handoff/abstract.tcl > $(VIEW_CHECK)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/abstract_$$corner.log; exit 1; }; \
+	  $(COMPARE_ARCS) $(TOP_HANDOFF)/burst_correlator_$$corner.lib $(VIEW_CHECK)/views/burst_correlator_$$corner.lib \
+	    > $(VIEW_CHECK)/arcs_$$corner.log 2>&1 || status=1; \
+	  sed "s/^/$$corner: /" $(VIEW_CHECK)/arcs_$$corner.log; \
+	done; \
+	$(CROSSINGS_ENV) CROSSINGS_SDC=$(VIEW_CHECK_SDC)/func.sdc $(VIEW_CHECK_RUN) flow/handoff/crossings.tcl \
+	  > $(VIEW_CHECK)/crossings.log 2>&1 || status=1; \
+	grep -E '^(clk|pclk) to |^CROSSINGS' $(VIEW_CHECK)/crossings.log; \
+	grep -q '^CROSSINGS PASS' $(VIEW_CHECK)/crossings.log || status=1; \
+	exit $$status
+
+# One setup value of apb_psel raised by 0.01 ps must fail the comparison,
+# and apb_psel launched on clk as well must fail the crossing query.
+VIEW_FAULT = $(VIEW_CHECK)/fault
+
+check-top-views-fault: $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_CHECK_SDC)/func.sdc \
+  scripts/compare_liberty_arcs.py flow/handoff/crossings.tcl
+	@mkdir -p $(VIEW_FAULT)
+	awk '/pin\("apb_psel"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && /values\("/ && !done { sub(/values\("[-0-9.]+/, "&1"); done = 1 } { print }' \
+	  $(TOP_HANDOFF)/burst_correlator_ss.lib > $(VIEW_FAULT)/changed_arc.lib
+	test "$$(diff $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_FAULT)/changed_arc.lib | grep -c '^>')" = 1 \
+	  || { echo "the fault was not planted: no setup arc of apb_psel"; exit 1; }
+	if $(COMPARE_ARCS) $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_FAULT)/changed_arc.lib > $(VIEW_FAULT)/arcs.log 2>&1; then \
+	  echo "the arc comparison passed a changed setup arc"; exit 1; fi
+	grep -F 'differs: pin(apb_psel)/timing[related_pin=pclk,timing_type=setup_rising]#1: values' $(VIEW_FAULT)/arcs.log
+	cp $(VIEW_CHECK_SDC)/common.sdc $(VIEW_FAULT)/common.sdc
+	{ cat $(VIEW_CHECK_SDC)/func.sdc; echo 'set_input_delay -clock clk 100 -add_delay [get_ports apb_psel]'; } > $(VIEW_FAULT)/func.sdc
+	if $(CROSSINGS_ENV) CROSSINGS_SDC=$(VIEW_FAULT)/func.sdc $(VIEW_CHECK_RUN) flow/handoff/crossings.tcl \
+	  > $(VIEW_FAULT)/crossings.log 2>&1 && grep -q '^CROSSINGS PASS' $(VIEW_FAULT)/crossings.log; then \
+	  echo "the crossing query passed an input launched on both clocks"; exit 1; fi
+	grep -E '^clk to pclk: [1-9]|^CROSSINGS FAIL' $(VIEW_FAULT)/crossings.log
+
 # Flat timing of both levels on the hand-off's own netlists and SPEF. A
 # session that fails stays in the reports and the manifest, and one that
 # does not finish stops the hand-off.
@@ -227,6 +290,7 @@ ifeq ($(HANDOFF_ECO),1)
 	$(MAKE) $(ECO_TARGETS)
 endif
 endif
+	$(MAKE) --no-print-directory check-top-views PORT_ABSTRACT_STAGE=11_finish
 	$(MAKE) --no-print-directory handoff-manifest PORT_ABSTRACT_STAGE=11_finish
 
 # Abstract check of the ECO partition
