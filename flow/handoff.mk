@@ -338,3 +338,45 @@ check-abstract-fault: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF)
 	if $(CHECK_ABSTRACT) --eco-lef $(FROZEN_LEF) --eco-def $(ABSTRACT_FAULT)/moved_memory.def \
 	  > $(ABSTRACT_FAULT)/moved_memory.log 2>&1; then echo "abstract check passed a moved memory"; exit 1; fi
 	grep -F 'FAIL: memory $(MOVED_MEMORY): frozen' $(ABSTRACT_FAULT)/moved_memory.log
+
+# Base layers of the metal-only partition
+# Only the metals and vias from M1 up may differ from the ECO partition. M1
+# belongs to the change because the router's V1 vias land on the cells' M1
+# pins. Every other layer is a base layer: wells, fins, gates, gate cuts,
+# active, selects, the local interconnect and V0, the threshold and
+# boundary markers, and any layer that the kit does not name, such as the
+# one that the DEF reader makes for the placement regions.
+METAL_BUILD ?= build/metal
+METAL_VIEWS ?= $(METAL_BUILD)/views
+METAL_GDS ?= $(METAL_VIEWS)/port_correlator.gds
+METAL_LAYERS = build/checks/metal_layers
+LAYER_COMPARE = $(PYTHON_EXE) scripts/compare_gds_layers.py --layer-properties $(ASAP7)/KLayout/asap7.lyp \
+  --changeable '^(M[1-9]|V[1-9])$$'
+
+# $(1) log
+layer_verdict = status=$$?; grep -E '^(differs|LAYER COMPARE|[0-9]+ layers compared)' $(1); \
+  if [ $$status -ne 0 ] || ! grep -q '^LAYER COMPARE PASS' $(1); then \
+    echo "layer comparison failed (exit $$status), see $(1)"; exit 1; fi
+
+$(METAL_LAYERS)/layers.txt: $(ECO_GDS) $(METAL_GDS) scripts/compare_gds_layers.py
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LAYER_COMPARE) $(ECO_GDS) $(METAL_GDS) > $(@D)/compare.log 2>&1; \
+	  $(call layer_verdict,$(@D)/compare.log)
+	sed -n 's/^differs: //p' $(@D)/compare.log > $@
+
+# The ECO partition against itself must pass. The frozen partition against
+# the ECO partition must fail, because the ECO put its cells where fill was.
+LAYER_FAULT = $(METAL_LAYERS)/fault
+
+.PHONY: check-metal-layers check-metal-layers-fault
+check-metal-layers: $(METAL_LAYERS)/layers.txt
+
+check-metal-layers-fault: $(PORT_VIEWS)/port_correlator.gds $(ECO_GDS) scripts/compare_gds_layers.py
+	@mkdir -p $(LAYER_FAULT)
+	$(LAYER_COMPARE) $(ECO_GDS) $(ECO_GDS) > $(LAYER_FAULT)/same.log 2>&1; \
+	  $(call layer_verdict,$(LAYER_FAULT)/same.log)
+	if $(LAYER_COMPARE) $(PORT_VIEWS)/port_correlator.gds $(ECO_GDS) > $(LAYER_FAULT)/frozen_eco.log 2>&1; then \
+	  echo "layer comparison passed the ECO partition against the frozen one"; exit 1; fi
+	grep -E '^differs: 11/0 Active \(base\)' $(LAYER_FAULT)/frozen_eco.log
+	grep -E '^LAYER COMPARE FAIL: base layers differ' $(LAYER_FAULT)/frozen_eco.log
