@@ -111,28 +111,35 @@ $(TOP_BUILD)/reports/placed_timing.rpt: flow/burst_correlator/timing.tcl $(TOP_B
 	cat $(TOP_BUILD)/reports/placed_timing_units.rpt
 
 # Pictures, committed under runs/
-PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/common/picture.tcl
+# The partition is drawn at about 12 pixels a micron, where the memories,
+# the pass-through fence and the spare groups can be read.
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -gui -exit flow/common/picture.tcl
+PORT_PICTURE_WIDTH = 1100
 
 runs/port_correlator_placed.png: $(PORT_BUILD)/7_detail_place.def flow/common/picture.tcl
 	@mkdir -p runs
-	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=360 $(PICTURE) > $(PORT_BUILD)/logs/picture.log 2>&1 \
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PORT_PICTURE_WIDTH) $(PICTURE) > $(PORT_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/picture.log; exit 1; }
+	grep '^picture: ' $(PORT_BUILD)/logs/picture.log
 	test -s $@
 
 runs/burst_correlator_placed.png: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
 	@mkdir -p runs
 	PICTURE_DEF=$< PICTURE_LEFS=$(PORT_VIEWS)/port_correlator.lef PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=1200 PICTURE_DENSITY=1 \
 	  $(PICTURE) > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	grep '^picture: ' $(TOP_BUILD)/logs/picture.log
 	test -s $@
 
 runs/port_correlator_routed.png: $(PORT_BUILD)/11_finish.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=360 PICTURE_ROUTED=1 $(PICTURE) > $(PORT_BUILD)/logs/picture_routed.log 2>&1 \
-	  || { tail -20 $(PORT_BUILD)/logs/picture_routed.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PORT_PICTURE_WIDTH) PICTURE_ROUTED=1 $(PICTURE) \
+	  > $(PORT_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/picture_routed.log; exit 1; }
+	grep '^picture: ' $(PORT_BUILD)/logs/picture_routed.log
 	test -s $@
 
 runs/burst_correlator_routed.png: $(TOP_BUILD)/11_finish.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS=$(PORT_VIEWS)/port_correlator.lef PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=1600 PICTURE_ROUTED=1 \
 	  $(PICTURE) > $(TOP_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+	grep '^picture: ' $(TOP_BUILD)/logs/picture_routed.log
 	test -s $@
 
 # Floorplan check of the placed levels, and once on a planted fault: the
