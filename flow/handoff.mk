@@ -1,9 +1,11 @@
-# Hand-off views of both levels and of the ECO partition into one folder,
-# with a manifest, and the check that the ECO kept the partition's abstract.
-# Included after the ECO's make include, whose file names it takes.
+# Hand-off views of both levels, the ECO partition and the metal-only
+# partition into one folder, with a manifest, and the checks that the ECO
+# kept the partition's abstract and the metal-only change its base layers.
+# Included after the ECO's make includes, whose file names it takes.
 
 HANDOFF = build/handoff
 HANDOFF_ECO ?= 1
+HANDOFF_METAL ?= 1
 HANDOFF_AS_BUILT ?= 0
 PYTHON ?= python3
 HANDOFF_CORNERS = ss tt ff
@@ -26,6 +28,20 @@ ECO_LIBERTY ?= $(ECO_VIEWS)/port_correlator_%.lib
 ECO_CLOCK ?= $(ECO_VIEWS)/port_correlator_%.clock
 ECO_TOP_GDS ?= $(ECO_BUILD)/burst_correlator_eco.gds
 ECO_MAKE ?= the ECO's make include (eco/eco.mk)
+
+# The metal-only partition as its make include writes it
+METAL_BUILD ?= build/metal
+METAL_VIEWS ?= $(METAL_BUILD)/views
+METAL_ODB ?= $(METAL_BUILD)/port_correlator_metal.odb
+METAL_DEF ?= $(METAL_BUILD)/port_correlator_metal.def
+METAL_NETLIST ?= $(METAL_BUILD)/port_correlator_metal.v
+METAL_GDS ?= $(METAL_VIEWS)/port_correlator.gds
+METAL_LEF ?= $(METAL_VIEWS)/port_correlator.lef
+METAL_LIBERTY ?= $(METAL_VIEWS)/port_correlator_%.lib
+METAL_CLOCK ?= $(METAL_VIEWS)/port_correlator_%.clock
+METAL_TOP_GDS ?= $(METAL_BUILD)/burst_correlator_metal.gds
+METAL_MAKE ?= the metal-only change's make include (eco/metal.mk)
+METAL_LAYERS = build/checks/metal_layers
 
 # Each file copied into the hand-off is a prerequisite of its copy, so make
 # builds it first. With HANDOFF_AS_BUILT=1 the files are taken as they
@@ -117,6 +133,31 @@ $(call handoff_copy,$(ECO_TOP_HANDOFF)/burst_correlator.gds,$(ECO_TOP_GDS),\
   $(ECO_MAKE)$(comma) make eco-gds-top: the top's routed DEF with the ECO partition's GDS in every copy)
 endif
 
+# Metal-only partition, the top's GDS with it, and the layers that differ
+# from the ECO partition
+METAL_HANDOFF = $(HANDOFF)/port_correlator_metal
+METAL_TOP_HANDOFF = $(HANDOFF)/burst_correlator_metal
+LAYERS_HANDOFF = $(HANDOFF)/metal_layers
+ifeq ($(HANDOFF_METAL),1)
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.gds,$(METAL_GDS),$(METAL_MAKE))
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.lef,$(METAL_LEF),$(METAL_MAKE))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(METAL_HANDOFF)/port_correlator_$(corner).lib,\
+  $(subst %,$(corner),$(METAL_LIBERTY)),$(METAL_MAKE)))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(METAL_HANDOFF)/port_correlator_$(corner).clock,\
+  $(subst %,$(corner),$(METAL_CLOCK)),$(METAL_MAKE)))
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.v,$(METAL_NETLIST),$(METAL_MAKE))
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.odb,$(METAL_ODB),$(METAL_MAKE)$(comma) in the router's own database format)
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.def,$(METAL_DEF),$(METAL_MAKE))
+$(foreach sdc,common func shift,$(call handoff_copy,$(METAL_HANDOFF)/$(sdc).sdc,\
+  constraints/port_correlator/$(sdc).sdc,committed constraints$(comma) which the metal-only change keeps))
+$(call handoff_copy,$(METAL_TOP_HANDOFF)/burst_correlator.gds,$(METAL_TOP_GDS),\
+  $(METAL_MAKE)$(comma) the top's routed DEF with the metal-only partition's GDS in every copy)
+$(call handoff_copy,$(LAYERS_HANDOFF)/layers.txt,$(METAL_LAYERS)/layers.txt,\
+  make check-metal-layers: scripts/compare_gds_layers.py on the ECO and metal-only partitions' GDS$(comma) the layers that differ)
+$(call handoff_copy,$(LAYERS_HANDOFF)/compare.log,$(METAL_LAYERS)/compare.log,\
+  make check-metal-layers: scripts/compare_gds_layers.py$(comma) every layer with its XOR)
+endif
+
 # Parasitics
 # Extracted by OpenROAD from the DEF, as sign-off extracts them. The SPEF
 # that the router writes for the partition's own views is not taken,
@@ -139,6 +180,9 @@ $(eval $(call handoff_parasitics,$(PORT_HANDOFF),port_correlator,))
 $(eval $(call handoff_parasitics,$(TOP_HANDOFF),burst_correlator,$(PORT_HANDOFF)/port_correlator.lef))
 ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_parasitics,$(ECO_HANDOFF),port_correlator,))
+endif
+ifeq ($(HANDOFF_METAL),1)
+$(eval $(call handoff_parasitics,$(METAL_HANDOFF),port_correlator,))
 endif
 
 # Top abstract
@@ -164,6 +208,9 @@ $(call handoff_product,$(TOP_HANDOFF)/burst_correlator.lef,\
   make handoff: flow/handoff/abstract.tcl on $(TOP_HANDOFF)/burst_correlator.odb$(comma) in the SS session)
 ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_top_views,$(ECO_TOP_HANDOFF),$(ECO_HANDOFF),0))
+endif
+ifeq ($(HANDOFF_METAL),1)
+$(eval $(call handoff_top_views,$(METAL_TOP_HANDOFF),$(METAL_HANDOFF),0))
 endif
 
 # Top views and the clock exceptions
@@ -250,14 +297,19 @@ $(eval $(call handoff_flat,$(HANDOFF)/flat,$(PORT_HANDOFF)))
 ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_flat,$(HANDOFF)/flat_eco,$(ECO_HANDOFF)))
 endif
+ifeq ($(HANDOFF_METAL),1)
+$(eval $(call handoff_flat,$(HANDOFF)/flat_metal,$(METAL_HANDOFF)))
+endif
 
 # Manifest
 # Every file of the hand-off with its size, checksum, origin and source,
 # the commit, and whether each level's last sign-off report was made on the
 # same files. Files left from an earlier hand-off are removed.
 HANDOFF_TARGETS = $(HANDOFF_FILES) $(addsuffix /summary.txt,$(HANDOFF_FOLDERS))
-HANDOFF_LEVELS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco flat flat_eco
-HANDOFF_SIGNOFF = port_correlator burst_correlator $(if $(filter 1,$(HANDOFF_ECO)),port_correlator_eco burst_correlator_eco)
+HANDOFF_LEVELS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco \
+  port_correlator_metal burst_correlator_metal flat flat_eco flat_metal metal_layers
+HANDOFF_SIGNOFF = port_correlator burst_correlator $(if $(filter 1,$(HANDOFF_ECO)),port_correlator_eco burst_correlator_eco) \
+  $(if $(filter 1,$(HANDOFF_METAL)),port_correlator_metal burst_correlator_metal)
 
 .PHONY: handoff-manifest
 handoff-manifest: $(HANDOFF_TARGETS) scripts/handoff_manifest.py
@@ -272,12 +324,15 @@ handoff-manifest: $(HANDOFF_TARGETS) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --plan $(HANDOFF)/plan.tsv $(addprefix --level ,$(HANDOFF_LEVELS)) \
 	  $(if $(filter 1,$(HANDOFF_AS_BUILT)),--current $(HANDOFF)/current.tsv) \
 	  $(foreach name,$(HANDOFF_SIGNOFF),--signoff build/signoff/$(name)/report.json) \
-	  --note "ECO partition: $(if $(filter 1,$(HANDOFF_ECO)),included,left out (HANDOFF_ECO=0))"
+	  $(if $(filter 1,$(HANDOFF_METAL)),--layer-compare $(LAYERS_HANDOFF)/compare.log) \
+	  --note "ECO partition: $(if $(filter 1,$(HANDOFF_ECO)),included,left out (HANDOFF_ECO=0))" \
+	  --note "metal-only partition: $(if $(filter 1,$(HANDOFF_METAL)),included,left out (HANDOFF_METAL=0))"
 
 # The levels are built in the order of make signoff, each step a make call
 # of its own, because the top's synthesis reads the partition's views. The
 # partition's views then come from its routed database.
 ECO_TARGETS ?= eco
+METAL_TARGETS ?= metal
 
 .PHONY: handoff
 handoff:
@@ -288,6 +343,9 @@ ifneq ($(HANDOFF_AS_BUILT),1)
 	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
 ifeq ($(HANDOFF_ECO),1)
 	$(MAKE) $(ECO_TARGETS)
+endif
+ifeq ($(HANDOFF_METAL),1)
+	$(MAKE) $(METAL_TARGETS)
 endif
 endif
 	$(MAKE) --no-print-directory check-top-views PORT_ABSTRACT_STAGE=11_finish
@@ -346,10 +404,6 @@ check-abstract-fault: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF)
 # active, selects, the local interconnect and V0, the threshold and
 # boundary markers, and any layer that the kit does not name, such as the
 # one that the DEF reader makes for the placement regions.
-METAL_BUILD ?= build/metal
-METAL_VIEWS ?= $(METAL_BUILD)/views
-METAL_GDS ?= $(METAL_VIEWS)/port_correlator.gds
-METAL_LAYERS = build/checks/metal_layers
 LAYER_COMPARE = $(PYTHON_EXE) scripts/compare_gds_layers.py --layer-properties $(ASAP7)/KLayout/asap7.lyp \
   --changeable '^(M[1-9]|V[1-9])$$'
 
@@ -358,12 +412,12 @@ layer_verdict = status=$$?; grep -E '^(differs|LAYER COMPARE|[0-9]+ layers compa
   if [ $$status -ne 0 ] || ! grep -q '^LAYER COMPARE PASS' $(1); then \
     echo "layer comparison failed (exit $$status), see $(1)"; exit 1; fi
 
-$(METAL_LAYERS)/layers.txt: $(ECO_GDS) $(METAL_GDS) scripts/compare_gds_layers.py
-	@mkdir -p $(@D)
-	rm -f $@
-	$(LAYER_COMPARE) $(ECO_GDS) $(METAL_GDS) > $(@D)/compare.log 2>&1; \
-	  $(call layer_verdict,$(@D)/compare.log)
-	sed -n 's/^differs: //p' $(@D)/compare.log > $@
+$(METAL_LAYERS)/layers.txt $(METAL_LAYERS)/compare.log &: $(ECO_GDS) $(METAL_GDS) scripts/compare_gds_layers.py
+	@mkdir -p $(METAL_LAYERS)
+	rm -f $(METAL_LAYERS)/layers.txt
+	$(LAYER_COMPARE) $(ECO_GDS) $(METAL_GDS) > $(METAL_LAYERS)/compare.log 2>&1; \
+	  $(call layer_verdict,$(METAL_LAYERS)/compare.log)
+	sed -n 's/^differs: //p' $(METAL_LAYERS)/compare.log > $(METAL_LAYERS)/layers.txt
 
 # The ECO partition against itself must pass. The frozen partition against
 # the ECO partition must fail, because the ECO put its cells where fill was.

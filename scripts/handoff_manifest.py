@@ -52,6 +52,17 @@ def flat_verdict(folder):
     return f'{passed} of {len(rows)} sessions pass' + (f', {failed} fail' if failed else '')
 
 
+def layer_line(path):
+    """The verdict of the metal-only partition's layer comparison."""
+    with open(path) as log:
+        lines = log.read().splitlines()
+    verdicts = [line for line in lines if line.startswith('LAYER COMPARE ')]
+    if not verdicts:
+        raise SystemExit(f'{path}: no verdict of the layer comparison')
+    differ = [' '.join(line.split()[1:3]) for line in lines if line.startswith('differs: ')]
+    return f'{verdicts[-1]}; layers that differ: {", ".join(differ) if differ else "none"}'
+
+
 def signoff_line(path, sources):
     """The verdict of a sign-off report and whether it judged the files held here."""
     if not os.path.isfile(path):
@@ -75,6 +86,7 @@ def main():
     parser.add_argument('--level', action='append', default=[])
     parser.add_argument('--signoff', action='append', default=[])
     parser.add_argument('--note', action='append', default=[])
+    parser.add_argument('--layer-compare')
     arguments = parser.parse_args()
     handoff = arguments.handoff.rstrip('/')
 
@@ -129,6 +141,8 @@ def main():
     header += [f'note\t{note}' for note in arguments.note]
     for folder in sorted(folders):
         header.append(f'flat timing\t{os.path.relpath(folder, handoff)}: {flat_verdict(folder)}')
+    if arguments.layer_compare:
+        header.append(f'metal layers\t{layer_line(arguments.layer_compare)}')
 
     stale = []
     lines = ['file\tbytes\tsha256\torigin\tsource\tcurrent']
