@@ -157,6 +157,11 @@ The ECO partition replaces all eight copies without a change to the top, so it m
 
 The check reads only the LEF and the DEF. It does not compare the Liberty views or the GDS, and it does not look at the standard cells.
 
+Hand-off checks
+---------------
+
+Two more checks guard what the hand-off gives to chip integration, and their targets are in ``flow/handoff.mk``. ``make check-top-views`` shows that the top's Liberty views lose nothing by leaving out the exceptions between ``clk`` and ``pclk``, and ``make check-metal-layers`` that the metal-only partition keeps every base layer of the ECO partition. *Integration* describes both (sections Top views and clock exceptions, and Base layers of the metal-only change), with their planted faults in ``make check-top-views-fault`` and ``make check-metal-layers-fault``.
+
 Results
 -------
 

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The burst correlator is handed to chip integration as the routed top level ``burst_correlator``, a block of 794.934 x 180.9 um that holds eight copies of the hardened partition ``port_correlator`` (88.344 x 142.56 um) in one row along its south edge. The late change to the DBRu rule is made as an ECO on the routed partition, and the ECO partition takes the place of all eight copies without a change to the top's layout. ``make handoff`` builds every view of the frozen partition, the ECO partition and the top into ``build/handoff`` with a manifest. Nothing built is committed. The design is not signed off yet. *Burst correlator* (Status) and ``signoff/pending`` list what is open.
+The burst correlator is handed to chip integration as the routed top level ``burst_correlator``, a block of 794.934 x 180.9 um that holds eight copies of the hardened partition ``port_correlator`` (88.344 x 142.56 um) in one row along its south edge. The late change to the DBRu rule is made as an ECO on the routed partition, and the ECO partition takes the place of all eight copies without a change to the top's layout. A further change on failed DBRu reports is made on the ECO partition in metal only, by connecting spare cells of the base layout, and that metal-only partition can take the same places. ``make handoff`` builds every view of the frozen partition, the ECO partition, the metal-only partition and the top into ``build/handoff`` with a manifest. Nothing built is committed. The design is not signed off yet. *Burst correlator* (Status) and ``signoff/pending`` list what is open.
 
 Hand-off views
 --------------
@@ -20,14 +20,20 @@ Hand-off views
      - the top with the frozen partition: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, ODB, DEF and SDC files
    * - ``burst_correlator_eco``
      - the top's GDS with the ECO partition in all eight places, and the top's Liberty views timed with the ECO partition's views; everything else of the top is unchanged and stands in ``burst_correlator``
-   * - ``flat``, ``flat_eco``
-     - flat timing of both levels, with the frozen and with the ECO partition, in ``func`` and ``shift`` at SS and FF
+   * - ``port_correlator_metal``
+     - the same views of the metal-only partition
+   * - ``burst_correlator_metal``
+     - the top's GDS with the metal-only partition in all eight places, and the top's Liberty views timed with its views
+   * - ``flat``, ``flat_eco``, ``flat_metal``
+     - flat timing of both levels, with the frozen, the ECO and the metal-only partition, in ``func`` and ``shift`` at SS and FF
+   * - ``metal_layers``
+     - the layer comparison of the metal-only partition against the ECO partition (``compare.log``) and the layers that differ (``layers.txt``)
    * - ``MANIFEST.tsv``
      - every file with its size, SHA-256, origin and source, and the commit
 
-The partition's GDS, LEF, Liberty views and netlist are those of its own flow (``make views-port``), and the top's GDS, netlist and routed database those of ``make gds-top``. The ECO partition's views and the top's GDS with it come from the ECO's own make targets. The hand-off writes the rest itself. The top's LEF and Liberty views come from ``flow/handoff/abstract.tcl``, one corner a session, with the partition's view of the same corner and the functional constraints. The SPEF of each level comes from ``flow/handoff/parasitics.tcl``, which extracts the routed DEF in OpenROAD with the kit's RC rules and the kit's via resistances, as sign-off does. The kit's rules hold a single RC model, so the SS, TT and FF files are one extraction under three names (their checksums differ only by the date in the header). Flat timing is run by ``make check-flat`` on the handed-off netlists and SPEF (*Project checks*, Flat timing).
+The partition's GDS, LEF, Liberty views and netlist are those of its own flow (``make views-port``), and the top's GDS, netlist and routed database those of ``make gds-top``. The views of the ECO and metal-only partitions and the top's GDS with each come from the make targets of those changes. The hand-off writes the rest itself. The top's LEF and Liberty views come from ``flow/handoff/abstract.tcl``, one corner a session, with the partition's view of the same corner and the functional constraints. The SPEF of each level comes from ``flow/handoff/parasitics.tcl``, which extracts the routed DEF in OpenROAD with the kit's RC rules and the kit's via resistances, as sign-off does. The kit's rules hold a single RC model, so the SS, TT and FF files are one extraction under three names (their checksums differ only by the date in the header). Flat timing is run by ``make check-flat`` on the handed-off netlists and SPEF (*Project checks*, Flat timing).
 
-Every file copied into the hand-off is a prerequisite of its copy, and ``make handoff`` first builds both levels in the order of ``make signoff`` and the ECO with its own make targets (``ECO_TARGETS``, by default ``eco``). From a clean checkout this takes as long as those flows. A missing file for which make has no rule stops the target with that file's name. Three variables change what is built:
+Every file copied into the hand-off is a prerequisite of its copy, and ``make handoff`` first builds both levels in the order of ``make signoff`` and the ECO and the metal-only change with their own make targets (``ECO_TARGETS``, by default ``eco``, and ``METAL_TARGETS``, by default ``metal``). Before the manifest it runs ``make check-top-views`` (see Top views and clock exceptions). From a clean checkout this takes as long as those flows. A missing file for which make has no rule stops the target with that file's name. These variables change what is built:
 
 .. list-table::
    :header-rows: 1
@@ -37,12 +43,16 @@ Every file copied into the hand-off is a prerequisite of its copy, and ``make ha
      - effect
    * - ``HANDOFF_ECO=0``
      - leaves the ECO partition and the top with it out, and says so in the manifest
+   * - ``HANDOFF_METAL=0``
+     - leaves the metal-only partition, the top with it and the layer comparison out, and says so in the manifest
    * - ``HANDOFF_AS_BUILT=1``
      - takes the results as they stand without building them, stops with the name of every missing file, and marks in the manifest each source that make would have rebuilt
    * - ``ECO_BUILD``, ``ECO_DEF``, ``ECO_LEF`` and the other ``ECO_`` names
      - where the ECO's results are, by default as its make include writes them under ``build/eco``
+   * - ``METAL_BUILD``, ``METAL_DEF``, ``METAL_LEF`` and the other ``METAL_`` names
+     - where the metal-only change's results are, by default under ``build/metal`` (``port_correlator_metal.odb``, ``.def`` and ``.v``, ``views/``, ``burst_correlator_metal.gds``)
 
-The manifest is a tab-separated table with one row a file: the path in the hand-off, its bytes and SHA-256, its origin (the make target or stage, the script and its input), the file that it was copied from, and in an as-built hand-off whether make had that file up to date. Lines starting with ``#`` above the table give the commit from ``git rev-parse HEAD``, whether the working tree was clean, whether the ECO is included, the verdict of each flat timing folder, and, for each level's last sign-off report under ``build/signoff``, its verdict and which of its input files are the same as the ones handed off.
+The manifest is a tab-separated table with one row a file: the path in the hand-off, its bytes and SHA-256, its origin (the make target or stage, the script and its input), the file that it was copied from, and in an as-built hand-off whether make had that file up to date. Lines starting with ``#`` above the table give the commit from ``git rev-parse HEAD``, whether the working tree was clean, whether the ECO and the metal-only partition are included, the verdict of each flat timing folder, the verdict of the layer comparison with the layers that differ, and, for each level's last sign-off report under ``build/signoff``, its verdict and which of its input files are the same as the ones handed off.
 
 Top views and clock exceptions
 ------------------------------
@@ -314,6 +324,32 @@ The ECO
 After closure the rule for a DBRu that fails its CRC-8 changed. Such a report now leaves the stored report of its index untouched and adds one to an 8-bit saturating count in bits [63:56] of the state word, which a ``state_`` read returns and the top shows in ``STATE_HI`` [31:24]. Bit 48 is written only by a report that passed, so it reads 0. A repeated report is read from the state word and carries the BufOcc of the last report that passed. *Interface* (ECO: failed DBRu reports) gives the rule in full, with the outcome of every update.
 
 The frozen design's RTL and scripts stay as they are. The change to the RTL is ``eco/rtl.patch``, which make applies to a copy of the sources for the ECO's synthesis and bench runs. ``eco/port_correlator_eco.tcl`` makes the change on the frozen partition's routed database: it adds the new gates next to the pins that they are wired to, which are by the state banks, moves no other cell while it legalizes them into free sites, and routes again only the nets whose pins changed. Its limit is 2% of the partition's instances. ``make eco`` runs these steps, writes the ECO partition's views and merges the top's GDS with the ECO partition in all eight places. The top's own layout does not change, so chip integration takes the ECO design as the top's LEF, netlist, SPEF and SDC from ``burst_correlator`` with its GDS and Liberty views from ``burst_correlator_eco``, and the ECO partition's own views wherever the partition itself is needed. ``make check-abstract`` confirms that the ECO partition's pins, outline, obstructions and memory places are exactly the frozen ones (*Project checks*, Partition abstract after the ECO), and ``flat_eco`` holds flat timing of both levels with the ECO partition.
+
+The ECO top's layout is a copy of the frozen top's routed DEF (``build/eco/burst_correlator_eco.def``), and its GDS (``build/eco/burst_correlator_eco.gds``) is merged from that copy with the ECO partition's GDS and LEF. Both are files with those inputs as prerequisites, so they are made again only when an input changes, and the hand-off copies the same GDS that the ECO top's sign-off read. ``make signoff`` and ``make handoff`` route the top before they call ``make eco``, so none of the top's flow runs again there. A lone ``make eco`` on a stale top brings the top up to date first, as it does the frozen partition. ``make eco-gds-top`` is kept as a name for the GDS.
+
+Base layers of the metal-only change
+------------------------------------
+
+The metal-only change connects spare cells that the base layout already holds, so only the metals and vias may change. ``make check-metal-layers`` compares the ECO partition's GDS (``build/eco/views/port_correlator.gds``) with the metal-only partition's (``build/metal/views/port_correlator.gds``) in KLayout (``scripts/compare_gds_layers.py``). It flattens both top cells and, for every layer and datatype, counts the area and shapes of their XOR, the labels that differ and the change in the number of shapes. The layer names come from the kit's KLayout layer properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - class
+     - ASAP7 GDS layers
+     - reason
+   * - may differ
+     - M1 to M9 (19, 20, 30, 40, 50, 60, 70, 80, 90) and V1 to V9 (21, 25, 35, 45, 55, 65, 75, 85, 95), every datatype
+     - the masks that a metal-only change may redraw. M1 is among them because the router's V1 vias land on the cells' M1 pins.
+   * - base
+     - well (1), fin (2), P_SUB (3), gate (7), dummy (8), gate cut (10), active (11), N and P select (12, 13), LIG (16), LISD (17), V0 (18), SDT (88), SLVT (97), LVT (98), SRAMDRC (99), boundary (100), text (101), SRAMVT (110), die area (235)
+     - the front end, the local interconnect under M1, the cells' marker layers and the outline, which only a change of cells or placement can alter
+   * - base
+     - any layer that the kit does not name, such as the one that the DEF reader makes for the placement region ``ds_pass_fence``
+     - a layer that can't be classed must not change either
+
+The check fails if any base layer differs. A filler replaced by a cell of the same outline leaves a merged well or fin unchanged, which is why a changed shape count counts as a difference too. The layers that differ are listed in ``build/checks/metal_layers/layers.txt``, beside the full table in ``compare.log``, and the hand-off copies both into ``metal_layers`` and gives the verdict in the manifest. ``make check-metal-layers-fault`` must pass the ECO partition against itself and fail the frozen partition against the ECO partition, whose added cells changed 16 base layers (on the layouts of ``release_2``). Each comparison of two partitions took about 2 minutes on one core.
 
 Results
 -------
