@@ -1,9 +1,11 @@
-# Hand-off views of both levels and of the ECO partition into one folder,
-# with a manifest, and the check that the ECO kept the partition's abstract.
-# Included after the ECO's make include, whose file names it takes.
+# Hand-off views of both levels, the ECO partition and the metal-only
+# partition into one folder, with a manifest, and the checks that the ECO
+# kept the partition's abstract and the metal-only change its base layers.
+# Included after the ECO's make includes, whose file names it takes.
 
 HANDOFF = build/handoff
 HANDOFF_ECO ?= 1
+HANDOFF_METAL ?= 1
 HANDOFF_AS_BUILT ?= 0
 PYTHON ?= python3
 HANDOFF_CORNERS = ss tt ff
@@ -26,6 +28,20 @@ ECO_LIBERTY ?= $(ECO_VIEWS)/port_correlator_%.lib
 ECO_CLOCK ?= $(ECO_VIEWS)/port_correlator_%.clock
 ECO_TOP_GDS ?= $(ECO_BUILD)/burst_correlator_eco.gds
 ECO_MAKE ?= the ECO's make include (eco/eco.mk)
+
+# The metal-only partition as its make include writes it
+METAL_BUILD ?= build/metal
+METAL_VIEWS ?= $(METAL_BUILD)/views
+METAL_ODB ?= $(METAL_BUILD)/port_correlator_metal.odb
+METAL_DEF ?= $(METAL_BUILD)/port_correlator_metal.def
+METAL_NETLIST ?= $(METAL_BUILD)/port_correlator_metal.v
+METAL_GDS ?= $(METAL_VIEWS)/port_correlator.gds
+METAL_LEF ?= $(METAL_VIEWS)/port_correlator.lef
+METAL_LIBERTY ?= $(METAL_VIEWS)/port_correlator_%.lib
+METAL_CLOCK ?= $(METAL_VIEWS)/port_correlator_%.clock
+METAL_TOP_GDS ?= $(METAL_BUILD)/burst_correlator_metal.gds
+METAL_MAKE ?= the metal-only change's make include (eco/metal.mk)
+METAL_LAYERS = build/checks/metal_layers
 
 # Each file copied into the hand-off is a prerequisite of its copy, so make
 # builds it first. With HANDOFF_AS_BUILT=1 the files are taken as they
@@ -117,6 +133,31 @@ $(call handoff_copy,$(ECO_TOP_HANDOFF)/burst_correlator.gds,$(ECO_TOP_GDS),\
   $(ECO_MAKE)$(comma) make eco-gds-top: the top's routed DEF with the ECO partition's GDS in every copy)
 endif
 
+# Metal-only partition, the top's GDS with it, and the layers that differ
+# from the ECO partition
+METAL_HANDOFF = $(HANDOFF)/port_correlator_metal
+METAL_TOP_HANDOFF = $(HANDOFF)/burst_correlator_metal
+LAYERS_HANDOFF = $(HANDOFF)/metal_layers
+ifeq ($(HANDOFF_METAL),1)
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.gds,$(METAL_GDS),$(METAL_MAKE))
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.lef,$(METAL_LEF),$(METAL_MAKE))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(METAL_HANDOFF)/port_correlator_$(corner).lib,\
+  $(subst %,$(corner),$(METAL_LIBERTY)),$(METAL_MAKE)))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(METAL_HANDOFF)/port_correlator_$(corner).clock,\
+  $(subst %,$(corner),$(METAL_CLOCK)),$(METAL_MAKE)))
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.v,$(METAL_NETLIST),$(METAL_MAKE))
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.odb,$(METAL_ODB),$(METAL_MAKE)$(comma) in the router's own database format)
+$(call handoff_copy,$(METAL_HANDOFF)/port_correlator.def,$(METAL_DEF),$(METAL_MAKE))
+$(foreach sdc,common func shift,$(call handoff_copy,$(METAL_HANDOFF)/$(sdc).sdc,\
+  constraints/port_correlator/$(sdc).sdc,committed constraints$(comma) which the metal-only change keeps))
+$(call handoff_copy,$(METAL_TOP_HANDOFF)/burst_correlator.gds,$(METAL_TOP_GDS),\
+  $(METAL_MAKE)$(comma) the top's routed DEF with the metal-only partition's GDS in every copy)
+$(call handoff_copy,$(LAYERS_HANDOFF)/layers.txt,$(METAL_LAYERS)/layers.txt,\
+  make check-metal-layers: scripts/compare_gds_layers.py on the ECO and metal-only partitions' GDS$(comma) the layers that differ)
+$(call handoff_copy,$(LAYERS_HANDOFF)/compare.log,$(METAL_LAYERS)/compare.log,\
+  make check-metal-layers: scripts/compare_gds_layers.py$(comma) every layer with its XOR)
+endif
+
 # Parasitics
 # Extracted by OpenROAD from the DEF, as sign-off extracts them. The SPEF
 # that the router writes for the partition's own views is not taken,
@@ -139,6 +180,9 @@ $(eval $(call handoff_parasitics,$(PORT_HANDOFF),port_correlator,))
 $(eval $(call handoff_parasitics,$(TOP_HANDOFF),burst_correlator,$(PORT_HANDOFF)/port_correlator.lef))
 ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_parasitics,$(ECO_HANDOFF),port_correlator,))
+endif
+ifeq ($(HANDOFF_METAL),1)
+$(eval $(call handoff_parasitics,$(METAL_HANDOFF),port_correlator,))
 endif
 
 # Top abstract
@@ -165,6 +209,72 @@ $(call handoff_product,$(TOP_HANDOFF)/burst_correlator.lef,\
 ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_top_views,$(ECO_TOP_HANDOFF),$(ECO_HANDOFF),0))
 endif
+ifeq ($(HANDOFF_METAL),1)
+$(eval $(call handoff_top_views,$(METAL_TOP_HANDOFF),$(METAL_HANDOFF),0))
+endif
+
+# Top views and the clock exceptions
+# The router's abstract writer leaves out exceptions with -to or -through,
+# which are the max delays and hold false paths between clk and pclk. The
+# views are written again from constraints without those four lines and
+# must match arc for arc, and no path between the two clocks may start at
+# an input or end at an output, where the exceptions could change an arc.
+VIEW_CHECK = build/checks/top_views
+VIEW_CHECK_SDC = $(VIEW_CHECK)/sdc
+VIEW_CHECK_RUN = $(PNR) -exit -threads $(THREADS)
+CLOCK_EXCEPTIONS = ^set_(max_delay|false_path) .*-from \[get_clocks (clk|pclk)\] -to \[get_clocks (clk|pclk)\]
+COMPARE_ARCS = $(PYTHON) scripts/compare_liberty_arcs.py --cell burst_correlator
+CROSSINGS_ENV = CROSSINGS_CORNER=SS CROSSINGS_DB=$(TOP_HANDOFF)/burst_correlator.odb \
+  CROSSINGS_SPEF=$(TOP_HANDOFF)/burst_correlator_ss.spef CROSSINGS_PARTITION_LIBERTY=$(PORT_HANDOFF)/port_correlator_ss.lib
+
+$(VIEW_CHECK_SDC)/func.sdc: constraints/burst_correlator/func.sdc constraints/burst_correlator/common.sdc
+	@mkdir -p $(@D)
+	grep -v -E '$(CLOCK_EXCEPTIONS)' constraints/burst_correlator/common.sdc > $(@D)/common.sdc || true
+	test "$$(diff constraints/burst_correlator/common.sdc $(@D)/common.sdc | grep -c '^<')" = 4 \
+	  || { echo "common.sdc does not hold exactly four exceptions between clk and pclk"; exit 1; }
+	cp constraints/burst_correlator/func.sdc $@
+
+.PHONY: check-top-views check-top-views-fault
+check-top-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/burst_correlator_$(corner).lib) \
+  $(VIEW_CHECK_SDC)/func.sdc scripts/compare_liberty_arcs.py flow/handoff/crossings.tcl flow/handoff/abstract.tcl
+	@mkdir -p $(VIEW_CHECK)/views
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  ABSTRACT_CORNER=$$(echo $$corner | tr a-z A-Z) ABSTRACT_DB=$(TOP_HANDOFF)/burst_correlator.odb \
+	    ABSTRACT_SPEF=$(TOP_HANDOFF)/burst_correlator_$$corner.spef ABSTRACT_PARTITION_LIBERTY=$(PORT_HANDOFF)/port_correlator_$$corner.lib \
+	    ABSTRACT_SDC=$(VIEW_CHECK_SDC)/func.sdc ABSTRACT_OUT=$(VIEW_CHECK)/views ABSTRACT_LEF=0 \
+	    $(VIEW_CHECK_RUN) flow/handoff/abstract.tcl > $(VIEW_CHECK)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/abstract_$$corner.log; exit 1; }; \
+	  $(COMPARE_ARCS) $(TOP_HANDOFF)/burst_correlator_$$corner.lib $(VIEW_CHECK)/views/burst_correlator_$$corner.lib \
+	    > $(VIEW_CHECK)/arcs_$$corner.log 2>&1 || status=1; \
+	  sed "s/^/$$corner: /" $(VIEW_CHECK)/arcs_$$corner.log; \
+	done; \
+	$(CROSSINGS_ENV) CROSSINGS_SDC=$(VIEW_CHECK_SDC)/func.sdc $(VIEW_CHECK_RUN) flow/handoff/crossings.tcl \
+	  > $(VIEW_CHECK)/crossings.log 2>&1 || status=1; \
+	grep -E '^(clk|pclk) to |^CROSSINGS' $(VIEW_CHECK)/crossings.log; \
+	grep -q '^CROSSINGS PASS' $(VIEW_CHECK)/crossings.log || status=1; \
+	exit $$status
+
+# One setup value of apb_psel raised by 0.01 ps must fail the comparison,
+# and apb_psel launched on clk as well must fail the crossing query.
+VIEW_FAULT = $(VIEW_CHECK)/fault
+
+check-top-views-fault: $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_CHECK_SDC)/func.sdc \
+  scripts/compare_liberty_arcs.py flow/handoff/crossings.tcl
+	@mkdir -p $(VIEW_FAULT)
+	awk '/pin\("apb_psel"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && /values\("/ && !done { sub(/values\("[-0-9.]+/, "&1"); done = 1 } { print }' \
+	  $(TOP_HANDOFF)/burst_correlator_ss.lib > $(VIEW_FAULT)/changed_arc.lib
+	test "$$(diff $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_FAULT)/changed_arc.lib | grep -c '^>')" = 1 \
+	  || { echo "the fault was not planted: no setup arc of apb_psel"; exit 1; }
+	if $(COMPARE_ARCS) $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_FAULT)/changed_arc.lib > $(VIEW_FAULT)/arcs.log 2>&1; then \
+	  echo "the arc comparison passed a changed setup arc"; exit 1; fi
+	grep -F 'differs: pin(apb_psel)/timing[related_pin=pclk,timing_type=setup_rising]#1: values' $(VIEW_FAULT)/arcs.log
+	cp $(VIEW_CHECK_SDC)/common.sdc $(VIEW_FAULT)/common.sdc
+	{ cat $(VIEW_CHECK_SDC)/func.sdc; echo 'set_input_delay -clock clk 100 -add_delay [get_ports apb_psel]'; } > $(VIEW_FAULT)/func.sdc
+	if $(CROSSINGS_ENV) CROSSINGS_SDC=$(VIEW_FAULT)/func.sdc $(VIEW_CHECK_RUN) flow/handoff/crossings.tcl \
+	  > $(VIEW_FAULT)/crossings.log 2>&1 && grep -q '^CROSSINGS PASS' $(VIEW_FAULT)/crossings.log; then \
+	  echo "the crossing query passed an input launched on both clocks"; exit 1; fi
+	grep -E '^clk to pclk: [1-9]|^CROSSINGS FAIL' $(VIEW_FAULT)/crossings.log
 
 # Flat timing of both levels on the hand-off's own netlists and SPEF. A
 # session that fails stays in the reports and the manifest, and one that
@@ -187,14 +297,19 @@ $(eval $(call handoff_flat,$(HANDOFF)/flat,$(PORT_HANDOFF)))
 ifeq ($(HANDOFF_ECO),1)
 $(eval $(call handoff_flat,$(HANDOFF)/flat_eco,$(ECO_HANDOFF)))
 endif
+ifeq ($(HANDOFF_METAL),1)
+$(eval $(call handoff_flat,$(HANDOFF)/flat_metal,$(METAL_HANDOFF)))
+endif
 
 # Manifest
 # Every file of the hand-off with its size, checksum, origin and source,
 # the commit, and whether each level's last sign-off report was made on the
 # same files. Files left from an earlier hand-off are removed.
 HANDOFF_TARGETS = $(HANDOFF_FILES) $(addsuffix /summary.txt,$(HANDOFF_FOLDERS))
-HANDOFF_LEVELS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco flat flat_eco
-HANDOFF_SIGNOFF = port_correlator burst_correlator $(if $(filter 1,$(HANDOFF_ECO)),port_correlator_eco burst_correlator_eco)
+HANDOFF_LEVELS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco \
+  port_correlator_metal burst_correlator_metal flat flat_eco flat_metal metal_layers
+HANDOFF_SIGNOFF = port_correlator burst_correlator $(if $(filter 1,$(HANDOFF_ECO)),port_correlator_eco burst_correlator_eco) \
+  $(if $(filter 1,$(HANDOFF_METAL)),port_correlator_metal burst_correlator_metal)
 
 .PHONY: handoff-manifest
 handoff-manifest: $(HANDOFF_TARGETS) scripts/handoff_manifest.py
@@ -209,12 +324,15 @@ handoff-manifest: $(HANDOFF_TARGETS) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --plan $(HANDOFF)/plan.tsv $(addprefix --level ,$(HANDOFF_LEVELS)) \
 	  $(if $(filter 1,$(HANDOFF_AS_BUILT)),--current $(HANDOFF)/current.tsv) \
 	  $(foreach name,$(HANDOFF_SIGNOFF),--signoff build/signoff/$(name)/report.json) \
-	  --note "ECO partition: $(if $(filter 1,$(HANDOFF_ECO)),included,left out (HANDOFF_ECO=0))"
+	  $(if $(filter 1,$(HANDOFF_METAL)),--layer-compare $(LAYERS_HANDOFF)/compare.log) \
+	  --note "ECO partition: $(if $(filter 1,$(HANDOFF_ECO)),included,left out (HANDOFF_ECO=0))" \
+	  --note "metal-only partition: $(if $(filter 1,$(HANDOFF_METAL)),included,left out (HANDOFF_METAL=0))"
 
 # The levels are built in the order of make signoff, each step a make call
 # of its own, because the top's synthesis reads the partition's views. The
 # partition's views then come from its routed database.
 ECO_TARGETS ?= eco
+METAL_TARGETS ?= metal
 
 .PHONY: handoff
 handoff:
@@ -226,7 +344,11 @@ ifneq ($(HANDOFF_AS_BUILT),1)
 ifeq ($(HANDOFF_ECO),1)
 	$(MAKE) $(ECO_TARGETS)
 endif
+ifeq ($(HANDOFF_METAL),1)
+	$(MAKE) $(METAL_TARGETS)
 endif
+endif
+	$(MAKE) --no-print-directory check-top-views PORT_ABSTRACT_STAGE=11_finish
 	$(MAKE) --no-print-directory handoff-manifest PORT_ABSTRACT_STAGE=11_finish
 
 # Abstract check of the ECO partition
@@ -274,3 +396,41 @@ check-abstract-fault: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF)
 	if $(CHECK_ABSTRACT) --eco-lef $(FROZEN_LEF) --eco-def $(ABSTRACT_FAULT)/moved_memory.def \
 	  > $(ABSTRACT_FAULT)/moved_memory.log 2>&1; then echo "abstract check passed a moved memory"; exit 1; fi
 	grep -F 'FAIL: memory $(MOVED_MEMORY): frozen' $(ABSTRACT_FAULT)/moved_memory.log
+
+# Base layers of the metal-only partition
+# Only the metals and vias from M1 up may differ from the ECO partition. M1
+# belongs to the change because the router's V1 vias land on the cells' M1
+# pins. Every other layer is a base layer: wells, fins, gates, gate cuts,
+# active, selects, the local interconnect and V0, the threshold and
+# boundary markers, and any layer that the kit does not name, such as the
+# one that the DEF reader makes for the placement regions.
+LAYER_COMPARE = $(PYTHON_EXE) scripts/compare_gds_layers.py --layer-properties $(ASAP7)/KLayout/asap7.lyp \
+  --changeable '^(M[1-9]|V[1-9])$$'
+
+# $(1) log
+layer_verdict = status=$$?; grep -E '^(differs|LAYER COMPARE|[0-9]+ layers compared)' $(1); \
+  if [ $$status -ne 0 ] || ! grep -q '^LAYER COMPARE PASS' $(1); then \
+    echo "layer comparison failed (exit $$status), see $(1)"; exit 1; fi
+
+$(METAL_LAYERS)/layers.txt $(METAL_LAYERS)/compare.log &: $(ECO_GDS) $(METAL_GDS) scripts/compare_gds_layers.py
+	@mkdir -p $(METAL_LAYERS)
+	rm -f $(METAL_LAYERS)/layers.txt
+	$(LAYER_COMPARE) $(ECO_GDS) $(METAL_GDS) > $(METAL_LAYERS)/compare.log 2>&1; \
+	  $(call layer_verdict,$(METAL_LAYERS)/compare.log)
+	sed -n 's/^differs: //p' $(METAL_LAYERS)/compare.log > $(METAL_LAYERS)/layers.txt
+
+# The ECO partition against itself must pass. The frozen partition against
+# the ECO partition must fail, because the ECO put its cells where fill was.
+LAYER_FAULT = $(METAL_LAYERS)/fault
+
+.PHONY: check-metal-layers check-metal-layers-fault
+check-metal-layers: $(METAL_LAYERS)/layers.txt
+
+check-metal-layers-fault: $(PORT_VIEWS)/port_correlator.gds $(ECO_GDS) scripts/compare_gds_layers.py
+	@mkdir -p $(LAYER_FAULT)
+	$(LAYER_COMPARE) $(ECO_GDS) $(ECO_GDS) > $(LAYER_FAULT)/same.log 2>&1; \
+	  $(call layer_verdict,$(LAYER_FAULT)/same.log)
+	if $(LAYER_COMPARE) $(PORT_VIEWS)/port_correlator.gds $(ECO_GDS) > $(LAYER_FAULT)/frozen_eco.log 2>&1; then \
+	  echo "layer comparison passed the ECO partition against the frozen one"; exit 1; fi
+	grep -E '^differs: 11/0 Active \(base\)' $(LAYER_FAULT)/frozen_eco.log
+	grep -E '^LAYER COMPARE FAIL: base layers differ' $(LAYER_FAULT)/frozen_eco.log
