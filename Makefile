@@ -50,7 +50,7 @@ ci: function-port function-top $(CI_LAYOUT) equiv-port early-port early-top
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
 SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault
-SIGNOFF_METAL_CHECKS ?= metal-lef-check
+SIGNOFF_METAL_CHECKS ?= metal-lef-check check-metal-layers check-metal-layers-fault
 
 # The own checks read the routed layouts and the final netlists. Flat
 # timing reads the top's parasitics as sign-off extracts them, so it runs

@@ -346,12 +346,75 @@ Placement repair is free to use SLVT cells. In a trial on the previous netlist (
 
 The top's worst paths were first the configuration broadcast from ``u_apb_core_regs`` at the middle of the band to the outermost partitions, about 400 um of wire, which placed between -46.6 and +7.2 ps from one run to the next. A register stage above each partition (``control_fanout``) now carries the configuration and the read requests, and the top's worst path is an output (``u_frame_out`` to ``frame_alloc_id[26]``, +94.5 ps). The top's figures rest on the partition's placed views, so they are estimates.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layout, so that a later change can be made in metal alone. The spares are placed in groups by ``flow/common/spares.tcl`` at the start of detailed placement, after global placement has shown where the units are and before the clock tree. Each group sits in one row, fixed on legal sites, and every cell is named ``spare_gNN_KIND``, marked dont_touch and so kept out of timing repair and buffer removal. All inputs of a group go to its own ``TIELOx1`` in the middle of the row, and every output is left open. No spare is on a clock tree or a scan chain. The spare flop's clock is tied low, so it needs no tree until a change uses it.
+
+We took the mix from the partition's own netlist. After routing it is made of scan flops (4,456 ``SDFHx1``), inverters (about 4,700, most of them ``INVx1``), buffers (``BUFx2`` is the most common with 2,215), the ``AO32`` and ``OA331`` gates of its multiplexers, and two-input gates (191 ``NAND2x1``, 218 ``NOR2x1``, 170 ``XOR2x2``, 152 ``XNOR2x2``, 90 ``OAI21x1``, 45 ``AOI21x1``). A change in metal alone is mostly a gate or two in front of a register, so a group holds the two-input and compound gates that build any such function from inverted register outputs, an ``XOR`` for parity or compare terms, two inverters, a buffer for a long net and one scan flop for a new state bit. All are RVT in the drive strengths listed, which is what the design uses most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cell
+     - per group
+     - use
+   * - ``NAND2x1``
+     - 2
+     - AND and OR terms with an inverter
+   * - ``NOR2x1``
+     - 1
+     - AND of inverted register outputs
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a gated term or a two-way select in one cell
+   * - ``XOR2x2`` or ``XNOR2x2``
+     - 1
+     - alternating between groups
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``BUFx2``
+     - 1
+     - a long or heavy net
+   * - ``SDFHx1``
+     - 1
+     - a new register bit
+   * - ``TIELOx1``
+     - 1
+     - ties the group's inputs
+
+In the partition the groups stand on a grid of 5 by 7 points over the core (16.8 by 19.75 um, the finest division of the core that is no coarser than 20 um). A point whose nearest free row stretch is more than half a pitch away, inside a memory or the pass-through fence, gets no group, since its neighbours cover that area. Four more groups stand beside the two state banks' address and control pins, at the middle of the grant window and at the middle of the DBRu extraction. The banks' groups stay clear of the write data pins, because the late ECO puts its cells there: with the groups at the middle of the banks' pin edges, the late ECO's global route left one gcell edge over capacity beside bank 1 (``spares_1``). The top has 11 groups in a line along the middle row of its north band, above the ``ds_in`` fences and away from the south band's port buffer rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run ``spares_1``)
+     - ``port_correlator``
+     - ``burst_correlator``
+   * - spare cells, groups
+     - 352, 32
+     - 121, 11
+   * - share of the routed cells (taps and fill left out)
+     - 1.49% of 23,591
+     - 0.50% of 24,267
+   * - utilization after placement
+     - 55.0%, 54.6% without the spares
+     - 
+   * - farthest register or memory pin from a group
+     - 13.4 um
+     - 
+
+The spares add 39 um2 to the partition, which moves its utilization after placement from 54.6% to 55.0%, inside the frozen outline. Cells are counted without the spares wherever they are compared with the plan.
+
 Checks
 ------
 
 Every stage that reads the constraints stops when a constraint query matches nothing or when a register, memory or output endpoint has no required time. The stages stop as well when a supply pin of any instance is off its supply net, when a macro is unfixed, outside the core, off the manufacturing grid or overlapping another, and (after the grid and after detailed placement) when a shape of VDD or VSS is cut off from its grid.
 
-``make check-floorplan-port`` and ``make check-floorplan-top`` run ``scripts/check_floorplan.tcl`` on the placed DEF. For the partition it checks the outline, utilization between 48% and 56%, each macro's origin (within 0.25 um) and orientation from the table above, that no cell or row lies within 2 um of a macro, the width of the strip's rows, the fence and its 144 registers, the edge and x range of every pin by interface, that each ``ds_in[k]`` stands above ``ds_out[k]``, that no pin, supply wire or routing setting of the flow goes above M6, and the four chains traced from ``scan_in`` to ``scan_out`` with every flop on one of them and their lengths within one flop. For the top it checks the die, the row of partitions with their order, orientation and channels of 12 um at most with no cell in them, the pins in line with the partitions' pins, layers up to M7 for signals and M9 for supplies, and the two top chains.
+``make check-floorplan-port`` and ``make check-floorplan-top`` run ``scripts/check_floorplan.tcl`` on the placed DEF. For the partition it checks the outline, utilization between 48% and 56%, each macro's origin (within 0.25 um) and orientation from the table above, that no cell or row lies within 2 um of a macro, the width of the strip's rows, the fence and its 144 registers, the edge and x range of every pin by interface, that each ``ds_in[k]`` stands above ``ds_out[k]``, that no pin, supply wire or routing setting of the flow goes above M6, the four chains traced from ``scan_in`` to ``scan_out`` with every flop on one of them and their lengths within one flop, and the spare groups: each whole, fixed, with its inputs on its own tie cell and its outputs open, 250 to 360 spare cells in all, no spare flop on a chain, and every register and memory signal pin within 15 um of a group. For the top it checks the die, the row of partitions with their order, orientation and channels of 12 um at most with no cell in them, the pins in line with the partitions' pins, layers up to M7 for signals and M9 for supplies, the two top chains, and 90 to 150 spare cells, all in the north band and none in a ``ds_in`` fence.
 
 ``make check-floorplan-fault`` turns the state banks to MY in a copy of the placed DEF and must see the check fail on them:
 
@@ -359,6 +422,13 @@ Every stage that reads the constraints stops when a constraint query matches not
 
    FAIL: macro u_alloc_state.g_bank\[0\].u_bank.u_ram.u_ram at (50.000, 28.080) MY, expected (50.0, 28.0) R0
    FAIL: macro u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram at (50.000, 70.080) MY, expected (50.0, 70.0) R0
+
+``make check-spares-fault`` renames the ten groups ``g10`` to ``g19`` in a copy of the placed DEF, so that they no longer count as spares, and must see the reach fail (``spares_1``):
+
+.. code-block:: text
+
+   FAIL: register removed_g10_flop has no spare group within 15.0 um (nearest 19.6 um)
+   FAIL: 1064 more registers or memory pins have no spare group within 15.0 um
 
 Clock trees and routing
 -----------------------
