@@ -492,3 +492,86 @@ On release 1.0 the patched bench passed 11 of the 12 runs on the patched RTL in 
      - ``state port 0 index 480``: read 0004000000aee019, expected ff04000000aee019
 
 One copy was not caught. With the kept fields and the count taken from the word read even when the parked write holds the same word, all runs but ``window`` still pass, also with the parked cases of ports 4 and 5. The parked word is read in the cycle before the DBRu's read, with no write between, so it differs from the word read only in the fields that the parked update changes, none of which is kept. We take that copy to be equal to the patched RTL at the ports. This rests on reading the design, not on a proof.
+
+Bench of the metal-only change
+------------------------------
+
+The metal-only change on failed DBRu reports (*Interface*, section Metal-only change: failed DBRu give no report) has a bench patch of its own, ``eco/metal/bench.patch``. It is applied after the late ECO's patches, in the same copy as the change's RTL patch (``make metal-src``). It keeps the twelve runs, which is as many as sign-off's bench check takes, changes the model and adds cases to ``dbru``.
+
+In the patched model a DBRu that fails its CRC still counts in ``dbru_crc_errors`` and updates its state word as the late ECO's model does, but it expects no report. It adds nothing to the reports that the model waits for, so it can never be refused, counted in ``dbru_refused`` or repeated on its own account. A new report with ``crc_error`` set fails the run at once (``report of a DBRu that failed its CRC``). A refused report of a passing DBRu waits for its repeat as before, and a failed DBRu of the same index in between leaves it waiting. Its repeat may carry any version of the word from the refused report on, and at the end every index must have shown its newest BufOcc. A failed DBRu still counts as a DBRu word for the latency assertion, so a report within 8 cycles of one is taken as contended, as the bench did before.
+
+The late ECO's case of 255 failed DBRus of one index on every port now expects no report at ``dbru_`` and ``dbru_refused`` at 0, where it expected refusals and repeats with BufOcc 0. The new cases follow it in ``dbru``, one frame each. After each frame the bench reads ``dbru_crc_errors`` and ``dbru_refused`` of every port and the state words named below, whole through ``STATE_SEL``, ``STATE_LO`` and ``STATE_HI``, count included. The counters of the last case are read by the end of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - case
+     - stimulus
+     - expected observation
+   * - alone
+     - Port 0 gets one grant of index 330 whose DBRu fails, and nothing else in the frame.
+     - No report at ``dbru_``. ``dbru_crc_errors`` 1 and ``dbru_refused`` 0 on port 0. The word reads 0100000000000000: count 1, BufOcc 0, reported 0.
+   * - every port
+     - Every port gets a passing DBRu of index 331 (BufOcc 0x0B000p on port p) and, 40 slots later, a failing one. The failing DBRus arrive in the same cycle on all eight lanes.
+     - Exactly eight reports, one a port with the passing BufOcc. ``dbru_crc_errors`` 1 and ``dbru_refused`` 0 on every port. Each word keeps BufOcc 0x0B000p with reported 1 and count 1.
+   * - back to back
+     - Every port gets one burst of two-word grants of index 332, each with a DBRu, passing (P) or failing (F): FP, PF, FFP, PFF, FPF, PFP, FPFP and PFFP on ports 0 to 7.
+     - One report for each passing DBRu, 11 in all, in order. Each word holds the BufOcc of its port's last passing DBRu and a count of its failing ones.
+   * - pending index
+     - Every port gets one burst: 16 passing DBRus of indexes 340 to 355, four grants without a DBRu, failing DBRus of indexes 354 and 355, then passing DBRus of indexes 360 to 367. The top cannot take eight ports' reports at this rate, so it refuses some.
+     - No report for the failing DBRus. A refused report of index 354 or 355 is repeated from the word, with the passing BufOcc and ``crc_error`` 0, and ``dbru_refused`` equals the new reports never seen. On every port at least one of the two failing DBRus must have met its index pending (below). Each word has count 1.
+
+The bench cannot see the pending marks, so it shows the last case from the order of reports. A failing DBRu met the pending mark of its index when the index had a refused report and its repeat reached ``dbru_`` only after the new report of a later DBRu of the same port. The top keeps the order of one port's reports, so that repeat was taken after the failing DBRu had been processed, and only a report of the index that is taken clears its mark. Pending indexes are repeated lowest first and only when no new report is due, which makes 354 and 355 the last to be repeated. In the run on commit ``63241bd`` this held for 12 of the 16 failing DBRus, with at least one on every port (2 1 2 1 2 1 1 2 on ports 0 to 7).
+
+The runs on the patched sources, all on commit ``63241bd`` with ``THREADS=4`` or ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``make metal-bench`` (lock, design and bench on ``signoff/port_correlator_metal.toml``)
+     - PASS, all twelve runs. ``dbru`` takes 46,146 cycles and 4.2 s in Verilator.
+   * - ``signoff run signoff/port_correlator_metal.toml --only lock,design,bench,coverage,mutants``
+     - PASS in 6.8 minutes. Lines 99.5%, branches 97.4%, mutants 30 of 30 and 18 of 20 in control logic.
+   * - ``signoff run signoff/burst_correlator_metal.toml --only lock,design,bench,coverage,mutants``
+     - PASS in 14.3 minutes. Lines 99.4%, branches 97.8%, mutants 27 of 30 and 19 of 20 in control logic.
+
+The partition's figures equal those of the late ECO's partition in ``release_2``, and the top's mutant counts those of the top on commit ``fd9850d``. The six survivors are those of the table under Mutant check, two in the partition and four at the top, and none of them lies in the changed logic. The partition's draw has one mutant in it, the new term of ``report_valid`` stuck at 1, so that no report is offered at all, and it is caught. The top's draw has none there. The pending marks and ``ev_refused`` were therefore tried on scratch copies of the patched RTL as well, below.
+
+The new checks were seen failing on scratch copies of the RTL and bench, built and run in Verilator. The first copy is the late ECO's RTL without the metal-only change. On it the patched bench fails six runs (``frames``, ``dbru``, ``reset_core``, both ``random`` runs and ``depth``), each at the first failing DBRu that it meets, and ``dbru`` stops at ten failures in its earlier rounds, before the new cases. A scratch copy of the bench that starts ``dbru`` with the new cases and stops only after 200 failures shows each of them failing on that RTL. The last two copies change the patched RTL by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - RTL
+     - run
+     - first failure printed
+   * - the late ECO's RTL
+     - ``dbru``
+     - ``dbru_ port 3 cycle 1252``: report of a DBRu that failed its CRC, seen index 122 bufocc e725f3 status 0001
+   * - the late ECO's RTL, case alone
+     - ``dbru``, new cases only
+     - ``dbru_ port 0 cycle 2552``: report of a DBRu that failed its CRC, seen index 330 bufocc 0a0330 status 0001, then ``dbru_``: 1 reports, expected 0
+   * - the late ECO's RTL, case every port
+     - ``dbru``, new cases only
+     - ``dbru_ port 3 cycle 4975``: report of a DBRu that failed its CRC, seen index 331 bufocc 0c0003 status 0001, then ``dbru_``: 16 reports, expected 8
+   * - the late ECO's RTL, case back to back
+     - ``dbru``, new cases only
+     - ``dbru_ port 2 cycle 8934``: report of a DBRu that failed its CRC, seen index 332 bufocc 0d0020 status 0001, then ``dbru_``: 24 reports, expected 11
+   * - the late ECO's RTL, case pending index
+     - ``dbru``, new cases only
+     - ``dbru_ port 1 cycle 12967``: report of a DBRu that failed its CRC, seen index 354 bufocc a9eeb0 status 0001. Later repeats that match no refused report, ``dbru_refused`` one or two too high on every port, and six indexes whose newest BufOcc never reached ``dbru_``.
+   * - the patched RTL, with a failing DBRu clearing the pending mark of its index while ``dbru_ready`` is high
+     - ``dbru``
+     - the run did not reach its case: a failed DBRu of a pending index on port 1, then ``port 0: index 355``: newest BufOcc f0c2a7 (crc_error 0) never reached dbru_, last seen 000000, and so for five more indexes
+   * - the patched RTL, with ``ev_refused`` also counting a failing DBRu while ``dbru_ready`` is low
+     - ``dbru``
+     - ``stat port 0 dbru_refused``: expected 6, read 8, in the rounds before the new cases, and again later in the run on ports 0 and 2
+
+Only the pending case catches the copy that clears the mark: ``window``, ``frames``, ``reset_core``, both ``random`` runs and ``depth`` pass on it, and the other five runs were not run on it. On the copy that counts a failing DBRu as refused the same six runs were run, and only ``dbru`` fails. Its six lost repeats, on ports 0, 1, 3, 4 and 7, show that the case meets a pending index with ``dbru_ready`` high, which the bench cannot see directly.
+
+Some things stay unchecked. The ``dbru_`` data lines are not compared while ``dbru_valid`` is low, since the specification leaves them free there, so a fault that only changes what they show for a failing DBRu passes. The latency assertion takes a report within 8 cycles of a failing DBRu as contended, as before. A repeat that is held back because a failing DBRu took the report slot of its cycle is checked only for its value and order. Whether a failing DBRu meets a pending mark, and with which ``dbru_ready``, depends on how the top's queues fill, so the pending case fails as not reached if some port never shows it, and a change in the top's arbitration could call for a new stimulus.
