@@ -572,6 +572,6 @@ The new checks were seen failing on scratch copies of the RTL and bench, built a
      - ``dbru``
      - ``stat port 0 dbru_refused``: expected 6, read 8, in the rounds before the new cases, and again later in the run on ports 0 and 2
 
-Only the pending case catches the copy that clears the mark: ``window``, ``frames``, ``reset_core``, both ``random`` runs and ``depth`` pass on it, and the other five runs were not run on it. On the copy that counts a failing DBRu as refused the same six runs were run, and only ``dbru`` fails. Its six lost repeats, on ports 0, 1, 3, 4 and 7, show that the case meets a pending index with ``dbru_ready`` high, which the bench cannot see directly.
+Only the pending case catches the copy that clears the mark: ``window``, ``frames``, ``reset_core``, both ``random`` runs and ``depth`` pass on it, and the other five runs were not run on it. Its six lost repeats, on ports 0, 1, 3, 4 and 7, show that the case meets a pending index with ``dbru_ready`` high, which the bench cannot see directly. On the copy that counts a failing DBRu as refused the same seven runs were run, and only ``dbru`` fails.
 
 Some things stay unchecked. The ``dbru_`` data lines are not compared while ``dbru_valid`` is low, since the specification leaves them free there, so a fault that only changes what they show for a failing DBRu passes. The latency assertion takes a report within 8 cycles of a failing DBRu as contended, as before. A repeat that is held back because a failing DBRu took the report slot of its cycle is checked only for its value and order. Whether a failing DBRu meets a pending mark, and with which ``dbru_ready``, depends on how the top's queues fill, so the pending case fails as not reached if some port never shows it, and a change in the top's arbitration could call for a new stimulus.
