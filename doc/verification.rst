@@ -567,7 +567,7 @@ The new checks were seen failing on scratch copies of the RTL and bench, built a
      - ``dbru_ port 1 cycle 12967``: report of a DBRu that failed its CRC, seen index 354 bufocc a9eeb0 status 0001. Later repeats that match no refused report, ``dbru_refused`` one or two too high on every port, and six indexes whose newest BufOcc never reached ``dbru_``.
    * - the patched RTL, with a failing DBRu clearing the pending mark of its index while ``dbru_ready`` is high
      - ``dbru``
-     - the run did not reach its case: a failed DBRu of a pending index on port 1, then ``port 0: index 355``: newest BufOcc f0c2a7 (crc_error 0) never reached dbru_, last seen 000000, and so for five more indexes
+     - the run did not reach its case: a failed DBRu of a pending index on port 1, then ``port 0: index 355``: newest BufOcc f0c2a7 (crc_error 0) never reached ``dbru_``, last seen 000000, and so for five more indexes
    * - the patched RTL, with ``ev_refused`` also counting a failing DBRu while ``dbru_ready`` is low
      - ``dbru``
      - ``stat port 0 dbru_refused``: expected 6, read 8, in the rounds before the new cases, and again later in the run on ports 0 and 2
