@@ -32,7 +32,7 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - ``make check-channels``
      - ``make check-channels-fault`` runs three small tops in ``tests/cases/channels``. The good one passes. The others printed ``FAIL: channel between u_port3 and u_port4 is 13.928 um, over 12.0 um``, ``FAIL: channel between u_port1 and u_port2 holds 1 cell: u_channel_buffer``, and a failure each for orientation, row, height above the south edge and order.
    * - scan shift
-     - With ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns, each of the 34 ``scan_out`` pins of the top repeats its ``scan_in`` stream after as many clocks as its chain has flops in the stitched netlists, inverted when that count is odd. Every scan flop of each level is on one of its chains.
+     - With ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns, each of the 34 ``scan_out`` pins of the top repeats its ``scan_in`` stream after as many clocks as its chain has flops in the stitched netlists, inverted when that count is odd. Every scan flop of each level is on one of its chains, except the spare flops (``spare_*``), which are counted apart and must be on none.
      - the chain lengths of the layout
      - plan, Test; ``Floorplan``, Scan
      - ``make check-scan`` (``make check-scan-port`` for the partition alone)
@@ -82,7 +82,7 @@ Scan shift simulation
 
 The testbench ``tests/scan_shift/scan_shift_tb.sv`` runs the top's netlist with the partition's netlist compiled as the module ``port_correlator``, so all eight copies and the top's two chains shift in one run of a few seconds. The cell models are written by Yosys from the functions in the kit's SS Liberty (``build/checks/scan/cells.v``, not committed), because the kit's own Verilog models cover RVT only. Liberty gives no function for the clock gate, so ``sim/models/ICGx1_ASAP7_75t_R.v`` stands in for it, with the memory models beside it. The models have no delays. Registers start unknown.
 
-``scripts/scan_chains.tcl`` first traces every chain in the netlists, from ``scan_in[N]`` through scan flops (SI to QN), buffers, inverters and, at the top, the partition's chain of the same number, to ``scan_out[N]``. It writes each chain's flop count and whether the chain inverts as plusargs for the bench, and it fails if a chain is broken, forks, loops, ends at another ``scan_out``, or leaves a scan flop of its level off every chain. The chains as traced are:
+``scripts/scan_chains.tcl`` first traces every chain in the netlists, from ``scan_in[N]`` through scan flops (SI to QN), buffers, inverters and, at the top, the partition's chain of the same number, to ``scan_out[N]``. It writes each chain's flop count and whether the chain inverts as plusargs for the bench, and it fails if a chain is broken, forks, loops, ends at another ``scan_out``, or leaves a scan flop of its level off every chain. Spare flops are not counted among the level's scan flops, so one that a chain passes makes the counts differ and fails the check too. The chains as traced are:
 
 .. list-table::
    :header-rows: 1

@@ -250,3 +250,21 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 
+   * - ``spares_1``
+     - both, late ECO
+     - spare groups in the base, both levels routed, late ECO again; partition SIGNOFF PASS, top all but the record
+     - +53.1 / +0.5
+     - 0
+     - +4.1 / +9.9
+     - 0
+     - 0
+     - 55.0% placed, 54.6% without spares
+   * - ``metal_1``
+     - partition, metal-only change
+     - two spares of group g21 connected, 5 nets rerouted; SIGNOFF PASS
+     - +35.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 57.7% routed
