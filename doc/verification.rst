@@ -576,3 +576,55 @@ The new checks were seen failing on scratch copies of the RTL and bench, built a
 Only the pending case catches the copy that clears the mark: ``window``, ``frames``, ``reset_core``, both ``random`` runs and ``depth`` pass on it, and the other five runs were not run on it. Its six lost repeats, on ports 0, 1, 3, 4 and 7, show that the case meets a pending index with ``dbru_ready`` high, which the bench cannot see directly. On the copy that counts a failing DBRu as refused the same seven runs were run, and only ``dbru`` fails.
 
 Some things stay unchecked. The ``dbru_`` data lines are not compared while ``dbru_valid`` is low, since the specification leaves them free there, so a fault that only changes what they show for a failing DBRu passes. The latency assertion takes a report within 8 cycles of a failing DBRu as contended, as before. A repeat that is held back because a failing DBRu took the report slot of its cycle is checked only for its value and order. Whether a failing DBRu meets a pending mark, and with which ``dbru_ready``, depends on how the top's queues fill, so the pending case fails as not reached if some port never shows it, and a change in the top's arbitration could call for a new stimulus.
+
+Cases for the design review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only change was reviewed against the interface specification (*Design review*, section Metal-only change on failed DBRu reports), and design review rows M1 to M7 each got a check in the bench. Six more cases of ``dbru`` carry them. They follow the four cases above in the same loop, one frame each, so the run stays one of the twelve and Verilator builds each wait and register access once. Every case prints ``dbru case NAME`` when it starts, and a case whose stimulus did not reach what it is for fails with ``the run did not reach its case: case NAME``. The bench also has a fourth assertion, on the report at ``dbru_``, and the model two more checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - row
+     - case or check
+     - what it checks
+   * - M1
+     - assertion ``crc_error set`` in the bench, and the model's ``report of a DBRu that failed its CRC``
+     - No report at the top's ``dbru_``, new or repeated, has ``dbru_status`` [0] set, in any run. The bench cannot see a partition's own ``dbru_``, because sign-off's bench may not reach inside ``dut``. A partition's report that the top takes reaches ``dbru_`` unchanged, and a failing report that a partition offered and the top refused would raise ``dbru_refused`` above the new reports never seen, which every counter read compares.
+   * - M2
+     - ``pending index`` and ``failure on repeat``
+     - ``failure on repeat`` leaves index 370 pending on six of the eight ports in the run below: its good DBRu is the last of 16 that reach the top together, and pending indexes are repeated lowest first. A failing DBRu of 370 follows on port p 2 + 4p slots after the burst, so that over the eight ports it meets the repeat before, around and after it leaves. A refused report must be repeated exactly once with the passing BufOcc, since the model allows one repeat for each refused report. A failing DBRu of the fresh index 390 between two refused reports, while ``dbru_ready`` is low, must give no report at any time. A good DBRu of 370 then comes once the top has drained, must be taken as a new report after the repeat, and must be the last report of 370 (refused P, F, taken P).
+   * - M3
+     - ``failure beside repeat``
+     - The same stimulus with index 400, and the failing DBRu of the fresh index 421 instead of the pending one. The repeat of 400 must arrive, with the passing BufOcc, whether it leaves before or after the failing DBRu's slot.
+   * - M4
+     - ``missed and overlapped``
+     - On every port, a grant of index 460 is never sent and leaves as missing. A burst of index 461 (8 words) then overlaps the next burst, whose grant of 460 has a failing DBRu, and a good DBRu of 460 follows. No report for the failing DBRu, the good one's report has status 0000 (missed 0), the word reads missing count 1, overlap count 1 and failed count 1, and ``grants_missing``, ``overlaps`` and ``dbru_crc_errors`` read 1 each.
+   * - M5
+     - ``count flood 1`` and ``count flood 2``, with the 255 failures of the late ECO's case
+     - 256 failing DBRus of index 430 + p on every port in two frames. A good DBRu of the index comes first and must be refused, and still pending when a failure arrives, on at least one port, and one good DBRu of another index in every three grants keeps the top refusing and taking (each port must show both). One failure is in a burst with an uncorrectable header. ``dbru_crc_errors`` is read port by port while the failures arrive, one every third cycle on each port. The model must count 256 on every port, and on at least one port the reads during traffic must have caught part of them. The settled read at the end must bring the sum to 256, ``dbru_refused`` must count only refused good reports, and the word must read failed count 255.
+   * - M6
+     - ``registers``
+     - One failing DBRu of port 2, index 5. No report at ``dbru_``, ``STAT`` counter 7 of port 2 reads 1 and counter 8 reads 0, both compared with the fixed values as well as the model, and after ``STATE_SEL`` = 0x405 the word has ``STATE_HI`` [31:24] = 1 and ``STATE_LO`` [23:0] = 0.
+   * - M7
+     - the model's ``report carries a failed DBRu's index and BufOcc``, and the report count after the cases
+     - No report at ``dbru_`` carries the index and BufOcc of a failing DBRu, unless a passing DBRu of the index had the same BufOcc. After the last case, the reports seen at ``dbru_`` in the whole run must equal the new reports of passing DBRus taken plus the repeats taken, as the model matched them.
+
+The bench cannot see when a partition writes the update of a failing DBRu, so the sweep of ``failure on repeat`` shows the repeat only at the top's pins. The run prints how many cycles after the failing DBRu's word the repeat of its index reached ``dbru_``, port by port, with a dash where the first report was taken and nothing was pending:
+
+.. code-block:: text
+
+   dbru case failure on repeat
+   step 4, repeat of index 370 after the failed DBRu, ports 0 to 7: 17 15 7 5 - -9 -13 -
+   dbru case failure beside repeat
+   step 5, repeat of index 400 after the failed DBRu, ports 0 to 7: 17 15 7 5 - -9 -13 -
+
+On ports 0 and 1 the repeat left after the failing DBRu's slot, so the failing DBRu met the mark. On ports 5 and 6 it left before the failing DBRu reached the pins. On ports 2 and 3 it reached ``dbru_`` 7 and 5 cycles after the word, which is within the 8 cycles that a report of that word could take, so the repeat was offered around the failing DBRu's own slot. Whether it fell in exactly the cycle of the failing write cannot be told at the pins. The case fails as not reached unless both sides occur.
+
+Some parts of the rows are met only in part:
+
+* M1 at the partition. The bench sees only the top's pins, so a partition's ``dbru_`` is checked through the top's report and ``dbru_refused``, not by an assertion on the partition's own port.
+* M2, the repeat offered in exactly the cycle in which the failing DBRu's update is written. The sweep puts repeats before, around and after that cycle, but the pins do not show which cycle each one took. The bench also infers ``dbru_ready`` low for the failing DBRu of index 390 from the refusals of the good reports on both sides of it.
+* M3. The repeat is checked for its arrival and contents, not for its cycle against a run without the failing DBRu. The specification allows the delay.
+* M5, a counter read in the cycle of a failing DBRu. The bench does not know in which core cycle a read crossing from ``pclk`` samples the counter. With a failing DBRu every third cycle on every port, each read during traffic samples within one cycle of one, and only the sum of the reads is checked.
