@@ -622,6 +622,55 @@ The bench cannot see when a partition writes the update of a failing DBRu, so th
 
 On ports 0 and 1 the repeat left after the failing DBRu's slot, so the failing DBRu met the mark. On ports 5 and 6 it left before the failing DBRu reached the pins. On ports 2 and 3 it reached ``dbru_`` 7 and 5 cycles after the word, which is within the 8 cycles that a report of that word could take, so the repeat was offered around the failing DBRu's own slot. Whether it fell in exactly the cycle of the failing write cannot be told at the pins. The case fails as not reached unless both sides occur.
 
+Runs of the extended bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs on the patched sources, all on commit ``f1a338e`` with ``THREADS=4`` or ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``make metal-bench`` (lock, design and bench on ``signoff/port_correlator_metal.toml``)
+     - PASS, all twelve runs. ``dbru`` takes 74,267 cycles and 5.4 s in Verilator, and the twelve runs 26.1 s together.
+   * - ``signoff run signoff/port_correlator_metal.toml --only lock,design,bench,coverage,mutants``
+     - PASS in 5.1 minutes. Lines 99.5% (930 of 935), branches 97.4% (336 of 345), mutants 30 of 30 and 18 of 20 in control logic.
+   * - ``signoff run signoff/burst_correlator_metal.toml --only lock,design,bench,coverage,mutants``
+     - PASS in 13.1 minutes. Lines 99.4% (1,227 of 1,234), branches 97.8% (454 of 464), mutants 27 of 30 and 19 of 20 in control logic.
+
+The new cases were seen failing on a scratch copy of the late ECO's RTL without the metal-only change, built in Verilator with this bench. The bench was changed in the copy only, so that ``dbru`` could start at a chosen case (``+first_step=N``) and stop after 400 failures instead of 10. Each case was run from its own start, and ``count flood 1`` runs on into ``count flood 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - failures printed on the late ECO's RTL
+   * - ``failure on repeat``
+     - ``dbru_ port 7 cycle 2594``: crc_error set, index 390 bufocc 7d9907 status 0001, and the model's report of a DBRu that failed its CRC for the same report. Then repeats that match no refused report and state word, the first of index 370 on port 0, and ``dbru_refused`` one or two too high on every port.
+   * - ``failure beside repeat``
+     - ``dbru_ port 7 cycle 2594``: crc_error set, index 420 bufocc a55117 status 0001. Then repeats of index 420 with BufOcc 000000 that match no refused report, and ``dbru_refused`` too high on every port.
+   * - ``missed and overlapped``
+     - ``dbru_ port 3 cycle 4099``: crc_error set, index 460 bufocc c5899b status 1101, and the same on the seven other ports. The late ECO reports the failing DBRu with missed and overlap set, which is what the metal-only change gives up.
+   * - ``registers``
+     - ``dbru_ port 2 cycle 3868``: crc_error set, index 5 bufocc 050505 status 0001, then ``dbru_``: 1 reports, expected 0, after a failed DBRu alone on port 2. ``STAT`` counters 7 and 8 and the state word read as expected, because the late ECO counts and stores a failing DBRu in the same way.
+   * - ``count flood 1``
+     - ``dbru_ port 6 cycle 4318``: crc_error set, index 436 bufocc f0bcca status 0001. The run stopped at 400 failures, all of them reports of failing DBRus, before ``count flood 2``.
+
+The coverage and the mutant counts equal those of the run on ``63241bd``, with the same six survivors. The new cases reach no line or branch that the earlier cases missed. The lines left are the second entry of the DBRu hold queue, as before.
+
+The assertion and the model's check on new reports fire first at every failing report, so the checks of row M7 were seen failing on a second scratch copy of the bench with those two taken out and no limit on failures. On the same RTL, run ``dbru`` from ``failure on repeat`` to the end gave 607 failures, among them:
+
+.. code-block:: text
+
+   BENCH FAIL dbru_ port 7 cycle 2594: report carries a failed DBRu's index and BufOcc, seen index 390 bufocc 7d9907 status 0001 (at 2443.3 ns)
+   BENCH FAIL stat port 2 dbru_refused: expected 9, read 10 (at 5128.2 ns)
+   BENCH FAIL dbru_: 1387 reports, 804 of them new reports and repeats expected (at 27188.2 ns)
+
+The first kind of line comes 550 times, once for each report of a failing DBRu. ``count flood 1`` and ``count flood 2`` reached their cases on that RTL, and their counter sums and failed counts were right, because the late ECO counts a failing DBRu as the metal-only change does. They fail only through the reports and ``dbru_refused``.
+
 Some parts of the rows are met only in part:
 
 * M1 at the partition. The bench sees only the top's pins, so a partition's ``dbru_`` is checked through the top's report and ``dbru_refused``, not by an assertion on the partition's own port.
