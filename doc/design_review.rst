@@ -132,3 +132,55 @@ The read-ahead that followed release 1.0 (*Plan*, section Partition) changed the
      - low
      - Corrected to about 470.
      - ``synth_1``
+
+Metal-only change on failed DBRu reports
+----------------------------------------
+
+The rule that a DBRu failing its CRC gives no report (*Interface*, section Metal-only change: failed DBRu give no report) was reviewed like the plan, by a reviewer who saw only the interface specification and the rule as first written, and neither the RTL nor the bench. The review worked each case by hand, and nothing was simulated in it. The rows M1 to M7 came out of it. Each fix is in the specification's section, and none needed a change to the metal-only netlist, which already leaves the pending marks alone for a failing DBRu.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The rest of the specification still promised one report for every DBRu, a ``crc_error`` status bit that could be 1, latency bounds for every DBRu and refusals of failing reports, and the late ECO's section described the repeat of a refused failing report.
+     - high
+     - The section lists what the rule changes in the other sections: one report for each passing DBRu, ``crc_error`` always 0, ``dbru_refused`` for passing DBRus only, and a pending index always backed by a passing report.
+     - ``dbru`` (cases ``alone`` and ``every port``), and in every run the assertion that no report at the top has ``crc_error`` set
+   * - M2
+     - "Already pending when it arrives" depends on when a DBRu arrives, and the rule did not forbid a failing DBRu from clearing a pending mark. In the late ECO a passing report of an index could be refused and a later failing report of the index taken, which cleared the mark, so the passing BufOcc never reached the DBA engine.
+     - high
+     - A failing DBRu neither sets nor clears a pending mark, whatever the timing, and the repeat of its index carries the last passing BufOcc.
+     - ``dbru`` (cases ``pending index``, ``back to back`` and ``failure on repeat``)
+   * - M3
+     - It was open whether a failing DBRu still counts as a new report due, which holds off a repeat in its cycle.
+     - medium
+     - It takes the report slot of its cycle. A repeat whose state read returns then is read again later. The specification bounds no repeat's delay, so no promise changes.
+     - ``dbru`` (case ``failure beside repeat``), arrival and contents only
+   * - M4
+     - The missed and overlap indications of a grant whose DBRu fails reach no report, and a later passing report of the index shows missed 0.
+     - medium
+     - Stated: they reach the top only through the state word's counts and the status counters.
+     - ``dbru`` (case ``missed and overlapped``)
+   * - M5
+     - ``dbru_crc_errors`` could be read as counting only what reaches the report path, and it can disagree with the state word's failed count.
+     - medium
+     - It counts every failing DBRu whatever ``dbru_ready``, the pending marks and the repeats do. The two counts can differ after a read of the counter or after the failed count saturates.
+     - ``dbru`` (cases ``count flood 1`` and ``count flood 2``)
+   * - M6
+     - The DBA engine can no longer tell from ``dbru_`` that a DBRu failed, and may wait for one report for every DBRu grant.
+     - medium
+     - Stated: a DBRu grant gives one report or none, and the engine keeps the last BufOcc of the index. Failures are seen in ``dbru_crc_errors`` and the failed count of the state word.
+     - ``dbru`` (case ``registers``)
+   * - M7
+     - "Stays in the partition" reads as if the report were held and sent later, and the data lines of a failing DBRu were not specified.
+     - low
+     - Reworded as no report at all. The ``dbru_`` data lines carry a report only with ``dbru_valid`` high, and may change while it is low.
+     - every run: the model's check that no report carries a failed DBRu's index and BufOcc, and the count of reports after the cases
+
+The bench cannot show everything in these rows from the pins. *Verification* (section Bench of the metal-only change) lists what it leaves out: the partition's own ``dbru_`` under M1, the exact cycle of a repeat against a failing update under M2 and M3, and the core cycle in which a counter read samples under M5.

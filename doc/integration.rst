@@ -351,6 +351,27 @@ The metal-only change connects spare cells that the base layout already holds, s
 
 The check fails if any base layer differs. A filler replaced by a cell of the same outline leaves a merged well or fin unchanged, which is why a changed shape count counts as a difference too. The layers that differ are listed in ``build/checks/metal_layers/layers.txt``, beside the full table in ``compare.log``, and the hand-off copies both into ``metal_layers`` and gives the verdict in the manifest. ``make check-metal-layers-fault`` must pass the ECO partition against itself and fail the frozen partition against the ECO partition, whose added cells changed 16 base layers (on the layouts of ``release_2``). Each comparison of two partitions took about 2 minutes on one core.
 
+The metal-only change of ``metal_1`` differs from the late ECO's partition in these mask layers, and in no other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - layers
+     - GDS layer/datatype
+     - difference
+   * - M1
+     - 19/0
+     - shapes cut differently (two more), no area of difference
+   * - M2, M3, M4, M5, M6
+     - 20/0, 30/0, 40/0, 50/0, 60/0
+     - 0.21, 0.34, 0.61, 0.26 and 0.21 um2 of XOR
+   * - V1, V2, V3, V4, V5
+     - 21/0, 25/0, 35/0, 45/0, 55/0
+     - 28, 17, 10, 4 and 2 via shapes
+
+M7 to M9 and every base layer are the same. The top's GDS with the metal-only partition is merged from the same routed top DEF as the top's GDS with the late ECO's partition, so the two differ only inside the eight copies. That was not compared with KLayout.
+
 Results
 -------
 
