@@ -9,7 +9,7 @@ burst_correlator,exceptions,10
 burst_correlator,hold_slack_ns,0.00985
 burst_correlator,max_delays_ns,0.941
 burst_correlator,period_ns,0.941
-burst_correlator,power_mw,7.00123
+burst_correlator,power_mw,266.518
 burst_correlator,setup_slack_ns,0.000465
 burst_correlator,synth_cells,12336
 burst_correlator,timed_endpoints,32314
@@ -24,7 +24,7 @@ burst_correlator_eco,exceptions,10
 burst_correlator_eco,hold_slack_ns,0.00985
 burst_correlator_eco,max_delays_ns,0.941
 burst_correlator_eco,period_ns,0.941
-burst_correlator_eco,power_mw,7.00123
+burst_correlator_eco,power_mw,266.521
 burst_correlator_eco,setup_slack_ns,0.000465
 burst_correlator_eco,synth_cells,12336
 burst_correlator_eco,timed_endpoints,32314
