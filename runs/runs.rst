@@ -268,3 +268,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 57.7% routed
+   * - ``release_3``
+     - all six, flat
+     - ``make signoff`` from a clean checkout with ``--release``, SIGNOFF PASS at all six (the top after its record was fixed)
+     - +53.1 / +0.5, flat +17.8
+     - 0
+     - +4.1 / +9.9, flat +9.9
+     - 0
+     - 0
+     - 57.4%, late ECO and metal-only 57.7%
