@@ -145,3 +145,18 @@ Flat timing
 Flat hold at FF is +9.9 ps with every partition, better than the partition's +4.1 ps alone, whose worst hold paths start at its inputs with a minimum input delay of 0. Flat setup is 17 ps better than the top's own figure, which times the partitions by their views.
 
 The late ECO on the new base took 1.23% of the partition's 23,591 cells, against the limit of 2%. Its new cells are new instances in free sites, and the frozen check's placement item shows that no cell of the base moved, the spares included. The metal-only change connected two spares and changed five nets.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_AS_BUILT=1 THREADS=8`` then ran on the same build, in the clone pulled to ``4b4ca65`` (a clean tree), in 4 minutes with exit status 0. It took the results as built and wrote the views of all six configurations, flat timing of the three partitions and the layer comparison. Its manifest says:
+
+.. code-block:: text
+
+   # flat timing	flat: 4 of 4 sessions pass
+   # flat timing	flat_eco: 4 of 4 sessions pass
+   # flat timing	flat_metal: 4 of 4 sessions pass
+   # metal layers	LAYER COMPARE PASS: every base layer is the same; layers that differ: 19/0 M1, 20/0 M2, 21/0 V1, 25/0 V2, 30/0 M3, 35/0 V3, 40/0 M4, 45/0 V4, 50/0 M5, 55/0 V5, 60/0 M6
+   # signoff	burst_correlator_metal: PASS in build/signoff/burst_correlator_metal/report.json; 8 of 8 of its inputs held here are the same files
+
+Every level's sign-off report is PASS, and each one's inputs that the hand-off holds are the same files, the top's GDS with the metal-only partition among them.
