@@ -43,8 +43,14 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - requirements, Subsystem I/O budgets; plan, Clocks and resets
      - ``make check-flat``
      - ``make check-flat-fault`` times ``func`` at SS with the core clock cut to 500 ps in a copy of the top's SDC. It printed ``FAIL: setup WNS is -333.8 ps`` and ``FLAT TIMING FAIL: func_ss``.
+   * - hold buffers
+     - Every cell that hold repair added to the routed layout of a level (instances named ``hold*`` and delay cells ``HB1xp67`` to ``HB4xp67`` of any name), with a breakdown by master, chain start, chain end and the stage that added it
+     - 1,000 at the top, 2,000 in the partition (report only)
+     - ``HOLD_BUFFER_MAX`` and ``HOLD_BUFFER_PORT_MAX``, not yet in the plan
+     - ``make check-hold-buffers`` (``make check-hold-buffers-port`` for the partition)
+     - ``make check-hold-buffers-fault`` counts a copy of the routed partition with three cells planted in front of one register's D pin, against a limit of the partition's own count. It printed ``hold buffers: 1638 (limit 1635)`` and ``FAIL: port_correlator has 1638 hold buffers, over the limit of 1635``. A stage DEF cut short inside its components stopped the count.
 
-``make checks`` runs the five checks and ``make checks-fault`` the five demonstrations. The logs are in ``build/checks``. A check passes only when its run ends normally and prints its pass line, so a missing input, a crash or an unread report fails it.
+``make checks`` runs the five checks and ``make checks-fault`` the five demonstrations. The hold buffer count is in neither list. The logs are in ``build/checks``. A check passes only when its run ends normally and prints its pass line, so a missing input, a crash or an unread report fails it.
 
 Four-state reset check
 ----------------------
@@ -127,6 +133,78 @@ Parasitics come from ``FLAT_PORT_SPEF`` and ``FLAT_TOP_SPEF``, both or neither. 
 When a clock tree is built, clocks are propagated and the top's SDC takes its budgets from the mean arrival, as sign-off does. The script takes the tree as built when no net carries more than 200 clock pins of flops and clock gates. The placed netlists have one net with 16,187, and the routed partition's widest leaf has 58. With ``FLAT_ARRIVAL`` at 1, which is the default once SPEF files are given, it also reports the clock arrival, midway between early and late, at the top's flops and at the partitions' flops on ``clk``, with mean and spread, and fails when the two means differ by more than the larger of 5% of the period or 30 ps (47.1 ps). It fails as well when that report is asked for and no tree is found.
 
 The timer is the router's by default (``FLAT_TIMER``). It takes about 4 seconds a session at this size, against 112 seconds in OpenROAD. On the placed netlists at SS in ``func`` it gave 107.2 ps of setup slack where OpenROAD gave 115.9 ps, on the same path (``u_port0/u_sched_store.write_entry[48]`` to ``store_product[24]``). The router's timer adds 8.2 ps to an ``OA332x1`` whose inputs switch together, which OpenROAD does not do, so its setup figures can be somewhat pessimistic against sign-off's. Hold was the same in both (-10.3 ps), and the planted 500 ps clock failed in both (-333.8 ps and -325.1 ps of setup slack).
+
+Hold buffer count
+-----------------
+
+The layout repairs hold three times: after the clock tree, on the global routes and on the extracted wires after detailed routing (*Floorplan*, section Clock trees and routing). Every buffer that repair adds is named ``hold`` with a number, and sign-off judges the hold slack that results but gives no count of the cells it took. At the top these buffers are much of the difference between the plan's 14,000 cells and the layout. ``scripts/count_hold_buffers.tcl`` counts them on a level's DEF, read with the kit's LEFs and, at the top, the partition's abstract.
+
+A cell is counted when its instance name starts with ``hold`` or its master is a delay cell ``HB1xp67`` to ``HB4xp67`` of any flavour. The name covers the repair's own buffers and any cell that our scripts add as ``hold_*``. The delay cells are counted whatever their name, because they serve nothing but hold. At the top the partitions are abstracts, so the count is the top's own cells, and the partition's count comes from its own DEF. Counted once, it stands for each of the eight copies.
+
+Counted cells that drive one another form chains. A chain starts at the pin that drives its first cell and ends at one load outside the counted cells, so a counted cell with two loads outside ends two chains. The classes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - class
+     - as a start
+     - as an end
+   * - register
+     - output of a flop
+     - ``SI`` of a scan flop, ``D``, or any other pin of a flop or clock gate, each a class of its own
+   * - partition
+     - output pin of ``port_correlator``
+     - input pin of ``port_correlator``
+   * - memory
+     - output pin of an SRAM
+     - input pin of an SRAM
+   * - port
+     - input port of the level
+     - output port of the level
+   * - port buffer
+     - ``port_buffer*`` at the top, ``input*`` and ``output*`` in the partition
+     - the same
+   * - other buffer or inverter
+     - repair's ``rebuffer*``, ``load_slew*`` and synthesis inverters, for example
+     - the same
+   * - logic gate
+     - any other cell, tie cells apart
+     - any other cell
+
+The report gives the count by master, chains by start, by end and by both, chains by length, and the partition pins, ports and memory pins at the ends by bus name. A port buffer is named by the port it serves. With ``HOLD_STAGES`` naming the DEFs of earlier stages in flow order, it also gives the first of them that holds each counted cell, matched by instance name. Only the components of those DEFs are read, as text.
+
+The last lines are ``hold buffers: N (limit L)`` and then ``pass:`` or ``FAIL:``. The count fails when N is over the limit. It also stops with an error when the DEF, a LEF or a stage DEF cannot be read, when a stage DEF is of another design or its component count disagrees with its header, when a counted cell has other than one input and one output, and when ``HOLD_LIMIT`` is not a whole number. The make targets pass only on exit 0 with both lines printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - variable
+     - default
+     - used by
+   * - ``HOLD_TOP_DEF``
+     - ``build/burst_correlator/11_finish.def``
+     - ``check-hold-buffers``
+   * - ``HOLD_PORT_DEF``
+     - ``build/port_correlator/11_finish.def``
+     - ``check-hold-buffers-port`` and the fault
+   * - ``HOLD_TOP_STAGES``, ``HOLD_PORT_STAGES``
+     - ``8_clock_tree``, ``9_global_route`` and ``10_detail_route`` beside the DEF
+     - the breakdown by stage, left out when empty
+   * - ``HOLD_BUFFER_MAX``
+     - 1000
+     - ``check-hold-buffers``
+   * - ``HOLD_BUFFER_PORT_MAX``
+     - 2000
+     - ``check-hold-buffers-port``
+   * - ``CHECK_PORT_LEF``
+     - the partition's abstract
+     - ``check-hold-buffers``
+
+The DEFs have variables of their own rather than ``CHECK_TOP_DEF`` and ``CHECK_PORT_DEF``, which default to the placed stage, where no hold buffer exists yet. The partition's limit only reports, since the plan gives no figure for it, and stops the target only if repair runs away.
+
+For the fault, the script's test mode (``HOLD_PLANT_DEF``) writes a copy of the partition's DEF with three cells in front of the D pin of the first register, by name, whose data net is driven by a gate and which is no spare: ``hold_planted_0`` (``BUFx2``), ``hold_planted_1`` (``HB1xp67``) and ``planted_delay_2`` (``HB4xp67``). The last has no hold prefix, so only the master rule can find it. ``make check-hold-buffers-fault`` counts the partition, then the copy with the limit set to the partition's own count, and passes only when the copy fails with exactly three cells more and both delay cells in the table by master. It then counts the partition with its first stage DEF cut off at the end of the components, which must stop the count.
 
 Partition abstract after the ECO
 --------------------------------
