@@ -219,6 +219,68 @@ check-flat-fault: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETL
 	grep -E '^FAIL: setup WNS is -[0-9.]+ ps' $(FLAT_BUILD)/fault/func.SS.log
 	grep -E '^FLAT TIMING FAIL' $(FLAT_BUILD)/fault/func.SS.log
 
+# Hold buffer count of the routed layouts, with the stage DEFs beside
+# each to show which stage added each cell. The layouts have variables of
+# their own, because CHECK_TOP_DEF and CHECK_PORT_DEF default to the
+# placed stage, which has no hold buffers. The partition's limit only
+# reports, and stops the target only if its repair runs away.
+HOLD_BUILD = $(CHECKS_BUILD)/hold
+HOLD_COUNT = $(OPENROAD_CHECK) scripts/count_hold_buffers.tcl
+HOLD_TOP_DEF ?= build/burst_correlator/11_finish.def
+HOLD_PORT_DEF ?= build/port_correlator/11_finish.def
+HOLD_STAGE_NAMES = 8_clock_tree 9_global_route 10_detail_route
+HOLD_TOP_STAGES ?= $(foreach stage,$(HOLD_STAGE_NAMES),$(dir $(HOLD_TOP_DEF))$(stage).def)
+HOLD_PORT_STAGES ?= $(foreach stage,$(HOLD_STAGE_NAMES),$(dir $(HOLD_PORT_DEF))$(stage).def)
+HOLD_BUFFER_MAX ?= 1000
+HOLD_BUFFER_PORT_MAX ?= 2000
+
+# $(1) log, $(2) level
+hold_verdict = status=$$?; $(OPENROAD_QUIET) $(1); \
+  if [ $$status -ne 0 ] || ! grep -q -E '^hold buffers: [0-9]+ \(limit [0-9]+\)$$' $(1) || ! grep -q '^pass: ' $(1); then \
+    echo "hold buffer count failed on $(2) (exit $$status), see $(1)"; exit 1; fi
+
+.PHONY: check-hold-buffers check-hold-buffers-port check-hold-buffers-fault
+check-hold-buffers: $(HOLD_TOP_DEF) $(HOLD_TOP_STAGES) $(CHECK_PORT_LEF) scripts/count_hold_buffers.tcl
+	@mkdir -p $(HOLD_BUILD)
+	HOLD_DEF=$(HOLD_TOP_DEF) HOLD_LEFS=$(CHECK_PORT_LEF) HOLD_STAGES="$(HOLD_TOP_STAGES)" HOLD_LIMIT=$(HOLD_BUFFER_MAX) \
+	  $(HOLD_COUNT) > $(HOLD_BUILD)/top.log 2>&1; \
+	  $(call hold_verdict,$(HOLD_BUILD)/top.log,burst_correlator)
+
+check-hold-buffers-port: $(HOLD_PORT_DEF) $(HOLD_PORT_STAGES) scripts/count_hold_buffers.tcl
+	@mkdir -p $(HOLD_BUILD)
+	HOLD_DEF=$(HOLD_PORT_DEF) HOLD_STAGES="$(HOLD_PORT_STAGES)" HOLD_LIMIT=$(HOLD_BUFFER_PORT_MAX) \
+	  $(HOLD_COUNT) > $(HOLD_BUILD)/port.log 2>&1; \
+	  $(call hold_verdict,$(HOLD_BUILD)/port.log,port_correlator)
+
+# A copy of the partition with three cells planted in front of one
+# register's D pin, two of them delay cells and one of those without the
+# hold prefix, is counted against a limit of the partition's own count.
+# Then the partition is counted with its clock tree stage DEF cut short
+# inside its components.
+HOLD_FAULT_STAGE = $(dir $(HOLD_PORT_DEF))8_clock_tree.def
+
+check-hold-buffers-fault: $(HOLD_PORT_DEF) $(HOLD_FAULT_STAGE) scripts/count_hold_buffers.tcl
+	@mkdir -p $(HOLD_BUILD)/fault
+	HOLD_DEF=$< HOLD_LIMIT=$(HOLD_BUFFER_PORT_MAX) $(HOLD_COUNT) > $(HOLD_BUILD)/fault/partition.log 2>&1 \
+	  || { $(OPENROAD_QUIET) $(HOLD_BUILD)/fault/partition.log; echo "hold buffer count failed on the partition itself"; exit 1; }
+	HOLD_DEF=$< HOLD_PLANT_DEF=$(HOLD_BUILD)/fault/planted.def $(HOLD_COUNT) > $(HOLD_BUILD)/fault/plant.log 2>&1 \
+	  || { $(OPENROAD_QUIET) $(HOLD_BUILD)/fault/plant.log; echo "the fault was not planted"; exit 1; }
+	grep '^planted 3 cells before ' $(HOLD_BUILD)/fault/plant.log
+	count=$$(sed -n -E 's/^hold buffers: ([0-9]+) \(limit [0-9]+\)$$/\1/p' $(HOLD_BUILD)/fault/partition.log); \
+	  test -n "$$count" || { echo "no count line in $(HOLD_BUILD)/fault/partition.log"; exit 1; }; \
+	  if HOLD_DEF=$(HOLD_BUILD)/fault/planted.def HOLD_LIMIT=$$count $(HOLD_COUNT) \
+	    > $(HOLD_BUILD)/fault/planted.log 2>&1; then \
+	    echo "hold buffer count passed a partition with three planted cells at its own count of $$count"; exit 1; fi; \
+	  grep -x "hold buffers: $$((count + 3)) (limit $$count)" $(HOLD_BUILD)/fault/planted.log
+	test $$(grep -c -E '^ +HB[14]xp67_ASAP7_75t_R +1 *$$' $(HOLD_BUILD)/fault/planted.log) -eq 2
+	grep -E '^FAIL: port_correlator has [0-9]+ hold buffers, over the limit of [0-9]+$$' $(HOLD_BUILD)/fault/planted.log
+	sed '/^END COMPONENTS/,$$d' $(HOLD_FAULT_STAGE) > $(HOLD_BUILD)/fault/cut_stage.def
+	grep -q -E '^COMPONENTS [0-9]+ ;' $(HOLD_BUILD)/fault/cut_stage.def || { echo "the stage DEF was not cut: no components"; exit 1; }
+	if HOLD_DEF=$< HOLD_STAGES=$(HOLD_BUILD)/fault/cut_stage.def HOLD_LIMIT=$(HOLD_BUFFER_PORT_MAX) $(HOLD_COUNT) \
+	  > $(HOLD_BUILD)/fault/cut_stage.log 2>&1; then \
+	  echo "hold buffer count passed with a stage DEF cut short"; exit 1; fi
+	grep -E 'COMPONENTS section does not end' $(HOLD_BUILD)/fault/cut_stage.log
+
 .PHONY: checks checks-fault
 checks: check-reset-x check-vt check-channels check-scan check-flat
 checks-fault: check-reset-x-fault check-vt-fault check-channels-fault check-scan-fault check-flat-fault
