@@ -275,11 +275,19 @@ Results
      - a trial, not a pass. With the routed partition's netlist and a SPEF extracted from its final database in the same way as the layout's parasitics stage, read for each copy, and the placed top with ideal wires, ``func`` at SS gave 44.6 ps of setup slack and -10.3 ps of hold. The reader warned that 2,613 loads of 753 nets in that SPEF are not joined to their drivers by resistors.
      - ``scripts/flat_timing.tcl`` in a scratch copy that accepts a partition SPEF without a top SPEF, which the check itself refuses
 
+   * - hold buffers, top
+     - fail: 4,176 cells over the limit of 1,000 (3,161 ``BUFx2`` and 1,014 ``BUFx4`` RVT, 1 ``BUFx2`` LVT). 872 came from the clock tree stage, 1,319 from global routing and 1,985 from the repair after detailed routing.
+     - ``make check-hold-buffers`` on the release 3.0 build (run ``release_3``), run ``hold_count_1``
+   * - hold buffers, partition
+     - reported: 1,635 cells (1,056 ``BUFx2``, 579 ``BUFx4``), 1,144 from the clock tree stage and 491 from global routing
+     - ``make check-hold-buffers-port``, the same run
+
 The floorplan check (``scripts/check_floorplan.tcl``) also measures the width and contents of the top's channels, with the same limit.
 
 Open points
 -----------
 
+* The top's 4,176 hold buffers are over the count's limit of 1,000 (run ``hold_count_1``). Neither that limit nor a figure for the partition is in the plan yet.
 * Flat timing has not passed or run with parasitics. The top has no SPEF and no clock tree yet, and the partition's SPEF from the layout was not there when these runs were made. ``make check-flat`` must be run again with ``CHECK_PORT_NETLIST``, ``CHECK_TOP_NETLIST``, ``FLAT_PORT_SPEF`` and ``FLAT_TOP_SPEF`` set to the final files of both levels.
 * The clock arrival report has not run on a built tree. Its arithmetic ran only in a scratch copy of the script that took the placed netlists' ideal clock nets for a tree, so its figures there meant nothing.
 * The scan shift simulation is zero-delay, so it shows the chains' order and polarity but not shift timing, which sign-off's ``shift`` mode covers.

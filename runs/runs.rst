@@ -277,3 +277,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 57.4%, late ECO and metal-only 57.7%
+   * - ``hold_count_1``
+     - both
+     - hold buffers counted on the ``release_3`` layouts: top 4,176, over the count's limit of 1,000, partition 1,635
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
