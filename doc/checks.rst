@@ -128,6 +128,70 @@ When a clock tree is built, clocks are propagated and the top's SDC takes its bu
 
 The timer is the router's by default (``FLAT_TIMER``). It takes about 4 seconds a session at this size, against 112 seconds in OpenROAD. On the placed netlists at SS in ``func`` it gave 107.2 ps of setup slack where OpenROAD gave 115.9 ps, on the same path (``u_port0/u_sched_store.write_entry[48]`` to ``store_product[24]``). The router's timer adds 8.2 ps to an ``OA332x1`` whose inputs switch together, which OpenROAD does not do, so its setup figures can be somewhat pessimistic against sign-off's. Hold was the same in both (-10.3 ps), and the planted 500 ps clock failed in both (-333.8 ps and -325.1 ps of setup slack).
 
+Memory clock gates
+------------------
+
+Each of the partition's five memories takes its clock through a kit clock gate (``ICGx1_ASAP7_75t_R``) in its wrapper, ``sram_sp_256x64`` for the state and schedule banks and ``sram_2p_128x64`` for the frame buffer, which has one gate for each port. The gate's ``ENA`` is the net that drives the memory's enable, and its ``SE`` is tied low, unlike the register gates, whose test enable is ``scan_en``. In the layout each gate's ``GCLK`` drives one ``BUFx16f`` (``clkbuf_memory_*``), which drives the memory's clock pin. A memory that is clocked in every cycle with the same enable behaves exactly like a gated one, so a clock pin left on the ungated tree, or a gate whose ``ENA`` is tied high or taken from another net, costs power but passes the testbench and the equivalence proof. We hold the structure with a check on the layout instead.
+
+``scripts/check_memory_gates.tcl`` reads a DEF (``MEMORY_GATES_DEF``) with the kit's LEFs and takes every instance of a block master as a memory. Each clock pin is checked against the enable pin that belongs to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - memory
+     - master
+     - clock pin
+     - enable pin
+   * - state banks and schedule banks
+     - ``fakeram_256x64``
+     - ``clk``
+     - ``ce_in``
+   * - frame buffer, write port
+     - ``fakeregfile_128x64``
+     - ``wclk``
+     - ``wen_in``
+   * - frame buffer, read port
+     - ``fakeregfile_128x64``
+     - ``rclk``
+     - ``ren_in``
+
+From each clock pin the script walks back through buffers (``BUFx*``, ``HB*``) and inverters (``INVx*``, ``CKINVDCx*``) and fails the pin unless all of the following hold:
+
+* The walk ends at the ``GCLK`` pin of an ICG cell, after an even number of inverters.
+* The gate's ``SE`` is driven by a ``TIELO`` cell or lies on a ground net, with only buffers between.
+* The gate's ``ENA`` and the memory's enable pin have the same driver once the buffers on both are passed, because repair can buffer either of them. That driver must not be a tie cell.
+* The gate's ``CLK`` leads back through buffers and an even number of inverters to the port ``clk``, so the gate hangs on the tree and not behind another gate.
+* No clock pin of another memory is on the same gate.
+
+It prints one line for each clock pin, ``gated:`` with the gate, the common enable driver and the number of buffers, or ``FAIL:`` with every fault found on that pin, and then a last line ``pass:`` or ``fail:``. It exits with 1 on any fault, on a DEF without memories, on an unconnected pin, on a net with no driver or with several, on a block whose clock pins it does not know, and on a DEF or LEF that cannot be read. Cells are told apart by the kit's names, so a clock gated by any other cell (an AND gate, for example) fails.
+
+``make check-memory-gates`` reads the routed partition, ``build/port_correlator/11_finish.def``, unless ``CHECK_PORT_DEF`` is given on the command line or in the environment. The other checks read the placed layout by default, but the memory clock pins get their drivers from the clock tree stage and repair. The logs are in ``build/checks/memory_gates``. ``make check-memory-gates-fault`` plants two faults on the frame buffer in a copy of that DEF with ``sed``. ``wclk`` moves from its ``clkbuf_memory`` net onto the net of the write gate's ``CLK`` on the ungated tree, and the read gate's ``ENA`` moves onto the write enable. The target passes only when the check fails on exactly these two pins with the expected messages, and it stops with ``the fault was not planted`` when either pin is not found once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - layout
+     - result
+     - run
+   * - routed partition with the gated wrappers
+     - ``pass: 6 clock pins of 5 memories in port_correlator, each behind a clock gate of its own``. Every gate drives its memory through one buffer and takes ``CLK`` one buffer from ``clk``.
+     - ``make check-memory-gates`` on ``11_finish.def`` of a development build with the gated wrappers, not yet a recorded run
+   * - placed partition with its first clock tree, built with the gated wrappers before the final layout settings
+     - pass, with the same enable drivers as the routed partition
+     - ``make check-memory-gates`` on that build's clock tree DEF
+   * - routed partition of release 3.0, without gates
+     - ``fail: 6 of 6 memory clock pins``, each ``driven by port clk through 4 buffers, not by a clock gate``
+     - ``make check-memory-gates`` on ``11_finish.def`` of ``release_3``
+   * - planted faults on the routed partition
+     - ``FAIL: u_frame_stage.u_buffer.u_ram/wclk: driven by port clk through 1 buffer, not by a clock gate``, ``FAIL: u_frame_stage.u_buffer.u_ram/rclk: ENA comes from _22099_/Y (INVx1_ASAP7_75t_SL) but ren_in from _22105_/Y (INVx4_ASAP7_75t_L)`` and ``fail: 2 of 6 memory clock pins``. The same on the clock tree DEF.
+     - ``make check-memory-gates-fault`` on both gated layouts above
+
+The other branches were run once on scratch copies of the routed DEF and are not part of the make target. A schedule bank's ``ENA`` on a ``TIEHI`` net, the other schedule bank's ``SE`` on a ``TIEHI`` net, a state bank's ``clk`` on the other bank's gate, an open ``rclk``, one inverter before ``wclk``, the read gate's ``CLK`` behind the write gate and a DEF without memories each failed with their own message. Buffers added on a gate's ``ENA`` and on its memory's ``ce_in`` and two inverters before ``wclk`` passed.
+
+The check is structural. It does not time the gate's enable, which sign-off's setup and hold checks cover, and it does not look at what else a gate's ``GCLK`` drives.
+
 Partition abstract after the ECO
 --------------------------------
 
@@ -207,3 +271,4 @@ Open points
 * The scan shift simulation is zero-delay, so it shows the chains' order and polarity but not shift timing, which sign-off's ``shift`` mode covers.
 * The simulation knows one clock gate, ``ICGx1_ASAP7_75t_R``. A netlist with another gate cell stops at compilation, which fails the check.
 * The chain tracing reads netlists as OpenROAD writes them. A netlist with ``assign`` statements stops it with an error.
+* The memory clock gate check is run by hand. ``make checks`` and ``make signoff`` do not call it yet, and it fails on the layout of release 3.0, whose memories have no gates.
