@@ -219,6 +219,49 @@ check-flat-fault: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETL
 	grep -E '^FAIL: setup WNS is -[0-9.]+ ps' $(FLAT_BUILD)/fault/func.SS.log
 	grep -E '^FLAT TIMING FAIL' $(FLAT_BUILD)/fault/func.SS.log
 
+# Clock gates of the partition's memories. Only the routed layout shows the
+# gates as the clock tree and repair left them, so the check reads
+# 11_finish.def unless CHECK_PORT_DEF is given on the command line or in
+# the environment.
+MEMORY_GATES_DEF = $(if $(filter file,$(origin CHECK_PORT_DEF)),build/port_correlator/11_finish.def,$(CHECK_PORT_DEF))
+MEMORY_GATES_BUILD = $(CHECKS_BUILD)/memory_gates
+MEMORY_GATES_RUN = $(OPENROAD_CHECK) scripts/check_memory_gates.tcl
+
+.PHONY: check-memory-gates check-memory-gates-fault
+check-memory-gates: $(MEMORY_GATES_DEF) scripts/check_memory_gates.tcl
+	@mkdir -p $(MEMORY_GATES_BUILD)
+	MEMORY_GATES_DEF=$< $(MEMORY_GATES_RUN) > $(MEMORY_GATES_BUILD)/check.log 2>&1; \
+	  status=$$?; $(OPENROAD_QUIET) $(MEMORY_GATES_BUILD)/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^pass: ' $(MEMORY_GATES_BUILD)/check.log; then \
+	    echo "memory clock gate check failed (exit $$status), see $(MEMORY_GATES_BUILD)/check.log"; exit 1; fi
+
+# Two faults on the frame buffer in a copy of the layout: wclk moves from
+# its gated buffer onto the write gate's own clock net, and the read gate's
+# ENA moves onto the write enable. Both cost power only, so neither the
+# bench nor equivalence sees them.
+MEMORY_GATES_FAULT = $(MEMORY_GATES_BUILD)/fault
+check-memory-gates-fault: $(MEMORY_GATES_DEF) scripts/check_memory_gates.tcl
+	@mkdir -p $(MEMORY_GATES_FAULT)
+	sed -E -e 's/ \( u_frame_stage\.u_buffer\.u_ram wclk \)//' \
+	  -e 's/\( u_frame_stage\.u_buffer\.u_write_gate\.u_icg CLK \)/& ( u_frame_stage.u_buffer.u_ram wclk )/' \
+	  -e 's/ \( u_frame_stage\.u_buffer\.u_read_gate\.u_icg ENA \)//' \
+	  -e 's/\( u_frame_stage\.u_buffer\.u_write_gate\.u_icg ENA \)/& ( u_frame_stage.u_buffer.u_read_gate.u_icg ENA )/' \
+	  $< > $(MEMORY_GATES_FAULT)/moved_pins.def
+	test "$$(grep -c '( u_frame_stage.u_buffer.u_write_gate.u_icg CLK ) ( u_frame_stage.u_buffer.u_ram wclk )' \
+	  $(MEMORY_GATES_FAULT)/moved_pins.def)" -eq 1 \
+	  && test "$$(grep -c '( u_frame_stage.u_buffer.u_write_gate.u_icg ENA ) ( u_frame_stage.u_buffer.u_read_gate.u_icg ENA )' \
+	  $(MEMORY_GATES_FAULT)/moved_pins.def)" -eq 1 \
+	  && ! cmp -s $< $(MEMORY_GATES_FAULT)/moved_pins.def \
+	  || { echo "the fault was not planted: the frame buffer's gate pins were not found once each"; exit 1; }
+	if MEMORY_GATES_DEF=$(MEMORY_GATES_FAULT)/moved_pins.def $(MEMORY_GATES_RUN) > $(MEMORY_GATES_FAULT)/check.log 2>&1; then \
+	  echo "memory clock gate check passed a frame buffer on the ungated clock and a gate on the wrong enable"; exit 1; fi
+	grep -E '^FAIL: u_frame_stage\.u_buffer\.u_ram/wclk: driven by port clk through [0-9]+ buffers?, not by a clock gate$$' \
+	  $(MEMORY_GATES_FAULT)/check.log
+	grep -E '^FAIL: u_frame_stage\.u_buffer\.u_ram/rclk: ENA comes from .* but ren_in from ' $(MEMORY_GATES_FAULT)/check.log
+	test "$$(grep -c '^FAIL: ' $(MEMORY_GATES_FAULT)/check.log)" -eq 2 \
+	  || { echo "the check failed pins other than the two with faults"; grep '^FAIL: ' $(MEMORY_GATES_FAULT)/check.log; exit 1; }
+	grep -E '^fail: ' $(MEMORY_GATES_FAULT)/check.log
+
 .PHONY: checks checks-fault
 checks: check-reset-x check-vt check-channels check-scan check-flat
 checks-fault: check-reset-x-fault check-vt-fault check-channels-fault check-scan-fault check-flat-fault
