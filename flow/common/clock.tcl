@@ -1,20 +1,44 @@
 # Clock tree helpers: memory clock pins, tree nets and arrival reports
 
-# The tree builder would balance the memories' clock pins on a macro tree
-# of their own, apart from the registers. They come off the clock net
-# before the tree is built and are hung back on it afterwards.
-proc detach_memory_clocks {clock_port} {
+# Each memory's clock runs through a clock gate of its own. The tree
+# builder would balance those gates on a tree of their own, apart from the
+# registers, so they come off the clock net before the tree is built and are
+# hung back on it afterwards. Returns {gate memory_pins} pairs.
+proc detach_memory_gates {clock_port} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $clock_port] getNet]
-  set pins {}
+  set branches {}
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend pins $iterm
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
     }
+    set pins {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        lappend pins $sink
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lappend branches [list $gate $pins]
   }
-  foreach iterm $pins {
-    $iterm disconnect
-    puts "memory clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] taken off $clock_port"
+  foreach branch $branches {
+    set gate [lindex $branch 0]
+    [$gate findITerm CLK] disconnect
+    puts "memory clock gate [$gate getName] taken off $clock_port"
+  }
+  if {[llength $branches] == 0} {
+    error "no memory clock gate on $clock_port"
+  }
+  return $branches
+}
+
+proc memory_pins_of {branches} {
+  set pins {}
+  foreach branch $branches {
+    lappend pins {*}[lindex $branch 1]
   }
   return $pins
 }
@@ -88,19 +112,8 @@ proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Give each memory a clock buffer beside its clock pins, fed from the tree
-# net whose driver comes closest to the registers' mean arrival less the
-# lead and the buffer's own delay, among the nets with a pin within reach.
-# The memory clock pins load 25 fF each, so a leaf net with one more
-# pin on a long wire, or a small buffer, slowed the edge to 120 to 160 ps.
-proc attach_memory_clocks {memory_pins clock_port clock scene lead buffer_delay reach buffer_master} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set arrivals [dict get [register_arrivals $clock [list $scene]] $scene]
-  set target [expr {[mean_of [dict values $arrivals]] - $lead - $buffer_delay}]
-  puts [format "memory clocks: register mean %.1f ps at %s, buffer input aimed at %.1f ps" \
-    [expr {$target + $lead + $buffer_delay}] $scene $target]
-
+# Tree nets that can feed a memory branch, as {net arrival points}
+proc clock_tree_candidates {clock_port clock scene} {
   set candidates {}
   foreach entry [clock_tree_nets $clock_port] {
     lassign $entry net driver
@@ -117,52 +130,101 @@ proc attach_memory_clocks {memory_pins clock_port clock scene lead buffer_delay 
     }
     lappend candidates [list $net $time $points]
   }
+  return $candidates
+}
 
-  set by_memory [dict create]
-  foreach iterm $memory_pins {
-    dict lappend by_memory [$iterm getInst] $iterm
-  }
-  set master [[ord::get_db] findMaster $buffer_master]
-  dict for {memory pins} $by_memory {
-    lassign [[lindex $pins 0] getAvgXY] ok x y
+# The latest tree net with a pin within reach of (x, y) whose driver comes
+# no later than the target arrival. The reach doubles until one is found.
+proc nearest_tree_net {candidates x y reach target} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  while {$reach <= 400} {
     set best {}
-    set best_gap 1e9
     foreach candidate $candidates {
       lassign $candidate net time points
-      set near 0
+      if {$time > $target || ($best ne {} && $time <= [lindex $best 1])} {
+        continue
+      }
       foreach point $points {
         lassign $point px py
         if {abs($px - $x) + abs($py - $y) <= $reach * $units} {
-          set near 1
+          set best $candidate
           break
         }
       }
-      set gap [expr {abs($time - $target)}]
-      if {$near && $gap < $best_gap} {
-        set best $candidate
-        set best_gap $gap
-      }
     }
-    if {$best eq {}} {
-      error "no clock tree net within $reach um of [$memory getName]"
+    if {$best ne {}} {
+      return $best
     }
+    set reach [expr {2 * $reach}]
+  }
+  return {}
+}
 
-    set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$memory getName] _]"
+# Hang each memory branch on the tree: gate beside the memory's clock pins,
+# then a strong buffer that drives the pins. The memory clock pins load
+# 25 fF each, which a gate of the kit drives with a 330 ps edge at the slow
+# corner. The gate's clock pin goes on the tree net whose driver comes
+# closest to the registers' mean arrival less the lead and the branch's own
+# delay at the latest, among the nets with a pin within reach. A later net
+# would cut the lead, and with it the memories' input hold at the fast
+# corner, where the lead is about two thirds of that at the slow corner.
+# The branch delay is first the given estimate, then what the placed branch
+# shows, in a second pass.
+proc attach_memory_gates {branches clock_port clock scene lead branch_delay reach buffer_master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set arrivals [dict get [register_arrivals $clock [list $scene]] $scene]
+  set mean [mean_of [dict values $arrivals]]
+  set candidates [clock_tree_candidates $clock_port $clock $scene]
+  set master [[ord::get_db] findMaster $buffer_master]
+
+  foreach branch $branches {
+    lassign $branch gate pins
+    lassign [[lindex $pins 0] getAvgXY] ok x y
+    set memory [[lindex $pins 0] getInst]
+    set side [expr {[[$memory getBBox] xMin] + [[$memory getBBox] xMax] < 2 * $x ? 1 : -1}]
+
+    set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
     [$buffer findITerm Y] connect $output
     foreach iterm $pins {
+      $iterm disconnect
       $iterm connect $output
     }
+
     # Beside the pins, in the logic that the memory faces
-    set side [expr {[[$memory getBBox] xMin] + [[$memory getBBox] xMax] < 2 * $x ? 1 : -1}]
-    $buffer setLocation [expr {$x + $side * 3 * $units}] $y
+    $buffer setLocation [expr {$x + $side * 2 * $units}] $y
     $buffer setPlacementStatus PLACED
+    $gate setLocation [expr {$x + $side * 5 * $units}] $y
+    $gate setPlacementStatus PLACED
     set_dont_touch [get_cells [$buffer getName]]
-    puts [format "memory clock %s fed by %s from %s (driver at %.1f ps)" [$memory getName] $name \
-      [[lindex $best 0] getName] [lindex $best 1]]
+
+    set target [expr {$mean - $lead - $branch_delay}]
+    set best [nearest_tree_net $candidates $x $y $reach $target]
+    if {$best eq {}} {
+      error "no clock tree net within $reach um of [$memory getName]"
+    }
+    [$gate findITerm CLK] connect [lindex $best 0]
+  }
+
+  # Second pass with each branch's own delay
+  estimate_parasitics -placement
+  foreach branch $branches {
+    lassign $branch gate pins
+    set gate_pin "[$gate getName]/CLK"
+    set memory_pin "[[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName]"
+    set delay [expr {[clock_arrival_at $memory_pin $clock $scene] - [clock_arrival_at $gate_pin $clock $scene]}]
+    lassign [[lindex $pins 0] getAvgXY] ok x y
+    set target [expr {$mean - $lead - $delay}]
+    set best [nearest_tree_net $candidates $x $y $reach $target]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $best 0]
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "memory clock gate %s on %s (driver at %.1f ps, aimed at %.1f, branch delay %.1f ps at %s)" \
+      [$gate getName] [[lindex $best 0] getName] [lindex $best 1] $target $delay $scene]
   }
 }
 

@@ -21,7 +21,8 @@ buffer_ports
 detailed_placement
 
 # Tree
-set memory_clock_pins [detach_memory_clocks clk]
+set memory_branches [detach_memory_gates clk]
+set memory_clock_pins [memory_pins_of $memory_branches]
 set clock_tree_options {
   -root_buf BUFx24_ASAP7_75t_L
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -33,11 +34,12 @@ clock_tree_synthesis {*}$clock_tree_options
 estimate_parasitics -placement
 
 # Memories on the tree
-# Each memory is aimed 60 ps ahead of the registers' mean, to cover its
-# 50 ps input hold and give the read path as much. The tree nets within
-# 40 um do not always reach that, and a wider reach pulled the registers
-# apart instead.
-attach_memory_clocks $memory_clock_pins clk clk ss 60 30 40 BUFx16f_ASAP7_75t_L
+# Each memory's clock pin is aimed 60 ps ahead of the registers' mean, to
+# cover its 50 ps input hold and give the read path as much. Its gate and
+# buffer come ahead of that, so the gate's clock pin goes on a tree net
+# about 100 ps ahead of the mean. The tree nets within 40 um do not always
+# reach that, and a wider reach pulled the registers apart instead.
+attach_memory_gates $memory_branches clk clk ss 60 45 40 BUFx16f_ASAP7_75t_L
 detailed_placement
 
 # Port budgets follow the tree
@@ -49,8 +51,6 @@ report_clock_pin_slew clk
 report_slack
 
 # Repair
-# The hold margin leaves room for the few picoseconds that flat timing
-# finds worse inside a partition than timing it alone.
 repair_design
 repair_timing -setup -setup_margin 10
 
@@ -63,7 +63,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -hold -hold_margin 10
+# Hold is repaired to the constraints' own uncertainty and no further. A
+# margin of 10 ps here padded about 500 ends that met hold. Flat timing of
+# release 3.0 found no hold path into or inside a partition under 9.9 ps,
+# where the partition alone read 4.1 ps, so no margin is owed to it.
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_connect

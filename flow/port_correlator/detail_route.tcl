@@ -21,10 +21,10 @@ set drc_report $reports/route_drc.rpt
 detailed_route {*}$route_options -output_drc $drc_report -verbose 1
 
 # Repair on extracted wires
-# Hold keeps 5 ps in hand for what flat timing finds worse than the
-# partition alone.
+# Hold keeps 3 ps in hand: in release 3.0 this repair's own extraction
+# read the worst hold 2.1 ps better than sign-off's (6.2 against 4.1 ps).
 set routed_setup_margin 0
-set routed_hold_margin 5
+set routed_hold_margin 3
 layout_hook routed_repair
 
 set violations [count_route_violations $drc_report]
