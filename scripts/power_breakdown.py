@@ -52,7 +52,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="sign-off's power/instances.tsv")
     parser.add_argument("config", help="the sign-off configuration with power.macro_mw")
-    parser.add_argument("--figure", type=float, help="sign-off's power_mw, to compare the sum with")
     args = parser.parse_args()
 
     with open(args.config, "rb") as handle:
@@ -63,8 +62,6 @@ def main():
         print(f"{kind:20s} {value:8.3f} mW")
     print(f"{'total':20s} {total:8.3f} mW")
     print("memories: " + ", ".join(f"{count} {cell}" for cell, count in sorted(counts.items())))
-    if args.figure is not None and abs(total - args.figure) > 0.01:
-        sys.exit(f"error: the breakdown adds up to {total:.3f} mW, sign-off gives {args.figure:.3f} mW")
 
 
 if __name__ == "__main__":

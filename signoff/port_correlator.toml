@@ -79,3 +79,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; the RTL ties the scan outputs low"
+
+# Release 4.0 targets: power at the workload with the memory clock gates,
+# counted as in release 3.0 (2 mW a memory for IR kept), and setup slack at
+# SS of at least 2% of the period
+[[goal]]
+figure = "power_mw"
+max = 18.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.019
