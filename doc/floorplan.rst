@@ -440,7 +440,23 @@ Partition tree
 
 The partition's tree starts at its ``clk`` pin and uses LVT buffers, a BUFx24 at the root and BUFx12 down to BUFx4 below it. Its skew is bounded at 30 ps and the slew at the registers at 50 ps, because the port budgets count from the mean register arrival and a tree that spends skew on data paths moves the port registers away from it. Clock wires are priced on M5.
 
-Before the tree is built the five memories' clock pins come off ``clk``, since the tree builder would otherwise give them a tree of their own. Afterwards each memory gets a BUFx16f beside its clock pins, fed from the tree net within 40 um whose driver comes closest to the registers' mean less 60 ps and the buffer's own 30 ps. A memory clock pin loads about 25 fF, and smaller buffers or a bare leaf net gave edges of 120 to 160 ps (``port_cts_1``). The memories come out 37 to 60 ps ahead of the registers' mean at SS and 19 to 32 ps at FF (``port_route_2``), so the lead falls short of the planned 60 ps for four of the five. Hold into the memories is met by repair all the same.
+Each of the five memories' clocks runs through a clock gate of its own (``Memory clock gates`` in the plan). Before the tree is built the six gates come off ``clk``, since the tree builder would otherwise give them a tree of their own. Afterwards each gate is placed about 5 um from its memory's clock pins and drives a BUFx16f 2 um from them. A memory clock pin loads about 25 fF, and smaller buffers or a bare leaf net gave edges of 120 to 160 ps (``port_cts_1``). The gate's clock pin goes on the latest tree net within 40 um (the reach doubles where none is found) whose driver leaves the memory clock pin at least 60 ps ahead of the registers' mean at SS. The branch's own delay, gate and buffer, is first taken as 45 ps and then measured on the placed branch (78 to 84 ps at SS), and each gate is hung again with that figure. A later net would cut the lead, and with it the memories' input hold at FF, where the lead is about two thirds of that at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - memory clock lead on the registers' mean
+     - SS
+     - FF
+   * - release 3.0, BUFx16f on a tree net (``port_route_2``)
+     - 37 to 60 ps
+     - 19 to 32 ps
+   * - gate and BUFx16f on the root net (``port_gates_1``)
+     - 70 to 82 ps
+     - 41 to 51 ps
+
+The tree's upper levels sit either at the root (65 ps) or at the leaves (110 ps and later), so every gate ends on the root net and the lead comes out 10 to 22 ps over the 60 ps asked for. The earlier memory clock costs the memories' input setup what it gives their hold, and the gate's enable has about 75 ps of setup slack at the tree stage.
 
 Every input and output of the partition gets a port buffer before the tree, as sign-off asks for a buffer at each port that switches.
 
@@ -467,7 +483,7 @@ The partitions' registers therefore arrive 21 to 35 ps ahead of the top's at SS 
 
 The nets that reach the partitions' ``clk`` pins keep the default routing rule. The pin is reached through a gap of two tracks at the partition's north edge, and the tree's double-spaced rule left two gcell edges over capacity there at ``u_port0`` and ``u_port7`` (``top_route_1``).
 
-Every top port that does not run straight to a partition pin gets a BUFx4 at the band's north edge. The 3,160 ports that do (``phy_*``, ``ds_in``, ``ds_out`` and the partitions' scan ports) keep none, and their nets are marked so that no later repair puts a cell on them. On the south edge the row of partitions leaves no row between their pins and the die edge, so a hold buffer on a ``phy_data`` net stood in the band and its 280 um detour cost 21 ps of setup. On the north edge a buffer for every ``ds_in`` bit and partition scan port crowded the band over its routing capacity above the pass-through strips (``top_route_3``). Sign-off asks for a buffer at each port that switches, so these ports remain a miss of the floorplan. Their hold at the partition pins now rests on the partition alone (``top_route_4``).
+Every top port that does not run straight to a partition pin gets a BUFx4 at the band's north edge. The 3,160 ports that do (``phy_*``, ``ds_in``, ``ds_out`` and the partitions' scan ports) keep none, and their nets are marked so that no later repair puts a cell on them. On the south edge the row of partitions leaves no row between their pins and the die edge, so a hold buffer on a ``phy_data`` net stood in the band and its 280 um detour cost 21 ps of setup. On the north edge a buffer for every ``ds_in`` bit and partition scan port crowded the band over its routing capacity above the pass-through strips (``top_route_3``). Sign-off's ``port_buffers`` item asks that no port meet logic without a buffer or pad between. These ports meet a partition pin, and behind every pin the partition has its own port buffer, so none of them meets logic and the item passes (0 ports). Their hold at the partition pins now rests on the partition alone (``top_route_4``).
 
 ``scan_en`` is held by case analysis in the functional constraints, and repair leaves such a net alone. The top's clock tree stage repairs it once with the case lifted, because the same net must meet its slew limit in shift mode.
 
@@ -552,10 +568,9 @@ Open points
 * The tap rule (every cell within 30 um of a tap) is left to the sign-off run with ``--early``; the floorplan check does not measure it.
 * The top band has no fences for each port's logic. Timing-driven placement pulls each port's queue and skid buffer over its partition, but nothing checks it.
 * The partition's views come from the placed database with ideal clocks until the partition is routed. The top's floorplan, placement and tree depend on them, so a new routed partition places the top again.
-* Four of the five memories are clocked less than the planned 60 ps ahead of the partition's registers (37 to 60 ps at SS).
+* The memories are clocked 10 to 22 ps more than the planned 60 ps ahead of the partition's registers (70 to 82 ps at SS, ``port_gates_1``), because the tree has no net between its root and its leaves near them.
 * The partition's three M4 spacing markers at the stacked memories stay until the floorplan leaves a gap of 0.096 um between stacked memories.
 * The top's registers arrive 21 to 35 ps after the partitions' registers at SS.
-* The 3,160 top ports that run straight to a partition pin have no buffer at the top.
 * The top misses hold at FF by up to 8.5 ps on 104 ``phy_*`` inputs into the partitions, which the top cannot pad without a row near the south pins (``top_route_4``).
 * ``scan_en`` at the top is over its slew limit by up to 3 ps on 15 pins in the last run.
 * Flat timing of both levels on the routed layouts has not been run.

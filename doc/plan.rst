@@ -129,6 +129,44 @@ Clocks and resets
 
 The SRAM clock pins are taken from the register tree about 60 ps early. This covers the SRAMs' 50 ps input hold without a delay buffer on every input, and gives the read path the same 60 ps.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The kit's memory views book energy on every edge of a clock pin, whether the memory is enabled or not (1.345 pJ an edge, 2.86 mW for a 256 x 64 SRAM clocked at 1.0625 GHz). Each memory clock therefore runs through a clock gate of its own, inside the memory's wrapper, and the gate opens exactly in the cycles where the memory is enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - memory
+     - clock pin
+     - gate enable, the net on
+     - gate (in the wrapper)
+   * - state banks 0 and 1
+     - ``clk``
+     - ``ce_in`` (``ram_enable`` of ``state_bank``)
+     - ``u_ram.u_clock_gate``
+   * - schedule banks 0 and 1
+     - ``clk``
+     - ``ce_in`` (``bank_write | bank_read``)
+     - ``u_ram.u_clock_gate``
+   * - frame buffer, write port
+     - ``wclk``
+     - ``wen_in`` (``buffer_write``)
+     - ``u_buffer.u_write_gate``
+   * - frame buffer, read port
+     - ``rclk``
+     - ``ren_in`` (``issue``)
+     - ``u_buffer.u_read_gate``
+
+The gate takes the very net that drives the memory's enable pin. No enable is rebuilt from a list of cases, because ``state_bank`` enables its memory on seven conditions (the clear after reset, DBRu read and write, the parked write, update issue and write, plain reads), and a shorter list would lose a write. A memory that is not enabled at a rising edge does nothing, so a gated memory behaves exactly like one clocked in every cycle, at every port and in every word.
+
+The gate is the kit's integrated gate (``ICGx1``), whose latch is open while the clock is low, so the enable counts only at the rising edge. Its test enable is tied low, unlike that of the register gates. In scan shift and capture each memory gate therefore opens when its memory's enable is high, as in function. The memories are not on the chains. In shift their enables are decoded from scan flops and take arbitrary values, as they did while the memories were clocked in every cycle, so a memory's contents after a scan test are undefined, and a functional reset must follow. The frame buffer and the schedule banks are read only at words written since reset.
+
+During reset the enables come from registers whose synchronous reset takes a clock edge, so a gate passes or blocks each edge exactly as the memory would have sampled its enable. After ``rst_n`` is released the clear enables each state bank in 256 consecutive cycles, so the gate is open in each of them and every state word is written with zero.
+
+In the layout each gate stands beside its memory's clock pins and drives one BUFx16f, which drives the pins (an ICGx1 alone would give the 25 fF pin an edge of about 330 ps at SS). The gate's clock pin is hung on the register tree early enough that the memory clock pin keeps its lead of at least 60 ps at SS, so it arrives earlier still by the branch's own delay of about 80 ps at SS. The gate's enable is timed against that earlier clock, in both modes at every corner. The IR analysis still counts every memory as active (2 mW each), as the requirements state. The assertions in the wrappers check at every falling edge of ``clk`` that each gated clock is high exactly when its enable was high at the rising edge before.
+
 ``rst_n`` is asserted asynchronously at the top pin and released through a reset synchronizer. Two register stages carry it to each partition, which registers it once more before its own fan-out. Partitions reset control state synchronously and leave wide data registers without reset, so every partition flip-flop can be a scan flop. ``presetn`` resets the APB domain alone. What each reset does, and its minimum length, are in the interface specification (``Resets``).
 
 The crossings between ``pclk`` and ``clk`` are the request and acknowledge of the APB handshake, each through a two-stage synchronizer, and the address, write data and read data, which are held stable while the request is up. The held buses are bounded by a maximum delay of one ``clk`` period rather than left free.
@@ -136,7 +174,7 @@ The crossings between ``pclk`` and ``clk`` are the request and acknowledge of th
 Test
 ----
 
-Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate with its test enable on ``scan_en``. ``test_mode`` bypasses the top's reset synchronizers. The SRAMs, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
+Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate. The register gates have their test enable on ``scan_en``, so their registers shift. The memory gates have it tied low (``Memory clock gates``). ``test_mode`` bypasses the top's reset synchronizers. The SRAMs, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
 
 Floorplan
 ---------

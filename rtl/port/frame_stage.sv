@@ -206,6 +206,16 @@ module frame_stage (
     .rdata      (buffer_rdata)
   );
 
+  // The two ports have gated clocks of their own, so a word must never be
+  // read in the cycle it is written. A write needs a free word and a read
+  // an unread one, so the addresses always differ.
+  property write_apart_from_read;
+    @(posedge clk) disable iff (!rst_n)
+      buffer_write & issue |-> write_pointer != read_pointer;
+  endproperty
+
+  assert property (write_apart_from_read);
+
   // A read needs a free place among the output, the skid and the read in
   // flight. A place that frame_ready frees in this cycle counts.
   assign pop        = frame_valid & frame_ready;
