@@ -49,7 +49,8 @@ ci: function-port function-top $(CI_LAYOUT) equiv-port early-port early-top
 # views, for the top, and for the project's own checks.
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
-SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault
+SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault \
+  check-memory-gates check-memory-gates-fault check-hold-buffers check-hold-buffers-port check-hold-buffers-fault
 SIGNOFF_METAL_CHECKS ?= metal-lef-check check-metal-layers check-metal-layers-fault
 
 # The own checks read the routed layouts and the final netlists. Flat
@@ -100,6 +101,8 @@ signoff:
 	status=0; \
 	$(MAKE) $(SIGNOFF_CHECKS) check-abstract check-abstract-fault $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) check-abstract $(METAL_ABSTRACT) || status=1; \
+	$(MAKE) check-memory-gates CHECK_PORT_DEF=build/eco/port_correlator_eco.def MEMORY_GATES_BUILD=build/checks/memory_gates_eco || status=1; \
+	$(MAKE) check-memory-gates CHECK_PORT_DEF=build/metal/port_correlator_metal.def MEMORY_GATES_BUILD=build/checks/memory_gates_metal || status=1; \
 	$(MAKE) $(SIGNOFF_METAL_CHECKS) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) -j $(THREADS) || status=1; \

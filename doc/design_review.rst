@@ -184,3 +184,78 @@ The rule that a DBRu failing its CRC gives no report (*Interface*, section Metal
      - every run: the model's check that no report carries a failed DBRu's index and BufOcc, and the count of reports after the cases
 
 The bench cannot show everything in these rows from the pins. *Verification* (section Bench of the metal-only change) lists what it leaves out: the partition's own ``dbru_`` under M1, the exact cycle of a repeat against a failing update under M2 and M3, and the core cycle in which a counter read samples under M5.
+
+Memory clock gates
+------------------
+
+The clock gates on the partition's memories (*Plan*, section Memory clock gates) were reviewed before they were built, by a reviewer who saw only the requirements and a plan of the change, and neither the RTL nor the layout. The plan named each memory's enable as the RTL builds it, the gate in each wrapper, its test enable tied low, its place on the tree with a lead of about 60 ps at SS, and the assertion. The review worked each case cycle by cycle, and nothing was simulated in it. The rows G1 to G12 came out of it. Three of them found a fault or a risk in the plan as written (G8, G11 and G12), and three asked for a check that the plan lacked (G6, G9 and G10). The rest hold for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - row
+     - case worked
+     - severity
+     - finding and fix
+     - covered by
+   * - G1
+     - Reset from an unknown state, then the clear after reset, 256 words in 256 cycles.
+     - holds
+     - ``clearing`` is a term of the state bank's memory enable, and the gate takes that very net, so the gate is open in each of the 256 cycles. Before the first reset edge the enable is unknown, as the memory's ``ce_in`` was.
+     - ``reset_core`` and every run with the wrapper assertions, four-state ``make check-reset-x``
+   * - G2
+     - Reset asserted while an update's read-modify-write and a parked write are in flight, and in the middle of the clear.
+     - holds
+     - The enable of the edge on which reset is first seen was computed before it, so the gate does what ``ce_in`` would have done. The clear after release overwrites every word.
+     - ``reset_core`` with the wrapper assertions
+   * - G3
+     - A DBRu write takes the port in an update's write cycle, the update is parked and written in the next free cycle, and update issue and write follow back to back.
+     - holds
+     - Every write term of the state bank (clear, DBRu write, parked write, update write) is also a term of its enable, and the gate takes the enable net, so no write cycle lacks an edge.
+     - ``dbru``, ``random``, and the wrapper assertions in every run
+   * - G4
+     - A plain read whose data is used one or more cycles later, while the memory is not enabled.
+     - holds
+     - Without an edge the memory's output cannot change, so it is held at least as well as before.
+     - every run (the model compares every state word read)
+   * - G5
+     - A write to one schedule bank and a read of the other in one cycle.
+     - holds
+     - Each bank has its own gate and enable. The workload enables the second schedule bank in 0% of cycles, so its gate is exercised only by the map and random runs.
+     - ``map``, ``random`` with the wrapper assertions on both gates
+   * - G6
+     - A frame buffer write and read in one cycle, now on two gated clocks with skew between them.
+     - check added
+     - A write needs a free word and a read an unread one, so the two addresses always differ. The RTL now asserts it (``write_apart_from_read`` in ``frame_stage``).
+     - every run
+   * - G7
+     - Enable glitches while the clock is high and while it is low.
+     - holds
+     - The latch is closed while the clock is high, and the AND holds the gated clock low while it is low, so only the enable at the rising edge counts. That is the gating setup and hold check.
+     - sign-off's setup and hold at every corner in both modes (run ``port_gates_1``)
+   * - G8
+     - The enable path against a gate clock some 100 ps ahead of the registers, from the PHY and map input pins.
+     - risk
+     - The plan did not derive the cost. Measured at the tree stage, the worst gate enable has 74 ps of setup slack at SS, and the partition's setup slack is 38.4 ps.
+     - sign-off ``slack`` (run ``port_gates_1``)
+   * - G9
+     - A register driving a memory input at FF, where the lead shrinks and the memory's 50 ps hold does not, and the new gate and buffer pins.
+     - check asked
+     - The lead at FF is now 41 to 51 ps, up from 19 to 32 ps, and the run record gives it at both corners. Slew and pulse width at the gate, buffer and memory clock pins are judged by sign-off's ``clocks`` and ``electrical``.
+     - sign-off ``slack``, ``clocks`` and ``electrical`` (run ``port_gates_1``)
+   * - G10
+     - Scan shift at 100 MHz and capture with the memory gates' test enable low.
+     - holds
+     - The memories are not on the chains and no flop sits behind a memory gate, so the chains lose nothing. Their contents after a scan test were undefined before.
+     - ``make check-scan`` (every chain shifted with the gates in the netlist)
+   * - G11
+     - An assertion clocked on the rising edge of ``clk`` sees the gated clock low before every edge, and an unknown enable at reset.
+     - fault in the plan
+     - The assertion samples at each falling edge of ``clk``, where the gated clock is high exactly when its gate opened, and compares it with the enable sampled at the rising edge before, with unknown values required to match. It never fired in the bench, and it fired at once on a gate held open.
+     - every run, and the probe in *Verification* (section Memory clock gates)
+   * - G12
+     - A memory clock pin hung back on the ungated tree after the clock tree stage, or a gate on another net.
+     - fault in the plan
+     - Such a netlist behaves exactly like the gated one, so neither the bench nor the equivalence proof sees it. A structural check of the routed partition now traces each memory clock pin to its own gate, with the gate's enable on the memory's enable net and its test enable low.
+     - ``make check-memory-gates`` and its planted fault
