@@ -286,3 +286,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 
+   * - ``port_gates_1``
+     - partition
+     - routed with the memory clock gates and the flow's hold margins taken out; slack, electrical, clocks and power pass, 15.68 mW
+     - +38.4
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 
