@@ -324,6 +324,38 @@ check-memory-gates-fault: $(MEMORY_GATES_DEF) scripts/check_memory_gates.tcl
 	  || { echo "the check failed pins other than the two with faults"; grep '^FAIL: ' $(MEMORY_GATES_FAULT)/check.log; exit 1; }
 	grep -E '^fail: ' $(MEMORY_GATES_FAULT)/check.log
 
+# Memory gates held open
+# Sign-off's mutant check reads the RTL without its assertions, so a memory
+# gate held open, which costs power and nothing else, would pass it. Each
+# gate is held open in a scratch copy of its wrapper here, and the workload
+# run must pass the testbench's own checks yet stop on the wrapper's
+# assertion.
+GATE_OPEN_BUILD = $(CHECKS_BUILD)/gate_open
+GATE_OPEN_SOURCES = $(filter-out rtl/common/sram_%.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/port/*.sv rtl/top/*.sv sim/models/*.v) \
+  model/burst_correlator_model_pkg.sv tb/burst_correlator_tb_pkg.sv tb/burst_correlator_tb.sv
+GATE_OPEN_RUN = $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) +test=workload
+
+.PHONY: check-gates-held-open
+check-gates-held-open: $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv
+	@mkdir -p $(GATE_OPEN_BUILD)
+	status=0; \
+	for gate in single:sram_sp_256x64:enable write:sram_2p_128x64:write read:sram_2p_128x64:read; do \
+	  IFS=: read name wrapper enable <<< "$$gate"; \
+	  mkdir -p $(GATE_OPEN_BUILD)/$$name; \
+	  cp rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv $(GATE_OPEN_BUILD)/$$name/; \
+	  sed -i "s/^    \.enable      ($$enable),$$/    .enable      (1'b1),/" $(GATE_OPEN_BUILD)/$$name/$$wrapper.sv; \
+	  if cmp -s rtl/common/$$wrapper.sv $(GATE_OPEN_BUILD)/$$name/$$wrapper.sv; then \
+	    echo "$$name: the gate was not held open in $$wrapper.sv"; status=1; continue; fi; \
+	  if $(GATE_OPEN_RUN) $(GATE_OPEN_SOURCES) $(GATE_OPEN_BUILD)/$$name/sram_sp_256x64.sv $(GATE_OPEN_BUILD)/$$name/sram_2p_128x64.sv \
+	    > $(GATE_OPEN_BUILD)/$$name/sim.log 2>&1; then \
+	    echo "$$name: the workload run passed with the gate held open"; status=1; continue; fi; \
+	  grep -q '^BENCH PASS' $(GATE_OPEN_BUILD)/$$name/sim.log \
+	    || { echo "$$name: the testbench's own checks failed too, so the fault was not power alone"; status=1; continue; }; \
+	  fired=$$(grep -c "$$wrapper.sv:[0-9]*: .*assertion failed" $(GATE_OPEN_BUILD)/$$name/sim.log); \
+	  if [ "$$fired" -eq 0 ]; then echo "$$name: the run failed, but not on the wrapper's assertion"; status=1; continue; fi; \
+	  echo "$$name gate held open: testbench checks pass, the assertion in $$wrapper.sv fired $$fired times"; \
+	done; exit $$status
+
 .PHONY: checks checks-fault
 checks: check-reset-x check-vt check-channels check-scan check-flat
 checks-fault: check-reset-x-fault check-vt-fault check-channels-fault check-scan-fault check-flat-fault
