@@ -429,6 +429,24 @@ The bench also reads the specification in four places where it could be read ano
 * A repeated report is offered only while ``dbru_ready`` is high, so it is never refused and ``dbru_refused`` counts new reports only.
 * A repeated report whose index was pending when its state read was chosen may still leave after a new report of the same index was taken. The design does this in run ``dbru``, and the repeat then carries the newest state word. The bench accepts one such repeat for each refused report.
 
+
+Memory clock gates
+------------------
+
+The testbench is unchanged by the memory clock gates and cannot see them, because a gated memory behaves exactly like one clocked in every cycle. Three assertions in the memory wrappers hold them instead, one for each gate (``gate_follows_enable``, ``write_gate_follows_enable`` and ``read_gate_follows_enable``). At every falling edge of ``clk`` each compares the gated clock with the enable sampled at the rising edge before, and an unknown value must match an unknown one. They run in every run of the bench, in all eight partitions, and never fired on the RTL of commit ``42e4e21`` in sign-off's bench check, in Verilator.
+
+Sign-off's mutant check builds the RTL without its assertions (its script reads the sources with assertions ignored and removes formal cells), so a mutant that holds a gate open would survive it, since the testbench's own checks pass on it. ``make check-gates-held-open`` covers that class. It holds each of the three kinds of gate open in a scratch copy of its wrapper and runs ``workload`` in the simulator, and passes only if the testbench's own checks pass and the wrapper's assertion fires:
+
+.. code-block:: text
+
+   single gate held open: testbench checks pass, the assertion in sram_sp_256x64.sv fired 421967 times
+   write gate held open: testbench checks pass, the assertion in sram_2p_128x64.sv fired 98573 times
+   read gate held open: testbench checks pass, the assertion in sram_2p_128x64.sv fired 98573 times
+
+A gate held closed stops its memory, which the testbench sees. Sign-off's draw on the partition with the gates (``signoff run signoff/port_correlator.toml --only coverage,mutants`` at commit ``343246c``) had one mutant on a gate, the read gate's clock stuck at 1, caught by ``workload``. It caught 30 of 30 and 18 of 20 in control logic, with the same two survivors in the grant window as release 3.0, and lines and branches stayed at 99.5% and 97.3%. No held-open mutant was in that draw.
+
+A memory clock pin that layout hangs back on the ungated tree, or a gate on another net, is not in the RTL at all. ``make check-memory-gates`` looks for it in the routed partition (*Checks*).
+
 Bench of the ECO
 ----------------
 
