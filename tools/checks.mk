@@ -356,6 +356,28 @@ check-gates-held-open: $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/com
 	  echo "$$name gate held open: testbench checks pass, the assertion in $$wrapper.sv fired $$fired times"; \
 	done; exit $$status
 
+# Bench runs with the RTL's assertions
+# Sign-off builds the testbench without assertions, so the RTL's own
+# assertions run only here, in all twelve runs. The held-open gate check
+# above is this target's planted fault.
+ASSERT_BUILD = $(CHECKS_BUILD)/assertions
+ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth
+
+.PHONY: check-assertions
+check-assertions: $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv
+	@mkdir -p $(ASSERT_BUILD)
+	status=0; \
+	for run in $(ASSERT_RUNS); do \
+	  IFS=: read test seed <<< "$$run"; \
+	  log=$(ASSERT_BUILD)/$${test}$${seed:+_$$seed}.log; \
+	  $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) +test=$$test $${seed:++seed=$$seed} \
+	    $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv > $$log 2>&1; \
+	  code=$$?; fired=$$(grep -c 'assertion failed' $$log); \
+	  if [ $$code -ne 0 ] || [ "$$fired" -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
+	    echo "$$run: failed (exit $$code, $$fired assertion failures), see $$log"; status=1; \
+	  else echo "$$run: BENCH PASS, no assertion failed"; fi; \
+	done; exit $$status
+
 .PHONY: checks checks-fault
 checks: check-reset-x check-vt check-channels check-scan check-flat
 checks-fault: check-reset-x-fault check-vt-fault check-channels-fault check-scan-fault check-flat-fault
