@@ -41,7 +41,7 @@ early-top: $$(EARLY_burst_correlator)
 
 # CI_LAYOUT names the layout's targets for CI: the partition through global
 # placement and the floorplan check.
-ci: function-port function-top check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top
+ci: function-port function-top check-assertions check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top
 
 # Every level from a clean checkout, outside CI. The top is synthesized
 # again once the partition's views exist, so each step is its own make call.
@@ -50,7 +50,7 @@ ci: function-port function-top check-gates-held-open $(CI_LAYOUT) equiv-port ear
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
 SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault \
-  check-memory-gates check-memory-gates-fault check-gates-held-open \
+  check-memory-gates check-memory-gates-fault check-assertions check-gates-held-open \
   check-hold-buffers check-hold-buffers-port check-hold-buffers-fault
 SIGNOFF_METAL_CHECKS ?= metal-lef-check check-metal-layers check-metal-layers-fault
 
