@@ -188,7 +188,7 @@ The bench cannot show everything in these rows from the pins. *Verification* (se
 Memory clock gates
 ------------------
 
-The clock gates on the partition's memories (*Plan*, section Memory clock gates) were reviewed before they were built, by a reviewer who saw only the requirements and a plan of the change, and neither the RTL nor the layout. The plan named each memory's enable as the RTL builds it, the gate in each wrapper, its test enable tied low, its place on the tree with a lead of about 60 ps at SS, and the assertion. The review worked each case cycle by cycle, and nothing was simulated in it. The rows G1 to G12 came out of it. Three of them found a fault or a risk in the plan as written (G8, G11 and G12), and three asked for a check that the plan lacked (G6, G9 and G10). The rest hold for the reason given.
+The clock gates on the partition's memories (*Plan*, section Memory clock gates) were reviewed before they were built, by a reviewer who saw only the requirements and a plan of the change, and neither the RTL nor the layout. The plan named each memory's enable as the RTL builds it, the gate in each wrapper, its test enable tied low, its place on the tree with a lead of about 60 ps at SS, and the assertion. The review worked each case cycle by cycle, and nothing was simulated in it. The rows G1 to G12 came out of it. The assertions named below run in all twelve bench runs of ``make check-assertions``, since sign-off's bench build leaves assertions out. Three of them found a fault or a risk in the plan as written (G8, G11 and G12), and three asked for a check that the plan lacked (G6, G9 and G10). The rest hold for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ The clock gates on the partition's memories (*Plan*, section Memory clock gates)
      - Reset from an unknown state, then the clear after reset, 256 words in 256 cycles.
      - holds
      - ``clearing`` is a term of the state bank's memory enable, and the gate takes that very net, so the gate is open in each of the 256 cycles. Before the first reset edge the enable is unknown, as the memory's ``ce_in`` was.
-     - ``reset_core`` and every run with the wrapper assertions, four-state ``make check-reset-x``
+     - ``reset_core`` with the wrapper assertions, four-state ``make check-reset-x``
    * - G2
      - Reset asserted while an update's read-modify-write and a parked write are in flight, and in the middle of the clear.
      - holds
@@ -213,7 +213,7 @@ The clock gates on the partition's memories (*Plan*, section Memory clock gates)
      - A DBRu write takes the port in an update's write cycle, the update is parked and written in the next free cycle, and update issue and write follow back to back.
      - holds
      - Every write term of the state bank (clear, DBRu write, parked write, update write) is also a term of its enable, and the gate takes the enable net, so no write cycle lacks an edge.
-     - ``dbru``, ``random``, and the wrapper assertions in every run
+     - ``dbru`` and ``random`` with the wrapper assertions
    * - G4
      - A plain read whose data is used one or more cycles later, while the memory is not enabled.
      - holds
@@ -228,7 +228,7 @@ The clock gates on the partition's memories (*Plan*, section Memory clock gates)
      - A frame buffer write and read in one cycle, now on two gated clocks with skew between them.
      - check added
      - A write needs a free word and a read an unread one, so the two addresses always differ. The RTL now asserts it (``write_apart_from_read`` in ``frame_stage``).
-     - every run
+     - every run of ``make check-assertions``
    * - G7
      - Enable glitches while the clock is high and while it is low.
      - holds
@@ -252,8 +252,8 @@ The clock gates on the partition's memories (*Plan*, section Memory clock gates)
    * - G11
      - An assertion clocked on the rising edge of ``clk`` sees the gated clock low before every edge, and an unknown enable at reset.
      - fault in the plan
-     - The assertion samples at each falling edge of ``clk``, where the gated clock is high exactly when its gate opened, and compares it with the enable sampled at the rising edge before, with unknown values required to match. It never fired in the bench, and it fired at once on a gate held open.
-     - every run, and the probe in *Verification* (section Memory clock gates)
+     - The assertion samples at each falling edge of ``clk``, where the gated clock is high exactly when its gate opened, and compares it with the enable sampled at the rising edge before, with unknown values required to match. It never fired in the twelve runs, and fired at once on each kind of gate held open.
+     - ``make check-assertions`` and ``make check-gates-held-open``
    * - G12
      - A memory clock pin hung back on the ungated tree after the clock tree stage, or a gate on another net.
      - fault in the plan

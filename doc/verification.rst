@@ -433,7 +433,7 @@ The bench also reads the specification in four places where it could be read ano
 Memory clock gates
 ------------------
 
-The testbench is unchanged by the memory clock gates and cannot see them, because a gated memory behaves exactly like one clocked in every cycle. Three assertions in the memory wrappers hold them instead, one for each gate (``gate_follows_enable``, ``write_gate_follows_enable`` and ``read_gate_follows_enable``). At every falling edge of ``clk`` each compares the gated clock with the enable sampled at the rising edge before, and an unknown value must match an unknown one. They run in every run of the bench, in all eight partitions, and never fired on the RTL of commit ``42e4e21`` in sign-off's bench check, in Verilator.
+The testbench is unchanged by the memory clock gates and cannot see them, because a gated memory behaves exactly like one clocked in every cycle. Three assertions in the memory wrappers hold them instead, one for each gate (``gate_follows_enable``, ``write_gate_follows_enable`` and ``read_gate_follows_enable``). At every falling edge of ``clk`` each compares the gated clock with the enable sampled at the rising edge before, and an unknown value must match an unknown one. Sign-off builds the bench in Verilator without assertions, so they, like every other assertion of the RTL, run only in ``make check-assertions``, which runs the twelve runs in the simulator with four states. None of them fired there in any run, in all eight partitions (commit ``343246c``, 22 seconds).
 
 Sign-off's mutant check builds the RTL without its assertions (its script reads the sources with assertions ignored and removes formal cells), so a mutant that holds a gate open would survive it, since the testbench's own checks pass on it. ``make check-gates-held-open`` covers that class. It holds each of the three kinds of gate open in a scratch copy of its wrapper and runs ``workload`` in the simulator, and passes only if the testbench's own checks pass and the wrapper's assertion fires:
 
