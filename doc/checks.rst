@@ -50,7 +50,20 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - ``make check-hold-buffers`` (``make check-hold-buffers-port`` for the partition)
      - ``make check-hold-buffers-fault`` counts a copy of the routed partition with three cells planted in front of one register's D pin, against a limit of the partition's own count. It printed ``hold buffers: 1638 (limit 1635)`` and ``FAIL: port_correlator has 1638 hold buffers, over the limit of 1635``. A stage DEF cut short inside its components stopped the count.
 
-``make checks`` runs the five checks and ``make checks-fault`` the five demonstrations. The hold buffer count is in neither list. The logs are in ``build/checks``. A check passes only when its run ends normally and prints its pass line, so a missing input, a crash or an unread report fails it.
+   * - bench assertions
+     - The twelve bench runs pass in the simulator with four states and with the RTL's assertions, which sign-off's bench build leaves out, and no assertion fails in any of them
+     - none fails
+     - plan, Memory clock gates; ``Verification``, Assertions
+     - ``make check-assertions``
+     - ``make check-gates-held-open`` holds each kind of memory gate open in a scratch copy of its wrapper. The testbench's own checks passed each time, and the wrapper's assertion fired (``the assertion in sram_sp_256x64.sv fired 421967 times``, and 98,573 times for each port of the frame buffer), which the target requires.
+   * - memory clock gates
+     - Every memory clock pin of the routed partition is driven through buffers by a clock gate of its own, whose enable comes from the same driver as the memory's enable pin and whose test enable is tied low, and whose clock comes from ``clk``
+     - all six clock pins
+     - plan, Memory clock gates
+     - ``make check-memory-gates``
+     - ``make check-memory-gates-fault`` moves the frame buffer's ``wclk`` onto the ungated tree and the read gate's enable onto the write enable in a copy of the routed DEF. It printed two ``FAIL:`` lines and ``fail: 2 of 6 memory clock pins in port_correlator``.
+
+``make checks`` runs the first five checks and ``make checks-fault`` their demonstrations. ``make signoff`` runs every check and demonstration of this table, the memory clock gate check on the frozen, late ECO and metal-only partitions, and CI runs the bench assertions and the held-open gates. The logs are in ``build/checks``. A check passes only when its run ends normally and prints its pass line, so a missing input, a crash or an unread report fails it.
 
 Four-state reset check
 ----------------------
@@ -351,10 +364,8 @@ The floorplan check (``scripts/check_floorplan.tcl``) also measures the width an
 Open points
 -----------
 
-* The top's 4,176 hold buffers are over the count's limit of 1,000 (run ``hold_count_1``). Neither that limit nor a figure for the partition is in the plan yet.
-* Flat timing has not passed or run with parasitics. The top has no SPEF and no clock tree yet, and the partition's SPEF from the layout was not there when these runs were made. ``make check-flat`` must be run again with ``CHECK_PORT_NETLIST``, ``CHECK_TOP_NETLIST``, ``FLAT_PORT_SPEF`` and ``FLAT_TOP_SPEF`` set to the final files of both levels.
-* The clock arrival report has not run on a built tree. Its arithmetic ran only in a scratch copy of the script that took the placed netlists' ideal clock nets for a tree, so its figures there meant nothing.
+* The top's limit of 1,000 hold buffers and the partition's report-only limit are targets of release 4.0, not figures of the plan.
 * The scan shift simulation is zero-delay, so it shows the chains' order and polarity but not shift timing, which sign-off's ``shift`` mode covers.
 * The simulation knows one clock gate, ``ICGx1_ASAP7_75t_R``. A netlist with another gate cell stops at compilation, which fails the check.
 * The chain tracing reads netlists as OpenROAD writes them. A netlist with ``assign`` statements stops it with an error.
-* The memory clock gate check is run by hand. ``make checks`` and ``make signoff`` do not call it yet, and it fails on the layout of release 3.0, whose memories have no gates.
+* The memory clock gate check fails on the layout of release 3.0, whose memories have no gates, as it must.
