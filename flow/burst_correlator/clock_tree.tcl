@@ -145,6 +145,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Partition clocks
+# The builder meets each partition's latest register, which leaves the
+# partitions' register mean ahead of ours, so every path out of a partition
+# starts early and took hold buffers. A buffer chain at each partition's clk
+# pin delays it until the two means meet at FF, where hold is judged. At SS
+# the partitions stay a few ps ahead, which costs the paths into them that
+# much setup. The means come from the views when the stage runs.
+estimate_parasitics -placement
+report_top_and_partition_arrivals
+balance_partition_clocks ff {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} 3 \
+  $clock_slew_limit
+detailed_placement
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)

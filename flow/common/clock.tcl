@@ -202,17 +202,24 @@ proc report_clock_pin_slew {clock} {
   puts [format "clock %s: largest clock pin slew %.1f ps at %s" $clock $worst $worst_pin]
 }
 
+# Mean register arrival behind a partition's clk pin, from its view
+proc partition_inside_arrival {scene} {
+  set file [open $::env(PARTITION_VIEWS)/port_correlator_$scene.clock]
+  set text [read $file]
+  close $file
+  if {![regexp {mean_register_arrival_ps ([-0-9.]+)} $text -> inside]} {
+    error "no mean register arrival in the partition's $scene view"
+  }
+  return $inside
+}
+
 # The top's own registers against the partitions' registers, whose mean
 # arrival is the partition pin's plus the mean that its views give
 proc report_top_and_partition_arrivals {} {
   report_clock_arrivals clk {ss ff} {}
   set partitions [lsort [get_cells -filter "ref_name == port_correlator" *]]
   foreach scene {ss ff} {
-    set file [open $::env(PARTITION_VIEWS)/port_correlator_$scene.clock]
-    if {![regexp {mean_register_arrival_ps ([-0-9.]+)} [read $file] -> inside]} {
-      error "no mean register arrival in the partition's $scene view"
-    }
-    close $file
+    set inside [partition_inside_arrival $scene]
     set means {}
     foreach partition $partitions {
       set pin "[get_full_name $partition]/clk"
@@ -226,5 +233,58 @@ proc report_top_and_partition_arrivals {} {
     }
     puts [format "partitions at %s: register means %.1f to %.1f ps (%.1f ps behind the pin)" $scene \
       [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $inside]
+  }
+}
+
+# Delay each partition's clock pin by a chain of buffers, so that its
+# registers' mean arrival meets the top's at one scene. Each stage is tried
+# in every size whose edge at the pin stays within the slew limit, and keeps
+# the one that leaves the least difference. A new stage follows while the
+# difference is over half the last stage's delay.
+proc balance_partition_clocks {scene buffer_masters max_stages slew_limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inside [partition_inside_arrival $scene]
+  set top_mean [mean_of [dict values [dict get [register_arrivals clk [list $scene]] $scene]]]
+  foreach partition [lsort [get_cells -filter "ref_name == port_correlator" *]] {
+    set name [get_full_name $partition]
+    set pin $name/clk
+    set start [clock_arrival_at $pin clk $scene]
+    set lag [expr {$top_mean - $start - $inside}]
+    set stages 0
+    while {$stages < $max_stages && $lag > 0} {
+      set before [clock_arrival_at $pin clk $scene]
+      lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell [lindex $buffer_masters 0] -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units + 1.0}]] \
+        -buffer_name clkbuf_${name}_delay -net_name clknet_${name}_delay]
+      set buffer_name [get_full_name $buffer]
+      [[[$block findInst $buffer_name] findITerm Y] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      set best {}
+      foreach master $buffer_masters {
+        replace_cell $buffer_name $master
+        if {[get_property [get_pins $pin] slew_max] > $slew_limit} {
+          continue
+        }
+        set left [expr {$top_mean - [clock_arrival_at $pin clk $scene] - $inside}]
+        if {$best eq {} || abs($left) < abs([lindex $best 1])} {
+          set best [list $master $left]
+        }
+      }
+      if {$best eq {}} {
+        error "no buffer keeps the edge at $pin within $slew_limit ps"
+      }
+      lassign $best master left
+      replace_cell $buffer_name $master
+      set_dont_touch [get_cells $buffer_name]
+      set added [expr {$lag - $left}]
+      incr stages
+      puts [format "partition %s: %s adds %.1f ps at %s, %.1f ps left" $name $master $added $scene $left]
+      if {$left < $added / 2.0} {
+        break
+      }
+      set lag $left
+    }
   }
 }
