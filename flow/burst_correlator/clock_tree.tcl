@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
+source flow/common/scan.tcl
 source flow/common/report.tcl
 read_kit_corners
 read_liberty -corner ss $::env(PARTITION_VIEWS)/port_correlator_ss.lib
@@ -157,6 +158,13 @@ report_top_and_partition_arrivals
 balance_partition_clocks ff {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} 3 \
   $clock_slew_limit
 detailed_placement
+
+# Scan hops within a clock leaf
+# The chains were stitched by location before the tree existed, so most
+# hops crossed from one leaf to another and took hold buffers for the skew.
+foreach port {scan_in[32] scan_in[33]} {
+  stitch_by_clock_leaf $port
+}
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -218,3 +218,209 @@ proc split_into_bands {flops count} {
   }
   return $bands
 }
+
+# Scan inputs reached from a net through buffers and delay cells
+proc scan_inputs_from {net} {
+  set found {}
+  set queue [list $net]
+  set seen [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $seen} {
+          lappend seen $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# One stitched chain from its scan_in port, as {net_into_first_flop flops}
+proc trace_scan_chain {block in_port} {
+  set net [[$block findBTerm $in_port] getNet]
+  set first_net {}
+  set flops {}
+  while 1 {
+    set inputs [scan_inputs_from $net]
+    if {[llength $inputs] == 0} {
+      break
+    }
+    if {[llength $inputs] > 1} {
+      error "chain from $in_port forks at [$net getName]"
+    }
+    set flop [[lindex $inputs 0] getInst]
+    if {$flop in $flops} {
+      error "chain from $in_port loops at [$flop getName]"
+    }
+    if {$first_net eq {}} {
+      set first_net [[lindex $inputs 0] getNet]
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return [list $first_net $flops]
+}
+
+# Stitch a chain again so that the flops of one clock leaf follow each
+# other. From the first flop the chain takes every flop of the leaf it is
+# in, nearest first, then goes on to the leaf with the flop nearest to where
+# it stands. The first and the last flop keep their places, so the chain's
+# ends, its length and its polarity stay. Buffers that served only the old
+# hops are taken out.
+proc stitch_by_clock_leaf {in_port} {
+  set block [ord::get_db_block]
+  lassign [trace_scan_chain $block $in_port] first_net flops
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set last_leaf [clock_leaf $last]
+  set remaining [dict create]
+  foreach flop [lrange $flops 1 end-1] {
+    dict lappend remaining [clock_leaf $flop] $flop
+  }
+  set leaf_count [dict size $remaining]
+
+  set ordered [list $first]
+  set leaf [clock_leaf $first]
+  set position [flop_location $first]
+  while {[dict size $remaining] > 0} {
+    if {![dict exists $remaining $leaf]} {
+      set leaf [nearest_leaf $remaining $position $last_leaf]
+    }
+    foreach flop [nearest_first [dict get $remaining $leaf] $position] {
+      lappend ordered $flop
+    }
+    set position [flop_location [lindex $ordered end]]
+    dict unset remaining $leaf
+  }
+  lappend ordered $last
+
+  set old_nets {}
+  foreach flop $flops {
+    set scan_in [$flop findITerm SI]
+    lappend old_nets [$scan_in getNet]
+    $scan_in disconnect
+  }
+  set net $first_net
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  set removed [remove_unloaded_buffers $old_nets]
+  puts "scan chain $in_port: [llength $ordered] flops on $leaf_count leaves, hops between leaves\
+    [leaf_changes $flops] before and [leaf_changes $ordered] after, $removed buffers taken out"
+}
+
+proc clock_leaf {flop} {
+  [[$flop findITerm CLK] getNet] getName
+}
+
+proc flop_location {flop} {
+  set box [$flop getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The leaf of the flop nearest to position; the last leaf only when no
+# other is left
+proc nearest_leaf {leaves position last_leaf} {
+  lassign $position x y
+  set best {}
+  set best_distance {}
+  dict for {leaf flops} $leaves {
+    if {$leaf eq $last_leaf && [dict size $leaves] > 1} {
+      continue
+    }
+    foreach flop $flops {
+      lassign [flop_location $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Flops in the order of a walk that always steps to the nearest one left
+proc nearest_first {flops position} {
+  set ordered {}
+  lassign $position x y
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach flop $flops {
+      lassign [flop_location $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend ordered $flop
+    set flops [lreplace $flops $best $best]
+    lassign [flop_location $flop] x y
+  }
+  return $ordered
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  set previous {}
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne {} && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+# Buffers and delay cells whose output drives nothing, back from the given
+# nets towards their drivers
+proc remove_unloaded_buffers {nets} {
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap net $nets {expr {$net eq "NULL" ? [continue] : [$net getName]}}]]
+  set removed 0
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver {}
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        set loaded 1
+      }
+    }
+    if {$loaded || $driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
