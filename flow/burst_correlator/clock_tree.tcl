@@ -17,6 +17,9 @@ set_supply_layer_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF?Qx4*}
+# The kit's delay cells fall under *xp* but are freed for hold repair alone.
+# One HB2 gives about 21 ps at FF in one place, where a BUFx2 gives 12.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # Port buffers
 # Every port gets one. A port on a partition's net gets it beside the pin:
@@ -167,9 +170,13 @@ foreach port {scan_in[32] scan_in[33]} {
 }
 
 # Port budgets follow the tree
+# The reference register of the port budgets is picked from the arrivals
+# at the time the constraints are read, so the wires are estimated first.
+# Picked on the bare tree it sat 4.5 ps ahead of the mean at FF, and every
+# input path looked that much shorter for hold than sign-off sees it.
 set ::clock_tree_built 1
-read_constraints $::env(LAYOUT_SDC)
 estimate_parasitics -placement
+read_constraints $::env(LAYOUT_SDC)
 report_top_and_partition_arrivals
 report_clock_pin_slew clk
 report_clock_pin_slew pclk
@@ -178,7 +185,19 @@ report_slack
 # Repair
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# Hold margin
+# On the routed top of release_3, over the 283 ends within 20 ps of failing
+# hold at FF in sign-off, this estimate read at most 4.2 ps more slack than
+# sign-off's extraction, so hold is repaired to that margin. Hold cells must
+# leave 20 ps of setup, the 19 ps that the top is to keep at sign-off and
+# the 0.7 ps by which the estimate read setup better than sign-off at worst
+# over the 29 ends within 40 ps. Without it one delay cell on a net shared
+# with a frame_ready path took that path's clock gate enable to 4.7 ps.
+unset_dont_use $hold_delay_cells
+set hold_repair_options {-hold_margin 4.2 -setup_margin 20}
+layout_hook hold_repair_options
+repair_timing -hold {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

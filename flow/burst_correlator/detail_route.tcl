@@ -15,6 +15,9 @@ set_supply_layer_rc
 
 # Routing settings
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The delay cells stay barred here. The routed repair also buffers for slew
+# and resizes, and with them free it put HB1 cells on slow nets and turned a
+# buffer of the scan_en tree into one, whose edge then reached 0.5 ns.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF?Qx4*}
 set reports $::env(LAYOUT_BUILD)/reports
 set extraction_rules $platform/rcx_patterns.rules
@@ -23,11 +26,21 @@ set drc_report $reports/route_drc.rpt
 
 detailed_route {*}$route_options -output_drc $drc_report -verbose 1
 
+# Port budgets on extracted wires
+# The reference register of the port budgets is picked when the
+# constraints are read, so they are read again on the extracted wires.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $reports/routed.spef
+read_spef $reports/routed.spef
+read_constraints $::env(LAYOUT_SDC)
+report_slack
+
 # Repair on extracted wires
-# Hold keeps 10 ps in hand, because global route repaired only the ends
-# that failed.
+# On the routed top of release_3, over the 283 ends within 20 ps of failing
+# hold at FF in sign-off, this extraction read at most 2.5 ps more slack
+# than sign-off's. Hold is repaired to that margin.
 set routed_setup_margin 0
-set routed_hold_margin 10
+set routed_hold_margin 2.5
 layout_hook routed_repair
 
 set violations [count_route_violations $drc_report]

@@ -27,6 +27,11 @@ file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 check_global_route_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# Port budgets on these wires
+# The reference register of the port budgets is picked when the
+# constraints are read, so they are read again once the wires are estimated.
+read_constraints $::env(LAYOUT_SDC)
 report_slack
 
 # Repair on routed estimates
@@ -36,11 +41,11 @@ report_slack
 # capacity. Slew and load limits are repaired on the routed layout.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-# A hold margin just under zero repairs only the ends that fail. With any
-# margin of zero or more the repair also pads ends that meet hold narrowly,
-# which took 1,700 to 3,000 buffers into the band here. The clock tree
-# stage and the routed repair keep their margins.
-repair_timing -hold -hold_margin -1
+# No hold repair on these estimates. They put the tree's registers 36 ps
+# later at SS than the placement estimate and spread them over 56 ps, where
+# extraction gives 23, and on the routed top of release_3 they read hold
+# up to 46 ps short of sign-off at one end in twenty. Hold is repaired
+# after the tree and again on extracted wires.
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_global_route_overflow $reports/congestion_repaired.rpt
