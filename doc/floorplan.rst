@@ -272,7 +272,7 @@ The kit's scan flop ``SDFHx*`` is swapped in for every ``DFFHQNx*`` flop after t
 
 The chains are stitched by location after the first global placement. In the partition the flops are cut into four bands of equal count from west to east. Each chain runs down the west half of its band and back up the east half, snaking in bins of 2.7 um, so it starts and ends near the scan pins on the north edge. The netlist ties each ``scan_out`` to a constant through a port buffer, and the last flop of the chain takes that constant's place on the buffer's input. The chains hold 1,132, 1,133, 1,132 and 1,133 flops (4,530 in all), and no flop of the partition is left out.
 
-At the top, one chain serves each clock: ``scan_in[32]`` to ``scan_out[32]`` for ``clk`` and ``scan_in[33]`` to ``scan_out[33]`` for ``pclk``. A chain never ends on the first stage of a synchronizer, because that stage would then feed a port. The clock chain holds 5,405 flops and the APB chain 69. The four flops of the reset synchronizers have an asynchronous clear and are left out. The partitions' chains pass through the top without logic.
+At the top, one chain serves each clock: ``scan_in[32]`` to ``scan_out[32]`` for ``clk`` and ``scan_in[33]`` to ``scan_out[33]`` for ``pclk``. A chain never ends on the first stage of a synchronizer, because that stage would then feed a port. The clock chain holds 5,405 flops and the APB chain 69. The four flops of the reset synchronizers have an asynchronous clear and are left out. The partitions' chains pass through the top without logic. Once the clock tree is built, the top's chains are stitched again by clock leaf (see Top tree below), with the same ends, lengths and polarity.
 
 Placement results
 -----------------
@@ -449,21 +449,41 @@ Top tree
 
 At the top the eight partition ``clk`` pins are sinks whose Liberty views carry the partition's own tree, so the builder delays the top's registers to meet the partitions' registers. The views are written from the routed partition, one corner to a session, from the constraints without ``set_driving_cell``. Each view's session also writes the mean arrival of the partition's registers behind its ``clk`` pin (180.5 ps at SS, 110.8 ps at FF), and the top's clock tree stage adds it to each pin's arrival to compare the two levels.
 
+The builder meets the latest register behind each partition pin, not the mean, so it left the partitions' registers ahead of the top's, and every path out of a partition started early and was padded for hold. The clock tree stage therefore reads the mean from each view and delays each partition's ``clk`` pin with one LVT buffer beside the pin (``clkbuf_u_portN_delay`` and a number), sized among BUFx2 to BUFx8 so that the partition's register mean meets the top's at FF, where hold is judged, and the edge at the pin stays within the tree's 50 ps. The stage reports the arrivals before and after. By the stage's estimate the partitions had been 28 to 36 ps ahead of the top at SS and 7 to 18 ps at FF, and they now stay 4 to 12 ps ahead at SS.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 15 15 15 15
 
-   * - mean register arrival (``top_route_3``)
-     - SS
-     - FF
-   * - the top's own registers
-     - 452.2 ps
-     - 267.0 ps
-   * - the partitions' registers, by partition
-     - 417.2 to 431.5 ps
-     - 248.9 to 270.8 ps
+   * - mean register arrival (ps)
+     - SS, ``release_3``
+     - SS, ``top_hold_1``
+     - FF, ``release_3``
+     - FF, ``top_hold_1``
+   * - the top's own registers, stage estimate
+     - 464.0
+     - 464.0
+     - 276.4
+     - 276.4
+   * - the partitions' registers, stage estimate
+     - 427.8 to 435.8
+     - 451.9 to 460.0
+     - 258.0 to 269.6
+     - 271.6 to 277.5
+   * - the top's own registers, flat timing
+     - 443.3
+     - 440.7
+     - 264.5
+     - 263.3
+   * - the partitions' registers, flat timing
+     - 423.3
+     - 448.2
+     - 257.2
+     - 270.4
 
-The partitions' registers therefore arrive 21 to 35 ps ahead of the top's at SS and up to 18 ps ahead at FF. That is inside sign-off's window for port registers (47 ps), but flat timing of both levels will see it on every path between them.
+Flat timing, on extracted wires and with the partitions' own netlists, puts the partitions 7.5 ps after the top at SS and 7.1 ps after it at FF. The stage's placement estimate makes the top's tree slower than extraction does by a few ps more than the partitions' pins, which the balance cannot see. Both figures are well inside sign-off's window for port registers (47 ps).
+
+The top's scan chains are stitched by location before the tree exists, so 2,186 of the 5,404 hops of the clock chain went from one clock leaf to another and most of them needed hold cells for the skew between the leaves. After the tree the stage stitches both chains again: from the first flop the chain takes every flop of its leaf, nearest first, then moves to the leaf with the flop nearest to where it stands. The first and the last flop keep their places, so the scan ports, the lengths and the polarity stay, and buffers that served only the old hops are taken out. The clock chain then changes leaf 320 times, once for each of its 321 leaves, and the distance from pin to pin along it falls from 13.2 mm to 11.5 mm. There are no lockup latches, since each chain has one clock.
 
 The nets that reach the partitions' ``clk`` pins keep the default routing rule. The pin is reached through a gap of two tracks at the partition's north edge, and the tree's double-spaced rule left two gcell edges over capacity there at ``u_port0`` and ``u_port7`` (``top_route_1``).
 
@@ -476,9 +496,11 @@ Routing
 
 The partition routes signals on M2 to M6 and clocks on M4 to M6, the top on M2 to M7 and M4 to M7. Global routing holds back a quarter of every layer in the partition and a twentieth at the top, and writes its congestion report to ``reports/congestion.rpt``. The stage stops on any gcell edge in that report. The router itself goes on where free tracks remain, so the check is ours. In the top's band a quarter, a seventh and a tenth all left gcell edges over the reduced capacity, near the partitions' north pins and at the band's centre (``top_route_3``).
 
-Repair on the global routes runs inside an incremental global route. At the top it repairs hold only where it fails and skips ``repair_design``. On these routes that step buffered 4,600 nets that run over or into the partitions to sharpen their edges, which no limit asks for, and with either step the band went over its capacity. Slew and load limits are judged on the routed layout, where the router's repair mends them.
+Repair on the global routes runs inside an incremental global route. At the top it repairs setup alone and skips ``repair_design``. On these routes ``repair_design`` buffered 4,600 nets that run over or into the partitions to sharpen their edges, which no limit asks for, and the band went over its capacity. Slew and load limits are judged on the routed layout, where the router's repair mends them. The global routes also put the tree's registers 36 ps later at SS than the placement estimate and spread them over 56 ps. Hold repaired on them took 1,319 cells in ``release_3``, and without that step the top still meets hold at sign-off (``top_hold_1``).
 
-The kit's technology LEF has no antenna rules, so ``check_antennas`` finds nothing, and the stage stops if it ever does, since the kit has no diode cell. After detailed routing the router's own repair on extracted wires runs with a hold margin of 5 ps in the partition and 10 ps at the top, and the router's violation report is read. The finish stage fills every gap with filler cells of the neighbouring flavour (decap cells placed after routing can break spacing to the wires) and writes the final DEF before anything is extracted.
+The kit's technology LEF has no antenna rules, so ``check_antennas`` finds nothing, and the stage stops if it ever does, since the kit has no diode cell. After detailed routing the router's own repair on extracted wires runs with a hold margin of 5 ps in the partition and 2.5 ps at the top, and the router's violation report is read.
+
+The top's hold margins come from a comparison with sign-off on the routed top of ``release_3``. Over the 283 ends within 20 ps of failing hold at FF in sign-off, the placement estimate of the clock tree stage read at most 4.2 ps more slack than sign-off, and the router's extraction at most 2.5 ps more. Those are the two margins, on top of the constraints' 8 ps of hold uncertainty, and only ends below the margin get a cell. Hold repair after the tree uses the kit's delay cells HB1xp67 to HB4xp67, and leaves 20 ps of setup, the 19 ps that the top keeps at sign-off with the estimate's largest optimism on setup (0.7 ps). The routed repair keeps them barred, because its slew repair took them as buffers. Before each repair the constraints are read again on the stage's wires, since the reference register of the port budgets is chosen when they are read. The finish stage fills every gap with filler cells of the neighbouring flavour (decap cells placed after routing can break spacing to the wires) and writes the final DEF before anything is extracted.
 
 The GDS is streamed by ``flow/common/merge_gds.py`` in KLayout with the kit's layer map. Every LEF is named by its own path, because the technology file's LEF list counts from the DEF's folder. Cell layouts come from the kit's GDS files, and the top takes the partition's GDS for its eight copies. The kit's memories have no layout and stay black boxes.
 
@@ -554,7 +576,7 @@ Open points
 * The partition's views come from the placed database with ideal clocks until the partition is routed. The top's floorplan, placement and tree depend on them, so a new routed partition places the top again.
 * Four of the five memories are clocked less than the planned 60 ps ahead of the partition's registers (37 to 60 ps at SS).
 * The partition's three M4 spacing markers at the stacked memories stay until the floorplan leaves a gap of 0.096 um between stacked memories.
-* The top's registers arrive 21 to 35 ps after the partitions' registers at SS.
+* By flat timing the partitions' registers arrive about 7 ps after the top's at SS and at FF (``top_hold_1``).
 * The 3,160 top ports that run straight to a partition pin have no buffer at the top.
 * The top misses hold at FF by up to 8.5 ps on 104 ``phy_*`` inputs into the partitions, which the top cannot pad without a row near the south pins (``top_route_4``).
 * ``scan_en`` at the top is over its slew limit by up to 3 ps on 15 pins in the last run.
