@@ -277,3 +277,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 57.4%, late ECO and metal-only 57.7%
+   * - ``top_hold_1``
+     - top, from ``release_3``'s placement
+     - routed and filled; sign-off slack, electrical, clocks, placement and routing pass; 236 hold cells, 20,173 own cells
+     - +31.8
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 74.6% of the band
