@@ -269,7 +269,34 @@ proc trace_scan_chain {block in_port} {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
+  if {![reaches_scan_out $net]} {
+    error "chain from $in_port ends at [$net getName] without reaching a scan_out port"
+  }
   return [list $first_net $flops]
+}
+
+proc reaches_scan_out {net} {
+  set queue [list $net]
+  set seen [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $seen} {
+          lappend seen $output
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Stitch a chain again so that the flops of one clock leaf follow each
