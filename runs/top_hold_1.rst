@@ -16,9 +16,9 @@ The partitions' registers ran ahead of the top's, because the tree builder meets
    clock clk at ff: 5407 registers, insertion 269.5 to 286.8 ps, mean 276.4, skew 17.4, farthest from mean 10.4
    partitions at ff: register means 271.6 to 277.5 ps (115.0 ps behind the pin)
 
-The top's scan chain was stitched by location before the tree, so 2,186 of its 5,404 hops crossed from one clock leaf to another, and 1,582 hold buffers followed the top's own flops, all of them into SI pins. After the tree the chains are stitched again leaf by leaf, with the same ends, lengths and polarity (``scan chain scan_in[32]: 5405 flops on 321 leaves, hops between leaves 2186 before and 320 after``). Hold repair after the tree may use the kit's delay cells HB1xp67 to HB4xp67.
+The top's scan chain was stitched by location before the tree, so 2,186 of its 5,404 hops crossed from one clock leaf to another, and 1,582 hold buffers followed the top's own flops, as many as ended at SI pins. After the tree the chains are stitched again leaf by leaf, with the same ends, lengths and polarity (``scan chain scan_in[32]: 5405 flops on 321 leaves, hops between leaves 2186 before and 320 after``). Hold repair after the tree may use the kit's delay cells HB1xp67 to HB4xp67.
 
-The three repairs padded far past what sign-off needs. The global route stage repaired hold on estimates that put the tree 36 ps later at SS and spread it over 56 ps (17.6 ps after the tree, 23.1 ps extracted), so it saw ``slack hold: worst -38.5 ps, total -7417.9 ps`` and added 1,319 buffers. That stage now repairs setup alone. The other two stages kept 10 ps beyond the constraints' 8 ps of hold uncertainty, and the router's repair also pads ends that meet its margin narrowly. On ``release_3``'s routed top we timed every end at FF with the clock tree stage's estimate, with the router's extraction and with sign-off's extraction and constraints. Over the 283 ends within 20 ps of failing at sign-off, the estimate read at most 4.2 ps more slack than sign-off and the extraction 2.5 ps more, which are the new margins. Only ends below them now get a cell. The constraints are read again once each stage's wires are estimated, because the reference register of the port budgets is chosen when they are read. Read on the bare tree it sat 4.5 ps ahead of the mean at FF.
+The three repairs padded far past what sign-off needs. The global route stage repaired hold on estimates that put the tree 36 ps later at SS and spread its registers over 56 ps, where the clock tree stage saw 17.6 ps and extraction gives 23.1 ps, so it saw ``slack hold: worst -38.5 ps, total -7417.9 ps`` and added 1,319 buffers. That stage now repairs setup alone. The other two stages kept 10 ps beyond the constraints' 8 ps of hold uncertainty, and the router's repair also pads ends that meet its margin narrowly. On ``release_3``'s routed top we timed every end at FF with the clock tree stage's estimate, with the router's extraction and with sign-off's extraction and constraints. Over the 283 ends within 20 ps of failing at sign-off, the estimate read at most 4.2 ps more slack than sign-off and the extraction 2.5 ps more, which are the new margins. Only ends below them now get a cell. The constraints are read again once each stage's wires are estimated, because the reference register of the port budgets is chosen when they are read. Read on the bare tree it sat 4.5 ps ahead of the mean at FF.
 
 A hold cell on a net that a short path shares with a long one costs the long one setup. In a first try a delay cell on a ``frame_ready`` branch left that port's clock gate enable 4.7 ps of setup by the stage's estimate, so hold repair after the tree must leave 20 ps of setup. With the delay cells free in the routed repair as well, its slew repair took HB1 cells as buffers and turned a buffer of the ``scan_en`` tree into one, and sign-off failed slew at 0.506 ns against 0.32 ns. They stay barred there.
 
@@ -136,6 +136,6 @@ Tries and what stays open
 
 Three earlier tries went through all the stages. With the margins but the router still padding ends that meet them, the routed repair added 388 cells for one end 0.07 ps short (680 in all, setup +39.1 ps, hold +8.1 ps). With the delay cells free in the routed repair, sign-off failed slew as above. Matching the means at SS instead of FF gave 251 cells, setup +52.9 ps and hold +0.5 ps, and flat timing then put the partitions 11.7 ps after the top at SS and 9.2 ps at FF, against 7.5 and 7.1 ps here.
 
-The worst hold end is now ``scan_in[16]`` to ``u_port4/scan_in[0]`` at +1.9 ps (FF), on a net that runs straight from a top port to a partition pin and takes no cell at the top. With the partitions' clocks later, the least hold slack at the partitions' ``scan_in`` pins fell from 29.8 to 1.9 ps, at ``phy_data`` from 38.8 to 20.2 ps and at ``ds_in`` from 34.1 to 19.9 ps. Flat timing with the partition's gates gives 10.6 ps on the worst ``scan_in`` path. A new partition view that asks for more hold at these pins fails here first. The two cells on ``pin_valid`` come from the hold step inside setup repair, before the delay cells are freed and without the setup margin. The margins rest on one routed layout and must be measured again when the flow changes.
+The worst hold end is now ``scan_in[16]`` to ``u_port4/scan_in[0]`` at +1.9 ps (FF), on a net that runs straight from a top port to a partition pin and takes no cell at the top. With the partitions' clocks later, the least hold slack at the partitions' ``scan_in`` pins fell from 29.8 to 1.9 ps, at ``phy_data`` from 38.8 to 20.2 ps and at ``ds_in`` from 34.1 to 19.9 ps. Flat timing with the partition's gates gives 10.6 ps on the worst ``scan_in`` path. A new partition view that asks for more hold at these pins fails here first. The two cells on ``pin_valid`` come from the hold step inside setup repair, before the delay cells are freed and without the setup margin. The margins rest on one routed layout and must be measured again when the flow changes. The stitching by clock leaf stops when a chain ends short of a ``scan_out`` port, and it did in a session on the placed top whose APB chain was cut after its tenth flop (``chain from scan_in[33] ends at _03814_ without reaching a scan_out port``).
 
 Only the checks named above were run. Design, bench, equivalence, crossings, power, IR drop, DRC, LVS and the record were not. The record check will fail on the top's setup and hold slack, cell area, wire length and power until ``runs/signoff.csv`` is recorded again from a whole run, and so will those of the late ECO's and the metal-only top, which keep this top's layout and were not run again.
