@@ -270,7 +270,7 @@ Scan
 
 The kit's scan flop ``SDFHx*`` is swapped in for every ``DFFHQNx*`` flop after the floorplan, keeping the instance name, its connections and its fence. Its only output is QN, and in shift it gives the inverse of SI, so every chain inverts at each flop. Scan enable goes to every SE pin. Flops with an asynchronous clear have no scan twin and keep their cell.
 
-The chains are stitched by location after the first global placement. In the partition the flops are cut into four bands of equal count from west to east. Each chain runs down the west half of its band and back up the east half, snaking in bins of 2.7 um, so it starts and ends near the scan pins on the north edge. The netlist ties each ``scan_out`` to a constant through a port buffer, and the last flop of the chain takes that constant's place on the buffer's input. The chains hold 1,132, 1,133, 1,132 and 1,133 flops (4,530 in all), and no flop of the partition is left out.
+The chains are stitched by location after the first global placement. In the partition the flops are cut into four bands of equal count from west to east. Each chain runs down the west half of its band and back up the east half, snaking in bins of 2.7 um, so it starts and ends near the scan pins on the north edge. The netlist ties each ``scan_out`` to a constant through a port buffer, and the last flop of the chain takes that constant's place on the buffer's input. The chains hold 1,132, 1,133, 1,132 and 1,133 flops (4,530 in all), and no flop of the partition is left out. Once the partition's tree is built, its four chains are stitched again by clock leaf in the same way as the top's (see Top tree below), with the same ends, lengths and polarity. Chain 3 then changes leaf 77 times where it changed 527 times, and the hold cells that end at a scan input fell from 234 chains to 37 (``port_gates_1`` against the final build of release 4.0).
 
 At the top, one chain serves each clock: ``scan_in[32]`` to ``scan_out[32]`` for ``clk`` and ``scan_in[33]`` to ``scan_out[33]`` for ``pclk``. A chain never ends on the first stage of a synchronizer, because that stage would then feed a port. The clock chain holds 5,405 flops and the APB chain 69. The four flops of the reset synchronizers have an asynchronous clear and are left out. The partitions' chains pass through the top without logic. Once the clock tree is built, the top's chains are stitched again by clock leaf (see Top tree below), with the same ends, lengths and polarity.
 
