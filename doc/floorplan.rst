@@ -237,7 +237,7 @@ Power mesh
 
 Each rail is fed from bumps on a 50 um pitch in x and y, with 16 um pads. VDD bumps stand at x = 25 + 50 i and y = 15.45 + 50 j um, VSS bumps at x = 28.125 + 50 i and y = 40.45 + 50 j um, so the rails' rows alternate 25 um apart and every pad stays 7 um inside the die. That gives 64 VDD and 48 VSS bumps. ``scripts/bump_sources.py`` writes their feed points into the top's sign-off configuration: four points along each strap of the bump's own net under its pad.
 
-The mesh is sized from the top's 2% (14 mV of the 0.7 V at which sign-off runs the drop). A partition takes 32.4 mW (``port_signoff_1``), 46 mA at 0.7 V over 12,594 um2, which is 3.7 mA for every 1,000 um2. One bump of a rail serves 50 x 50 um, 9.2 mA. Along the strap that runs through a bump, half of that current flows each way and is drawn off evenly over the 25 um to the midpoint between bumps, so the strap drops I x R / 2, with I = 4.6 mA and R the strap's resistance over 25 um.
+The mesh is sized from the top's 2% (14 mV of the 0.7 V at which sign-off runs the drop). A partition took 32.4 mW (``port_signoff_1``), 46 mA at 0.7 V over 12,594 um2, which is 3.7 mA for every 1,000 um2. One bump of a rail serves 50 x 50 um, 9.2 mA. Along the strap that runs through a bump, half of that current flows each way and is drawn off evenly over the 25 um to the midpoint between bumps, so the strap drops I x R / 2, with I = 4.6 mA and R the strap's resistance over 25 um. With the memory clock gates a partition takes 15.6 mW (``release_4``), so the mesh sized for 32.4 mW has room to spare.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +463,7 @@ Every input and output of the partition gets a port buffer before the tree, as s
 Top tree
 ~~~~~~~~
 
-At the top the eight partition ``clk`` pins are sinks whose Liberty views carry the partition's own tree, so the builder delays the top's registers to meet the partitions' registers. The views are written from the routed partition, one corner to a session, from the constraints without ``set_driving_cell``. Each view's session also writes the mean arrival of the partition's registers behind its ``clk`` pin (180.5 ps at SS, 110.8 ps at FF), and the top's clock tree stage adds it to each pin's arrival to compare the two levels.
+At the top the eight partition ``clk`` pins are sinks whose Liberty views carry the partition's own tree, so the builder delays the top's registers to meet the partitions' registers. The views are written from the routed partition, one corner to a session, from the constraints without ``set_driving_cell``. Each view's session also writes the mean arrival of the partition's registers behind its ``clk`` pin (193.2 ps at SS and 117.0 ps at FF in ``release_4``), and the top's clock tree stage adds it to each pin's arrival to compare the two levels.
 
 The builder meets the latest register behind each partition pin, not the mean, so it left the partitions' registers ahead of the top's, and every path out of a partition started early and was padded for hold. The clock tree stage therefore reads the mean from each view and delays each partition's ``clk`` pin with one LVT buffer beside the pin (``clkbuf_u_portN_delay`` and a number), sized among BUFx2 to BUFx8 so that the partition's register mean meets the top's at FF, where hold is judged, and the edge at the pin stays within the tree's 50 ps. The stage reports the arrivals before and after. By the stage's estimate the partitions had been 28 to 36 ps ahead of the top at SS and 7 to 18 ps at FF, and they now stay 4 to 12 ps ahead at SS.
 
