@@ -304,3 +304,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 74.6% of the band
+   * - ``record_4``
+     - all six
+     - the gated partition with its chains stitched by clock leaf, the top, the late ECO and the metal-only change on it; the partitions judged whole (SIGNOFF PASS at all three) and the tops by their figures' checks, with ``--record``
+     - +40.3 / +58.4
+     - 0
+     - +1.9 / +1.4
+     - 0
+     - 0
+     - 56.3%, top band 74.7%
