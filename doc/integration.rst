@@ -247,12 +247,14 @@ Clocks and resets
 
 ``clk`` (941 ps at SS) and ``pclk`` (10 ns) are asynchronous. ``clk`` enters the top at the middle of its north edge and reaches each partition's ``clk`` pin at the middle of the partition's north edge. Every budget counts from the mean clock arrival at the registers, so the chip's clock must reach the top's ``clk`` pin with its own latency accounted for in the chip-level budget. The top's tree gives the top's registers the same mean arrival as the partitions' registers, whose mean arrival behind ``clk`` at each corner is in the handed-off ``.clock`` files. Flat timing fails when the mean arrivals at the two levels' registers differ by more than the larger of 5% of the period or 30 ps. In ``shift`` both clocks run at 10 ns.
 
+Inside each partition the five memories are clocked through clock gates of their own, which open only in cycles where the memory is enabled (*Plan*, section Memory clock gates). The gates' test enable is tied low, so in scan shift a memory is clocked whenever the logic before it enables it, and its contents are undefined after a scan test. A functional reset must follow scan before the block carries traffic, which the reset's clear of the state words already requires.
+
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through reset synchronizers in the top. ``rst_n`` must be low for at least 4 ``clk`` cycles and ``presetn`` for at least 2 ``pclk`` cycles. The top carries ``rst_n`` to each partition through two register stages, and the partition registers it once more. The core takes traffic, and every ``bwmap_ready`` bit rises, 264 ``clk`` cycles after ``rst_n`` rises, within the 270 that *Interface* (Resets) allows. ``presetn`` alone never changes what the partitions see. ``test_mode`` high makes the reset synchronizers transparent for scan, and must be low in normal operation, as must ``scan_en``.
 
 Power
 -----
 
-Each partition's supply pins are its M6 straps. The top joins them through M7 to its own mesh of M8 and M9 straps, which is fed from bumps of each rail on a 50 um pitch (*Floorplan*, Power mesh). The 3% static drop of the specification is shared out as 1% inside a partition and 2% in the top on each rail, because the two drops add. Every SRAM is counted at 2 mW, all active.
+Each partition's supply pins are its M6 straps. The top joins them through M7 to its own mesh of M8 and M9 straps, which is fed from bumps of each rail on a 50 um pitch (*Floorplan*, Power mesh). The 3% static drop of the specification is shared out as 1% inside a partition and 2% in the top on each rail, because the two drops add. Every SRAM is counted at 2 mW, all active. Power at the workload is 15.6 mW a partition and 131.4 mW for the whole block at TT (``release_4``), of which 10 mW a partition is that fixed figure for the SRAMs.
 
 .. list-table::
    :header-rows: 1
