@@ -174,7 +174,7 @@ The crossings between ``pclk`` and ``clk`` are the request and acknowledge of th
 Test
 ----
 
-Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate. The register gates have their test enable on ``scan_en``, so their registers shift. The memory gates have it tied low (``Memory clock gates``). ``test_mode`` bypasses the top's reset synchronizers. The SRAMs, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
+Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement, and again by clock leaf once the clock tree is built. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate. The register gates have their test enable on ``scan_en``, so their registers shift. The memory gates have it tied low (``Memory clock gates``). ``test_mode`` bypasses the top's reset synchronizers. The SRAMs, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
 
 Floorplan
 ---------
@@ -260,6 +260,18 @@ Budgets
    * - ECO
      - at most 2% of partition instances, about 420
      - the change is under 150 cells, so placement room is kept beside the state banks
+   * - setup slack, release 4.0
+     - at least 19 ps at SS at both levels
+     - 2% of the period
+   * - power at the workload, release 4.0
+     - at most 18.0 mW a partition and 155 mW in all, at TT
+     - with the memory clock gates a partition needs 10 mW for the SRAMs' fixed figure, under 1.5 mW for their clock pins and leakage and about 4.5 mW of logic; eight partitions and the top's 7 mW stay under 155 mW
+   * - top cells, release 4.0
+     - at most 21,000 of its own and 1,000 hold cells
+     - 4,070 port buffers, about 12,200 synthesized cells and the tree, with hold repaired at its causes
+   * - hold margins of the flow
+     - the constraints' 8 ps of uncertainty, and beyond it only a measured difference
+     - partition: none after the tree, 3 ps on extracted wires (the router's extraction read 2.1 ps better than sign-off's in ``release_3``); top: 4.2 ps after the tree and 2.5 ps on extracted wires (``top_hold_1``)
 
 Late change
 -----------
