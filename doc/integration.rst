@@ -353,7 +353,7 @@ The metal-only change connects spare cells that the base layout already holds, s
 
 The check fails if any base layer differs. A filler replaced by a cell of the same outline leaves a merged well or fin unchanged, which is why a changed shape count counts as a difference too. The layers that differ are listed in ``build/checks/metal_layers/layers.txt``, beside the full table in ``compare.log``, and the hand-off copies both into ``metal_layers`` and gives the verdict in the manifest. ``make check-metal-layers-fault`` must pass the ECO partition against itself and fail the frozen partition against the ECO partition, whose added cells changed 16 base layers (on the layouts of ``release_2``). Each comparison of two partitions took about 2 minutes on one core.
 
-The metal-only change of ``metal_1`` differs from the late ECO's partition in these mask layers, and in no other:
+The metal-only change of ``release_4`` differs from the late ECO's partition in these mask layers, and in no other. Release 3.0 (``metal_1``) redrew M1 to M6 and V1 to V5, because its spares stood farther from the valid flop.
 
 .. list-table::
    :header-rows: 1
@@ -365,14 +365,14 @@ The metal-only change of ``metal_1`` differs from the late ECO's partition in th
    * - M1
      - 19/0
      - shapes cut differently (two more), no area of difference
-   * - M2, M3, M4, M5, M6
-     - 20/0, 30/0, 40/0, 50/0, 60/0
-     - 0.21, 0.34, 0.61, 0.26 and 0.21 um2 of XOR
-   * - V1, V2, V3, V4, V5
-     - 21/0, 25/0, 35/0, 45/0, 55/0
-     - 28, 17, 10, 4 and 2 via shapes
+   * - M2, M3, M4
+     - 20/0, 30/0, 40/0
+     - 0.33, 0.23 and 0.07 um2 of XOR
+   * - V1, V2, V3
+     - 21/0, 25/0, 35/0
+     - 12, 16 and 2 via shapes
 
-M7 to M9 and every base layer are the same. The top's GDS with the metal-only partition is merged from the same routed top DEF as the top's GDS with the late ECO's partition, so the two differ only inside the eight copies. That was not compared with KLayout.
+M5 to M9, V4 to V9 and every base layer are the same. The top's GDS with the metal-only partition is merged from the same routed top DEF as the top's GDS with the late ECO's partition, so the two differ only inside the eight copies. That was not compared with KLayout.
 
 Results
 -------
