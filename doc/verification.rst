@@ -443,7 +443,7 @@ Sign-off's mutant check builds the RTL without its assertions (its script reads 
    write gate held open: testbench checks pass, the assertion in sram_2p_128x64.sv fired 98573 times
    read gate held open: testbench checks pass, the assertion in sram_2p_128x64.sv fired 98573 times
 
-A gate held closed stops its memory, which the testbench sees. Sign-off's draw on the partition with the gates (``signoff run signoff/port_correlator.toml --only coverage,mutants`` at commit ``343246c``) had one mutant on a gate, the read gate's clock stuck at 1, caught by ``workload``. It caught 30 of 30 and 18 of 20 in control logic, with the same two survivors in the grant window as release 3.0, and lines and branches stayed at 99.5% and 97.3%. No held-open mutant was in that draw.
+A gate held closed stops its memory, which the testbench sees. Sign-off's draw on the partition with the gates (``signoff run signoff/port_correlator.toml --only coverage,mutants`` at commit ``343246c``) had one mutant on a gate, the read gate's clock stuck at 1, caught by ``workload``. It caught 30 of 30 and 18 of 20 in control logic, with the same two survivors in the grant window as release 3.0, and lines and branches stayed at 99.5% and 97.3%. No held-open mutant was in that draw. In ``release_4`` the partition's draw again caught 30 of 30 and 18 of 20, and the top's 27 of 30 and 19 of 20, the same counts and survivors as in release 3.0.
 
 A memory clock pin that layout hangs back on the ungated tree, or a gate on another net, is not in the RTL at all. ``make check-memory-gates`` looks for it in the routed partition (*Checks*).
 
