@@ -358,6 +358,18 @@ Results
    * - hold buffers, partition
      - reported: 1,635 cells (1,056 ``BUFx2``, 579 ``BUFx4``), 1,144 from the clock tree stage and 491 from global routing
      - ``make check-hold-buffers-port``, the same run
+   * - hold buffers, top, release 4.0
+     - pass: 301 cells within the limit of 1,000 (294 delay cells ``HB1xp67`` to ``HB4xp67``, 7 ``BUFx2``), 300 from the clock tree stage and 1 from global routing; none behind a partition output
+     - ``make signoff``, run ``release_4``
+   * - hold buffers, partition, release 4.0
+     - reported: 408 cells (356 delay cells, 52 buffers), 357 from the clock tree stage, 48 from global routing and 3 on extracted wires; 358 of them behind inputs
+     - ``make signoff``, run ``release_4``
+   * - memory clock gates, release 4.0
+     - pass on the frozen, the late ECO's and the metal-only partition: 6 clock pins of 5 memories, each behind a clock gate of its own; the planted faults failed
+     - ``make signoff``, run ``release_4``
+   * - bench assertions and held-open gates, release 4.0
+     - all twelve runs pass with no assertion failed; each kind of gate held open fired its assertion (421,967 and twice 98,573 times)
+     - ``make signoff``, run ``release_4``, and CI on ``9fc2cd5``
 
 The floorplan check (``scripts/check_floorplan.tcl``) also measures the width and contents of the top's channels, with the same limit.
 
