@@ -272,7 +272,12 @@ check-hold-buffers-fault: $(HOLD_PORT_DEF) $(HOLD_FAULT_STAGE) scripts/count_hol
 	    > $(HOLD_BUILD)/fault/planted.log 2>&1; then \
 	    echo "hold buffer count passed a partition with three planted cells at its own count of $$count"; exit 1; fi; \
 	  grep -x "hold buffers: $$((count + 3)) (limit $$count)" $(HOLD_BUILD)/fault/planted.log
-	test $$(grep -c -E '^ +HB[14]xp67_ASAP7_75t_R +1 *$$' $(HOLD_BUILD)/fault/planted.log) -eq 2
+	for master in HB1xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R; do \
+	  before=$$(awk -v m=$$master '$$1 == m {print $$2; exit}' $(HOLD_BUILD)/fault/partition.log); \
+	  after=$$(awk -v m=$$master '$$1 == m {print $$2; exit}' $(HOLD_BUILD)/fault/planted.log); \
+	  test "$$after" = "$$(( $${before:-0} + 1 ))" \
+	    || { echo "$$master: $${before:-0} in the partition, $$after with the fault, not one more"; exit 1; }; \
+	done
 	grep -E '^FAIL: port_correlator has [0-9]+ hold buffers, over the limit of [0-9]+$$' $(HOLD_BUILD)/fault/planted.log
 	sed '/^END COMPONENTS/,$$d' $(HOLD_FAULT_STAGE) > $(HOLD_BUILD)/fault/cut_stage.def
 	grep -q -E '^COMPONENTS [0-9]+ ;' $(HOLD_BUILD)/fault/cut_stage.def || { echo "the stage DEF was not cut: no components"; exit 1; }
