@@ -592,5 +592,5 @@ Open points
 * The partition's views come from the placed database with ideal clocks until the partition is routed. The top's floorplan, placement and tree depend on them, so a new routed partition places the top again.
 * The memories are clocked 10 to 22 ps more than the planned 60 ps ahead of the partition's registers (70 to 82 ps at SS, ``port_gates_1``), because the tree has no net between its root and its leaves near them.
 * The partition's three M4 spacing markers at the stacked memories stay until the floorplan leaves a gap of 0.096 um between stacked memories.
-* By flat timing the partitions' registers arrive about 7 ps after the top's at SS and at FF (``top_hold_1``).
+* The top balances the partitions' clock pins on the clock tree stage's estimate. By flat timing the partitions' registers arrived about 7 ps after the top's in ``top_hold_1`` and 0.4 ps at SS and 3.6 ps at FF in ``release_4``.
 * The via cut pitches of the top grid follow the kit's known spacing faults and have not been through the deck yet.

@@ -313,3 +313,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 56.3%, top band 74.7%
+   * - ``release_4``
+     - all six, flat
+     - ``make signoff`` from a clean checkout with ``--release``, SIGNOFF PASS at all six; one planted-fault target failed on a stale test and passed after ``28b82e3``
+     - +40.3 / +58.4, flat +39.1
+     - 0
+     - +1.9 / +1.4, flat +3.2
+     - 0
+     - 0
+     - 56.3%, late ECO and metal-only 56.6%
