@@ -385,20 +385,20 @@ Results
      - result
      - run
    * - partition timing
-     - setup +30.4 ps (SS), hold +8.5 ps (FF), extracted
-     - ``release_1``
-   * - ECO partition timing
-     - setup +30.2 ps (SS), hold +8.0 ps (FF), extracted
-     - ``release_1``
+     - setup +40.3 ps (SS), hold +1.9 ps (FF), extracted
+     - ``release_4``
+   * - ECO and metal-only partition timing
+     - setup +39.1 ps (SS), hold +2.1 ps (FF), extracted
+     - ``release_4``
    * - top timing, partitions by their views
-     - setup +68.8 ps (SS), hold +8.4 ps (FF), extracted
-     - ``release_1``
+     - setup +58.4 ps (SS), hold +1.4 ps (FF), extracted
+     - ``release_4``
    * - flat timing, both levels
-     - setup +30.1 ps (func, SS), hold +2.6 ps (func, FF), every mode and corner passes
-     - ``release_1``
-   * - flat timing, ECO partition in all eight copies
-     - setup +30.0 ps (func, SS), hold +2.7 ps (func, FF), every mode and corner passes
-     - ``release_1``
+     - setup +39.1 ps (func, SS), hold +3.2 ps (func, FF), every mode and corner passes
+     - ``release_4``
+   * - flat timing, ECO or metal-only partition in all eight copies
+     - setup +38.8 ps (func, SS), hold +3.2 ps (func, FF), every mode and corner passes
+     - ``release_4``
 
 The hand-off repeats flat timing on its own files and gives each folder's verdict in the manifest. Those figures belong to the layouts of that hand-off and are not recorded here.
 

@@ -119,4 +119,7 @@ Flat timing
 
 The registers' mean arrival by flat timing is 472.6 ps at the top and 473.0 ps in the partitions at SS, and 283.4 and 287.1 ps at FF (0.4 and 3.6 ps apart, against a window of 47.1 ps). In ``release_3`` flat timing gave +17.8 / +9.9 ps (frozen), +17.5 / +9.9 ps (late ECO) and +15.8 / +9.9 ps (metal-only).
 
-Not run: the hand-off (``make handoff``), which is recorded apart once it has run on this build.
+Hand-off
+--------
+
+``make handoff HANDOFF_AS_BUILT=1`` then ran on the same build at ``28b82e3`` in 4.6 minutes and ended with exit status 0: 162 files, 1,851.7 MB, in ``build/handoff`` with ``MANIFEST.tsv``. Flat timing on the handed-off netlists and SPEF passed 4 of 4 sessions for each of the three partitions, the layer comparison passed with M1 to M4 and V1 to V3 differing, and every sign-off report was PASS, with every input that it judged the same file as the one handed off.
