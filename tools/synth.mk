@@ -1,16 +1,24 @@
-# Synthesis of both levels into build/LEVEL/synth.v
+# Synthesis of both levels into $(PORT_BUILD)/synth.v and $(TOP_BUILD)/synth.v
+# The RTL and constraints are read from SYNTH_SRC: the checkout for the
+# 1.0625 GHz grade, the patched copy for the 1.25 GHz grade.
 
 PARTITION_SOURCES = $(wildcard rtl/common/*.sv rtl/port/*.sv)
 TOP_SOURCES = $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)
-PARTITION_LIB ?= build/port_correlator/views/port_correlator_ss.lib
+SYNTH_INPUTS = $(if $(GRADE),$(SYNTH_SRC)/patched)
+PARTITION_LIB ?= $(PORT_BUILD)/views/port_correlator_ss.lib
 export PARTITION_LIB
 
-build/port_correlator/synth.v: tools/synth.tcl $(PARTITION_SOURCES) $(wildcard constraints/port_correlator/*.sdc)
+# $(1) level, $(2) build folder
+synth_run = cd $(SYNTH_SRC) && SYNTH_OUT=$(CURDIR)/$(2) SYNTH_SDC=constraints/$(1)/func$(GRADE_SUFFIX).sdc \
+  PARTITION_LIB=$(abspath $(PARTITION_LIB)) THREADS=$(BUILD_THREADS) $(SYNTH) $(CURDIR)/tools/synth.tcl $(1) \
+  > $(CURDIR)/$(2)/synth.log 2>&1 || { tail -20 $(CURDIR)/$(2)/synth.log; exit 1; }
+
+$(PORT_BUILD)/synth.v: tools/synth.tcl $(PARTITION_SOURCES) $(PORT_SDC) constraints/port_correlator/common.sdc $(SYNTH_INPUTS)
 	@mkdir -p $(@D)
-	THREADS=$(BUILD_THREADS) $(SYNTH) tools/synth.tcl port_correlator > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synth_run,port_correlator,$(@D))
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 
-build/burst_correlator/synth.v: tools/synth.tcl $(TOP_SOURCES) $(wildcard constraints/burst_correlator/*.sdc) $(wildcard $(PARTITION_LIB))
+$(TOP_BUILD)/synth.v: tools/synth.tcl $(TOP_SOURCES) $(TOP_SDC) constraints/burst_correlator/common.sdc $(wildcard $(PARTITION_LIB)) $(SYNTH_INPUTS)
 	@mkdir -p $(@D)
-	THREADS=$(BUILD_THREADS) $(SYNTH) tools/synth.tcl burst_correlator > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synth_run,burst_correlator,$(@D))
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log

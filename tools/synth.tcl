@@ -94,7 +94,7 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+read_sdc -read_dir /opt/signoff [setting SYNTH_SDC constraints/$level/func.sdc]
 
 # Port budgets count from the mean register arrival, so the tree's delay must
 # not come off port paths. A zero latency makes registers arrive with the
