@@ -4,18 +4,32 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 .DEFAULT_GOAL := ci
 
+# Speed grade: empty for the 1.0625 GHz grade, 1250 for the 1.25 GHz grade.
+# The grade chooses the build folders, the constraints and the sources; the
+# 1.25 GHz grade is synthesized from the RTL with the late ECO's and the
+# metal-only change's patches (flow/grade.mk).
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+PORT_BUILD ?= build/port_correlator$(GRADE_SUFFIX)
+TOP_BUILD ?= build/burst_correlator$(GRADE_SUFFIX)
+PORT_SDC ?= constraints/port_correlator/func$(GRADE_SUFFIX).sdc
+TOP_SDC ?= constraints/burst_correlator/func$(GRADE_SUFFIX).sdc
+SYNTH_SRC ?= $(if $(GRADE),build/grade$(GRADE_SUFFIX)/src,.)
+export GRADE
+
 include tools/tools.mk
 -include flow/layout.mk
 -include eco/eco.mk
 -include eco/metal.mk
 -include flow/handoff.mk
 -include formal/formal.mk
+-include flow/grade.mk
 
 LEVELS = port_correlator burst_correlator
 
 .PHONY: synth-port synth-top function-port function-top early-port early-top ci signoff clean
-synth-port: build/port_correlator/synth.v
-synth-top: build/burst_correlator/synth.v
+synth-port: $(PORT_BUILD)/synth.v
+synth-top: $(TOP_BUILD)/synth.v
 
 # Function checks of CI: the bench passes, so mutants and coverage run too.
 # The mutant runs dominate CI's time, so they get more jobs than a layout run.

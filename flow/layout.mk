@@ -25,7 +25,7 @@ $(2)/$(4).odb $(2)/$(4).def &: flow/$(1)/$(5).tcl $(6) $(LAYOUT_COMMON)
 endef
 
 # Partition stages
-$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),1_floorplan,floorplan,$(PORT_NETLIST) $(wildcard constraints/port_correlator/*.sdc)))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),1_floorplan,floorplan,$(PORT_NETLIST) $(PORT_SDC) constraints/port_correlator/common.sdc))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),2_grid,grid,$(PORT_BUILD)/1_floorplan.odb))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),3_taps,taps,$(PORT_BUILD)/2_grid.odb))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),4_scan_swap,scan_swap,$(PORT_BUILD)/3_taps.odb))
@@ -84,7 +84,7 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # Top stages
 TOP_PARTITION = $(PORT_VIEWS)/port_correlator.lef $(PORT_VIEWS)/port_correlator_ss.lib
-$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_PARTITION) $(wildcard constraints/burst_correlator/*.sdc)))
+$(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_PARTITION) $(TOP_SDC) constraints/burst_correlator/common.sdc))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),2_grid,grid,$(TOP_BUILD)/1_floorplan.odb))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),3_taps,taps,$(TOP_BUILD)/2_grid.odb))
 $(eval $(call layout_stage,burst_correlator,$(TOP_BUILD),$(TOP_ENV),4_scan_swap,scan_swap,$(TOP_BUILD)/3_taps.odb))

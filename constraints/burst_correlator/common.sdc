@@ -18,16 +18,17 @@ set_load 10 [all_outputs]
 # pclk and clk are asynchronous, and every path between them ends at a
 # synchronizer or at a word that the APB handshake holds still until the
 # synchronized request or acknowledge has arrived. The bound of one core period
-# keeps the bits of such a word within one capture cycle of each other. Hold is
-# dropped because the handshake keeps the word stable over the capturing edge.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# of the grade (core_period, which each mode's file sets) keeps the bits of
+# such a word within one capture cycle of each other. Hold is dropped because
+# the handshake keeps the word stable over the capturing edge.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Resets
 # rst_n and presetn are asserted asynchronously and released through the reset
 # synchronizers, so only their delay to the synchronizers (and, with test_mode,
 # to the registers that the bypass reaches) is bounded, and hold is not timed.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

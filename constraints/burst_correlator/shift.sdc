@@ -7,6 +7,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The core period of the grade, which bounds the clock crossings and the
+# resets in common.sdc in both modes
+set core_period 941
 source [file join [file dirname [info script]] common.sdc]
 
 source /opt/signoff/sdc.tcl
