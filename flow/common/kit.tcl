@@ -4,6 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set threshold_flavours {R L SL}
 set memory_masters {fakeram_256x64 fakeregfile_128x64}
 
+# Speed grade of the build: empty for 1.0625 GHz, 1250 for 1.25 GHz
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : {}}]
+
 proc read_kit_lefs {} {
   global platform threshold_flavours memory_masters
   read_lef $platform/lef/asap7_tech_1x_201209.lef

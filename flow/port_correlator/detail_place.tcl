@@ -36,6 +36,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF?Qx4*}
 estimate_parasitics -placement
 repair_design
 
+# Setup before the tree, 1.25 GHz grade
+# At 800 ps the state banks' write data missed by up to 44 ps on placement
+# estimates, more than the 5% of the period that a unit may miss before the
+# tree is built. The 1.0625 GHz grade leaves setup to the tree stage.
+if {$grade eq "1250"} {
+  repair_timing -setup -setup_margin 0
+}
+
 # scan_en's distribution. The functional constraints hold scan_en at 0, so
 # repair never sees its net. Its tree is built here, from placement, with
 # the case lifted and the slew limit tightened by 25% (320 ps at SS becomes
