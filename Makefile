@@ -96,7 +96,7 @@ METAL_ABSTRACT = ECO_LEF=build/metal/views/port_correlator.lef ECO_DEF=build/met
   ABSTRACT_BUILD=build/checks/abstract_metal
 
 SIGNOFF_CONFIGS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco \
-  port_correlator_metal burst_correlator_metal
+  port_correlator_metal burst_correlator_metal port_correlator_1250 burst_correlator_1250
 
 # --record writes runs/signoff.csv from these runs, and --release judges
 # the release bars instead (the two do not go together).
@@ -105,7 +105,9 @@ SIGNOFF_RUN_FLAGS ?=
 # Every step runs, and the target fails if any of them failed. The late
 # ECO starts from the frozen partition's routed database, the metal-only
 # change from the late ECO's, and the tops with either keep the frozen top's
-# layout.
+# layout. The 1.25 GHz grade is built afresh from the patched sources in
+# its own folders, and its own checks run once its sign-off has extracted
+# both levels.
 signoff:
 	$(MAKE) synth-port
 	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
@@ -113,6 +115,10 @@ signoff:
 	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
 	$(MAKE) eco
 	$(MAKE) metal
+	$(MAKE) synth-port GRADE=1250
+	$(MAKE) $(SIGNOFF_PORT_LAYOUT) GRADE=1250
+	$(MAKE) synth-top GRADE=1250
+	$(MAKE) $(SIGNOFF_TOP_LAYOUT) GRADE=1250
 	status=0; \
 	$(MAKE) $(SIGNOFF_CHECKS) check-abstract check-abstract-fault $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) check-abstract $(METAL_ABSTRACT) || status=1; \
@@ -125,7 +131,8 @@ signoff:
 	$(MAKE) check-flat $(FINAL_LAYOUT) || status=1; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) $(ECO_FLAT) || status=1; \
 	$(MAKE) check-flat $(FINAL_LAYOUT) $(METAL_FLAT) || status=1; \
+	$(MAKE) grade-checks GRADE=1250 || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) signoff eco metal)
+	rm -rf $(addprefix build/,$(LEVELS) $(addsuffix _1250,$(LEVELS)) grade_1250 signoff eco metal)

@@ -110,33 +110,34 @@ $(TOP_BUILD)/reports/placed_timing.rpt: flow/burst_correlator/timing.tcl $(TOP_B
 	  || { tail -20 $(TOP_BUILD)/logs/timing.log; exit 1; }
 	cat $(TOP_BUILD)/reports/placed_timing_units.rpt
 
-# Pictures, committed under runs/
+# Pictures, committed under runs/, with the grade in the name of the
+# 1.25 GHz grade's
 # The partition is drawn at about 12 pixels a micron, where the memories,
 # the pass-through fence and the spare groups can be read.
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -gui -exit flow/common/picture.tcl
 PORT_PICTURE_WIDTH = 1100
 
-runs/port_correlator_placed.png: $(PORT_BUILD)/7_detail_place.def flow/common/picture.tcl
+runs/port_correlator$(GRADE_SUFFIX)_placed.png: $(PORT_BUILD)/7_detail_place.def flow/common/picture.tcl
 	@mkdir -p runs
 	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PORT_PICTURE_WIDTH) $(PICTURE) > $(PORT_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/picture.log; exit 1; }
 	grep '^picture: ' $(PORT_BUILD)/logs/picture.log
 	test -s $@
 
-runs/burst_correlator_placed.png: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
+runs/burst_correlator$(GRADE_SUFFIX)_placed.png: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
 	@mkdir -p runs
 	PICTURE_DEF=$< PICTURE_LEFS=$(PORT_VIEWS)/port_correlator.lef PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=1200 PICTURE_DENSITY=1 \
 	  $(PICTURE) > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 	grep '^picture: ' $(TOP_BUILD)/logs/picture.log
 	test -s $@
 
-runs/port_correlator_routed.png: $(PORT_BUILD)/11_finish.def flow/common/picture.tcl
+runs/port_correlator$(GRADE_SUFFIX)_routed.png: $(PORT_BUILD)/11_finish.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=$(PORT_PICTURE_WIDTH) PICTURE_ROUTED=1 $(PICTURE) \
 	  > $(PORT_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/picture_routed.log; exit 1; }
 	grep '^picture: ' $(PORT_BUILD)/logs/picture_routed.log
 	test -s $@
 
-runs/burst_correlator_routed.png: $(TOP_BUILD)/11_finish.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
+runs/burst_correlator$(GRADE_SUFFIX)_routed.png: $(TOP_BUILD)/11_finish.def $(PORT_VIEWS)/port_correlator.lef flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_LEFS=$(PORT_VIEWS)/port_correlator.lef PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=1600 PICTURE_ROUTED=1 \
 	  $(PICTURE) > $(TOP_BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
 	grep '^picture: ' $(TOP_BUILD)/logs/picture_routed.log
@@ -195,9 +196,9 @@ gds-port: $(PORT_VIEWS)/port_correlator.gds
 views-port: $(PORT_VIEWS)/port_correlator.gds $(PORT_VIEWS)/port_correlator.spef $(PORT_VIEWS)/port_correlator.v
 	$(MAKE) abstract-port PORT_ABSTRACT_STAGE=11_finish
 place-top: $(TOP_BUILD)/reports/placed_timing.rpt
-picture-port: runs/port_correlator_placed.png
-picture-top: runs/burst_correlator_placed.png
-picture-routed: runs/port_correlator_routed.png runs/burst_correlator_routed.png
+picture-port: runs/port_correlator$(GRADE_SUFFIX)_placed.png
+picture-top: runs/burst_correlator$(GRADE_SUFFIX)_placed.png
+picture-routed: runs/port_correlator$(GRADE_SUFFIX)_routed.png runs/burst_correlator$(GRADE_SUFFIX)_routed.png
 
 # For CI and the checks in the main Makefile: the partition through global
 # placement and stitching, its floorplan check with the planted fault, and

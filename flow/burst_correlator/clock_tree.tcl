@@ -120,6 +120,24 @@ repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+# Frame output clock gates, 1.25 GHz grade
+# Their enables come from the frame_ready inputs, whose budget across the
+# die leaves about 130 ps once the gate's clock runs ahead of the registers,
+# and the RVT ICGx1 takes 64 ps of that as setup (+13.4 ps at sign-off).
+# The LVT twin needs 46 ps, fits the same site, and is in place before the
+# tree so that the builder balances its registers with its own delay.
+if {$grade eq "1250"} {
+  set lvt_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match u_frame_out.* [$inst getName]] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      $inst swapMaster $lvt_gate
+      incr swapped
+    }
+  }
+  puts "frame output clock gates made LVT: $swapped"
+}
+
 # Trees
 # The partitions' clock pins are sinks whose views carry their own tree,
 # so the builder balances their registers with ours. It meets their
