@@ -1,13 +1,16 @@
 # The project's own checks beside sign-off, each with a planted fault it must fail on
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD = build/checks$(GRADE_SUFFIX)
 OPENROAD_CHECK = $(OPENROAD) -exit -no_splash -threads $(THREADS)
 OPENROAD_QUIET = grep -v -E '^\[(INFO|WARNING)'
+
+# Sources of the RTL checks: the checkout, or the grade's patched copy
+CHECK_SRC = $(if $(GRADE),$(SYNTH_SRC)/)
 
 # Four-state reset check. RESET_X_FILES is the RTL by default. A netlist run
 # names the netlist and the kit's cell models there, with -nospecify in
 # RESET_X_OPTIONS.
-RESET_X_RTL = $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv sim/models/*.v)
+RESET_X_RTL = $(wildcard $(addprefix $(CHECK_SRC),rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv sim/models/*.v))
 RESET_X_FILES ?= $(RESET_X_RTL)
 RESET_X_OPTIONS ?=
 RESET_X_BENCH = tests/reset_xcheck/reset_xcheck_tb.sv
@@ -25,10 +28,10 @@ check-reset-x: $(RESET_X_FILES) $(RESET_X_BENCH)
 # frame_error stay unknown after reset while frame_valid is low.
 check-reset-x-fault: $(RESET_X_RTL) $(RESET_X_BENCH)
 	@mkdir -p $(CHECKS_BUILD)/reset_x_fault
-	sed -E "/^ +out_flags +<= '0;/d" rtl/top/frame_out.sv > $(CHECKS_BUILD)/reset_x_fault/frame_out.sv
-	if cmp -s rtl/top/frame_out.sv $(CHECKS_BUILD)/reset_x_fault/frame_out.sv; then \
+	sed -E "/^ +out_flags +<= '0;/d" $(CHECK_SRC)rtl/top/frame_out.sv > $(CHECKS_BUILD)/reset_x_fault/frame_out.sv
+	if cmp -s $(CHECK_SRC)rtl/top/frame_out.sv $(CHECKS_BUILD)/reset_x_fault/frame_out.sv; then \
 	  echo "the fault was not planted: frame_out.sv has no out_flags reset"; exit 1; fi
-	if $(RESET_X_RUN) $(filter-out rtl/top/frame_out.sv,$(RESET_X_RTL)) $(CHECKS_BUILD)/reset_x_fault/frame_out.sv \
+	if $(RESET_X_RUN) $(filter-out $(CHECK_SRC)rtl/top/frame_out.sv,$(RESET_X_RTL)) $(CHECKS_BUILD)/reset_x_fault/frame_out.sv \
 	  $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset_x_fault/sim.log 2>&1; then \
 	  echo "four-state reset check passed a top whose frame flags have no reset"; exit 1; fi
 	grep -m 3 -E 'frame_(sop|eop|error) is x+ after reset' $(CHECKS_BUILD)/reset_x_fault/sim.log
@@ -36,9 +39,9 @@ check-reset-x-fault: $(RESET_X_RTL) $(RESET_X_BENCH)
 
 # Layouts that the SLVT and channel checks read. The layout's make include
 # may point them at later stages, and the SLVT check also takes netlists.
-CHECK_PORT_DEF ?= build/port_correlator/7_detail_place.def
-CHECK_TOP_DEF ?= build/burst_correlator/7_detail_place.def
-CHECK_PORT_LEF ?= build/port_correlator/views/port_correlator.lef
+CHECK_PORT_DEF ?= $(PORT_BUILD)/7_detail_place.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/7_detail_place.def
+CHECK_PORT_LEF ?= $(PORT_BUILD)/views/port_correlator.lef
 
 .PHONY: check-vt check-vt-port check-vt-fault
 check-vt: $(CHECK_TOP_DEF) $(CHECK_PORT_DEF) $(CHECK_PORT_LEF) scripts/check_vt_share.tcl
@@ -182,7 +185,8 @@ check-scan-fault: $(SCAN_MODELS) $(SCAN_BUILD)/chains_top.f $(CHECK_PORT_NETLIST
 # Flat timing of both levels, one session for each mode and corner. The
 # router's timer takes seconds where OpenROAD takes minutes; FLAT_TIMER
 # may name either. Without both SPEF files the wires are ideal, and a
-# session can then fail but never pass.
+# session can then fail but never pass. Each session reads its mode's SDC
+# of the grade.
 FLAT_BUILD = $(CHECKS_BUILD)/flat
 FLAT_TIMER ?= $(PNR_RUN)
 FLAT_PORT_SPEF ?=
@@ -199,7 +203,8 @@ check-flat: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
 	rm -f $(FLAT_BUILD)/*.row
 	failed=0; for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
-	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_BUILD) $(FLAT_TIMER) scripts/flat_timing.tcl \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/burst_correlator/$$mode$(GRADE_SUFFIX).sdc \
+	    FLAT_REPORTS=$(FLAT_BUILD) $(FLAT_TIMER) scripts/flat_timing.tcl \
 	    > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(FAIL|FLAT TIMING)|^Error' $(FLAT_BUILD)/$$mode.$$corner.log; \
 	done; \
@@ -211,7 +216,7 @@ check-flat: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
 check-flat-fault: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
 	@mkdir -p $(FLAT_BUILD)/fault
 	cp constraints/burst_correlator/common.sdc $(FLAT_BUILD)/fault/
-	sed -E 's/^(create_clock -name clk -period) 941 /\1 500 /' constraints/burst_correlator/func.sdc > $(FLAT_BUILD)/fault/func.sdc
+	sed -E 's/^(create_clock -name clk -period) [0-9]+ /\1 500 /' $(TOP_SDC) > $(FLAT_BUILD)/fault/func.sdc
 	grep -q '^create_clock -name clk -period 500 ' $(FLAT_BUILD)/fault/func.sdc || { echo "the fault was not planted"; exit 1; }
 	if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(FLAT_BUILD)/fault/func.sdc FLAT_REPORTS=$(FLAT_BUILD)/fault \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_BUILD)/fault/func.SS.log 2>&1; then \
@@ -226,8 +231,8 @@ check-flat-fault: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETL
 # reports, and stops the target only if its repair runs away.
 HOLD_BUILD = $(CHECKS_BUILD)/hold
 HOLD_COUNT = $(OPENROAD_CHECK) scripts/count_hold_buffers.tcl
-HOLD_TOP_DEF ?= build/burst_correlator/11_finish.def
-HOLD_PORT_DEF ?= build/port_correlator/11_finish.def
+HOLD_TOP_DEF ?= $(TOP_BUILD)/11_finish.def
+HOLD_PORT_DEF ?= $(PORT_BUILD)/11_finish.def
 HOLD_STAGE_NAMES = 8_clock_tree 9_global_route 10_detail_route
 HOLD_TOP_STAGES ?= $(foreach stage,$(HOLD_STAGE_NAMES),$(dir $(HOLD_TOP_DEF))$(stage).def)
 HOLD_PORT_STAGES ?= $(foreach stage,$(HOLD_STAGE_NAMES),$(dir $(HOLD_PORT_DEF))$(stage).def)
@@ -290,7 +295,7 @@ check-hold-buffers-fault: $(HOLD_PORT_DEF) $(HOLD_FAULT_STAGE) scripts/count_hol
 # gates as the clock tree and repair left them, so the check reads
 # 11_finish.def unless CHECK_PORT_DEF is given on the command line or in
 # the environment.
-MEMORY_GATES_DEF = $(if $(filter file,$(origin CHECK_PORT_DEF)),build/port_correlator/11_finish.def,$(CHECK_PORT_DEF))
+MEMORY_GATES_DEF = $(if $(filter file,$(origin CHECK_PORT_DEF)),$(PORT_BUILD)/11_finish.def,$(CHECK_PORT_DEF))
 MEMORY_GATES_BUILD = $(CHECKS_BUILD)/memory_gates
 MEMORY_GATES_RUN = $(OPENROAD_CHECK) scripts/check_memory_gates.tcl
 
@@ -336,27 +341,37 @@ check-memory-gates-fault: $(MEMORY_GATES_DEF) scripts/check_memory_gates.tcl
 # run must pass the testbench's own checks yet stop on the wrapper's
 # assertion.
 GATE_OPEN_BUILD = $(CHECKS_BUILD)/gate_open
-GATE_OPEN_SOURCES = $(filter-out rtl/common/sram_%.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/port/*.sv rtl/top/*.sv sim/models/*.v) \
+
+# The bench runs inside its source folder, the checkout or the grade's
+# patched copy. The simulator looks for an include in the working folder
+# before +incdir, and the late changes patch tb/burst_correlator_tests.svh,
+# so a run from the checkout would take the unpatched tests.
+BENCH_ROOT = $(SYNTH_SRC)
+bench_files = $(patsubst $(BENCH_ROOT)/%,%,$(wildcard $(addprefix $(BENCH_ROOT)/,$(1))))
+GATE_OPEN_SOURCES = $(filter-out rtl/common/sram_%.sv,$(call bench_files,rtl/common/*.sv)) \
+  $(call bench_files,rtl/port/*.sv rtl/top/*.sv sim/models/*.v) \
   model/burst_correlator_model_pkg.sv tb/burst_correlator_tb_pkg.sv tb/burst_correlator_tb.sv
-GATE_OPEN_RUN = $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) +test=workload
+BENCH_INPUTS = $(addprefix $(BENCH_ROOT)/,$(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv)
+GATE_OPEN_RUN = $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) +test=workload $(BENCH_PERIOD)
 
 .PHONY: check-gates-held-open
-check-gates-held-open: $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv
+check-gates-held-open: $(BENCH_INPUTS)
 	@mkdir -p $(GATE_OPEN_BUILD)
 	status=0; \
 	for gate in single:sram_sp_256x64:enable write:sram_2p_128x64:write read:sram_2p_128x64:read; do \
 	  IFS=: read name wrapper enable <<< "$$gate"; \
-	  mkdir -p $(GATE_OPEN_BUILD)/$$name; \
-	  cp rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv $(GATE_OPEN_BUILD)/$$name/; \
-	  sed -i "s/^    \.enable      ($$enable),$$/    .enable      (1'b1),/" $(GATE_OPEN_BUILD)/$$name/$$wrapper.sv; \
-	  if cmp -s rtl/common/$$wrapper.sv $(GATE_OPEN_BUILD)/$$name/$$wrapper.sv; then \
+	  copy=$(CURDIR)/$(GATE_OPEN_BUILD)/$$name; \
+	  mkdir -p $$copy; \
+	  cp $(BENCH_ROOT)/rtl/common/sram_sp_256x64.sv $(BENCH_ROOT)/rtl/common/sram_2p_128x64.sv $$copy/; \
+	  sed -i "s/^    \.enable      ($$enable),$$/    .enable      (1'b1),/" $$copy/$$wrapper.sv; \
+	  if cmp -s $(BENCH_ROOT)/rtl/common/$$wrapper.sv $$copy/$$wrapper.sv; then \
 	    echo "$$name: the gate was not held open in $$wrapper.sv"; status=1; continue; fi; \
-	  if $(GATE_OPEN_RUN) $(GATE_OPEN_SOURCES) $(GATE_OPEN_BUILD)/$$name/sram_sp_256x64.sv $(GATE_OPEN_BUILD)/$$name/sram_2p_128x64.sv \
-	    > $(GATE_OPEN_BUILD)/$$name/sim.log 2>&1; then \
+	  if (cd $(BENCH_ROOT) && $(GATE_OPEN_RUN) $(GATE_OPEN_SOURCES) $$copy/sram_sp_256x64.sv $$copy/sram_2p_128x64.sv) \
+	    > $$copy/sim.log 2>&1; then \
 	    echo "$$name: the workload run passed with the gate held open"; status=1; continue; fi; \
-	  grep -q '^BENCH PASS' $(GATE_OPEN_BUILD)/$$name/sim.log \
+	  grep -q '^BENCH PASS' $$copy/sim.log \
 	    || { echo "$$name: the testbench's own checks failed too, so the fault was not power alone"; status=1; continue; }; \
-	  fired=$$(grep -c "$$wrapper.sv:[0-9]*: .*assertion failed" $(GATE_OPEN_BUILD)/$$name/sim.log); \
+	  fired=$$(grep -c "$$wrapper.sv:[0-9]*: .*assertion failed" $$copy/sim.log); \
 	  if [ "$$fired" -eq 0 ]; then echo "$$name: the run failed, but not on the wrapper's assertion"; status=1; continue; fi; \
 	  echo "$$name gate held open: testbench checks pass, the assertion in $$wrapper.sv fired $$fired times"; \
 	done; exit $$status
@@ -369,14 +384,15 @@ ASSERT_BUILD = $(CHECKS_BUILD)/assertions
 ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth
 
 .PHONY: check-assertions
-check-assertions: $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv
+check-assertions: $(BENCH_INPUTS)
 	@mkdir -p $(ASSERT_BUILD)
 	status=0; \
 	for run in $(ASSERT_RUNS); do \
 	  IFS=: read test seed <<< "$$run"; \
-	  log=$(ASSERT_BUILD)/$${test}$${seed:+_$$seed}.log; \
-	  $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) +test=$$test $${seed:++seed=$$seed} \
-	    $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv > $$log 2>&1; \
+	  log=$(CURDIR)/$(ASSERT_BUILD)/$${test}$${seed:+_$$seed}.log; \
+	  (cd $(BENCH_ROOT) && $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) \
+	    +test=$$test $${seed:++seed=$$seed} $(BENCH_PERIOD) \
+	    $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv) > $$log 2>&1; \
 	  code=$$?; fired=$$(grep -c 'assertion failed' $$log); \
 	  if [ $$code -ne 0 ] || [ "$$fired" -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
 	    echo "$$run: failed (exit $$code, $$fired assertion failures), see $$log"; status=1; \
