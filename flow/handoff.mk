@@ -353,11 +353,15 @@ endif
 
 # Abstract check of the ECO partition
 # The pins, outline and obstructions of the two abstracts and the places of
-# the memories in the two routed DEFs must agree exactly.
+# the memories in the two routed DEFs must agree exactly. The speed grade
+# compares its partition with the frozen one through the same variables.
 ABSTRACT_BUILD = build/checks/abstract
 FROZEN_LEF ?= $(PORT_VIEWS)/port_correlator.lef
 FROZEN_DEF ?= $(PORT_BUILD)/11_finish.def
-CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --frozen-lef $(FROZEN_LEF) --frozen-def $(FROZEN_DEF)
+ABSTRACT_REFERENCE ?= frozen
+ABSTRACT_SUBJECT ?= ECO
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --frozen-lef $(FROZEN_LEF) --frozen-def $(FROZEN_DEF) \
+  --reference-name '$(ABSTRACT_REFERENCE)' --subject-name '$(ABSTRACT_SUBJECT)'
 
 # $(1) log
 abstract_verdict = status=$$?; grep -E '^(FAIL|ABSTRACT CHECK)' $(1); \
@@ -388,14 +392,14 @@ check-abstract-fault: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF)
 	  || { echo "the fault was not planted: $(MOVED_PIN) is not one shape"; exit 1; }
 	if $(CHECK_ABSTRACT) --eco-lef $(ABSTRACT_FAULT)/moved_pin.lef --eco-def $(FROZEN_DEF) \
 	  > $(ABSTRACT_FAULT)/moved_pin.log 2>&1; then echo "abstract check passed a moved pin"; exit 1; fi
-	grep -F 'FAIL: pin $(MOVED_PIN): frozen has M5 RECT' $(ABSTRACT_FAULT)/moved_pin.log
+	grep -F 'FAIL: pin $(MOVED_PIN): $(ABSTRACT_REFERENCE) has M5 RECT' $(ABSTRACT_FAULT)/moved_pin.log
 	MEMORY='$(MOVED_MEMORY)' awk '$$1 == "-" && $$2 == ENVIRON["MEMORY"] && $$5 == "FIXED" { $$8 += 270; $$0 = "    " $$0 } { print }' \
 	  $(FROZEN_DEF) > $(ABSTRACT_FAULT)/moved_memory.def
 	test "$$(diff $(FROZEN_DEF) $(ABSTRACT_FAULT)/moved_memory.def | grep -c '^>')" = 1 \
 	  || { echo "the fault was not planted: $(MOVED_MEMORY) is not placed on one line"; exit 1; }
 	if $(CHECK_ABSTRACT) --eco-lef $(FROZEN_LEF) --eco-def $(ABSTRACT_FAULT)/moved_memory.def \
 	  > $(ABSTRACT_FAULT)/moved_memory.log 2>&1; then echo "abstract check passed a moved memory"; exit 1; fi
-	grep -F 'FAIL: memory $(MOVED_MEMORY): frozen' $(ABSTRACT_FAULT)/moved_memory.log
+	grep -F 'FAIL: memory $(MOVED_MEMORY): $(ABSTRACT_REFERENCE) ' $(ABSTRACT_FAULT)/moved_memory.log
 
 # Base layers of the metal-only partition
 # Only the metals and vias from M1 up may differ from the ECO partition. M1

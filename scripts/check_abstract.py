@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the ECO partition's abstract and macro places with the frozen ones."""
+"""Compare a partition's abstract and macro places with those of a reference partition."""
 
 import argparse
 import re
@@ -187,7 +187,7 @@ def shape_text(shape):
     return f'{layer} {kind} ({" ".join(f"{value:.3f}" for value in coordinates)})'
 
 
-def compare_shapes(label, frozen, eco, problems):
+def compare_shapes(label, frozen, eco, names, problems):
     frozen_only = sorted((Counter(frozen) - Counter(eco)).elements())
     eco_only = sorted((Counter(eco) - Counter(frozen)).elements())
     if not frozen_only and not eco_only:
@@ -196,46 +196,46 @@ def compare_shapes(label, frozen, eco, problems):
     frozen_text = '; '.join(shape_text(shape) for shape in frozen_only[:shown])
     eco_text = '; '.join(shape_text(shape) for shape in eco_only[:shown])
     more = max(len(frozen_only), len(eco_only)) - shown
-    problems.append(f'{label}: frozen has {frozen_text or "no other shape"}, '
-                    f'ECO has {eco_text or "no other shape"}' + (f', and {more} more' if more > 0 else ''))
+    problems.append(f'{label}: {names[0]} has {frozen_text or "no other shape"}, '
+                    f'{names[1]} has {eco_text or "no other shape"}' + (f', and {more} more' if more > 0 else ''))
 
 
-def compare_lef(frozen, eco, name, problems):
+def compare_lef(frozen, eco, name, names, problems):
     if name not in eco:
-        problems.append(f'the ECO abstract has no MACRO {name}')
+        problems.append(f'the {names[1]} abstract has no MACRO {name}')
         return
     frozen, eco = frozen[name], eco[name]
     for keyword in sorted(set(frozen['header']) | set(eco['header'])):
         before = frozen['header'].get(keyword, 'nothing')
         after = eco['header'].get(keyword, 'nothing')
         if before != after:
-            problems.append(f'{keyword}: frozen {before}, ECO {after}')
+            problems.append(f'{keyword}: {names[0]} {before}, {names[1]} {after}')
     for pin in sorted(set(frozen['pins']) - set(eco['pins'])):
-        problems.append(f'pin {pin} is missing from the ECO abstract')
+        problems.append(f'pin {pin} is missing from the {names[1]} abstract')
     for pin in sorted(set(eco['pins']) - set(frozen['pins'])):
-        problems.append(f'pin {pin} is new in the ECO abstract')
+        problems.append(f'pin {pin} is new in the {names[1]} abstract')
     for pin in sorted(set(frozen['pins']) & set(eco['pins'])):
         before, after = frozen['pins'][pin], eco['pins'][pin]
         if before['attributes'] != after['attributes']:
-            problems.append(f'pin {pin}: frozen {", ".join(before["attributes"])}, '
-                            f'ECO {", ".join(after["attributes"])}')
-        compare_shapes(f'pin {pin}', before['shapes'], after['shapes'], problems)
-    compare_shapes('obstructions', frozen['obstructions'], eco['obstructions'], problems)
+            problems.append(f'pin {pin}: {names[0]} {", ".join(before["attributes"])}, '
+                            f'{names[1]} {", ".join(after["attributes"])}')
+        compare_shapes(f'pin {pin}', before['shapes'], after['shapes'], names, problems)
+    compare_shapes('obstructions', frozen['obstructions'], eco['obstructions'], names, problems)
 
 
-def compare_def(frozen, eco, problems):
+def compare_def(frozen, eco, names, problems):
     frozen_die, frozen_macros, _ = frozen
     eco_die, eco_macros, _ = eco
     if frozen_die != eco_die:
-        problems.append(f'die: frozen {frozen_die}, ECO {eco_die}')
+        problems.append(f'die: {names[0]} {frozen_die}, {names[1]} {eco_die}')
     for name in sorted(set(frozen_macros) - set(eco_macros)):
-        problems.append(f'memory {name} is missing from the ECO layout')
+        problems.append(f'memory {name} is missing from the {names[1]} layout')
     for name in sorted(set(eco_macros) - set(frozen_macros)):
-        problems.append(f'memory {name} is new in the ECO layout')
+        problems.append(f'memory {name} is new in the {names[1]} layout')
     for name in sorted(set(frozen_macros) & set(eco_macros)):
         if frozen_macros[name] != eco_macros[name]:
-            problems.append(f'memory {name}: frozen {" ".join(frozen_macros[name])}, '
-                            f'ECO {" ".join(eco_macros[name])}')
+            problems.append(f'memory {name}: {names[0]} {" ".join(frozen_macros[name])}, '
+                            f'{names[1]} {" ".join(eco_macros[name])}')
 
 
 # Pins of the frozen abstract by interface, edge and layer
@@ -270,8 +270,11 @@ def main():
     parser.add_argument('--eco-def', required=True)
     parser.add_argument('--macro', default='port_correlator')
     parser.add_argument('--memories', default='fakeram_256x64,fakeregfile_128x64')
+    parser.add_argument('--reference-name', default='frozen', help='name of the --frozen-* files in the messages')
+    parser.add_argument('--subject-name', default='ECO', help='name of the --eco-* files in the messages')
     arguments = parser.parse_args()
     memories = set(arguments.memories.split(','))
+    names = (arguments.reference_name, arguments.subject_name)
 
     try:
         frozen_lef = read_lef(arguments.frozen_lef)
@@ -287,12 +290,12 @@ def main():
         return 1
     missing = sorted(memories - set(frozen_def[2]))
     if missing:
-        print(f'ABSTRACT CHECK FAIL: the frozen layout has no instance of {", ".join(missing)}')
+        print(f'ABSTRACT CHECK FAIL: the {names[0]} layout has no instance of {", ".join(missing)}')
         return 1
 
     problems = []
-    compare_lef(frozen_lef, eco_lef, arguments.macro, problems)
-    compare_def(frozen_def, eco_def, problems)
+    compare_lef(frozen_lef, eco_lef, arguments.macro, names, problems)
+    compare_def(frozen_def, eco_def, names, problems)
 
     for (interface, edge, layer), count in sorted(pin_summary(macro).items()):
         print(f'pins: {interface:8} {edge:6} {layer:4} {count}')
