@@ -222,11 +222,11 @@ bump-sources: $(TOP_BUILD)/2_grid.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --out $(BUMP_SOURCES) --def $<
 
 check-bumps: $(TOP_BUILD)/11_finish.def scripts/bump_sources.py
-	@mkdir -p build/checks
-	python3 scripts/bump_sources.py --out build/checks/bumps.toml --def $<
-	cmp build/checks/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is not what the generator writes"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/bump_sources.py --out $(CHECKS_BUILD)/bumps.toml --def $<
+	cmp $(CHECKS_BUILD)/bumps.toml $(BUMP_SOURCES) || { echo "$(BUMP_SOURCES) is not what the generator writes"; exit 1; }
 
 check-bumps-fault: $(TOP_BUILD)/2_grid.def scripts/bump_sources.py
-	@mkdir -p build/checks
-	if python3 scripts/bump_sources.py --out build/checks/bumps_swapped.toml --def $< --swap; then \
+	@mkdir -p $(CHECKS_BUILD)
+	if python3 scripts/bump_sources.py --out $(CHECKS_BUILD)/bumps_swapped.toml --def $< --swap; then \
 	  echo "the bump check passed with the rails swapped"; exit 1; fi
