@@ -54,8 +54,11 @@ early-top: $$(EARLY_burst_correlator)
 	$(SIGNOFF) run signoff/burst_correlator.toml --early $< -j $(THREADS)
 
 # CI_LAYOUT names the layout's targets for CI: the partition through global
-# placement and the floorplan check.
-ci: function-port function-top check-assertions check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top
+# placement and the floorplan check. The lock, design and bench of the
+# 1.25 GHz grade's two configurations come last, so that a failure there
+# still leaves every step of the 1.0625 GHz grade run.
+ci: function-port function-top check-assertions check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top \
+  function-port-1250 function-top-1250
 
 # Every level from a clean checkout, outside CI. The top is synthesized
 # again once the partition's views exist, so each step is its own make call.
