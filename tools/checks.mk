@@ -203,7 +203,7 @@ check-flat: scripts/flat_timing.tcl $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
 	rm -f $(FLAT_BUILD)/*.row
 	failed=0; for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
-	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/burst_correlator/$$mode$(GRADE_SUFFIX).sdc \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/burst_correlator/$${mode}$(GRADE_SUFFIX).sdc \
 	    FLAT_REPORTS=$(FLAT_BUILD) $(FLAT_TIMER) scripts/flat_timing.tcl \
 	    > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(FAIL|FLAT TIMING)|^Error' $(FLAT_BUILD)/$$mode.$$corner.log; \
