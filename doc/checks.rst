@@ -317,6 +317,56 @@ Hand-off checks
 
 Two more checks guard what the hand-off gives to chip integration, and their targets are in ``flow/handoff.mk``. ``make check-top-views`` shows that the top's Liberty views lose nothing by leaving out the exceptions between ``clk`` and ``pclk``, and ``make check-metal-layers`` that the metal-only partition keeps every base layer of the ECO partition. *Integration* describes both (sections Top views and clock exceptions, and Base layers of the metal-only change), with their planted faults in ``make check-top-views-fault`` and ``make check-metal-layers-fault``.
 
+Checks of the 1.25 GHz grade
+----------------------------
+
+The 1.25 GHz grade runs the same checks with ``GRADE=1250``. The targets then read the grade's build folders (``build/port_correlator_1250`` and ``build/burst_correlator_1250``), its patched sources in ``build/grade_1250/src`` and the top's ``func_1250.sdc`` and ``shift_1250.sdc``, and they write their logs to ``build/checks_1250``. Without ``GRADE`` every target reads what it read before. ``make grade-checks GRADE=1250`` runs each check and each planted fault below in a make call of its own, and fails at the end, naming every target that failed. It belongs after the grade's sign-off, because flat timing reads the SPEF files that sign-off extracts. ``GRADE_LAYOUT`` and ``GRADE_ABSTRACT`` in ``flow/grade.mk`` hold the paths of the layouts, netlists, SPEF files and the other grade's abstract, as ``FINAL_LAYOUT`` does for the 1.0625 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - what the grade's run reads
+     - limit
+   * - floorplan, with turned state banks and fewer spares as faults
+     - ``7_detail_place.def`` of both levels
+     - partition utilization 48% to 56%
+   * - four-state reset
+     - the patched RTL
+     - as for the other grade
+   * - SLVT share
+     - the routed DEFs of the top and the partition, counted over the whole chip
+     - 35%
+   * - channels
+     - the routed top
+     - 12 um
+   * - scan shift
+     - the partition's final netlist in all eight places and the top's ``11_finish.v``
+     - all 34 chains at the top's pins
+   * - flat timing
+     - the grade's final netlists and the SS SPEF of both levels from sign-off, with the top's ``func_1250.sdc`` and ``shift_1250.sdc``
+     - no negative slack
+   * - hold cells
+     - the routed DEFs of both levels and their stage DEFs
+     - 1,000 at the top, 2,000 in the partition (report only)
+   * - memory clock gates
+     - the routed partition
+     - all six clock pins
+   * - bench assertions and held-open gates
+     - the patched RTL and bench at ``+period_ns=0.800``
+     - all twelve runs pass with no assertion failed
+   * - bumps
+     - the routed top, against ``signoff/burst_correlator.bumps.toml``
+     - every feed point on its rail's M9 strap
+   * - abstract
+     - the grade's partition LEF and routed DEF against the 1.0625 GHz grade's (``build/port_correlator/views/port_correlator.lef`` and ``build/port_correlator/11_finish.def``)
+     - equal outline, pins, obstructions and memory places
+
+The simulations run inside ``build/grade_1250/src``. The simulator looks for an include file in the working folder before the ``+incdir`` folders, and the bench includes ``tb/burst_correlator_tests.svh``, which the two changes patch, so a run from the checkout would have taken the unpatched tests. The four-state reset bench keeps its clock of 941 ps. It runs the RTL without delays, where only the number of cycles matters.
+
+The abstract check compares the grade's partition with the frozen partition of the other grade, because the top of the 1.25 GHz grade must keep the same die, floorplan and bumps. Its planted faults go into copies of the grade's own LEF and DEF, which are then compared with the originals, so a moved pin or memory is seen even where the grade differs from the other one already.
+
 Results
 -------
 
@@ -371,6 +421,10 @@ Results
      - all twelve runs pass with no assertion failed; each kind of gate held open fired its assertion (421,967 and twice 98,573 times)
      - ``make signoff``, run ``release_4``, and CI on ``9fc2cd5``
 
+   * - 1.25 GHz grade, every check
+     - pass, but for three targets. Flat timing of the grade's top with eight of its partitions passed in both modes at SS and FF (setup WNS +21.5 ps in ``func`` at SS, hold WNS +2.8 ps at FF), scan shift through all 34 chains, SLVT 6.4% of the whole chip, partition utilization 55.2%, 259 hold cells at the top. The abstract check failed on 341 pins that moved along their edges, the ``dbru`` bench run at 800 ps did not reach its cases, and the channel check's planted cases failed on their good case.
+     - ``make grade-checks GRADE=1250``, run ``grade_checks_1``, with the top's SPEF from a partial sign-off run
+
 The floorplan check (``scripts/check_floorplan.tcl``) also measures the width and contents of the top's channels, with the same limit.
 
 Open points
@@ -381,3 +435,5 @@ Open points
 * The simulation knows one clock gate, ``ICGx1_ASAP7_75t_R``. A netlist with another gate cell stops at compilation, which fails the check.
 * The chain tracing reads netlists as OpenROAD writes them. A netlist with ``assign`` statements stops it with an error.
 * The memory clock gate check fails on the layout of release 3.0, whose memories have no gates, as it must.
+* The 1.25 GHz partition keeps the outline, obstructions and memory places of the other grade but not all its pin positions, so ``make check-abstract`` with ``GRADE_ABSTRACT`` fails (run ``grade_checks_1``). The floorplan check does not see this, because it holds each interface's pins to a region.
+* The test tops of ``make check-channels-fault`` still stand their partitions 2.16 um above the south edge, where the check now wants 8.64 um, so the target fails on its good case.

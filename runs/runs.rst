@@ -322,3 +322,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 56.3%, late ECO and metal-only 56.6%
+   * - ``grade_checks_1``
+     - 1.25 GHz grade, flat
+     - own checks of the grade (``make grade-checks GRADE=1250``): all pass but the abstract against the 1.0625 GHz partition (341 pins moved), the ``dbru`` bench run at 800 ps and the channel check's planted cases
+     - flat +21.5
+     - 0
+     - flat +2.8
+     - 
+     - 
+     - 55.2% placed
