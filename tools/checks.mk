@@ -98,7 +98,7 @@ check-channels-fault: scripts/check_channels.tcl $(wildcard $(CHANNEL_CASES)/*)
 	grep -x 'FAIL: channel between u_port1 and u_port2 holds 1 cell: u_channel_buffer' $(CHECKS_BUILD)/channels_fault/wide_channel.log
 	grep -x 'FAIL: the partitions stand in more than one orientation: MY R0' $(CHECKS_BUILD)/channels_fault/broken_row.log
 	grep -E '^FAIL: the partitions stand in more than one row' $(CHECKS_BUILD)/channels_fault/broken_row.log
-	grep -x 'FAIL: u_port7 stands 7.560 um above the die.s south edge' $(CHECKS_BUILD)/channels_fault/broken_row.log
+	grep -x 'FAIL: u_port7 stands 14.040 um above the die.s south edge, expected 8.64 um' $(CHECKS_BUILD)/channels_fault/broken_row.log
 	grep -E '^FAIL: the partitions stand in the order .* u_port6 u_port5 ' $(CHECKS_BUILD)/channels_fault/broken_row.log
 
 # Netlists of both levels for the scan simulation and flat timing, written
