@@ -66,7 +66,7 @@ ci: function-port function-top check-assertions check-gates-held-open $(CI_LAYOU
 # views, for the top, and for the project's own checks.
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
-SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-scan check-bumps check-bumps-fault \
+SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-channels-fault check-scan check-bumps check-bumps-fault \
   check-memory-gates check-memory-gates-fault check-assertions check-gates-held-open \
   check-hold-buffers check-hold-buffers-port check-hold-buffers-fault
 SIGNOFF_METAL_CHECKS ?= metal-lef-check check-metal-layers check-metal-layers-fault

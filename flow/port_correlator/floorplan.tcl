@@ -154,4 +154,42 @@ foreach port [concat [all_inputs] [all_outputs]] {
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude left:* -exclude right:*
 
+# Pins of the 1.25 GHz grade
+# The pin placer orders pins within a group by the netlist it places, so
+# the faster grade's netlist moved 341 of 758 pins along their edge. That
+# grade takes every pin's layer and shape from the other grade's floorplan
+# instead, so that both abstracts have the same pins.
+if {$grade eq "1250"} {
+  set source [open $::env(LAYOUT_PIN_DEF)]
+  set text [read $source]
+  close $source
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units]} {
+    error "$::env(LAYOUT_PIN_DEF) gives no distance units"
+  }
+  set scale [expr {double($units) / $def_units}]
+  set pin_pattern {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set pins_section [lindex [regexp -inline {PINS \d+ ;.*?END PINS} $text] 0]
+  set copied 0
+  foreach {all name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pin_pattern $pins_section] {
+    set name [string map {\\ {}} $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $::env(LAYOUT_PIN_DEF) is no port here"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set layer [[$block getTech] findLayer $layer_name]
+    odb::dbBox_create $bpin $layer [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+      [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "copied $copied pins from $::env(LAYOUT_PIN_DEF) for [llength [$block getBTerms]] ports"
+  }
+  puts "pins copied from $::env(LAYOUT_PIN_DEF): $copied"
+}
+
 write_stage $::env(LAYOUT_BUILD)/1_floorplan
