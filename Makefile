@@ -56,8 +56,9 @@ early-top: $$(EARLY_burst_correlator)
 # CI_LAYOUT names the layout's targets for CI: the partition through global
 # placement and the floorplan check. The lock, design and bench of the
 # 1.25 GHz grade's two configurations come last, so that a failure there
-# still leaves every step of the 1.0625 GHz grade run.
-ci: function-port function-top check-assertions check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top \
+# still leaves every step of the 1.0625 GHz grade run. CI runs two targets
+# at a time, and the top's mutants, the longest, start first.
+ci: function-top function-port check-assertions check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top \
   function-port-1250 function-top-1250
 
 # Every level from a clean checkout, outside CI. The top is synthesized
