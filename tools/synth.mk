@@ -5,8 +5,9 @@
 PARTITION_SOURCES = $(wildcard rtl/common/*.sv rtl/port/*.sv)
 TOP_SOURCES = $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)
 SYNTH_INPUTS = $(if $(GRADE),$(SYNTH_SRC)/patched)
-PARTITION_LIB ?= $(PORT_BUILD)/views/port_correlator_ss.lib
-export PARTITION_LIB
+# Set here and passed on the command line, never through the environment,
+# because make signoff builds both grades from one parent make.
+PARTITION_LIB = $(PORT_BUILD)/views/port_correlator_ss.lib
 
 # $(1) level, $(2) build folder
 synth_run = cd $(SYNTH_SRC) && SYNTH_OUT=$(CURDIR)/$(2) SYNTH_SDC=constraints/$(1)/func$(GRADE_SUFFIX).sdc \
