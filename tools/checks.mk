@@ -125,7 +125,7 @@ SCAN_BUILD = $(CHECKS_BUILD)/scan
 YOSYS ?= yosys
 SCAN_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(firstword $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
-SCAN_MODELS = $(SCAN_BUILD)/cells.v sim/models/ICGx1_ASAP7_75t_R.v sim/models/fakeram_256x64.v \
+SCAN_MODELS = $(SCAN_BUILD)/cells.v sim/models/ICGx1_ASAP7_75t_R.v sim/models/ICGx1_ASAP7_75t_L.v sim/models/fakeram_256x64.v \
   sim/models/fakeregfile_128x64.v
 SCAN_BENCH = tests/scan_shift/scan_shift_tb.sv
 SCAN_RUN = $(SIM) sim --timescale 1ns/1ps --top scan_shift_tb --threads $(THREADS)
