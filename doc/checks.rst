@@ -421,9 +421,12 @@ Results
      - all twelve runs pass with no assertion failed; each kind of gate held open fired its assertion (421,967 and twice 98,573 times)
      - ``make signoff``, run ``release_4``, and CI on ``9fc2cd5``
 
-   * - 1.25 GHz grade, every check
+   * - 1.25 GHz grade, first build
      - pass, but for three targets. Flat timing of the grade's top with eight of its partitions passed in both modes at SS and FF (setup WNS +21.5 ps in ``func`` at SS, hold WNS +2.8 ps at FF), scan shift through all 34 chains, SLVT 6.4% of the whole chip, partition utilization 55.2%, 259 hold cells at the top. The abstract check failed on 341 pins that moved along their edges, the ``dbru`` bench run at 800 ps did not reach its cases, and the channel check's planted cases failed on their good case.
      - ``make grade-checks GRADE=1250``, run ``grade_checks_1``, with the top's SPEF from a partial sign-off run
+   * - 1.25 GHz grade, final build
+     - pass, but for ``check-assertions``, whose ``dbru`` run misses two of its cases at 800 ps with no assertion failed (*Verification*, section Bench of the 1.25 GHz grade); the other eleven runs pass with no assertion failed. Abstract equal to the 1.0625 GHz grade's (760 pins, outline, obstructions on 12 layers, 5 memories). Flat timing passes in both modes at SS and FF: setup WNS +8.6 ps in ``func`` at SS (``frame_ready[5]`` into a frame output clock gate), hold WNS +2.3 ps at FF, register means 5.7 ps apart at SS and 6.8 ps at FF. Scan shift through all 34 chains (41,714 flops). SLVT 5.6% of 200,395 cells. Partition utilization 55.1% after placement. Hold cells 301 at the top and 433 in the partition. Channels 11.976 um and empty. Every planted fault failed as it must, the channel check's cases included.
+     - ``make grade-checks GRADE=1250`` on the builds of commit ``3dc1708`` with sign-off's parasitics of both levels (runs ``grade_port_1`` and ``grade_top_1``)
 
 The floorplan check (``scripts/check_floorplan.tcl``) also measures the width and contents of the top's channels, with the same limit.
 
@@ -432,8 +435,8 @@ Open points
 
 * The top's limit of 1,000 hold buffers and the partition's report-only limit are targets of release 4.0, not figures of the plan.
 * The scan shift simulation is zero-delay, so it shows the chains' order and polarity but not shift timing, which sign-off's ``shift`` mode covers.
-* The simulation knows one clock gate, ``ICGx1_ASAP7_75t_R``. A netlist with another gate cell stops at compilation, which fails the check.
+* The simulation knows two clock gates, ``ICGx1_ASAP7_75t_R`` and its LVT twin ``ICGx1_ASAP7_75t_L``, which the 1.25 GHz top uses on its frame outputs. A netlist with another gate cell stops at compilation, which fails the check.
 * The chain tracing reads netlists as OpenROAD writes them. A netlist with ``assign`` statements stops it with an error.
 * The memory clock gate check fails on the layout of release 3.0, whose memories have no gates, as it must.
-* The 1.25 GHz partition keeps the outline, obstructions and memory places of the other grade but not all its pin positions, so ``make check-abstract`` with ``GRADE_ABSTRACT`` fails (run ``grade_checks_1``). The floorplan check does not see this, because it holds each interface's pins to a region.
-* The test tops of ``make check-channels-fault`` still stand their partitions 2.16 um above the south edge, where the check now wants 8.64 um, so the target fails on its good case.
+* The floorplan check holds each interface's pins to a region and would not see pins that move within it. Between the grades, the abstract check compares every pin.
+* The test tops of ``make check-channels-fault`` stood their partitions 2.16 um above the south edge from the time the south band was added until the 1.25 GHz grade's checks, so that target failed on its good case and was not part of ``make signoff``. They now stand on the band, and ``make signoff`` runs it.

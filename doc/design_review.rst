@@ -259,3 +259,43 @@ The clock gates on the partition's memories (*Plan*, section Memory clock gates)
      - fault in the plan
      - Such a netlist behaves exactly like the gated one, so neither the bench nor the equivalence proof sees it. A structural check of the routed partition now traces each memory clock pin to its own gate, with the gate's enable on the memory's enable net and its test enable low.
      - ``make check-memory-gates`` and its planted fault
+
+Review of the 1.25 GHz speed grade
+----------------------------------
+
+The plan of the faster grade (*Plan*, section 1.25 GHz speed grade) was reviewed before the first run by one reviewer, reading only, against the requirements, the whole plan with its section on the grade, the grade's limits and the release 4.0 build. The rows F1 to F5 came out of it, and the plan was changed for each before any run. The last column gives the run that covers each row and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - row
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by, and result
+   * - F1
+     - The compare loop needs about 140 ps more at 800 ps and cannot be pipelined. Its worst path at 941 ps still held 11 RVT or LVT gates of 21, an RVT scan flop (119 ps clock-to-Q) and a launch register behind an entry clock gate clocked 66 ps after the capture register.
+     - high
+     - A first run to placement at 800 ps, read by unit with ``grant_window`` first, with the loop's three levers named. Depth and RTL stay, and a miss after three attempts stays pending.
+     - Placed timing by unit (run ``grade_port_1``): ``grant_window`` at +74.6 ps in the first build, where synthesis at 800 ps was the only change, and +37.8 ps in the final one. At sign-off the loop's worst path (``g_entry[7].upper_q[4]`` to ``ev_missing[1]``) has +64.0 ps, with 20 gates of which 2 RVT and 5 LVT, the same RVT scan flop (119 ps) and its launch register 42 ps after the capture register. No lever was needed, and the partition's setup slack is +28.6 ps.
+   * - F2
+     - The memory clock gates hang on the root, about 155 ps ahead of the registers' mean at SS, and ICGx1 needs about 60 ps of setup, so an enable has about 425 ps of logic. The enables had +74 ps at 941 ps and would stand near -67 ps at 800 ps, and placement on ideal clocks sees them 155 ps too well. The PHY row used the top's 320 ps instead of the partition's 340 ps.
+     - medium
+     - A budget row for the gate enables. The grade's constraints give the gates and memories their clock latencies before the tree. PHY row corrected to 432 ps.
+     - Sign-off setup at SS on every gate's enable pin: +65.2 ps (frame buffer read gate, from ``frame_ready``) to +166.3 ps, against +86.9 to +282.1 ps at 1.0625 GHz. Memory lead at SS 50.0 to 61.6 ps (67.5 to 77.1 before), at FF 29.8 to 41.4 ps (40.2 to 49.0 before); hold at FF on the memory inputs +5.4 ps (+22.3 before). Run ``grade_port_1``, ``scripts/memory_clock_report.tcl`` on sign-off's parasitics.
+   * - F3
+     - Pipelining a path in the RTL would change the frozen RTL and database that the ECO keeps, replace release 4.0's base layers under the metal-only change, and stop the ECO patch from applying.
+     - high
+     - The faster grade changes no RTL, and the 1.0625 GHz databases stay as built.
+     - ``make signoff`` from a clean checkout (run ``release_5``): the routed DEFs of the 1.0625 GHz partition, top, late ECO and metal-only change equal release 4.0's byte for byte.
+   * - F4
+     - A grade built from the frozen RTL would send a DBRu that fails its CRC, while the 1.0625 GHz grade as shipped counts it and sends nothing.
+     - high
+     - The faster grade is synthesized from the RTL with both changes' patches and tested by the locked bench with both bench patches.
+     - The bad-CRC cases of the patched bench's ``dbru`` run at ``+period_ns=0.800`` in both configurations: eight of its ten cases are reached and every comparison with the model passes, but the cases 'failure on repeat' and 'failure beside repeat' are not reached at 800 ps, so the run fails (see *Verification*, section Bench of the 1.25 GHz grade). Open.
+   * - F5
+     - The frozen outline leaves about 133 um2 of cell area below the floorplan check's 56%, and sizing and buffering for 800 ps can exceed it.
+     - medium
+     - Synthesis starts from the other grade's settings and timing closes with flavour swaps first. The area budget is a plan row.
+     - Floorplan check on every placed DEF of the grade: 55.1% in the final build (55.0% at 1.0625 GHz); 56.6% after routing.

@@ -584,13 +584,43 @@ Partition views
    * - ``port_correlator.v``, ``port_correlator.spef``
      - the final netlist without taps and fill, and its extracted parasitics, for flat timing
 
+1.25 GHz grade
+--------------
+
+The faster grade keeps every item of this page: the partition's outline, pins, macro places, fence, spare grid and grid, and the top's die, row of partitions, bands, grid and bumps. Its partition takes each pin's layer and shape from the 1.0625 GHz floorplan (``1_floorplan.def``), because the pin placer orders pins within a group by the netlist it places and had moved 341 of the 758 for the faster grade's netlist. Three stages differ, chosen by ``GRADE=1250`` in the environment.
+
+The partition repairs setup at detailed placement, before the tree, with no margin. On the first build the state banks' write data missed by 44.1 ps at placement, where every unit is to come within 5% of the period. After the repair every unit has at least +30.8 ps at placement (run ``grade_port_1``), and utilization after placement is 55.1%.
+
+The partition's tree is built as in the other grade, with the memory gates on the root net. The tree's mean at SS came out at 225.8 ps, so the memories lead the registers by 51 to 66 ps at the tree stage and by 50.0 to 61.6 ps at sign-off (29.8 to 41.4 ps at FF), 10 to 16 ps less than in the other grade. The frame buffer gets the least lead, because no tree net comes earlier than the root. The gate enables keep +65.2 ps or more of setup, and the memory inputs +5.4 ps of hold at FF.
+
+At the top the 16 frame output clock gates take the LVT ``ICGx1`` before the tree. Their enables come from ``frame_ready``, whose budget across the die (441 ps) leaves about 130 ps once the gate's clock runs some 140 ps ahead of the mean, and the RVT gate's 64 ps of setup left +13.4 ps at sign-off. The LVT gate needs 43 to 46 ps. The routed repair of the top keeps the grade's 16 ps setup goal. The top's tree is shorter than in the other grade (mean insertion 417.2 ps at SS, against 496.6 ps), and the partitions' clock pins are balanced to the top's registers at FF as before: partition means 248.5 to 260.6 ps against the top's 250.6 ps.
+
+Hold is repaired at the same stages and margins as in the other grade. The top has 301 hold cells (limit 1,000) and the partition 433, against 301 and 408 at 1.0625 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - threshold flavours, routed cells
+     - 1.0625 GHz, ``release_4``
+     - 1.25 GHz
+   * - partition: SLVT, LVT, RVT
+     - 4.2%, 10.7%, 85.1% of 22,401
+     - 5.8%, 15.5%, 78.7% of 22,421
+   * - top's own cells with the spares: SLVT, LVT, RVT
+     - 0.3%, 3.5%, 96.2% of 20,212
+     - 3.4%, 7.2%, 89.4% of 21,027
+   * - whole chip, SLVT (``make check-vt``)
+     - 3.8% of 199,420
+     - 5.6% of 200,395
+
 Open points
 -----------
 
 * The tap rule (every cell within 30 um of a tap) is left to the sign-off run with ``--early``; the floorplan check does not measure it.
 * The top band has no fences for each port's logic. Timing-driven placement pulls each port's queue and skid buffer over its partition, but nothing checks it.
 * The partition's views come from the placed database with ideal clocks until the partition is routed. The top's floorplan, placement and tree depend on them, so a new routed partition places the top again.
-* The memories are clocked 10 to 22 ps more than the planned 60 ps ahead of the partition's registers (70 to 82 ps at SS, ``port_gates_1``), because the tree has no net between its root and its leaves near them.
+* The memories are clocked 10 to 22 ps more than the planned 60 ps ahead of the partition's registers (70 to 82 ps at SS, ``port_gates_1``), because the tree has no net between its root and its leaves near them. In the 1.25 GHz grade the same rule leaves the frame buffer 10 ps short of the 60 ps (50.0 ps at SS at sign-off).
 * The partition's three M4 spacing markers at the stacked memories stay until the floorplan leaves a gap of 0.096 um between stacked memories.
 * The top balances the partitions' clock pins on the clock tree stage's estimate. By flat timing the partitions' registers arrived about 7 ps after the top's in ``top_hold_1`` and 0.4 ps at SS and 3.6 ps at FF in ``release_4``.
 * The via cut pitches of the top grid follow the kit's known spacing faults and have not been through the deck yet.

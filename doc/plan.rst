@@ -277,3 +277,83 @@ Late change
 -----------
 
 After closure the DBRu rule changes: a report that fails its CRC leaves the stored BufOcc as it was and adds one to an 8-bit saturating counter in the spare bits [63:56] of the state word. This is taken as an ECO on the routed partition beside the state banks: a patch to ``alloc_state`` and a script on the routed database, with the outline, pins and macro placement kept. The patched partition replaces all eight instances, and flat timing is run again.
+
+1.25 GHz speed grade
+--------------------
+
+The second speed grade closes the same partition and top at an 800 ps core clock at SS (0.63 V, 100 C). One word a cycle then carries 80 Gb/s a port. The 1.0625 GHz grade keeps its frozen database, its late ECO and its metal-only change as built for release 4.0, and ``make signoff`` builds and judges both grades.
+
+The faster grade changes no RTL. We synthesize it afresh from a copy of the RTL, testbench and constraints with the late ECO's and the metal-only change's patches applied (``build/grade_1250/src``), so it carries the DBRu rule that the other grade ships after both changes. ``GRANT_LOOKAHEAD`` stays at 4, and so do both cycle bounds (arrival-to-grant compare and window advance in one cycle, a DBRu report within 8 cycles). Every bench run takes ``+period_ns=0.800``.
+
+One flow serves both grades. ``make TARGET GRADE=1250`` selects the grade's build folders (``build/port_correlator_1250``, ``build/burst_correlator_1250``), its constraints (``func_1250.sdc`` at both levels and the top's ``shift_1250.sdc``; the partition's shift constraints are shared) and its patched sources, and the layout scripts read the grade from the environment where a stage differs. The configurations are ``port_correlator_1250`` and ``burst_correlator_1250``, and the top of the grade places eight copies of the grade's partition views.
+
+The grade keeps the partition's outline of 88.344 x 142.56 um, its pins, layers and macro placement, the spare grid, the memory clock gates, the scan architecture (34 chains at the top's pins), the clock and reset structure, and the top's die, floorplan, grid and bumps. Uncertainty stays at 28 ps for setup and 8 ps for hold with 5% OCV, and scan shift and APB stay at 100 MHz. Its partition abstract therefore differs from the other grade's in timing alone, which ``make grade-checks GRADE=1250`` checks against the other grade's LEF and DEF.
+
+What the grade does differently:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - 1.25 GHz grade
+   * - constraints
+     - the budgets below; before the tree, the memory gates' clock pins carry -160 ps and the memories' clock pins -75 ps of latency, so that placement times the gate enables, the memory inputs and the read paths against the clocks that the tree will give them
+   * - partition, detailed placement
+     - setup repair with no margin, which the other grade leaves to the tree stage; without it the state banks' write data stood at -44.1 ps before the tree (run ``grade_port_1``)
+   * - top, clock tree
+     - the 16 frame output clock gates take the LVT ``ICGx1`` before the tree is built; their enables come from ``frame_ready`` (run ``grade_top_1``)
+   * - top, routed repair
+     - setup repaired to 16 ps, the grade's goal of 2% of the period
+
+Budgets of the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - budget
+     - value
+     - derivation
+   * - register to register at SS
+     - about 600 ps of logic
+     - (800 less 28 uncertainty, 38 setup and 10 clock variation) / 1.05, less 89 clock-to-Q of a scan flop; 735 ps at 1.0625 GHz
+   * - SRAM read to a register
+     - about 450 ps of logic, plus the memory clock lead
+     - 689 ps less the 240 ps clock-to-data of the typical-only view with a 10% derate
+   * - SRAM inputs
+     - about 585 ps of logic, less the memory clock lead
+     - (800 less 28, the macro's 55 ps setup and 10) / 1.05, less 89 clock-to-Q
+   * - memory clock gate enables
+     - about 425 ps of logic
+     - (800 less 28, the gate's 60 ps setup and 10) / 1.05, less 89 clock-to-Q, less the 155 ps by which a gate on the root runs ahead of the registers' mean at SS
+   * - subsystem inputs and outputs
+     - PHY 320, downstream in 360 and out 320, bandwidth map 400, DBRu and frames 441 ps; APB 5 ns
+     - the other grade's share of the period, rounded up to the next ps (376, 423, 376, 470 and 518 ps at 941 ps)
+   * - partition port budgets
+     - 360 ps on the top's side; PHY and ``ds_out`` 340 ps, ``ds_in`` 390 ps
+     - 0.45 of the period, and the top's subsystem budget plus its wire allowance of 20 ps (PHY, ``ds_out``) or 30 ps (``ds_in``)
+   * - PHY input
+     - 432 ps to the first register
+     - 800 less 340 less 28
+   * - pass-through
+     - 382 ps into the flop, 432 ps out of it
+     - 800 less 390 or 340, less 28
+   * - clock crossings and resets at the top
+     - one core period, 800 ps
+     - as at 1.0625 GHz; each mode's constraints set the grade's period
+   * - SLVT
+     - at most 35% of all cells of the chip
+     - LVT on failing paths first, SLVT where LVT is not enough
+   * - setup slack
+     - at least 16 ps at SS at both levels
+     - 2% of the period, as in release 4.0
+   * - power at the workload
+     - at most 18.0 mW a partition and 155 mW in all, at TT
+     - release 4.0's dynamic power times 941/800 gives about 16.6 mW and 141 mW; SLVT leaks about 10 nW a cell at TT
+   * - partition area
+     - at most 56% after placement
+     - as in the other grade; flavour swaps keep the footprint, and the rolled-in late ECO takes about 35 um2
+   * - top cells
+     - at most 21,000 of its own and 1,000 hold cells
+     - as in release 4.0

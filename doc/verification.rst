@@ -695,3 +695,27 @@ Some parts of the rows are met only in part:
 * M2, the repeat offered in exactly the cycle in which the failing DBRu's update is written. The sweep puts repeats before, around and after that cycle, but the pins do not show which cycle each one took. The bench also infers ``dbru_ready`` low for the failing DBRu of index 390 from the refusals of the good reports on both sides of it.
 * M3. The repeat is checked for its arrival and contents, not for its cycle against a run without the failing DBRu. The specification allows the delay.
 * M5, a counter read in the cycle of a failing DBRu. The bench does not know in which core cycle a read crossing from ``pclk`` samples the counter. With a failing DBRu every third cycle on every port, each read during traffic samples within one cycle of one, and only the sum of the reads is checked.
+
+Bench of the 1.25 GHz grade
+---------------------------
+
+The faster grade runs the locked testbench and model with both changes' bench patches, the late ECO's and the metal-only change's, on the sources that ``make grade-1250-src GRADE=1250`` patches, and every run takes ``+period_ns=0.800``. The bench's clock follows that argument, and its stimulus keeps its own units: grant starts, guards and stamps are PON slots of 1.286 ns, so a faster clock spends more cycles on each slot. The twelve runs are the other grade's. ``workload`` gives 80.00 Gb/s a port, the goal of the grade.
+
+Eleven runs pass. ``dbru`` fails at 800 ps on two of its ten bad-CRC cases, with every comparison with the model passing. The cases 'failure on repeat' and 'failure beside repeat' put a failed DBRu a few slots after a refused report on each port, so that the repeat of the refused index meets it before, while and after it leaves. The bench counts, for each port, the cycles from the failed DBRu's word to the repeat at ``dbru_``, and asks for some ports within the 8-cycle DBRu bound and some beyond it. At 800 ps every port stays within it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - period
+     - cycles from the failed DBRu to the repeat, ports 0 to 7 (``-``: no refused report)
+   * - 941 ps
+     - 17 15 7 5 - -9 -13 - (passes)
+   * - 900 ps
+     - 15 13 4 3 - -12 -16 - (passes)
+   * - 850 ps
+     - 12 10 1 -1 - -16 -21 - (passes)
+   * - 800 ps
+     - 8 6 -3 -6 - -22 -27 - (case not reached)
+
+These are runs of the simulator on the patched sources with ``+test=dbru`` and the period named, on commit ``b01a1a6``. The repeat is the RTL's, in cycles, and the failed DBRu arrives at a slot of PON time, so the whole row moves by about a cycle for every 15 ps of period. The RTL is the released one and the testbench is locked, so neither can move the case for this grade. The miss stands in ``signoff/pending`` for both configurations of the grade, with the coverage, gate-level and mutant checks that cannot run while one bench run fails, and the grade is not signed off. The same run with the RTL's assertions (``make check-assertions GRADE=1250``) fires none.
