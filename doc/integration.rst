@@ -242,6 +242,45 @@ The partition's budgets are set by the project. Each value is the input or outpu
 
 ``clk`` has a period of 941 ps in ``func`` and 10 ns in ``shift``. Both modes take 28 ps of setup and 8 ps of hold uncertainty and derate cells and nets by 5% early and late, and the memories by 10% because their views are typical only. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The timing views are written without the driving cell, which would otherwise count into every arc. The -20 ps minimum on the PHY lane and on ``ds_in`` makes the partition hold those inputs 20 ps longer, beside its own pins. The top now has a port buffer in front of each of these pins, which adds a little delay, but flat timing reads hold inside a partition some 6 ps worse than the partition alone (+2.6 ps flat against +8.5 ps, ``release_1``), so the 20 ps stay. The ``ds_in`` nets take no cell at the top beyond their port buffers. The sign-off configuration of the partition holds the same budgets, and the ECO keeps them.
 
+Speed grades
+------------
+
+The block comes in two speed grades of the same function, pins and footprint. The 1.0625 GHz grade is the released design with its late ECO and metal-only change. The 1.25 GHz grade was synthesized from the RTL with both changes' patches and closed at 800 ps at SS, so it sends no report for a DBRu that fails its CRC, like the other grade after its metal-only change. At one word a cycle it carries 80 Gb/s a port, against 68 Gb/s. Chip integration picks a grade by taking that grade's views: the partition's LEF is the same in both (outline, pins and obstructions, checked by ``make grade-checks GRADE=1250``), and the top keeps its die, pins, grid and bumps, so the floorplan and the power connection do not change. What changes is timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - 
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - core clock at SS
+     - 941 ps
+     - 800 ps
+   * - subsystem budgets: PHY, downstream in and out, bandwidth map, DBRu and frames
+     - 376, 423, 376, 470, 518 ps
+     - 320, 360, 320, 400, 441 ps
+   * - partition budgets: top's side, PHY and ``ds_out``, ``ds_in``
+     - 423, 396, 453 ps
+     - 360, 340, 390 ps
+   * - clock crossings and resets at the top
+     - 941 ps
+     - 800 ps
+   * - constraints
+     - ``func.sdc``, ``shift.sdc`` of each level
+     - ``func_1250.sdc`` of each level, the top's ``shift_1250.sdc``, the partition's ``shift.sdc``
+   * - views built in
+     - ``build/port_correlator``, ``build/burst_correlator``
+     - ``build/port_correlator_1250``, ``build/burst_correlator_1250``
+   * - power at the workload, TT
+     - 15.57 mW a partition, 131.4 mW in all
+     - 16.49 mW a partition, 140.26 mW in all
+   * - signed off
+     - yes, release 4.0
+     - no: the locked testbench's ``dbru`` run misses two of its cases at 800 ps
+
+The uncertainty (28 ps setup, 8 ps hold), the 5% derates, scan shift and APB at 100 MHz and the IR split are the same in both grades. The faster grade's memories run 50 to 62 ps ahead of the partition's registers at SS instead of 68 to 77 ps, which matters only inside the partition. A chip that mixes the grades in one top is not built or checked: the top of each grade places eight copies of its own partition.
+
 Clocks and resets
 -----------------
 
