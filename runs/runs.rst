@@ -331,3 +331,21 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 55.2% placed
+   * - ``grade_port_1``
+     - 1.25 GHz partition
+     - three builds at 800 ps: the other grade's flow (``alloc_state`` -44.1 ps at placement, every other unit within 5%), setup repair before the tree (every unit within 5%), pins taken from the other grade (abstract equal); sign-off OPEN on the ``dbru`` bench run only, 16.49 mW
+     - +28.6
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 55.1% placed, 56.6% routed
+   * - ``grade_top_1``
+     - 1.25 GHz top, flat
+     - three builds at 800 ps: ``frame_ready`` into the frame output clock gates at +13.4 ps, then LVT gates and a 16 ps routed setup margin; sign-off OPEN on the partition's ``dbru`` run only, every goal met, 140.26 mW; own checks all pass but the ``dbru`` run with assertions
+     - +16.4, flat +8.6
+     - 0
+     - +3.3, flat +2.3
+     - 0
+     - 0
+     - 74.7% of the band
