@@ -93,3 +93,5 @@ The ``dbru`` run fails in the simulator and in sign-off's bench of both grade co
 The lock, design and bench checks of ``port_correlator_1250`` and ``burst_correlator_1250`` took 2 minutes 18 seconds and 2 minutes 33 seconds at ``-j 4``, beside another sign-off run on the same machine. A second run of the partition's took 2 minutes 5 seconds. Making the patched sources takes well under a second. This is the time that CI gains.
 
 Not covered by this run: the top's SPEF is not from a complete sign-off run of the grade, and flat timing read the SS SPEF at both corners, as for the other grade. The partition's utilization limit of 56% was checked on the placed DEF only. The abstract check reads no Liberty view or GDS. ``make signoff`` does not call ``grade-checks`` yet.
+
+Two of the three misses were closed afterwards in commit ``3dc1708``: the grade's partition now takes every pin from the other grade's floorplan, so that the abstract check passes (run ``grade_port_1``), and the channel check's test tops stand on the south band, so that their good case passes and ``make signoff`` runs the target. The ``dbru`` run stays open. ``make grade-checks GRADE=1250`` on the final builds is in *Checks*, section Results.
