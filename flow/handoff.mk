@@ -1,11 +1,13 @@
-# Hand-off views of both levels, the ECO partition and the metal-only
-# partition into one folder, with a manifest, and the checks that the ECO
-# kept the partition's abstract and the metal-only change its base layers.
-# Included after the ECO's make includes, whose file names it takes.
+# Hand-off views of both levels, the ECO partition, the metal-only
+# partition and both levels of the 1.25 GHz grade into one folder, with a
+# manifest, and the checks that the ECO kept the partition's abstract and
+# the metal-only change its base layers. Included after the ECO's make
+# includes, whose file names it takes.
 
 HANDOFF = build/handoff
 HANDOFF_ECO ?= 1
 HANDOFF_METAL ?= 1
+HANDOFF_1250 ?= 1
 HANDOFF_AS_BUILT ?= 0
 PYTHON ?= python3
 HANDOFF_CORNERS = ss tt ff
@@ -43,21 +45,32 @@ METAL_TOP_GDS ?= $(METAL_BUILD)/burst_correlator_metal.gds
 METAL_MAKE ?= the metal-only change's make include (eco/metal.mk)
 METAL_LAYERS = build/checks/metal_layers
 
+# The hand-off names the folders of both grades itself. With GRADE given,
+# the 1.0625 GHz grade's rules would copy the other grade's files.
+ifneq ($(GRADE),)
+ifneq ($(filter handoff handoff-manifest handoff-sources $(HANDOFF)/%,$(MAKECMDGOALS)),)
+$(error make handoff takes both speed grades from their own folders, so it runs without GRADE)
+endif
+endif
+
 # Each file copied into the hand-off is a prerequisite of its copy, so make
 # builds it first. With HANDOFF_AS_BUILT=1 the files are taken as they
 # stand, copied again only when they changed, and the manifest says which
 # of them make would have rebuilt.
 HANDOFF_FILES :=
 HANDOFF_SOURCES :=
+HANDOFF_MADE_FROM :=
 HANDOFF_FOLDERS :=
 
-# $(1) file in the hand-off, $(2) file that it copies, $(3) origin
-handoff_copy = $(eval $(call handoff_copy_rule,$(strip $(1)),$(strip $(2)),$(strip $(3))))
+# $(1) file in the hand-off, $(2) file that it copies, $(3) origin, $(4)
+# arguments with which make builds $(2), if any
+handoff_copy = $(eval $(call handoff_copy_rule,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4))))
 define handoff_copy_rule
 HANDOFF_FILES += $(1)
 HANDOFF_SOURCES += $(2)
 handoff_source.$(1) := $(2)
 handoff_origin.$(1) := $(3)
+handoff_make.$(2) := $(4)
 $(1): $(if $(filter 1,$(HANDOFF_AS_BUILT)),handoff-sources,$(2))
 	@mkdir -p $$(@D)
 	@test -e $(2) || { echo "hand-off: $(2) is missing, and $(1) is copied from it"; exit 1; }
@@ -74,7 +87,7 @@ endef
 
 .PHONY: handoff-sources
 handoff-sources:
-	@missing=0; for source in $(sort $(HANDOFF_SOURCES)); do \
+	@missing=0; for source in $(sort $(HANDOFF_SOURCES) $(HANDOFF_MADE_FROM)); do \
 	  test -e $$source || { echo "hand-off: $$source is missing"; missing=1; }; \
 	done; exit $$missing
 
@@ -158,22 +171,60 @@ $(call handoff_copy,$(LAYERS_HANDOFF)/compare.log,$(METAL_LAYERS)/compare.log,\
   make check-metal-layers: scripts/compare_gds_layers.py$(comma) every layer with its XOR)
 endif
 
+# 1.25 GHz grade
+# Both levels as make ... GRADE=1250 builds them, in folders of their own.
+# The routed databases stay in the build: the SPEF is extracted from the
+# routed DEF where it stands, and the manifest compares that DEF with the
+# one that the grade's sign-off judged.
+GRADE_1250_MAKE = GRADE=1250
+GRADE_1250_PORT_BUILD = build/port_correlator_1250
+GRADE_1250_TOP_BUILD = build/burst_correlator_1250
+GRADE_1250_VIEWS = $(GRADE_1250_PORT_BUILD)/views
+GRADE_1250_PORT_DEF = $(GRADE_1250_PORT_BUILD)/11_finish.def
+GRADE_1250_TOP_DEF = $(GRADE_1250_TOP_BUILD)/11_finish.def
+PORT_1250_HANDOFF = $(HANDOFF)/port_correlator_1250
+TOP_1250_HANDOFF = $(HANDOFF)/burst_correlator_1250
+ifeq ($(HANDOFF_1250),1)
+$(call handoff_copy,$(PORT_1250_HANDOFF)/port_correlator.gds,$(GRADE_1250_VIEWS)/port_correlator.gds,\
+  make gds-port $(GRADE_1250_MAKE): flow/common/merge_gds.py on $(GRADE_1250_PORT_DEF),$(GRADE_1250_MAKE))
+$(call handoff_copy,$(PORT_1250_HANDOFF)/port_correlator.lef,$(GRADE_1250_VIEWS)/port_correlator.lef,\
+  make abstract-port $(GRADE_1250_MAKE): flow/port_correlator/abstract.tcl on $(GRADE_1250_PORT_BUILD)/11_finish.odb,$(GRADE_1250_MAKE))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(PORT_1250_HANDOFF)/port_correlator_$(corner).lib,\
+  $(GRADE_1250_VIEWS)/port_correlator_$(corner).lib,\
+  make abstract-port $(GRADE_1250_MAKE): flow/port_correlator/abstract.tcl on $(GRADE_1250_PORT_BUILD)/11_finish.odb \
+  with the router's SPEF$(comma) func mode at 800 ps,$(GRADE_1250_MAKE)))
+$(call handoff_copy,$(PORT_1250_HANDOFF)/port_correlator.v,$(GRADE_1250_VIEWS)/port_correlator.v,\
+  make views-port $(GRADE_1250_MAKE): flow/port_correlator/parasitics.tcl on $(GRADE_1250_PORT_BUILD)/11_finish.odb,$(GRADE_1250_MAKE))
+$(foreach sdc,common func_1250 shift,$(call handoff_copy,$(PORT_1250_HANDOFF)/$(sdc).sdc,\
+  constraints/port_correlator/$(sdc).sdc,committed constraints))
+
+$(call handoff_copy,$(TOP_1250_HANDOFF)/burst_correlator.gds,$(GRADE_1250_TOP_BUILD)/burst_correlator.gds,\
+  make gds-top $(GRADE_1250_MAKE): flow/common/merge_gds.py on $(GRADE_1250_TOP_DEF) \
+  with the 1.25 GHz partition's GDS,$(GRADE_1250_MAKE))
+$(call handoff_copy,$(TOP_1250_HANDOFF)/burst_correlator.v,$(GRADE_1250_TOP_BUILD)/11_finish.v,\
+  make route-top $(GRADE_1250_MAKE): flow/burst_correlator/finish.tcl,$(GRADE_1250_MAKE))
+$(foreach sdc,common func_1250 shift_1250,$(call handoff_copy,$(TOP_1250_HANDOFF)/$(sdc).sdc,\
+  constraints/burst_correlator/$(sdc).sdc,committed constraints))
+endif
+
 # Parasitics
 # Extracted by OpenROAD from the DEF, as sign-off extracts them. The SPEF
 # that the router writes for the partition's own views is not taken,
 # because its extraction of the same layout carries more capacitance than
 # the one that sign-off times with.
 PARASITICS_RUN = $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/handoff/parasitics.tcl
-PARASITICS_ORIGIN = make handoff: flow/handoff/parasitics.tcl on the DEF of this folder$(comma) \
+parasitics_origin = make handoff: flow/handoff/parasitics.tcl on $(1)$(comma) \
   one extraction for SS$(comma) TT and FF because the kit's RC rules hold a single model
 
-# $(1) folder, $(2) level, $(3) abstracts that its DEF places
+# $(1) folder, $(2) level, $(3) abstracts that its DEF places, $(4) DEF
+# where it is not held in the folder
 define handoff_parasitics
-$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef) &: flow/handoff/parasitics.tcl $(1)/$(2).def $(3)
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef) &: flow/handoff/parasitics.tcl $(or $(4),$(1)/$(2).def) $(3)
 	@mkdir -p $(HANDOFF)/logs
-	PARASITICS_DEF=$(1)/$(2).def PARASITICS_LEFS="$(3)" PARASITICS_OUT=$(1)/$(2) $(PARASITICS_RUN) \
+	PARASITICS_DEF=$(or $(4),$(1)/$(2).def) PARASITICS_LEFS="$(3)" PARASITICS_OUT=$(1)/$(2) $(PARASITICS_RUN) \
 	  > $(HANDOFF)/logs/parasitics_$(notdir $(1)).log 2>&1 || { tail -20 $(HANDOFF)/logs/parasitics_$(notdir $(1)).log; exit 1; }
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_product,$(1)/$(2)_$(corner).spef,$(PARASITICS_ORIGIN)))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_product,$(1)/$(2)_$(corner).spef,\
+  $(call parasitics_origin,$(or $(4),the DEF of this folder))))
 endef
 
 $(eval $(call handoff_parasitics,$(PORT_HANDOFF),port_correlator,))
@@ -183,6 +234,13 @@ $(eval $(call handoff_parasitics,$(ECO_HANDOFF),port_correlator,))
 endif
 ifeq ($(HANDOFF_METAL),1)
 $(eval $(call handoff_parasitics,$(METAL_HANDOFF),port_correlator,))
+endif
+ifeq ($(HANDOFF_1250),1)
+$(eval $(call handoff_parasitics,$(PORT_1250_HANDOFF),port_correlator,,$(GRADE_1250_PORT_DEF)))
+$(eval $(call handoff_parasitics,$(TOP_1250_HANDOFF),burst_correlator,$(PORT_1250_HANDOFF)/port_correlator.lef,$(GRADE_1250_TOP_DEF)))
+HANDOFF_MADE_FROM += $(GRADE_1250_PORT_DEF) $(GRADE_1250_TOP_DEF)
+handoff_make.$(GRADE_1250_PORT_DEF) := $(GRADE_1250_MAKE)
+handoff_make.$(GRADE_1250_TOP_DEF) := $(GRADE_1250_MAKE)
 endif
 
 # Top abstract
@@ -279,26 +337,30 @@ check-top-views-fault: $(TOP_HANDOFF)/burst_correlator_ss.lib $(VIEW_CHECK_SDC)/
 # Flat timing of both levels on the hand-off's own netlists and SPEF. A
 # session that fails stays in the reports and the manifest, and one that
 # does not finish stops the hand-off.
-# $(1) folder, $(2) partition folder
+# $(1) folder, $(2) partition folder, $(3) top folder, $(4) speed grade
+# argument of make, which picks the top's constraints of that grade
 define handoff_flat
 $(1)/summary.txt: scripts/flat_timing.tcl $(2)/port_correlator.v $(2)/port_correlator_ss.spef \
-  $(TOP_HANDOFF)/burst_correlator.v $(TOP_HANDOFF)/burst_correlator_ss.spef
+  $(3)/burst_correlator.v $(3)/burst_correlator_ss.spef
 	@mkdir -p $(1)
 	rm -f $(1)/*
 	-$(MAKE) --no-print-directory check-flat FLAT_BUILD=$(1) CHECK_PORT_NETLIST=$(2)/port_correlator.v \
-	  CHECK_TOP_NETLIST=$(TOP_HANDOFF)/burst_correlator.v FLAT_PORT_SPEF=$(2)/port_correlator_ss.spef \
-	  FLAT_TOP_SPEF=$(TOP_HANDOFF)/burst_correlator_ss.spef
+	  CHECK_TOP_NETLIST=$(3)/burst_correlator.v FLAT_PORT_SPEF=$(2)/port_correlator_ss.spef \
+	  FLAT_TOP_SPEF=$(3)/burst_correlator_ss.spef $(4)
 	@test "$$$$(grep -c -E ' (pass|fail)$$$$' $$@ 2>/dev/null)" = 4 || { echo "flat timing did not finish every session, see $(1)"; exit 1; }
 HANDOFF_FOLDERS += $(1)
-handoff_origin.$(1) := make handoff: make check-flat (scripts/flat_timing.tcl) on the netlists and SS SPEF of this hand-off
+handoff_origin.$(1) := make handoff: make check-flat$(if $(4), $(4)) (scripts/flat_timing.tcl) on the netlists and SS SPEF of this hand-off
 endef
 
-$(eval $(call handoff_flat,$(HANDOFF)/flat,$(PORT_HANDOFF)))
+$(eval $(call handoff_flat,$(HANDOFF)/flat,$(PORT_HANDOFF),$(TOP_HANDOFF)))
 ifeq ($(HANDOFF_ECO),1)
-$(eval $(call handoff_flat,$(HANDOFF)/flat_eco,$(ECO_HANDOFF)))
+$(eval $(call handoff_flat,$(HANDOFF)/flat_eco,$(ECO_HANDOFF),$(TOP_HANDOFF)))
 endif
 ifeq ($(HANDOFF_METAL),1)
-$(eval $(call handoff_flat,$(HANDOFF)/flat_metal,$(METAL_HANDOFF)))
+$(eval $(call handoff_flat,$(HANDOFF)/flat_metal,$(METAL_HANDOFF),$(TOP_HANDOFF)))
+endif
+ifeq ($(HANDOFF_1250),1)
+$(eval $(call handoff_flat,$(HANDOFF)/flat_1250,$(PORT_1250_HANDOFF),$(TOP_1250_HANDOFF),$(GRADE_1250_MAKE)))
 endif
 
 # Manifest
@@ -307,26 +369,31 @@ endif
 # same files. Files left from an earlier hand-off are removed.
 HANDOFF_TARGETS = $(HANDOFF_FILES) $(addsuffix /summary.txt,$(HANDOFF_FOLDERS))
 HANDOFF_LEVELS = port_correlator burst_correlator port_correlator_eco burst_correlator_eco \
-  port_correlator_metal burst_correlator_metal flat flat_eco flat_metal metal_layers
+  port_correlator_metal burst_correlator_metal port_correlator_1250 burst_correlator_1250 \
+  flat flat_eco flat_metal flat_1250 metal_layers
 HANDOFF_SIGNOFF = port_correlator burst_correlator $(if $(filter 1,$(HANDOFF_ECO)),port_correlator_eco burst_correlator_eco) \
-  $(if $(filter 1,$(HANDOFF_METAL)),port_correlator_metal burst_correlator_metal)
+  $(if $(filter 1,$(HANDOFF_METAL)),port_correlator_metal burst_correlator_metal) \
+  $(if $(filter 1,$(HANDOFF_1250)),port_correlator_1250 burst_correlator_1250)
+
+# Whether make has a source up to date, asked with the arguments that build it
+handoff_current = $(MAKE) --no-print-directory -q $(1) HANDOFF_AS_BUILT=0 $(handoff_make.$(1)) > /dev/null 2>&1; \
+  printf '%s\t%s\n' $(1) $$? >> $(HANDOFF)/current.tsv;
 
 .PHONY: handoff-manifest
 handoff-manifest: $(HANDOFF_TARGETS) scripts/handoff_manifest.py
 	$(shell mkdir -p $(HANDOFF))$(file >$(HANDOFF)/plan.tsv,$(foreach entry,$(HANDOFF_FILES),$(entry)$(tab)$(handoff_source.$(entry))$(tab)$(handoff_origin.$(entry))$(newline))$(foreach folder,$(HANDOFF_FOLDERS),$(folder)/$(tab)-$(tab)$(handoff_origin.$(folder))$(newline)))
 	@rm -f $(HANDOFF)/current.tsv
 	@if [ $(HANDOFF_AS_BUILT) = 1 ]; then \
-	  for source in $(sort $(HANDOFF_SOURCES)); do \
-	    $(MAKE) --no-print-directory -q $$source HANDOFF_AS_BUILT=0 > /dev/null 2>&1; \
-	    printf '%s\t%s\n' $$source $$? >> $(HANDOFF)/current.tsv; \
-	  done; \
+	  $(foreach source,$(sort $(HANDOFF_SOURCES) $(HANDOFF_MADE_FROM)),$(call handoff_current,$(source))) \
 	fi
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --plan $(HANDOFF)/plan.tsv $(addprefix --level ,$(HANDOFF_LEVELS)) \
 	  $(if $(filter 1,$(HANDOFF_AS_BUILT)),--current $(HANDOFF)/current.tsv) \
 	  $(foreach name,$(HANDOFF_SIGNOFF),--signoff build/signoff/$(name)/report.json) \
 	  $(if $(filter 1,$(HANDOFF_METAL)),--layer-compare $(LAYERS_HANDOFF)/compare.log) \
+	  $(addprefix --made-from ,$(HANDOFF_MADE_FROM)) \
 	  --note "ECO partition: $(if $(filter 1,$(HANDOFF_ECO)),included,left out (HANDOFF_ECO=0))" \
-	  --note "metal-only partition: $(if $(filter 1,$(HANDOFF_METAL)),included,left out (HANDOFF_METAL=0))"
+	  --note "metal-only partition: $(if $(filter 1,$(HANDOFF_METAL)),included,left out (HANDOFF_METAL=0))" \
+	  --note "1.25 GHz grade: $(if $(filter 1,$(HANDOFF_1250)),included,left out (HANDOFF_1250=0))"
 
 # The levels are built in the order of make signoff, each step a make call
 # of its own, because the top's synthesis reads the partition's views. The
@@ -346,6 +413,12 @@ ifeq ($(HANDOFF_ECO),1)
 endif
 ifeq ($(HANDOFF_METAL),1)
 	$(MAKE) $(METAL_TARGETS)
+endif
+ifeq ($(HANDOFF_1250),1)
+	$(MAKE) synth-port $(GRADE_1250_MAKE)
+	$(MAKE) $(SIGNOFF_PORT_LAYOUT) $(GRADE_1250_MAKE)
+	$(MAKE) synth-top $(GRADE_1250_MAKE)
+	$(MAKE) $(SIGNOFF_TOP_LAYOUT) $(GRADE_1250_MAKE)
 endif
 endif
 	$(MAKE) --no-print-directory check-top-views PORT_ABSTRACT_STAGE=11_finish

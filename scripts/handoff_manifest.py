@@ -63,19 +63,28 @@ def layer_line(path):
     return f'{verdicts[-1]}; layers that differ: {", ".join(differ) if differ else "none"}'
 
 
-def signoff_line(path, sources):
-    """The verdict of a sign-off report and whether it judged the files held here."""
+def signoff_line(path, sources, made_from):
+    """The verdict of a sign-off report and whether it judged the files held or read here."""
     if not os.path.isfile(path):
         return f'{path}: no report'
     with open(path) as data:
         report = json.load(data)
-    held = {source: digest for source, digest in sources.items() if source in report.get('inputs', {})}
-    differ = sorted(source for source, digest in held.items() if report['inputs'][source] != digest)
+    inputs = report.get('inputs', {})
+    held = {source: digest for source, digest in sources.items() if source in inputs}
+    differ = sorted(source for source, digest in held.items() if inputs[source] != digest)
+    read = sorted(source for source in made_from if source in inputs and source not in held)
     text = f'{report.get("name", path)}: {report.get("verdict", "no verdict")} in {path}; '
-    if not held:
+    if not held and not read:
         return text + 'none of its inputs is held here'
-    text += f'{len(held) - len(differ)} of {len(held)} of its inputs held here are the same files'
-    return text + (f', these differ: {", ".join(differ)}' if differ else '')
+    if held:
+        text += f'{len(held) - len(differ)} of {len(held)} of its inputs held here are the same files'
+        text += f', these differ: {", ".join(differ)}' if differ else ''
+    else:
+        text += 'none of its inputs is held here'
+    for source in read:
+        same = inputs[source] == made_from[source]
+        text += f'; {source}, which this hand-off was made from, {"is the same file" if same else "differs"}'
+    return text
 
 
 def main():
@@ -87,6 +96,7 @@ def main():
     parser.add_argument('--signoff', action='append', default=[])
     parser.add_argument('--note', action='append', default=[])
     parser.add_argument('--layer-compare')
+    parser.add_argument('--made-from', action='append', default=[])
     arguments = parser.parse_args()
     handoff = arguments.handoff.rstrip('/')
 
@@ -101,6 +111,7 @@ def main():
     # What the plan names
     missing = [target for target in files if not os.path.isfile(target)]
     missing += [folder + '/' for folder in folders if not os.path.isdir(folder) or not os.listdir(folder)]
+    missing += [path for path in arguments.made_from if not os.path.isfile(path)]
     if missing:
         for target in missing:
             print(f'hand-off: {target} is missing')
@@ -144,7 +155,19 @@ def main():
     if arguments.layer_compare:
         header.append(f'metal layers\t{layer_line(arguments.layer_compare)}')
 
+    # Files that products here were made from, kept in the build
     stale = []
+    made_from = {}
+    for path in arguments.made_from:
+        made_from[path] = sha256(path)
+        line = f'made from\t{path}, sha256 {made_from[path]}, not held here'
+        if arguments.current:
+            state = current.get(path, 'unknown')
+            line += f', current {state}'
+            if state != 'yes':
+                stale.append(path)
+        header.append(line)
+
     lines = ['file\tbytes\tsha256\torigin\tsource\tcurrent']
     total = 0
     digests = {}
@@ -159,7 +182,7 @@ def main():
         if state not in ('yes', '-'):
             stale.append(source)
         lines.append('\t'.join([os.path.relpath(path, handoff), str(size), digest, origin, source, state]))
-    header += [f'signoff\t{signoff_line(path, digests)}' for path in arguments.signoff]
+    header += [f'signoff\t{signoff_line(path, digests, made_from)}' for path in arguments.signoff]
 
     with open(os.path.join(handoff, 'MANIFEST.tsv'), 'w') as manifest:
         for line in header:
