@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The burst correlator is handed to chip integration as the routed top level ``burst_correlator``, a block of 794.934 x 180.9 um that holds eight copies of the hardened partition ``port_correlator`` (88.344 x 142.56 um) in one row along its south edge. The late change to the DBRu rule is made as an ECO on the routed partition, and the ECO partition takes the place of all eight copies without a change to the top's layout. A further change on failed DBRu reports is made on the ECO partition in metal only, by connecting spare cells of the base layout, and that metal-only partition can take the same places. ``make handoff`` builds every view of the frozen partition, the ECO partition, the metal-only partition and the top into ``build/handoff`` with a manifest. Nothing built is committed. The design is not signed off yet. *Burst correlator* (Status) and ``signoff/pending`` list what is open.
+The burst correlator is handed to chip integration as the routed top level ``burst_correlator``, a block of 794.934 x 180.9 um that holds eight copies of the hardened partition ``port_correlator`` (88.344 x 142.56 um) in one row along its south edge. The late change to the DBRu rule is made as an ECO on the routed partition, and the ECO partition takes the place of all eight copies without a change to the top's layout. A further change on failed DBRu reports is made on the ECO partition in metal only, by connecting spare cells of the base layout, and that metal-only partition can take the same places. ``make handoff`` builds every view of the frozen partition, the ECO partition, the metal-only partition and the top into ``build/handoff`` with a manifest, and beside them the views of both levels of the 1.25 GHz speed grade (800 ps core clock). Nothing built is committed. The design is not signed off yet. *Burst correlator* (Status) and ``signoff/pending`` list what is open.
 
 Hand-off views
 --------------
@@ -24,16 +24,22 @@ Hand-off views
      - the same views of the metal-only partition
    * - ``burst_correlator_metal``
      - the top's GDS with the metal-only partition in all eight places, and the top's Liberty views timed with its views
+   * - ``port_correlator_1250``
+     - the partition of the 1.25 GHz grade: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF, and the SDC files (``common.sdc``, ``func_1250.sdc``, ``shift.sdc``)
+   * - ``burst_correlator_1250``
+     - the top of the 1.25 GHz grade with that partition in all eight places: GDS, netlist, SPEF at SS, TT and FF, and the SDC files (``common.sdc``, ``func_1250.sdc``, ``shift_1250.sdc``)
    * - ``flat``, ``flat_eco``, ``flat_metal``
      - flat timing of both levels, with the frozen, the ECO and the metal-only partition, in ``func`` and ``shift`` at SS and FF
+   * - ``flat_1250``
+     - flat timing of both levels of the 1.25 GHz grade with the grade's constraints, in ``func`` and ``shift`` at SS and FF
    * - ``metal_layers``
      - the layer comparison of the metal-only partition against the ECO partition (``compare.log``) and the layers that differ (``layers.txt``)
    * - ``MANIFEST.tsv``
      - every file with its size, SHA-256, origin and source, and the commit
 
-The partition's GDS, LEF, Liberty views and netlist are those of its own flow (``make views-port``), and the top's GDS, netlist and routed database those of ``make gds-top``. The views of the ECO and metal-only partitions and the top's GDS with each come from the make targets of those changes. The hand-off writes the rest itself. The top's LEF and Liberty views come from ``flow/handoff/abstract.tcl``, one corner a session, with the partition's view of the same corner and the functional constraints. The SPEF of each level comes from ``flow/handoff/parasitics.tcl``, which extracts the routed DEF in OpenROAD with the kit's RC rules and the kit's via resistances, as sign-off does. The kit's rules hold a single RC model, so the SS, TT and FF files are one extraction under three names (their checksums differ only by the date in the header). Flat timing is run by ``make check-flat`` on the handed-off netlists and SPEF (*Project checks*, Flat timing).
+The partition's GDS, LEF, Liberty views and netlist are those of its own flow (``make views-port``), and the top's GDS, netlist and routed database those of ``make gds-top``. The views of the ECO and metal-only partitions and the top's GDS with each come from the make targets of those changes. The 1.25 GHz grade's views come from the same targets with ``GRADE=1250``, which builds in ``build/port_correlator_1250`` and ``build/burst_correlator_1250``, and its SDC files keep their names in the checkout. The hand-off writes the rest itself. The top's LEF and Liberty views come from ``flow/handoff/abstract.tcl``, one corner a session, with the partition's view of the same corner and the functional constraints. The SPEF of each level comes from ``flow/handoff/parasitics.tcl``, which extracts the routed DEF in OpenROAD with the kit's RC rules and the kit's via resistances, as sign-off does. The kit's rules hold a single RC model, so the SS, TT and FF files are one extraction under three names (their checksums differ only by the date in the header). Flat timing is run by ``make check-flat`` on the handed-off netlists and SPEF (*Project checks*, Flat timing), for the 1.25 GHz grade with ``GRADE=1250``, which makes it read the top's ``func_1250.sdc`` and ``shift_1250.sdc``. The grade's routed databases are not handed off, so its SPEF files are extracted from the routed DEFs in the build folders.
 
-Every file copied into the hand-off is a prerequisite of its copy, and ``make handoff`` first builds both levels in the order of ``make signoff`` and the ECO and the metal-only change with their own make targets (``ECO_TARGETS``, by default ``eco``, and ``METAL_TARGETS``, by default ``metal``). Before the manifest it runs ``make check-top-views`` (see Top views and clock exceptions). From a clean checkout this takes as long as those flows. A missing file for which make has no rule stops the target with that file's name. These variables change what is built:
+Every file copied into the hand-off is a prerequisite of its copy, and ``make handoff`` first builds both levels in the order of ``make signoff`` and the ECO and the metal-only change with their own make targets (``ECO_TARGETS``, by default ``eco``, and ``METAL_TARGETS``, by default ``metal``), and then both levels of the 1.25 GHz grade in the same order with ``GRADE=1250``. ``make handoff`` itself takes no ``GRADE`` and stops if one is given, because the 1.0625 GHz grade's rules would then copy the other grade's files. Before the manifest it runs ``make check-top-views`` (see Top views and clock exceptions). From a clean checkout this takes as long as those flows. A missing file for which make has no rule stops the target with that file's name. These variables change what is built:
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +51,8 @@ Every file copied into the hand-off is a prerequisite of its copy, and ``make ha
      - leaves the ECO partition and the top with it out, and says so in the manifest
    * - ``HANDOFF_METAL=0``
      - leaves the metal-only partition, the top with it and the layer comparison out, and says so in the manifest
+   * - ``HANDOFF_1250=0``
+     - leaves the 1.25 GHz grade out, and says so in the manifest
    * - ``HANDOFF_AS_BUILT=1``
      - takes the results as they stand without building them, stops with the name of every missing file, and marks in the manifest each source that make would have rebuilt
    * - ``ECO_BUILD``, ``ECO_DEF``, ``ECO_LEF`` and the other ``ECO_`` names
@@ -52,7 +60,7 @@ Every file copied into the hand-off is a prerequisite of its copy, and ``make ha
    * - ``METAL_BUILD``, ``METAL_DEF``, ``METAL_LEF`` and the other ``METAL_`` names
      - where the metal-only change's results are, by default under ``build/metal`` (``port_correlator_metal.odb``, ``.def`` and ``.v``, ``views/``, ``burst_correlator_metal.gds``)
 
-The manifest is a tab-separated table with one row a file: the path in the hand-off, its bytes and SHA-256, its origin (the make target or stage, the script and its input), the file that it was copied from, and in an as-built hand-off whether make had that file up to date. Lines starting with ``#`` above the table give the commit from ``git rev-parse HEAD``, whether the working tree was clean, whether the ECO and the metal-only partition are included, the verdict of each flat timing folder, the verdict of the layer comparison with the layers that differ, and, for each level's last sign-off report under ``build/signoff``, its verdict and which of its input files are the same as the ones handed off.
+The manifest is a tab-separated table with one row a file: the path in the hand-off, its bytes and SHA-256, its origin (the make target or stage, the script and its input), the file that it was copied from, and in an as-built hand-off whether make had that file up to date. Lines starting with ``#`` above the table give the commit from ``git rev-parse HEAD``, whether the working tree was clean, whether the ECO, the metal-only partition and the 1.25 GHz grade are included, the verdict of each flat timing folder, the verdict of the layer comparison with the layers that differ, the SHA-256 of the 1.25 GHz grade's routed DEFs from which its SPEF was extracted, and, for each level's last sign-off report under ``build/signoff``, its verdict and which of its input files are the same as the ones handed off or those DEFs. In an as-built hand-off the rows of the two DEFs also say whether make had them up to date.
 
 Top views and clock exceptions
 ------------------------------
