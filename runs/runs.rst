@@ -349,3 +349,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 74.7% of the band
+   * - ``handoff_1250_1``
+     - 1.25 GHz grade, flat
+     - ``make handoff HANDOFF_AS_BUILT=1`` with the grade's views, both of its sign-off reports OPEN on the same files
+     - flat +8.6
+     - 0
+     - flat +2.3
+     - 
+     - 
+     - 
