@@ -100,6 +100,34 @@ The memory gates and their branches are built as in the other grade: each gate's
      - +22.3 ps
      - +5.4 ps (``ren_in`` of the frame buffer)
 
+Each gate's enable at SS, with the sign-off parasitics of both grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - memory clock gate (enable's worst start)
+     - 1.0625 GHz
+     - 800 ps
+   * - state bank 0 (``grant_window``)
+     - +97.7 ps
+     - +108.4 ps
+   * - state bank 1 (``grant_window``)
+     - +118.4 ps
+     - +97.2 ps
+   * - schedule bank 0 (``active_bank``)
+     - +190.4 ps
+     - +101.1 ps
+   * - schedule bank 1 (``active_bank``)
+     - +183.9 ps
+     - +105.0 ps
+   * - frame buffer, write (``checked_sop``)
+     - +282.1 ps
+     - +166.3 ps
+   * - frame buffer, read (``frame_ready``)
+     - +86.9 ps
+     - +65.2 ps
+
 The enables keep at least 65 ps, where the review had expected about -67 ps from the other grade's +74 ps less 141 ps. The logic in front of them was synthesized and placed for 800 ps with the gates' early clocks in view. The lead came out 10 to 16 ps shorter than in the other grade. The gates already hang on the root net, the earliest there is, and the registers' mean came out earlier by the tree stage's estimate (225.8 ps at SS, against 231.1 ps in run ``port_gates_1``), so no net gives the frame buffer its 60 ps (51.2 ps at the tree stage, 50.0 ps at sign-off). Its read enable now has the thinnest memory input hold (+5.4 ps at FF).
 
 Sign-off
@@ -147,5 +175,7 @@ Sign-off
      - 16.49 mW
 
 Power by kind (``scripts/power_breakdown.py``): memory clock pins 0.632 mW, memory leakage 0.644 mW, the memories' 2 mW each for IR 10.000 mW, clock network 1.463 mW, sequential 2.894 mW and combinational 0.853 mW, against 0.568, 0.644, 10.000, 1.167, 2.486 and 0.701 mW at 1.0625 GHz. The logic's dynamic power grew by 19%, close to the ratio of the clocks (18%).
+
+The chains are stitched again by clock leaf after the tree, as in the other grade: the four chains cross between leaves 539, 722, 617 and 506 times before and 103, 125, 124 and 88 times after (483, 705, 559 and 527 before and 83, 107, 100 and 77 after in ``release_4``).
 
 Not run here: the scan shift, reset and flat timing checks, which ``make grade-checks GRADE=1250`` runs once the top has its sign-off parasitics (run ``grade_top_1``).

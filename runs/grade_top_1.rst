@@ -69,6 +69,8 @@ Results
      - +39.1 ps, +3.2 ps
      - +8.6 ps, +2.3 ps
 
+The top's chain ``scan_in[32]`` crossed between clock leaves 2,215 times before it was stitched again by leaf and 342 times after (2,240 and 331 in ``release_4``), and 22 of its buffers were taken out. The partitions' clock pins were balanced at FF as in the other grade, each by a sized LVT buffer chain, to means of 248.5 to 260.6 ps against the top's 250.6 ps.
+
 Flat timing (``make grade-checks GRADE=1250``) passed in both modes at SS and FF with the grade's eight partitions. Its worst setup path is the same ``frame_ready[5]`` path into a frame output gate, 7.8 ps worse than the top alone reads it. Flat timing counts the port budgets from a register chosen among all 41,647 registers of both levels, whose means lie 5.7 ps apart at SS and 6.8 ps at FF (window 40 ps).
 
 The open checks are the partition's: the ``dbru`` bench run at 800 ps misses two of its cases (*Verification*, section Bench of the 1.25 GHz grade), the coverage, gate-level and mutant checks cannot run while it fails, and ``levels`` stays open while the partition's own run is open. Every goal of the configuration passes: 80.0 Gb/s a port, 21,027 placed cells against 21,121, setup +16.4 ps against 16 ps, and 140.26 mW against 155 mW.
