@@ -719,3 +719,5 @@ Eleven runs pass. ``dbru`` fails at 800 ps on two of its ten bad-CRC cases, with
      - 8 6 -3 -6 - -22 -27 - (case not reached)
 
 These are runs of the simulator on the patched sources with ``+test=dbru`` and the period named, on commit ``b01a1a6``. The repeat is the RTL's, in cycles, and the failed DBRu arrives at a slot of PON time, so the whole row moves by about a cycle for every 15 ps of period. The RTL is the released one and the testbench is locked, so neither can move the case for this grade. The miss stands in ``signoff/pending`` for both configurations of the grade, with the coverage, gate-level and mutant checks that cannot run while one bench run fails, and the grade is not signed off. The same run with the RTL's assertions (``make check-assertions GRADE=1250``) fires none.
+
+Sign-off's coverage, gate-level and mutant checks need every bench run to pass, so they cannot judge the grade. As a measure, not a sign-off, we ran the coverage and mutant checks on a copy of ``port_correlator_1250``'s configuration with the ``dbru`` run taken out (in ``build/``, not committed). Lines were 99.5% and branches 95.4% covered. The mutants were caught 29 of 30 and 18 of 20. The one more survivor than at 1.0625 GHz, ``parked_write`` stuck at 0 in ``state_bank``, is the one that the ``dbru`` run catches at 941 ps on the same RTL (``port_correlator_metal`` in ``release_4``). The top's copy was not run to its end.
