@@ -299,6 +299,8 @@ What the grade does differently:
      - 1.25 GHz grade
    * - constraints
      - the budgets below; before the tree, the memory gates' clock pins carry -160 ps and the memories' clock pins -75 ps of latency, so that placement times the gate enables, the memory inputs and the read paths against the clocks that the tree will give them
+   * - partition, floorplan
+     - every pin takes its layer and shape from the 1.0625 GHz floorplan (``build/port_correlator/1_floorplan.def``), because the pin placer orders pins within a group by the netlist and had moved 341 of them
    * - partition, detailed placement
      - setup repair with no margin, which the other grade leaves to the tree stage; without it the state banks' write data stood at -44.1 ps before the tree (run ``grade_port_1``)
    * - top, clock tree
