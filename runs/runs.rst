@@ -358,3 +358,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 
+   * - ``release_5``
+     - all eight, flat
+     - ``make signoff`` from a clean checkout of ``3587db0`` with ``--record``, 321 minutes: SIGNOFF PASS at the six 1.0625 GHz configurations, OPEN at both 1.25 GHz ones on the ``dbru`` run only; every own check passes but the ``dbru`` run with assertions at 800 ps; all routed DEFs equal ``release_4``'s and the development build's
+     - +40.3 / +58.4, flat +39.1; 1.25 GHz +28.6 / +16.4, flat +8.6
+     - 0
+     - +1.9 / +1.4, flat +3.2; 1.25 GHz +1.6 / +3.3, flat +2.3
+     - 0
+     - 0
+     - 1.25 GHz 55.1% placed
