@@ -106,37 +106,128 @@ SIGNOFF_CONFIGS = port_correlator burst_correlator port_correlator_eco burst_cor
 # the release bars instead (the two do not go together).
 SIGNOFF_RUN_FLAGS ?=
 
-# Every step runs, and the target fails if any of them failed. The late
-# ECO starts from the frozen partition's routed database, the metal-only
-# change from the late ECO's, and the tops with either keep the frozen top's
-# layout. The 1.25 GHz grade is built afresh from the patched sources in
-# its own folders, and its own checks run once its sign-off has extracted
-# both levels.
+# make signoff runs in two phases, each with a pinned number of jobs and
+# threads, so that a clean run fits a machine of 15 cores and 47 GB.
+#
+# Builds: two chains side by side, each stage at the layout's fixed thread
+# count. The 1.0625 GHz chain builds the partition, its views, the top, the
+# late ECO (from the frozen partition's routed database) and the metal-only
+# change (from the late ECO's). The 1.25 GHz chain synthesizes the grade's
+# partition from the patched sources meanwhile, and lays it out once the
+# 1.0625 GHz floorplan, whose pins it copies, exists. A failed build stops
+# the call.
+#
+# Steps: the eight sign-off runs, the own checks and the flat timing, at most
+# SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS threads each, the longest
+# first. Flat timing reads the parasitics that a level's sign-off extracts,
+# and the grade's own checks both of its levels', so those wait for their
+# runs. Every step runs whatever another gave; each writes its log to
+# build/steps/NAME.log and its exit status beside it, and the call fails at
+# the end, naming each step that failed.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_THREADS ?= 5
+STEPS = build/steps
+
+# $(1) step name, $(2) command; the step's status is read at the end
+define signoff_step
+	@mkdir -p $(STEPS); begin=$$(date +%s); echo "[$$(date +%T)] start $(1)"; \
+	( $(2) ) > $(STEPS)/$(1).log 2>&1; code=$$?; echo $$code > $(STEPS)/$(1).status; \
+	echo "[$$(date +%T)] end $(1): exit $$code after $$(( ($$(date +%s) - begin + 30) / 60 )) min"; \
+	tail -n 3 $(STEPS)/$(1).log | sed 's/^/    /'
+endef
+
+SUBMAKE = $(MAKE) --no-print-directory -j1
+STEP_MAKE = $(SUBMAKE) THREADS=$(SIGNOFF_THREADS)
+
+.PHONY: signoff signoff-builds signoff-steps build-chain-a1 build-chain-a2 build-chain-b1 build-chain-b2
 signoff:
-	$(MAKE) synth-port
-	$(MAKE) $(SIGNOFF_PORT_LAYOUT)
-	$(MAKE) synth-top
-	$(MAKE) $(SIGNOFF_TOP_LAYOUT)
-	$(MAKE) eco
-	$(MAKE) metal
-	$(MAKE) synth-port GRADE=1250
-	$(MAKE) $(SIGNOFF_PORT_LAYOUT) GRADE=1250
-	$(MAKE) synth-top GRADE=1250
-	$(MAKE) $(SIGNOFF_TOP_LAYOUT) GRADE=1250
-	status=0; \
-	$(MAKE) $(SIGNOFF_CHECKS) check-abstract check-abstract-fault $(FINAL_LAYOUT) || status=1; \
-	$(MAKE) check-abstract $(METAL_ABSTRACT) || status=1; \
-	$(MAKE) check-memory-gates CHECK_PORT_DEF=build/eco/port_correlator_eco.def MEMORY_GATES_BUILD=build/checks/memory_gates_eco || status=1; \
-	$(MAKE) check-memory-gates CHECK_PORT_DEF=build/metal/port_correlator_metal.def MEMORY_GATES_BUILD=build/checks/memory_gates_metal || status=1; \
-	$(MAKE) $(SIGNOFF_METAL_CHECKS) || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) -j $(THREADS) || status=1; \
+	@rm -rf $(STEPS); mkdir -p $(STEPS)
+	@echo "[$$(date +%T)] builds: two chains, $(BUILD_THREADS) threads a layout stage"
+	$(MAKE) --no-print-directory -j2 signoff-builds
+	@echo "[$$(date +%T)] steps: $(SIGNOFF_PARALLEL) at a time, $(SIGNOFF_THREADS) threads each"
+	$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) signoff-steps
+	@failed=""; \
+	for status in $(STEPS)/*.status; do \
+	  [ "$$(cat $$status)" = 0 ] || failed="$$failed $$(basename $$status .status)"; \
 	done; \
-	$(MAKE) check-flat $(FINAL_LAYOUT) || status=1; \
-	$(MAKE) check-flat $(FINAL_LAYOUT) $(ECO_FLAT) || status=1; \
-	$(MAKE) check-flat $(FINAL_LAYOUT) $(METAL_FLAT) || status=1; \
-	$(MAKE) grade-checks GRADE=1250 || status=1; \
-	exit $$status
+	steps=$$(ls $(STEPS)/*.status | wc -l); \
+	if [ "$$steps" -ne $(words $(SIGNOFF_STEPS)) ]; then \
+	  echo "SIGNOFF STEPS FAIL: $$steps of $(words $(SIGNOFF_STEPS)) steps left a status"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAIL:$$failed (logs in $(STEPS))"; exit 1; fi; \
+	echo "[$$(date +%T)] SIGNOFF STEPS PASS: $$steps steps"
+
+signoff-builds: build-chain-a2 build-chain-b2
+
+build-chain-a1:
+	$(SUBMAKE) synth-port
+	$(SUBMAKE) build/port_correlator/1_floorplan.def
+
+build-chain-a2: build-chain-a1
+	$(SUBMAKE) $(SIGNOFF_PORT_LAYOUT)
+	$(SUBMAKE) synth-top
+	$(SUBMAKE) $(SIGNOFF_TOP_LAYOUT)
+	$(SUBMAKE) eco
+	$(SUBMAKE) metal
+
+build-chain-b1:
+	$(SUBMAKE) synth-port GRADE=1250
+
+build-chain-b2: build-chain-a1 build-chain-b1
+	$(SUBMAKE) $(SIGNOFF_PORT_LAYOUT) GRADE=1250
+	$(SUBMAKE) synth-top GRADE=1250
+	$(SUBMAKE) $(SIGNOFF_TOP_LAYOUT) GRADE=1250
+
+# Steps, the longest first: the tops' sign-off runs (about an hour each at
+# five threads), then the partitions' (about twenty minutes), then the own
+# checks in groups that share no build files, each check in its own make
+# call so that a failure leaves the rest of its group run.
+SIGNOFF_TOPS = $(filter burst_%,$(SIGNOFF_CONFIGS))
+SIGNOFF_PORTS = $(filter port_%,$(SIGNOFF_CONFIGS))
+OWN_SIM_CHECKS = $(filter check-reset-x check-scan check-assertions check-gates-held-open,$(SIGNOFF_CHECKS))
+OWN_LAYOUT_CHECKS = $(filter-out $(OWN_SIM_CHECKS),$(SIGNOFF_CHECKS)) check-abstract check-abstract-fault
+SIGNOFF_STEPS = $(addprefix run-,$(SIGNOFF_TOPS) $(SIGNOFF_PORTS)) own-sim-checks own-layout-checks own-change-checks \
+  own-check-flat own-check-flat-eco own-check-flat-metal own-grade-checks-1250
+
+# $(1) make arguments common to the group, $(2) checks
+define check_group
+failed=""; for check in $(2); do echo "== $$check"; $(STEP_MAKE) $$check $(1) || failed="$$failed $$check"; done; \
+  if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS: $(words $(2)) targets"
+endef
+
+.PHONY: $(SIGNOFF_STEPS)
+signoff-steps: $(SIGNOFF_STEPS)
+
+$(addprefix run-,$(SIGNOFF_CONFIGS)): run-%:
+	$(call signoff_step,$@,$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_THREADS))
+
+own-sim-checks:
+	$(call signoff_step,$@,$(call check_group,$(FINAL_LAYOUT),$(OWN_SIM_CHECKS)))
+
+own-layout-checks:
+	$(call signoff_step,$@,$(call check_group,$(FINAL_LAYOUT),$(OWN_LAYOUT_CHECKS)))
+
+# The changes keep the abstract, the memory gates and the metal layers
+own-change-checks:
+	$(call signoff_step,$@,failed=""; \
+	  $(STEP_MAKE) check-abstract $(METAL_ABSTRACT) || failed="$$failed check-abstract(metal)"; \
+	  $(STEP_MAKE) check-memory-gates CHECK_PORT_DEF=build/eco/port_correlator_eco.def MEMORY_GATES_BUILD=build/checks/memory_gates_eco \
+	    || failed="$$failed check-memory-gates(eco)"; \
+	  $(STEP_MAKE) check-memory-gates CHECK_PORT_DEF=build/metal/port_correlator_metal.def MEMORY_GATES_BUILD=build/checks/memory_gates_metal \
+	    || failed="$$failed check-memory-gates(metal)"; \
+	  for check in $(SIGNOFF_METAL_CHECKS); do $(STEP_MAKE) $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS: $(words check-abstract check-memory-gates check-memory-gates $(SIGNOFF_METAL_CHECKS)) targets")
+
+own-check-flat: run-port_correlator run-burst_correlator
+	$(call signoff_step,$@,$(STEP_MAKE) check-flat $(FINAL_LAYOUT))
+
+own-check-flat-eco: run-port_correlator_eco run-burst_correlator_eco
+	$(call signoff_step,$@,$(STEP_MAKE) check-flat $(FINAL_LAYOUT) $(ECO_FLAT))
+
+own-check-flat-metal: run-port_correlator_metal run-burst_correlator_metal
+	$(call signoff_step,$@,$(STEP_MAKE) check-flat $(FINAL_LAYOUT) $(METAL_FLAT))
+
+own-grade-checks-1250: run-port_correlator_1250 run-burst_correlator_1250
+	$(call signoff_step,$@,$(STEP_MAKE) grade-checks GRADE=1250)
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS) $(addsuffix _1250,$(LEVELS)) grade_1250 signoff eco metal)
