@@ -367,3 +367,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 1.25 GHz 55.1% placed
+   * - ``dbru_place_1``
+     - bench, 1.25 GHz sources
+     - the ``dbru`` run's repeat cases placed in core cycles from the run's period: passes at 800, 850, 900 and 941 ps with the RTL's assertions and at every 10 ps from 800 to 940 ps; distances 8 12 4 13 - -9 -14 - at every period, against 8 6 -3 -6 - -22 -27 - of the old placement at 800 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
