@@ -177,15 +177,20 @@ build-chain-b2: build-chain-a1 build-chain-b1
 	$(SUBMAKE) synth-top GRADE=1250
 	$(SUBMAKE) $(SIGNOFF_TOP_LAYOUT) GRADE=1250
 
-# Steps, the longest first: the tops' sign-off runs (about an hour each at
-# five threads), then the partitions' (about twenty minutes), then the own
-# checks in groups that share no build files, each check in its own make
-# call so that a failure leaves the rest of its group run.
+# Steps. A top's sign-off reads its partition's own run (the partition's
+# power and its verdict on the same GDS), so each top waits for its
+# partition's run. Three at a time, a top taking about three times a
+# partition: three partitions first, then two tops and the fourth
+# partition, then the other two tops as slots free, and the own checks in
+# the gaps. Order-only prerequisites hold that order. Each own check runs in
+# its own make call, so that a failure leaves the rest of its group run.
+# Flat timing reads the parasitics that both levels' runs extract, and the
+# grade's own checks both of its levels', so those come last.
 SIGNOFF_TOPS = $(filter burst_%,$(SIGNOFF_CONFIGS))
 SIGNOFF_PORTS = $(filter port_%,$(SIGNOFF_CONFIGS))
 OWN_SIM_CHECKS = $(filter check-reset-x check-scan check-assertions check-gates-held-open,$(SIGNOFF_CHECKS))
 OWN_LAYOUT_CHECKS = $(filter-out $(OWN_SIM_CHECKS),$(SIGNOFF_CHECKS)) check-abstract check-abstract-fault
-SIGNOFF_STEPS = $(addprefix run-,$(SIGNOFF_TOPS) $(SIGNOFF_PORTS)) own-sim-checks own-layout-checks own-change-checks \
+SIGNOFF_STEPS = $(addprefix run-,$(SIGNOFF_PORTS) $(SIGNOFF_TOPS)) own-sim-checks own-layout-checks own-change-checks \
   own-check-flat own-check-flat-eco own-check-flat-metal own-grade-checks-1250
 
 # $(1) make arguments common to the group, $(2) checks
@@ -199,6 +204,13 @@ signoff-steps: $(SIGNOFF_STEPS)
 
 $(addprefix run-,$(SIGNOFF_CONFIGS)): run-%:
 	$(call signoff_step,$@,$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_THREADS))
+
+run-burst_correlator: run-port_correlator
+run-burst_correlator_eco: run-port_correlator_eco
+run-burst_correlator_metal: run-port_correlator_metal
+run-burst_correlator_1250: run-port_correlator_1250 | run-port_correlator_metal
+run-port_correlator_metal: | run-port_correlator
+own-sim-checks own-layout-checks own-change-checks: | run-burst_correlator run-burst_correlator_eco
 
 own-sim-checks:
 	$(call signoff_step,$@,$(call check_group,$(FINAL_LAYOUT),$(OWN_SIM_CHECKS)))
