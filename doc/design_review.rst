@@ -263,7 +263,7 @@ The clock gates on the partition's memories (*Plan*, section Memory clock gates)
 Review of the 1.25 GHz speed grade
 ----------------------------------
 
-The plan of the faster grade (*Plan*, section 1.25 GHz speed grade) was reviewed before the first run by one reviewer, reading only, against the requirements, the whole plan with its section on the grade, the grade's limits and the release 4.0 build. The rows F1 to F5 came out of it, and the plan was changed for each before any run. The last column gives the run that covers each row and what it showed.
+The plan of the faster grade (*Plan*, section 1.25 GHz speed grade) was reviewed before the first run by one reviewer, reading only, against the requirements, the whole plan with its section on the grade, the grade's limits and the release 4.0 build. The rows F1 to F5 came out of it, and the plan was changed for each before any run. Row F6 came from the grade's first sign-off run. The last column gives the run that covers each row and what it showed.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +293,14 @@ The plan of the faster grade (*Plan*, section 1.25 GHz speed grade) was reviewed
      - A grade built from the frozen RTL would send a DBRu that fails its CRC, while the 1.0625 GHz grade as shipped counts it and sends nothing.
      - high
      - The faster grade is synthesized from the RTL with both changes' patches and tested by the locked bench with both bench patches.
-     - The bad-CRC cases of the patched bench's ``dbru`` run at ``+period_ns=0.800`` in both configurations: eight of its ten cases are reached and every comparison with the model passes, but the cases 'failure on repeat' and 'failure beside repeat' are not reached at 800 ps, so the run fails (see *Verification*, section Bench of the 1.25 GHz grade). Open.
+     - The bad-CRC cases of the patched bench's ``dbru`` run at ``+period_ns=0.800`` in both configurations. In ``release_5`` eight of its ten cases were reached, with every comparison with the model passing, and the cases 'failure on repeat' and 'failure beside repeat' were not (row F6). With F6's fix the run reaches all ten cases and passes in both configurations, at the RTL and the gate level, with coverage and mutants run in full: SIGNOFF PASS for ``port_correlator_1250`` and ``burst_correlator_1250`` under ``--release`` (run ``release_5b``).
    * - F5
      - The frozen outline leaves about 133 um2 of cell area below the floorplan check's 56%, and sizing and buffering for 800 ps can exceed it.
      - medium
      - Synthesis starts from the other grade's settings and timing closes with flavour swaps first. The area budget is a plan row.
      - Floorplan check on every placed DEF of the grade: 55.1% in the final build (55.0% at 1.0625 GHz); 56.6% after routing.
+   * - F6
+     - Found by the grade's first sign-off run, after the review: the ``dbru`` run's cases 'failure on repeat' and 'failure beside repeat' placed the second burst's failed DBRu in PON slots, while the repeat of the refused index follows the core clock. From 941 to 800 ps every port's distance from the failed DBRu to the repeat fell by about nine cycles (ports 0 to 7: 17 15 7 5 - -9 -13 - at 941 ps, 8 6 -3 -6 - -22 -27 - at 800 ps), no port lay beyond the 8-cycle DBRu bound, and the run did not reach its case although every comparison with the model passed. F4's covering run could not pass at 800 ps.
+     - high
+     - The metal-only change's bench patch left the lock for this one change: the two cases place their failed DBRus in core cycles from the run's period (57 to 88 cycles after the first burst's first word, never on or before its last word), so that each reaches both sides of the bound at any period from 800 to 941 ps. No check, bound, comparison or other case changed.
+     - Run ``dbru_place_1``: the ``dbru`` run with the RTL's assertions passes at 800, 850, 900 and 941 ps, reaching all ten cases, with distances 8 12 4 13 - -9 -14 - at 800 ps (one cycle apart at most at the other periods), and a sweep at every 10 ps from 800 to 940 ps passes. Run ``release_5b``: bench, gate-level simulation, coverage and mutants of both 1.25 GHz configurations run in full with no pending row (partition 99.5% of lines, 97.4% of branches, 30 of 30 and 18 of 20 mutants; top 99.4% and 97.8%, 27 of 30 and 19 of 20), and both metal-only configurations pass again with the changed patch at 941 ps.

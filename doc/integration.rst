@@ -284,8 +284,8 @@ The block comes in two speed grades of the same function, pins and footprint. Th
      - 15.57 mW a partition, 131.4 mW in all
      - 16.49 mW a partition, 140.26 mW in all
    * - signed off
-     - yes, release 4.0
-     - no: the locked testbench's ``dbru`` run misses two of its cases at 800 ps
+     - yes, release 4.0, and again in release 5.0 (run ``release_5b``)
+     - yes, release 5.0 (run ``release_5b``)
 
 The uncertainty (28 ps setup, 8 ps hold), the 5% derates, scan shift and APB at 100 MHz and the IR split are the same in both grades. The faster grade's memories run 50 to 62 ps ahead of the partition's registers at SS instead of 68 to 77 ps, which matters only inside the partition. A chip that mixes the grades in one top is not built or checked: the top of each grade places eight copies of its own partition.
 
@@ -452,7 +452,7 @@ The hand-off repeats flat timing on its own files and gives each folder's verdic
 Known limits
 ------------
 
-* The design is not signed off. Each open item stands in ``signoff/pending`` with its figure.
+* Both grades are signed off (release 5.0, run ``release_5b``), and ``signoff/pending`` holds no row.
 * The grant window holds 4 grants (``GRANT_LOOKAHEAD``) and reads 4 more ahead of it, and it retires and refills one entry a cycle. After a burst matches the last entry of the window, the next 4 grants are in the window at the next edge (run ``window`` of the bench, *Verification*, section Window after a deep match). A burst that follows a deep match within a few slots, while an earlier grant still waits for its state update, can find the window short, and is then classed early. The DBA engine must start at most three grants in the ``m + 2 * cfg_guard`` slots before any grant, where m is the margin of ``cfg_phy_latency`` over the PHY's delay (*Interface*, section Grant window and bursts), or an on-time burst can find its grant behind the window.
 * The ODB files are in the router's own database format, which OpenROAD cannot read. The DEF files hold the same layouts in a portable form.
 * The kit's RC rules hold one model, so the SPEF files of the three corners are the same extraction, and the corners differ only in their cell views.

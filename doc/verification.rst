@@ -612,7 +612,7 @@ The metal-only change was reviewed against the interface specification (*Design 
      - No report at the top's ``dbru_``, new or repeated, has ``dbru_status`` [0] set, in any run. The bench cannot see a partition's own ``dbru_``, because sign-off's bench may not reach inside ``dut``. A partition's report that the top takes reaches ``dbru_`` unchanged, and a failing report that a partition offered and the top refused would raise ``dbru_refused`` above the new reports never seen, which every counter read compares.
    * - M2
      - ``pending index`` and ``failure on repeat``
-     - ``failure on repeat`` leaves index 370 pending on six of the eight ports in the run below: its good DBRu is the last of 16 that reach the top together, and pending indexes are repeated lowest first. A failing DBRu of 370 follows on port p 2 + 4p slots after the burst, so that over the eight ports it meets the repeat before, around and after it leaves. A refused report must be repeated exactly once with the passing BufOcc, since the model allows one repeat for each refused report. A failing DBRu of the fresh index 390 between two refused reports, while ``dbru_ready`` is low, must give no report at any time. A good DBRu of 370 then comes once the top has drained, must be taken as a new report after the repeat, and must be the last report of 370 (refused P, F, taken P).
+     - ``failure on repeat`` leaves index 370 pending on six of the eight ports in the run below: its good DBRu is the last of 16 that reach the top together, and pending indexes are repeated lowest first. A failing DBRu of 370 follows on each port a set number of core cycles after the burst's first word (57 to 88, placed at the run's period; section Bench of the 1.25 GHz grade), so that over the eight ports it meets the repeat before, around and after it leaves, at either grade's period. A refused report must be repeated exactly once with the passing BufOcc, since the model allows one repeat for each refused report. A failing DBRu of the fresh index 390 between two refused reports, while ``dbru_ready`` is low, must give no report at any time. A good DBRu of 370 then comes once the top has drained, must be taken as a new report after the repeat, and must be the last report of 370 (refused P, F, taken P).
    * - M3
      - ``failure beside repeat``
      - The same stimulus with index 400, and the failing DBRu of the fresh index 421 instead of the pending one. The repeat of 400 must arrive, with the passing BufOcc, whether it leaves before or after the failing DBRu's slot.
@@ -629,16 +629,16 @@ The metal-only change was reviewed against the interface specification (*Design 
      - the model's ``report carries a failed DBRu's index and BufOcc``, and the report count after the cases
      - No report at ``dbru_`` carries the index and BufOcc of a failing DBRu, unless a passing DBRu of the index had the same BufOcc. After the last case, the reports seen at ``dbru_`` in the whole run must equal the new reports of passing DBRus taken plus the repeats taken, as the model matched them.
 
-The bench cannot see when a partition writes the update of a failing DBRu, so the sweep of ``failure on repeat`` shows the repeat only at the top's pins. The run prints how many cycles after the failing DBRu's word the repeat of its index reached ``dbru_``, port by port, with a dash where the first report was taken and nothing was pending:
+The bench cannot see when a partition writes the update of a failing DBRu, so the sweep of ``failure on repeat`` shows the repeat only at the top's pins. The run prints how many cycles after the failing DBRu's word the repeat of its index reached ``dbru_``, port by port, with a dash where the first report was taken and nothing was pending. At 941 ps, with the placement in core cycles (commit ``5fc4b20``):
 
 .. code-block:: text
 
    dbru case failure on repeat
-   step 4, repeat of index 370 after the failed DBRu, ports 0 to 7: 17 15 7 5 - -9 -13 -
+   step 4, repeat of index 370 after the failed DBRu, ports 0 to 7: 8 12 4 13 - -9 -15 -
    dbru case failure beside repeat
-   step 5, repeat of index 400 after the failed DBRu, ports 0 to 7: 17 15 7 5 - -9 -13 -
+   step 5, repeat of index 400 after the failed DBRu, ports 0 to 7: 9 13 4 14 - -9 -14 -
 
-On ports 0 and 1 the repeat left after the failing DBRu's slot, so the failing DBRu met the mark. On ports 5 and 6 it left before the failing DBRu reached the pins. On ports 2 and 3 it reached ``dbru_`` 7 and 5 cycles after the word, which is within the 8 cycles that a report of that word could take, so the repeat was offered around the failing DBRu's own slot. Whether it fell in exactly the cycle of the failing write cannot be told at the pins. The case fails as not reached unless both sides occur.
+On ports 1 and 3 the repeat left after the failing DBRu's slot, so the failing DBRu met the mark. On ports 5 and 6 it left before the failing DBRu reached the pins. On ports 0 and 2 it reached ``dbru_`` 8 or 9 and 4 cycles after the word, on or within the 8 cycles that a report of that word could take, so the repeat was offered around the failing DBRu's own slot. Whether it fell in exactly the cycle of the failing write cannot be told at the pins. The case fails as not reached unless both sides occur. The first placement, in PON slots, gave 17 15 7 5 - -9 -13 - at 941 ps and missed the case at 800 ps (section Bench of the 1.25 GHz grade); the runs in the next table used it.
 
 Runs of the extended bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,23 +701,33 @@ Bench of the 1.25 GHz grade
 
 The faster grade runs the locked testbench and model with both changes' bench patches, the late ECO's and the metal-only change's, on the sources that ``make grade-1250-src GRADE=1250`` patches, and every run takes ``+period_ns=0.800``. The bench's clock follows that argument, and its stimulus keeps its own units: grant starts, guards and stamps are PON slots of 1.286 ns, so a faster clock spends more cycles on each slot. The twelve runs are the other grade's. ``workload`` gives 80.00 Gb/s a port, the goal of the grade.
 
-Eleven runs pass. ``dbru`` fails at 800 ps on two of its ten bad-CRC cases, with every comparison with the model passing. The cases 'failure on repeat' and 'failure beside repeat' put a failed DBRu a few slots after a refused report on each port, so that the repeat of the refused index meets it before, while and after it leaves. The bench counts, for each port, the cycles from the failed DBRu's word to the repeat at ``dbru_``, and asks for some ports within the 8-cycle DBRu bound and some beyond it. At 800 ps every port stays within it:
+All twelve runs pass at 800 ps. The ``dbru`` run's cases 'failure on repeat' and 'failure beside repeat' put a failed DBRu on each port against the repeat of a refused report, so that the repeat meets it before, while and after it leaves. The bench counts, for each port, the cycles from the failed DBRu's word to the repeat at ``dbru_``, and each case asks for some ports within the 8-cycle DBRu bound and some beyond it. The first burst of each case runs at full rate, and the repeat follows it by a count of core cycles. The metal-only change's bench patch first placed the failed DBRu in PON slots after the first burst's grants (2 + 4p slots on port p), so the distance in cycles fell as the clock got faster, and at 800 ps every port stayed within the bound: the case was not reached, though every comparison with the model passed. The patch now places it in core cycles at the run's own period: its grant starts on the first slot at or after ``FAILED_AFTER[p]`` cycles from the first burst's first word (57, 57, 62, 57, 70, 76, 82 and 88 on ports 0 to 7), and never on or before that burst's last word. Nothing else in the patch changed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 34 34 20
 
    * - period
-     - cycles from the failed DBRu to the repeat, ports 0 to 7 (``-``: no refused report)
+     - old placement, steps 4 / 5
+     - new placement, steps 4 / 5
+     - verdict, old / new
    * - 941 ps
-     - 17 15 7 5 - -9 -13 - (passes)
+     - 17 15 7 5 - -9 -13 - / the same
+     - 8 12 4 13 - -9 -15 - / 9 13 4 14 - -9 -14 -
+     - pass / pass
    * - 900 ps
-     - 15 13 4 3 - -12 -16 - (passes)
+     - 15 13 4 3 - -12 -16 - / the same
+     - 9 13 4 14 - -9 -14 - / the same
+     - pass / pass
    * - 850 ps
-     - 12 10 1 -1 - -16 -21 - (passes)
+     - 12 10 1 -1 - -16 -21 - / 12 10 1 -1 - -16 -22 -
+     - 9 13 4 14 - -9 -14 - / the same
+     - pass / pass
    * - 800 ps
-     - 8 6 -3 -6 - -22 -27 - (case not reached)
+     - 8 6 -3 -6 - -22 -27 - / 8 6 -4 -6 - -22 -27 -
+     - 8 12 5 13 - -9 -14 - / 8 12 4 13 - -9 -15 -
+     - case not reached (both) / pass
 
-These are runs of the simulator on the patched sources with ``+test=dbru`` and the period named, on commit ``b01a1a6``. The repeat is the RTL's, in cycles, and the failed DBRu arrives at a slot of PON time, so the whole row moves by about a cycle for every 15 ps of period. The RTL is the released one and the testbench is locked, so neither can move the case for this grade. The miss stands in ``signoff/pending`` for both configurations of the grade, with the coverage, gate-level and mutant checks that cannot run while one bench run fails, and the grade is not signed off. The same run with the RTL's assertions (``make check-assertions GRADE=1250``) fires none.
+Each row gives ports 0 to 7 (``-``: the port's report of the pending index was not refused first, so it has no repeat to meet). The new placement's rows are runs of ``make check-assertions GRADE=1250 ASSERT_RUNS=dbru`` with the period named, on the grade's patched sources at commit ``5fc4b20``; each passed, reaching all ten cases, with no assertion failed. The old placement's rows are the same run on a copy of those sources with the old patch's testbench, which is the miss seen at 800 ps. A sweep at every 10 ps from 800 to 940 ps passed as well, with ports 1 and 3 beyond the bound (11 to 14 cycles) and ports 2, 5 and 6 within it at every period, and port 0 on it (7 to 9 cycles) (run ``dbru_place_1``). The overlap and missing-grant counts after both cases are the old placement's.
 
-Sign-off's coverage, gate-level and mutant checks need every bench run to pass, so they cannot judge the grade. As a measure, not a sign-off, we ran the coverage and mutant checks on a copy of ``port_correlator_1250``'s configuration with the ``dbru`` run taken out (in ``build/``, not committed). Lines were 99.5% and branches 95.4% covered. The mutants were caught 29 of 30 and 18 of 20. The one more survivor than at 1.0625 GHz, ``parked_write`` stuck at 0 in ``state_bank``, is the one that the ``dbru`` run catches at 941 ps on the same RTL (``port_correlator_metal`` in ``release_4``). The top's copy was not run to its end.
+Sign-off's coverage, gate-level and mutant checks of the grade now run in full. Before the change, a copy of ``port_correlator_1250``'s configuration without the ``dbru`` run gave 99.5% of lines, 95.4% of branches and 29 of 30 and 18 of 20 mutants; its extra survivor, ``parked_write`` stuck at 0 in ``state_bank``, is caught at 800 ps by the ``dbru`` run now. In run ``release_5b`` both configurations of the grade passed the bench (twelve runs at 800 ps), the gate-level simulation, coverage and mutants: the partition 99.5% of lines, 97.4% of branches, 30 of 30 and 18 of 20 mutants; the top 99.4%, 97.8%, 27 of 30 and 19 of 20. The survivors are the six of the table under Mutant check, the same as at 941 ps.

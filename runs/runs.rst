@@ -376,3 +376,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 
+   * - ``release_5b``
+     - all eight, flat
+     - release 5.0: ``make signoff`` from a clean checkout of ``aaa0234`` with ``--release``, 165 minutes in two phases (build chains side by side, then 15 steps three at a time at 5 threads): SIGNOFF PASS at all eight configurations, every own check of both grades passing, exit 0; all routed DEFs and sign-off figures equal ``release_5``'s, with the 1.25 GHz grade's coverage and mutants now measured
+     - +40.3 / +58.4, flat +39.1; 1.25 GHz +28.6 / +16.4, flat +8.6
+     - 0
+     - +1.9 / +1.4, flat +3.2; 1.25 GHz +1.6 / +3.3, flat +2.3
+     - 0
+     - 0
+     - 1.25 GHz 55.1% placed
