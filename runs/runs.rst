@@ -385,3 +385,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 1.25 GHz 55.1% placed
+   * - ``handoff_5``
+     - all eight, flat
+     - ``make handoff`` in ``release_5b``'s build: 211 files, every verdict PASS, both of the 1.25 GHz grade's included, flat timing of all four hand-off sets passing
+     - flat +39.1; 1.25 GHz flat +8.6
+     - 0
+     - flat +3.2; 1.25 GHz flat +2.3
+     - 
+     - 
+     - 
