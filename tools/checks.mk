@@ -378,10 +378,12 @@ check-gates-held-open: $(BENCH_INPUTS)
 
 # Bench runs with the RTL's assertions
 # Sign-off builds the testbench without assertions, so the RTL's own
-# assertions run only here, in all twelve runs. The held-open gate check
-# above is this target's planted fault.
+# assertions run only here, in all twelve runs and in restart and overdue.
+# Those two are not in sign-off's list, which takes twelve runs at most, and
+# frames and window carry their cases there. The held-open gate check above
+# is this target's planted fault.
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
-ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth
+ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth restart overdue
 
 .PHONY: check-assertions
 check-assertions: $(BENCH_INPUTS)
