@@ -18,6 +18,7 @@ module header_check (
   input  logic [1:0]  lane_alloc_last,
   input  logic [13:0] lane_alloc_id0,
   input  logic [13:0] lane_alloc_id1,
+  input  logic        lane_cut,
 
   // checked words to the frame stage
   output logic        checked_valid,
@@ -63,7 +64,11 @@ module header_check (
     hold_alloc_id    <= lane_alloc_first[1] ? lane_alloc_id1 : lane_alloc_id0;
   end
 
-  assign release_word = hold_valid & (lane_valid | hold_burst_last);
+  // A cut ends the held word's burst, and its last kept half ends the allocation.
+  logic [1:0] cut_last;
+
+  assign cut_last     = !lane_cut ? 2'b00 : hold_keep[1] ? 2'b10 : {1'b0, hold_keep[0]};
+  assign release_word = hold_valid & (lane_valid | hold_burst_last | lane_cut);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -133,7 +138,7 @@ module header_check (
     syndrome_burst_first <= hold_burst_first;
     syndrome_keep        <= hold_keep;
     syndrome_alloc_first <= hold_alloc_first;
-    syndrome_alloc_last  <= hold_alloc_last;
+    syndrome_alloc_last  <= hold_alloc_last | cut_last;
     syndrome_alloc_id    <= hold_alloc_id;
   end
 

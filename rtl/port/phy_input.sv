@@ -46,6 +46,7 @@ module phy_input (
   output logic [1:0]  lane_alloc_last,
   output logic [13:0] lane_alloc_id0,
   output logic [13:0] lane_alloc_id1,
+  output logic        lane_cut,
 
   // status events
   output logic        ev_words_dropped,
@@ -198,6 +199,21 @@ module phy_input (
     staged_data      <= pin_data;
     staged_alloc_id0 <= current_alloc_id;
     staged_alloc_id1 <= alloc_id1;
+  end
+
+  // A phy_start inside a burst ends the word before it, which is then in the
+  // lane registers or held in the header check. The marker reaches the hold
+  // stage with the new burst's first word.
+  logic staged_cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_cut <= 1'b0;
+      lane_cut   <= 1'b0;
+    end else begin
+      staged_cut <= cut_by_start;
+      lane_cut   <= staged_cut;
+    end
   end
 
   always_ff @(posedge clk) begin

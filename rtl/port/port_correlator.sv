@@ -109,6 +109,7 @@ module port_correlator #(
   logic [1:0]  lane_alloc_last;
   logic [13:0] lane_alloc_id0;
   logic [13:0] lane_alloc_id1;
+  logic        lane_cut;
 
   logic        ev_words_dropped;
   logic [1:0]  ev_bursts_short;
@@ -147,6 +148,7 @@ module port_correlator #(
     .lane_alloc_last   (lane_alloc_last),
     .lane_alloc_id0    (lane_alloc_id0),
     .lane_alloc_id1    (lane_alloc_id1),
+    .lane_cut          (lane_cut),
     .ev_words_dropped  (ev_words_dropped),
     .ev_bursts_short   (ev_bursts_short)
   );
@@ -391,6 +393,7 @@ module port_correlator #(
     .lane_alloc_last      (lane_alloc_last),
     .lane_alloc_id0       (lane_alloc_id0),
     .lane_alloc_id1       (lane_alloc_id1),
+    .lane_cut             (lane_cut),
     .checked_valid        (checked_valid),
     .checked_data         (checked_data),
     .checked_sop          (checked_sop),
