@@ -36,6 +36,7 @@ module grant_window #(
   input  logic                            take,
   input  logic                            take_cut,
   input  logic                            end_current,
+  input  logic                            alloc_open,
   output logic                            arrival_matched,
   output logic                            next_continuation,
   output logic [13:0]                     next_alloc_id,
@@ -189,10 +190,13 @@ module grant_window #(
 
   assign arrival_matched = arrival & any_hit;
 
-  // Head expiry on PHY time while no burst is in progress. The head is the
-  // first live entry, which need not stand in position 0 while marked
-  // entries still wait to retire, so every position has its compare.
+  // Head expiry on PHY time. The head is the first live entry, which need
+  // not stand in position 0 while marked entries still wait to retire, so
+  // every position has its compare. Only a continuation that the allocation
+  // in progress can still take is kept back, so that a long or overrunning
+  // burst does not hold the grants of other ONUs in the window.
   logic [DEPTH-1:0] passed;
+  logic             head_continuation;
   logic             expire;
   logic [DEPTH-1:0] expire_head;
 
@@ -200,7 +204,8 @@ module grant_window #(
     assign passed[i] = precedes(upper[i], phy_time);
   end
 
-  assign expire      = |(first_live & passed) & !burst_open & !arrival;
+  assign head_continuation = |(first_live & continuation);
+  assign expire            = |(first_live & passed) & !(alloc_open & head_continuation) & !arrival;
   assign expire_head = expire ? first_live : '0;
 
   // Grants that begin an allocation this cycle

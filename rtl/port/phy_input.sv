@@ -47,6 +47,7 @@ module phy_input (
   output logic [13:0] lane_alloc_id0,
   output logic [13:0] lane_alloc_id1,
   output logic        lane_cut,
+  output logic        alloc_open,
 
   // status events
   output logic        ev_words_dropped,
@@ -84,7 +85,8 @@ module phy_input (
   logic        second_word;
   logic        ends_here;
 
-  assign ends_here = (track == ALLOC) & (word_number == current_size);
+  assign ends_here  = (track == ALLOC) & (word_number == current_size);
+  assign alloc_open = track == ALLOC;
 
   logic [1:0]  track_next;
   logic [16:0] number_next;
@@ -202,8 +204,9 @@ module phy_input (
   end
 
   // A phy_start inside a burst ends the word before it, which is then in the
-  // lane registers or held in the header check. The marker reaches the hold
-  // stage with the new burst's first word.
+  // lane registers or held in the header check. Two stages on, the marker
+  // meets that word in the hold stage, with the new burst's first word, if
+  // any, on the lane.
   logic staged_cut;
 
   always_ff @(posedge clk) begin

@@ -110,6 +110,7 @@ module port_correlator #(
   logic [13:0] lane_alloc_id0;
   logic [13:0] lane_alloc_id1;
   logic        lane_cut;
+  logic        alloc_open;
 
   logic        ev_words_dropped;
   logic [1:0]  ev_bursts_short;
@@ -149,6 +150,7 @@ module port_correlator #(
     .lane_alloc_id0    (lane_alloc_id0),
     .lane_alloc_id1    (lane_alloc_id1),
     .lane_cut          (lane_cut),
+    .alloc_open        (alloc_open),
     .ev_words_dropped  (ev_words_dropped),
     .ev_bursts_short   (ev_bursts_short)
   );
@@ -242,6 +244,7 @@ module port_correlator #(
     .take                (take),
     .take_cut            (take_cut),
     .end_current         (end_current),
+    .alloc_open          (alloc_open),
     .arrival_matched     (arrival_matched),
     .next_continuation   (next_continuation),
     .next_alloc_id       (next_alloc_id),
