@@ -4,7 +4,9 @@
 // read again one cycle later when another entry wins. A report that the top
 // refuses marks its index pending, and pending indexes are reported again
 // from their state words, lowest index first, whenever no new report is due.
-module dbru_extract (
+module dbru_extract #(
+  parameter int GRANT_LOOKAHEAD = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -124,21 +126,27 @@ module dbru_extract (
 
   assign commit = flight_valid & (!flight_speculative | match_oldest);
 
-  // Requests wait here while their bank writes back the last DBRu
-  logic [1:0]       hold_count;
-  logic [1:0][8:0]  hold_index;
-  logic [1:0][23:0] hold_bufocc;
-  logic [1:0]       hold_crc_ok;
-  logic [1:0]       hold_overlap;
-  logic             hold_issue;
-  logic             new_issue;
-  logic             push;
+  // Requests wait here while their bank writes back the last DBRu. A bank
+  // takes one DBRu every two cycles, and one-word bursts can bring one a
+  // slot. The DBA rule and the guard keep such a run to about
+  // 2 * GRANT_LOOKAHEAD DBRus, and at most half of them wait at once.
+  localparam int HOLD_DEPTH = GRANT_LOOKAHEAD < 2 ? 2 : GRANT_LOOKAHEAD;
+  localparam int HOLD_COUNT = $clog2(HOLD_DEPTH + 1);
+
+  logic [HOLD_COUNT-1:0]       hold_count;
+  logic [HOLD_DEPTH-1:0][8:0]  hold_index;
+  logic [HOLD_DEPTH-1:0][23:0] hold_bufocc;
+  logic [HOLD_DEPTH-1:0]       hold_crc_ok;
+  logic [HOLD_DEPTH-1:0]       hold_overlap;
+  logic                        hold_issue;
+  logic                        new_issue;
+  logic                        push;
 
   always_comb begin
     hold_issue = 1'b0;
     new_issue  = 1'b0;
     push       = 1'b0;
-    if (hold_count != 2'd0) begin
+    if (hold_count != '0) begin
       hold_issue = !(commit & (hold_index[0][0] == flight_index[0]));
       push       = new_holdable;
     end else begin
@@ -178,36 +186,41 @@ module dbru_extract (
     flight_overlap <= hold_issue ? hold_overlap[0] : new_overlap;
   end
 
-  // Hold queue
-  logic [1:0] hold_left;
-  logic       new_to_first;
-  logic       hold_load0;
-  logic       hold_load1;
+  // Hold queue, oldest first
+  logic [HOLD_COUNT-1:0] hold_left;
 
-  assign hold_left    = hold_count - 2'(hold_issue);
-  assign new_to_first = push & (hold_left == 2'd0);
-  assign hold_load0   = new_to_first | (hold_issue & (hold_count == 2'd2));
-  assign hold_load1   = push & (hold_left == 2'd1);
+  assign hold_left = hold_count - HOLD_COUNT'(hold_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      hold_count <= 2'd0;
+      hold_count <= '0;
     else
-      hold_count <= hold_left + 2'(push);
+      hold_count <= hold_left + HOLD_COUNT'(push);
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_load0) begin
-      hold_index[0]   <= new_to_first ? new_index : hold_index[1];
-      hold_bufocc[0]  <= new_to_first ? new_bufocc : hold_bufocc[1];
-      hold_crc_ok[0]  <= new_to_first ? new_crc_ok : hold_crc_ok[1];
-      hold_overlap[0] <= new_to_first ? new_overlap : hold_overlap[1];
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_hold
+    logic load_new;
+    logic load_next;
+
+    assign load_new  = push & (hold_left == HOLD_COUNT'(i));
+    if (i < HOLD_DEPTH - 1) begin : g_shift
+      assign load_next = hold_issue & (hold_count > HOLD_COUNT'(i + 1));
+    end else begin : g_end
+      assign load_next = 1'b0;
     end
-    if (hold_load1) begin
-      hold_index[1]   <= new_index;
-      hold_bufocc[1]  <= new_bufocc;
-      hold_crc_ok[1]  <= new_crc_ok;
-      hold_overlap[1] <= new_overlap;
+
+    always_ff @(posedge clk) begin
+      if (load_new) begin
+        hold_index[i]   <= new_index;
+        hold_bufocc[i]  <= new_bufocc;
+        hold_crc_ok[i]  <= new_crc_ok;
+        hold_overlap[i] <= new_overlap;
+      end else if (load_next) begin
+        hold_index[i]   <= hold_index[(i + 1) % HOLD_DEPTH];
+        hold_bufocc[i]  <= hold_bufocc[(i + 1) % HOLD_DEPTH];
+        hold_crc_ok[i]  <= hold_crc_ok[(i + 1) % HOLD_DEPTH];
+        hold_overlap[i] <= hold_overlap[(i + 1) % HOLD_DEPTH];
+      end
     end
   end
 
@@ -337,7 +350,7 @@ module dbru_extract (
 
   property hold_never_overflows;
     @(posedge clk) disable iff (!rst_n)
-      hold_count == 2'd2 && !hold_issue |-> !push;
+      hold_count == HOLD_COUNT'(HOLD_DEPTH) && !hold_issue |-> !push;
   endproperty
 
   assert property (hold_never_overflows);
