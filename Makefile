@@ -13,6 +13,7 @@ GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 PORT_BUILD ?= build/port_correlator$(GRADE_SUFFIX)
 TOP_BUILD ?= build/burst_correlator$(GRADE_SUFFIX)
 PORT_SDC ?= constraints/port_correlator/func$(GRADE_SUFFIX).sdc
+PORT_PRE_TREE_SDC ?= $(wildcard constraints/port_correlator/func$(GRADE_SUFFIX)_pre_tree.sdc)
 TOP_SDC ?= constraints/burst_correlator/func$(GRADE_SUFFIX).sdc
 SYNTH_SRC ?= $(if $(GRADE),build/grade$(GRADE_SUFFIX)/src,.)
 export GRADE

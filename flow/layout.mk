@@ -7,13 +7,15 @@ TOP_BUILD ?= build/burst_correlator
 PORT_NETLIST ?= $(PORT_BUILD)/synth.v
 TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 PORT_SDC ?= constraints/port_correlator/func.sdc
+PORT_PRE_TREE_SDC ?=
 TOP_SDC ?= constraints/burst_correlator/func.sdc
 PORT_VIEWS := $(PORT_BUILD)/views
 LAYOUT_COMMON := $(filter-out flow/common/picture.tcl flow/common/spares.tcl,$(wildcard flow/common/*.tcl))
 
 # The 1.25 GHz partition takes its pins from the 1.0625 GHz floorplan.
 PORT_PIN_DEF = $(if $(GRADE),build/port_correlator/1_floorplan.def)
-PORT_ENV = LAYOUT_BUILD=$(PORT_BUILD) LAYOUT_NETLIST=$(PORT_NETLIST) LAYOUT_SDC=$(PORT_SDC) LAYOUT_PIN_DEF=$(PORT_PIN_DEF)
+PORT_ENV = LAYOUT_BUILD=$(PORT_BUILD) LAYOUT_NETLIST=$(PORT_NETLIST) LAYOUT_SDC=$(PORT_SDC) LAYOUT_PIN_DEF=$(PORT_PIN_DEF) \
+  LAYOUT_PRE_TREE_SDC=$(PORT_PRE_TREE_SDC)
 TOP_ENV = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(TOP_SDC) \
   PARTITION_VIEWS=$(PORT_VIEWS)
 
@@ -27,7 +29,7 @@ $(2)/$(4).odb $(2)/$(4).def &: flow/$(1)/$(5).tcl $(6) $(LAYOUT_COMMON)
 endef
 
 # Partition stages
-$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),1_floorplan,floorplan,$(PORT_NETLIST) $(PORT_SDC) constraints/port_correlator/common.sdc $(PORT_PIN_DEF)))
+$(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),1_floorplan,floorplan,$(PORT_NETLIST) $(PORT_SDC) $(PORT_PRE_TREE_SDC) constraints/port_correlator/common.sdc $(PORT_PIN_DEF)))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),2_grid,grid,$(PORT_BUILD)/1_floorplan.odb))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),3_taps,taps,$(PORT_BUILD)/2_grid.odb))
 $(eval $(call layout_stage,port_correlator,$(PORT_BUILD),$(PORT_ENV),4_scan_swap,scan_swap,$(PORT_BUILD)/3_taps.odb))

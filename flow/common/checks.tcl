@@ -27,6 +27,10 @@ proc read_constraints {sdc_file} {
   if {$failed} {
     error "$sdc_file: $message"
   }
+  if {[info exists ::env(LAYOUT_PRE_TREE_SDC)] && $::env(LAYOUT_PRE_TREE_SDC) ne ""
+      && $sdc_file ne $::env(LAYOUT_PRE_TREE_SDC)} {
+    read_constraints $::env(LAYOUT_PRE_TREE_SDC)
+  }
 }
 
 # Every register, memory and output endpoint must have a required time.
