@@ -95,6 +95,9 @@ if {[llength $gates]} {
 }
 
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC constraints/$level/func.sdc]
+if {[setting SYNTH_PRE_TREE_SDC {}] ne {}} {
+  read_sdc -read_dir /opt/signoff [setting SYNTH_PRE_TREE_SDC {}]
+}
 
 # Port budgets count from the mean register arrival, so the tree's delay must
 # not come off port paths. A zero latency makes registers arrive with the
