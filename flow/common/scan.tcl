@@ -219,13 +219,17 @@ proc split_into_bands {flops count} {
   return $bands
 }
 
-# Scan inputs reached from a net through buffers and delay cells
+# Scan inputs reached from a net through buffers, delay cells and pairs of
+# inverters. Timing repair can hang a scan input behind a functional
+# inverter and a second one of its own, so the walk counts inversions and
+# takes a scan input only after an even number.
 proc scan_inputs_from {net} {
   set found {}
-  set queue [list $net]
-  set seen [list $net]
+  set queue [list [list $net 0]]
+  set seen [list [list $net 0]]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -233,17 +237,37 @@ proc scan_inputs_from {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && $output ni $seen} {
-          lappend seen $output
-          lappend queue $output
+        if {!$inverted} {
+          lappend found $iterm
         }
+        continue
+      }
+      set next [follow_buffer $inst $inverted]
+      if {$next ne {} && $next ni $seen} {
+        lappend seen $next
+        lappend queue $next
       }
     }
   }
   return $found
+}
+
+# The output net of a buffer, delay cell or inverter with its inversion
+# count, or nothing for any other cell
+proc follow_buffer {inst inverted} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    set flip 0
+  } elseif {[string match INV* $master]} {
+    set flip 1
+  } else {
+    return {}
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  list $output [expr {$inverted ^ $flip}]
 }
 
 # One stitched chain from its scan_in port, as {net_into_first_flop flops}
@@ -276,23 +300,24 @@ proc trace_scan_chain {block in_port} {
 }
 
 proc reaches_scan_out {net} {
-  set queue [list $net]
-  set seen [list $net]
+  set queue [list [list $net 0]]
+  set seen [list [list $net 0]]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
     foreach bterm [$current getBTerms] {
-      if {[string match {scan_out*} [$bterm getName]]} {
+      if {!$inverted && [string match {scan_out*} [$bterm getName]]} {
         return 1
       }
     }
     foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && $output ni $seen} {
-          lappend seen $output
-          lappend queue $output
-        }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set next [follow_buffer [$iterm getInst] $inverted]
+      if {$next ne {} && $next ni $seen} {
+        lappend seen $next
+        lappend queue $next
       }
     }
   }
@@ -417,8 +442,8 @@ proc leaf_changes {flops} {
   return $changes
 }
 
-# Buffers and delay cells whose output drives nothing, back from the given
-# nets towards their drivers
+# Buffers, delay cells and inverters whose output drives nothing, back from
+# the given nets towards their drivers
 proc remove_unloaded_buffers {nets} {
   set block [ord::get_db_block]
   set names [lsort -unique [lmap net $nets {expr {$net eq "NULL" ? [continue] : [$net getName]}}]]
@@ -438,7 +463,7 @@ proc remove_unloaded_buffers {nets} {
         set loaded 1
       }
     }
-    if {$loaded || $driver eq {} || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$loaded || $driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]
