@@ -139,7 +139,7 @@ Buses of the eight ports are packed, port n in bits n*W to n*W+W-1. All signals 
    * - ``frame_error``
      - out
      - 8x1
-     - the frame that ends in this word was cut short
+     - the frame that ends in this word was cut short; 0 in a word without a ``frame_eop`` bit
    * - ``frame_alloc_id``
      - out
      - 8x14
@@ -249,7 +249,7 @@ Partition ports
    * - ``state_ack``
      - out
      - 1
-     - one cycle, with ``state_data``
+     - one cycle, with ``state_data``; its delay after ``state_req`` is free
    * - ``state_data``
      - out
      - 64
@@ -297,7 +297,7 @@ An entry describes one grant, which is one allocation in an upstream burst.
 
 The DBA engine writes the map of frame n+1 into port p while port p works on earlier frames. Port p has two schedule banks of 256 entries. A bank is open for writes when it is empty and the other bank holds no map that waits for its strobe. ``bwmap_ready[p]`` is high while port p has an open bank, and a write counts only when ``bwmap_valid`` and ``bwmap_ready[bwmap_port]`` are both high. ``bwmap_ready[p]`` falls in the cycle after the pins take a write with ``bwmap_last`` for port p, and stays low until port p opens a bank again, which is never before the next ``bwmap_frame``. It is low while the core is in reset.
 
-Entries of one map must be written in start-time order, at ``bwmap_index`` 0, 1, 2 and so on. The partition checks each write against the map written so far and drops a write that breaks a rule, counting it in ``map_errors``. Dropping a write does not close the map, and the following write must carry the index that the dropped one should have had.
+Entries of one map must be written in start-time order, at ``bwmap_index`` 0, 1, 2 and so on, and no grant may start before the last grant of the map before it. The partition checks each write against the map written so far and drops a write that breaks a rule, counting it in ``map_errors``. Dropping a write does not close the map, and the following write must carry the index that the dropped one should have had.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +324,14 @@ Entries of one map must be written in start-time order, at ``bwmap_index`` 0, 1,
    * - ``bwmap_frame`` with no map written since the previous strobe, or with every write of the open map dropped and no ``bwmap_last``
      - a frame with no grants; counted in ``frames_without_map``
    * - ``bwmap_frame`` after a map closed by ``bwmap_last`` with every write dropped
-     - a frame with no grants; not counted, because the map was closed
+     - a frame with no grants; not counted, because the map was closed. Its bank is held like any map's, so the port opens a bank again only once the active map's last entry has been read into the window or its read-ahead.
 
 A closed map is taken by the next strobe, which stores ``pon_time`` of the strobe's cycle as the map's frame base. The start time of a grant is the frame base plus its start offset. The partition starts reading the new map once the last entry of the old map has been read into the grant window or its read-ahead (below), so the grants at the end of a frame are kept while their bursts are still in the PHY. The old bank then becomes empty and opens for the map after next. The strobe acts on PON time, not PHY time, so the first grants of a frame are in the window before their bursts arrive.
 
 Grant window and bursts
 -----------------------
 
-The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (4 in this build). Behind it the partition reads up to ``GRANT_LOOKAHEAD`` further grants from its bank (the read-ahead). After a burst matches the last grant of the window, the next ``GRANT_LOOKAHEAD`` grants are in the window from the next cycle, provided that no grant that left the window earlier still waits for its state update. Grants leave for the state banks one a cycle, and the read-ahead refills one a cycle, so a burst that follows a deep match within a few slots can find its grant not yet in the window, and is then early.
+The PHY delivers a word some fixed time after its arrival stamp. The partition's PHY time is ``pon_time - cfg_phy_latency``, and the DBA engine sets ``cfg_phy_latency`` to at least that delay. Each grant in the window has the bounds ``start - cfg_guard`` and ``start + cfg_guard``, which are computed when the grant is read from its bank, and ``cfg_guard`` must not change while traffic flows, while ``cfg_phy_latency`` and ``cfg_fec_ratio`` may. The window holds the next ``GRANT_LOOKAHEAD`` grants in start-time order (4 in this build). Behind it the partition reads up to ``GRANT_LOOKAHEAD`` further grants from its bank (the read-ahead). After a burst matches the last grant of the window, the next ``GRANT_LOOKAHEAD`` grants are in the window from the next cycle, provided that no grant that left the window earlier still waits for its state update. Grants leave for the state banks one a cycle, and the read-ahead refills one a cycle, so a burst that follows a deep match within a few slots can find its grant not yet in the window, and is then early.
 
 Only the grants in the window are compared. A grant that a burst does not match stays in the window until it expires, so the DBA engine must not start more than ``GRANT_LOOKAHEAD - 1`` grants (3 in this build), continuations included, in the ``m + 2 * cfg_guard`` slots before the start of any grant, where m is the margin of ``cfg_phy_latency`` over the PHY's delay. Otherwise an on-time burst can find its grant behind the window, and it is early. For example, with ``cfg_guard`` at 4 and a margin of 4 slots, three grants may start in the 12 slots before a grant, and a fourth may not.
 
@@ -350,7 +350,7 @@ When an allocation has taken its 2s halves and the burst goes on, the next alloc
 
 PHY time is taken from ``pon_time`` a few cycles after it reaches the partition, so an expiry that falls within a few slots of the arrival of a burst that could match the grant may be judged either way. The DBA engine's ``cfg_phy_latency`` must leave a margin of a few slots.
 
-When a grant is read into the window or its read-ahead, the partition also checks it against the previous grant of the same map. Unless it is a continuation, it is marked overlapped if its start is before the previous grant's end. The end is the start plus the line length, and the line length of a grant of s words is ``s + ((s * cfg_fec_ratio + 255) >> 8)`` slots, which adds the FEC parity slots.
+When a grant is read into the window or its read-ahead, the partition also checks it against the previous grant of the same map. Unless it is a continuation, it is marked overlapped if its start is before the previous grant's end. The end is the start plus the line length, and the line length of a grant of s words is ``s + ((s * cfg_fec_ratio + 255) >> 8)`` slots, with ``cfg_fec_ratio`` as it was when the grant was written, which adds the FEC parity slots.
 
 Headers and frames
 ------------------
@@ -460,7 +460,7 @@ Each DBRu gives one report to the top.
      - missed
      - the previous grant of this index was missing (the state word's missed bit before the update)
 
-``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output.
+``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output. Each report that leaves the top ahead of it adds at most one cycle.
 
 The partition offers a report for one cycle. If ``dbru_ready`` is low in that cycle, the report is refused and the index is marked pending. While no new report is due and ``dbru_ready`` is high, the partition reports pending indexes again from their state words, lowest index first, with repeated set, BufOcc and crc_error from the state word, overlap 0 and missed from the state word. A report that is taken clears its pending mark. Reports of one index leave in the order of their state reads, so the last report of an index carries its newest BufOcc. A repeated report whose state read was chosen while its index was pending may still leave after a newer report of the index has been taken and has cleared the mark; it then carries the newest state word, so the rule above still holds. The order of reports of different indexes is not defined.
 
@@ -663,7 +663,7 @@ The APB port is on ``pclk``. Configuration and the indirect reads live in the co
      - 0
      - [15:0] counter c of port p
 
-Unused bits read zero and ignore writes. An access to any other address, to an address that is not a multiple of 4, and a write to a read-only register, completes with ``apb_pslverr`` high and no effect. ``ID`` and these errors are answered in the ``pclk`` domain and never wait for the core. Accesses complete in order, one at a time.
+Unused bits read zero and ignore writes. An access to any other address, to an address that is not a multiple of 4, and a write to a read-only register, completes with ``apb_pslverr`` high and no effect. ``ID`` and these errors are answered in the ``pclk`` domain with one wait state, or 2 or 3 when they directly follow a core access, whose acknowledge must fall first. Accesses complete in order, one at a time. A configuration write has reached every partition when it completes.
 
 A ``state_`` read and a state update that meet on one bank in one cycle are served update first, and the read returns the word with that update. A read returns the state word with every update that a grant made before the read was served.
 
@@ -686,7 +686,7 @@ Each reset clears its own domain only. No port accepts a transfer while the logi
      - the APB side of the register file and of its handshake
      - the core keeps its configuration and traffic goes on. An access cut by ``presetn`` may or may not take effect in the core.
 
-``rst_n`` must be low for at least 4 ``clk`` cycles, which covers the reset synchronizer and the pipeline that carries the reset to the partitions. The core is out of reset, with the state words cleared, at most 270 ``clk`` cycles after ``rst_n`` rises; ``bwmap_ready`` then rises for every port. ``presetn`` must be low for at least 2 ``pclk`` cycles. Both resets may be asserted in any cycle, also in the middle of an APB access or a burst, and a port accepts its next transfer in the first cycle after its reset ends. An APB access that waits for the core during ``rst_n`` is served once the core is out of reset. If ``rst_n`` cuts an acknowledge before the ``pclk`` side has seen it, the access is served a second time after reset; a ``STAT`` read served so returns the cleared counter.
+``rst_n`` must be low for at least 4 ``clk`` cycles, which covers the reset synchronizer and the pipeline that carries the reset to the partitions. The core is out of reset, with the state words cleared, at most 270 ``clk`` cycles after ``rst_n`` rises; ``bwmap_ready`` then rises for every port. PHY words count from the fifth cycle before ``bwmap_ready`` is first high (the third before ``sched_ready`` at a partition), and earlier ones are ignored. ``presetn`` must be low for at least 2 ``pclk`` cycles. Both resets may be asserted in any cycle, also in the middle of an APB access or a burst, and a port accepts its next transfer in the first cycle after its reset ends. An APB access that waits for the core during ``rst_n`` is served once the core is out of reset. If ``rst_n`` cuts an acknowledge before the ``pclk`` side has seen it, the access is served a second time after reset; a ``STAT`` read served so returns the cleared counter.
 
 Scan
 ----

@@ -198,6 +198,5 @@ Where the interface specification leaves the behaviour open, the units do the fo
 - Entries that wait to retire (matched, ended, missing) take positions of the read-ahead, which refills one grant a cycle. A deep match leaves the window full only if no earlier entry still waits to retire, and the read-ahead refills one grant a cycle. A burst that follows a deep match within a few slots can therefore find its grant not yet in the window.
 - A continuation taken in the word with ``phy_end`` still gets its DBRu processed, because its DBRu half was received.
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
-- The overlap mark uses ``cfg_fec_ratio`` at the time of the write.
 
 The state queue drains one update every two cycles. A long run of minimum-size continuation grants, all of one bank, that arrives faster than the line rate can therefore fill the queue and hold the window. A degenerate run of one-word bursts with DBRus can also make a report wait past edge 4. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.

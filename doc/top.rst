@@ -71,7 +71,7 @@ Resets
 Register file
 -------------
 
-``apb_regs`` decodes every access in the ``pclk`` domain. ID is answered there, and so is every access that ends in an error: an address that maps to no register (including a STAT address whose two low bits are not zero), and a write to ID, STATE_LO, STATE_HI or STAT. These answer with one wait state. Every other access crosses into the core domain. ``apb_regs`` loads the write flag, the word address ``paddr[11:2]`` and ``pwdata[15:0]`` (no core register is wider than 16 bits) into held registers and raises ``request`` on the same ``pclk`` edge. ``apb_core_regs`` sees ``request`` through a ``sync_bit``, captures the held fields, does the access, holds the read data in ``response_rdata`` and only then raises ``acknowledge``. ``apb_regs`` sees ``acknowledge`` through its own ``sync_bit``, takes the read data, drops ``request`` and raises ``apb_pready`` for one cycle. The core lowers ``acknowledge`` when it sees ``request`` low, and ``apb_regs`` takes no new access until it sees ``acknowledge`` low.
+``apb_regs`` decodes every access in the ``pclk`` domain. ID is answered there, and so is every access that ends in an error: an address that maps to no register (including a STAT address whose two low bits are not zero), and a write to ID, STATE_LO, STATE_HI or STAT. These answer with one wait state, or 2 or 3 when they directly follow a core access, whose acknowledge must fall first. Every other access crosses into the core domain. ``apb_regs`` loads the write flag, the word address ``paddr[11:2]`` and ``pwdata[15:0]`` (no core register is wider than 16 bits) into held registers and raises ``request`` on the same ``pclk`` edge. ``apb_core_regs`` sees ``request`` through a ``sync_bit``, captures the held fields, does the access, holds the read data in ``response_rdata`` and only then raises ``acknowledge``. ``apb_regs`` sees ``acknowledge`` through its own ``sync_bit``, takes the read data, drops ``request`` and raises ``apb_pready`` for one cycle. The core lowers ``acknowledge`` when it sees ``request`` low, and ``apb_regs`` takes no new access until it sees ``acknowledge`` low.
 
 An access starts in its first access cycle (``psel`` and ``penable`` high), not in its setup cycle. A master that was in the middle of an access when ``presetn`` ended is therefore still served.
 
