@@ -6,7 +6,7 @@ The frame path takes the lane of matched bursts from the front end and turns it 
 Pipeline
 --------
 
-A lane word can arrive in every cycle and every stage takes one word a cycle. The only stage that waits is the hold stage. A header that starts in half 1 of word N ends in half 0 of word N+1, so word N stays there until word N+1 of its burst is on the lane (or until the end of the burst), and both are then fed to the decoders together.
+A lane word can arrive in every cycle and every stage takes one word a cycle. The only stage that waits is the hold stage. A header that starts in half 1 of word N ends in half 0 of word N+1, so word N stays there until word N+1 of its burst is on the lane (or until the end of the burst), and both are then fed to the decoders together. When a ``phy_start`` inside a burst ends it, ``lane_cut`` from the front end releases the held word two cycles later and marks its last kept half as its allocation's last, so a frame in flight is cut there.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ A lane word can arrive in every cycle and every stage takes one word a cycle. Th
      - work in the cycle before the edge that loads it
    * - hold
      - ``header_check``
-     - takes the lane word. The word leaves when the next lane word arrives or when it is the burst's last word.
+     - takes the lane word. The word leaves when the next lane word arrives, when it is the burst's last word, or with ``lane_cut``.
    * - syndrome
      - ``header_check``
      - three decoders compute the 12-bit syndrome and the parity: one on word N (a header in half 0), one on half 1 of N with half 0 of N+1 (a header in half 1), one on half 0 of N shortened to 32 bits (the burst header)
@@ -120,7 +120,7 @@ The special cases are decided at the header position:
 
 A corrected header is forwarded as corrected, parity bit included. For a header in half 1 whose error lies in its second half, the tracker keeps the bit number and inverts that bit in half 0 of the next word.
 
-The tracker relies on the front end for three things: every allocation's first XGEM half has ``lane_alloc_first``, its last half has ``lane_alloc_last``, and ``lane_burst_last`` is on the last presented word of every burst. Without the last of these a word would stay in the hold stage until the next burst arrives.
+The tracker relies on the front end for three things: every allocation's first XGEM half has ``lane_alloc_first``, its last half has ``lane_alloc_last``, and ``lane_burst_last`` is on the last presented word of every burst that ends with its trailer or ``phy_end``, or ``lane_cut`` follows it when a ``phy_start`` ends the burst. Without these a word would stay in the hold stage until the next burst arrives.
 
 The ``checked_`` interface
 --------------------------

@@ -344,7 +344,7 @@ When a burst starts with stamp T (``phy_time`` of its first word), the partition
 * With no match, the burst is late if a grant has expired at the head of the window (below) since the last matched burst and no late burst has claimed it yet; the burst then claims it. Otherwise it is early. Only the last such grant is kept, so one late burst at most follows any number of expiries, and grants that leave as missing because a younger grant matched give no claim. An unmatched burst is not forwarded and updates no state.
 * A burst whose stamp is not after the stamp of the previous burst's last word is an overlap. Its grant, if any, is marked overlapped.
 
-When the grant at the head of the window has ``PHY time > start + cfg_guard`` and no burst is in progress, it leaves the window as missing. Only the head expires, at most one grant a cycle. A grant that matches a burst in the same cycle in which it would expire is matched.
+When the grant at the head of the window has ``PHY time > start + cfg_guard``, it leaves the window as missing, unless it is a continuation and the burst in progress is inside an allocation of its matched grant, which can still take it. Any other head expires also while a burst is in progress, matched or not, so one ONU's long burst holds back no grant of another. Only the head expires, at most one grant a cycle. A grant that matches a burst in the same cycle in which it would expire is matched.
 
 When an allocation has taken its 2s halves and the burst goes on, the next allocation is the grant at the head of the window if it has the continuation flag. If it does not, the rest of the burst up to its trailer is ignored. A burst that ends (``phy_end``) before its last allocation is complete is short: the allocation in progress is cut and counted in ``bursts_short``, and continuation grants that were not reached stay in the window and expire as missing. Words after the trailer and before ``phy_end`` are ignored and counted in ``words_dropped``, as are words outside any matched burst. A ``phy_start`` inside a burst ends that burst as if ``phy_end`` had come with the word before it, so the burst counts as short if its allocations were not complete, and starts a new burst.
 
@@ -460,7 +460,7 @@ Each DBRu gives one report to the top.
      - missed
      - the previous grant of this index was missing (the state word's missed bit before the update)
 
-``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output. Each report that leaves the top ahead of it adds at most one cycle.
+``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output, or, when DBRus of one state bank (the even or the odd local indexes) arrive less than two cycles apart, at most 2 x ``GRANT_LOOKAHEAD`` + 3 and 2 x ``GRANT_LOOKAHEAD`` + 7 cycles after (11 and 15 in this build). Each report that leaves the top ahead of it adds at most one cycle. A bank takes one DBRu every two cycles, so in such a run each report leaves at most two cycles after the report before it.
 
 The partition offers a report for one cycle. If ``dbru_ready`` is low in that cycle, the report is refused and the index is marked pending. While no new report is due and ``dbru_ready`` is high, the partition reports pending indexes again from their state words, lowest index first, with repeated set, BufOcc and crc_error from the state word, overlap 0 and missed from the state word. A report that is taken clears its pending mark. Reports of one index leave in the order of their state reads, so the last report of an index carries its newest BufOcc. A repeated report whose state read was chosen while its index was pending may still leave after a newer report of the index has been taken and has cleared the mark; it then carries the newest state word, so the rule above still holds. The order of reports of different indexes is not defined.
 

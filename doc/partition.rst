@@ -68,6 +68,9 @@ Every signal of the lane is a register output of ``phy_input``. Bit h of a two-b
    * - ``lane_alloc_id0``, ``lane_alloc_id1``
      - 14 each
      - Alloc-ID of the allocation that half 0 or half 1 belongs to
+   * - ``lane_cut``
+     - 1
+     - a ``phy_start`` two cycles earlier ended the burst of the word in the header check's hold stage
 
 Grant window
 ------------
@@ -80,14 +83,14 @@ When the word at the pins starts a burst, every live entry in the window that is
 
 The wide fields move only when the head retires. The head retires when it is done, or when it is missing or ended and its bank's update queue takes its update, so updates leave the window in grant order, one a cycle. The prefetch register refills the first free position when the last position was free at the start of the cycle.
 
-The head of the window (the first live entry, wherever it stands) expires when PHY time has passed its upper bound and no burst is in progress (from ``phy_start`` up to ``phy_end``, matched or not). A grant that expires gives one late credit, which a matched burst clears and an unmatched burst claims (it is then late, and without the credit it is early). Grants skipped by a match give no credit, because a later burst cannot be late for a grant older than one that was just matched.
+The head of the window (the first live entry, wherever it stands) expires when PHY time has passed its upper bound and no burst starts in that cycle. Only a continuation is kept back, and only while ``phy_input`` is inside an allocation (``alloc_open``), because the allocation in progress can still take it. Every other head expires also during a burst, so a long burst, one that runs past its trailer, or an unmatched one holds back no other ONU's grant. A grant that expires gives one late credit, which a matched burst clears and an unmatched burst claims (it is then late, and without the credit it is early). Grants skipped by a match give no credit, because a later burst cannot be late for a grant older than one that was just matched.
 
 The window also keeps the stamp of the last word of the previous burst. A burst whose stamp is not after it is an overlap, and its winner is marked overlapped.
 
 Allocation tracking
 -------------------
 
-``phy_input`` keeps a state (idle, in an allocation, after the trailer), a word count and the grant in progress. When the count reaches the grant's size in a word, half 0 ends the allocation. If the first live window entry is a continuation, ``phy_input`` takes it in the same cycle and half 1 starts its allocation. Otherwise half 1 is the trailer and the rest of the burst is dropped. A ``phy_end`` inside an allocation cuts it and counts the burst as short. A ``phy_start`` inside a burst ends the burst before it in the same way. The first word is classified with its grant one stage later, at the lane registers, because the grant is only known at edge 2.
+``phy_input`` keeps a state (idle, in an allocation, after the trailer), a word count and the grant in progress. When the count reaches the grant's size in a word, half 0 ends the allocation. If the first live window entry is a continuation, ``phy_input`` takes it in the same cycle and half 1 starts its allocation. Otherwise half 1 is the trailer and the rest of the burst is dropped. A ``phy_end`` inside an allocation cuts it and counts the burst as short. A ``phy_start`` inside a burst ends the burst before it in the same way. The word before it has already left the tracker, so a one-cycle marker (``lane_cut``) follows it two stages behind and meets it in the header check's hold stage, which releases it at once and marks its last kept half as the allocation's last. The first word is classified with its grant one stage later, at the lane registers, because the grant is only known at edge 2.
 
 Schedule banks
 --------------
@@ -127,7 +130,7 @@ We take the state read for a DBRu in the first word from the oldest live non-con
 #. Edge 3: the state word returns. If the read was for the winner, the update is written back at this edge and the report is registered. If another entry with a DBRu won, its read is issued now.
 #. Edge 4: the report of a repeated read is registered.
 
-A bank cannot be read in the cycle in which it writes back the previous DBRu. Such a read waits in a two-entry queue and is issued one cycle later (its report then leaves at edge 4). The speculative read is simply dropped when it would have to wait. An assertion checks that the queue never overflows. For legal traffic it holds at most one entry, because the DBRus of one burst are at least two words apart.
+A bank cannot be read in the cycle in which it writes back the previous DBRu, so it takes one DBRu every two cycles. A read that finds its bank busy waits in a queue of ``GRANT_LOOKAHEAD`` entries (at least two) and is issued when the bank is free, in arrival order, so a single read that waits leaves its report at edge 4. The speculative read is simply dropped when it would have to wait. The DBRus of one burst are at least two words apart, but one-word bursts in consecutive slots, each within the guard of its grant, can bring DBRus of one bank in three cycles out of four. The guard and the DBA rule keep such a run to about 2 x ``GRANT_LOOKAHEAD`` DBRus, of which at most half wait at once, and each waits at most one cycle longer than the one before it. An assertion checks that the queue never overflows.
 
 The report carries the received BufOcc and CRC result, the grant's overlap mark and the state word's missed bit before the update.
 
@@ -199,4 +202,4 @@ Where the interface specification leaves the behaviour open, the units do the fo
 - A continuation taken in the word with ``phy_end`` still gets its DBRu processed, because its DBRu half was received.
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
 
-The state queue drains one update every two cycles. A long run of minimum-size continuation grants, all of one bank, that arrives faster than the line rate can therefore fill the queue and hold the window. A degenerate run of one-word bursts with DBRus can also make a report wait past edge 4. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.
+The state queue drains one update every two cycles. A long run of minimum-size continuation grants, all of one bank, that arrives faster than the line rate can therefore fill the queue and hold the window. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.

@@ -84,7 +84,7 @@ The grant window holds each grant with its bounds already computed (start less g
 
 The schedule banks are 256 x 64 single-port SRAMs. The top writes the next frame's map into the bank that is open, and ``bwmap_last`` closes it. The next ``bwmap_frame`` strobe arms the closed bank with its frame base, and the prefetch moves to it once the last entry of the old bank has been read into the window or its read-ahead. The old bank is then empty and opens for the map after next. ``bwmap_ready`` tells the DBA engine when a port has an open bank, because the interface has no room to hold writes while a partition still reads the old bank hundreds of cycles after the strobe.
 
-The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. An update takes two port cycles on a single-port bank, and a grant lasts at least two words (2.7 clock cycles), so one bank keeps up even if every grant falls on it. A four-entry queue a bank absorbs expiries that come together. A read whose index is in the write stage or in the queue takes the pending value, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
+The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. An update takes two port cycles on a single-port bank. A grant lasts at least two words (2.7 clock cycles), so one bank keeps up with whole bursts even if every grant falls on it. One-word bursts in consecutive slots can bring DBRus of one bank faster for a short run, which a queue of ``GRANT_LOOKAHEAD`` reads absorbs (*Partition control*, section DBRu path). A four-entry queue a bank absorbs expiries that come together. A read whose index is in the write stage or in the queue takes the pending value, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
 
 The DBRu path is counted in clock edges from the edge that registers the word at the partition's PHY pins. At edge 1 the word is registered. At edge 2 the DBRu is located, its CRC is checked and the state read is issued. A DBRu can sit in the burst's first word, whose grant is known only inside the compare loop, so the read is issued from the registered index of the oldest window entry (the usual match) and is repeated one cycle later when another entry wins. At edge 3 the state word returns and the report is registered at the ``dbru_`` outputs, or at edge 4 after a repeated read. The top adds 4 edges, so an uncontended report leaves the top at most 8 cycles after its word entered the top's pins.
 
