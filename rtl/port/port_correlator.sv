@@ -109,6 +109,8 @@ module port_correlator #(
   logic [1:0]  lane_alloc_last;
   logic [13:0] lane_alloc_id0;
   logic [13:0] lane_alloc_id1;
+  logic        lane_cut;
+  logic        alloc_open;
 
   logic        ev_words_dropped;
   logic [1:0]  ev_bursts_short;
@@ -147,6 +149,8 @@ module port_correlator #(
     .lane_alloc_last   (lane_alloc_last),
     .lane_alloc_id0    (lane_alloc_id0),
     .lane_alloc_id1    (lane_alloc_id1),
+    .lane_cut          (lane_cut),
+    .alloc_open        (alloc_open),
     .ev_words_dropped  (ev_words_dropped),
     .ev_bursts_short   (ev_bursts_short)
   );
@@ -240,6 +244,7 @@ module port_correlator #(
     .take                (take),
     .take_cut            (take_cut),
     .end_current         (end_current),
+    .alloc_open          (alloc_open),
     .arrival_matched     (arrival_matched),
     .next_continuation   (next_continuation),
     .next_alloc_id       (next_alloc_id),
@@ -289,7 +294,9 @@ module port_correlator #(
   logic        ev_crc_error;
   logic        ev_refused;
 
-  dbru_extract u_dbru_extract (
+  dbru_extract #(
+    .GRANT_LOOKAHEAD (GRANT_LOOKAHEAD)
+  ) u_dbru_extract (
     .clk                (clk),
     .rst_n              (reset_n),
     .scan_en            (scan_en),
@@ -391,6 +398,7 @@ module port_correlator #(
     .lane_alloc_last      (lane_alloc_last),
     .lane_alloc_id0       (lane_alloc_id0),
     .lane_alloc_id1       (lane_alloc_id1),
+    .lane_cut             (lane_cut),
     .checked_valid        (checked_valid),
     .checked_data         (checked_data),
     .checked_sop          (checked_sop),
