@@ -25,8 +25,8 @@ The reference model
 
 * Map writes are checked against the map written so far (index, start order, minimum grant), closed by ``bwmap_last`` or by the strobe, and taken by the strobe with the frame base of its cycle. A write that meets a closed bank in the cycles after a strobe is counted in ``map_errors``.
 * Taken grants form one queue in map order. The window is its first four entries (``GRANT_LOOKAHEAD`` in this build), and the next four are the read-ahead. A grant is checked for overlap with its predecessor in the same map when it enters the window or the read-ahead, and a map's bank counts as free once its last grant has entered either.
-* A burst is compared with every window grant that is not a continuation. The oldest match wins, older grants leave as missing, and an unmatched burst is late when a missing grant is left to claim and early otherwise. The head grant expires on PHY time (PON time less ``PHY_LATENCY``), at most one a cycle and never while a burst is in progress.
-* The walk through a burst decodes the burst header, steps through each allocation half by half, takes the DBRu, parses XGEM headers (HEC decode with correction), places each forwarded half in its output word and closes frames that an allocation end or ``phy_end`` cuts short.
+* A burst is compared with every window grant that is not a continuation. The oldest match wins, older grants leave as missing, and an unmatched burst is late when a missing grant is left to claim and early otherwise. The head grant expires on PHY time (PON time less ``PHY_LATENCY``), at most one a cycle and never in the cycle of an arrival. During a burst only a continuation at the head is held, while the burst is inside an allocation of its matched grant.
+* The walk through a burst decodes the burst header, steps through each allocation half by half, takes the DBRu, parses XGEM headers (HEC decode with correction), places each forwarded half in its output word and closes frames that an allocation end or ``phy_end`` cuts short. A ``phy_start`` inside a burst ends the burst at its last word (section Bursts ended by a phy_start).
 * Per-ID state words are updated once for every grant, in grant order, and every version of every word is kept with the cycle it was made in. Each DBRu gives one expected report.
 * ``correlator_model`` holds the configuration registers, ``STATE_SEL`` and the state word last read, and answers every register read with its expected data and ``apb_pslverr``.
 
@@ -129,12 +129,12 @@ Port 7 of the same run drives grants that stand deep in the window's eight posit
      - A grant and four continuations of 3 words (start offsets 400 to 412), none of them sent. Another ONU's grant with a DBRu starts at 416, and its burst comes on time.
      - The grant is the sixth live grant, behind the window of four, so the burst is early and gives no report (*Design review*, row W1). All six grants then expire as missing.
    * - overdue grants (470)
-     - A matched grant of 120 words keeps its burst going from stamp 470 to 590. Six grants that are never sent start at 490 to 540, so they fall due while no expiry can happen. The next grant (DBRu) starts 4 slots after the long burst's last word, and its burst comes on time. Every index is even, so all updates go through one bank's queue.
-     - The head of the window expires one grant a cycle from the cycle after ``phy_end``, so the last grant is in the window from the fourth cycle and its burst, in the fifth, matches (*Design review*, row W2).
+     - A matched grant of 120 words keeps its burst going from stamp 470 to 590. Six grants that are never sent start at 490 to 540, so they fall due during the long burst. The next grant (DBRu) starts 4 slots after the long burst's last word, and its burst comes on time. Every index is even, so all updates go through one bank's queue.
+     - The six grants expire during the long burst, each once it is the head and has fallen due, so the last grant is in the window long before its burst, which matches (*Design review*, row W2). Before the mend of the expiry rule they expired one a cycle from the cycle after ``phy_end``, and the burst matched in the fifth cycle.
 
 The first four cases break the DBA engine's rule on purpose (at most ``GRANT_LOOKAHEAD - 1`` grants in the ``m + 2 * cfg_guard`` slots before any grant, 28 slots in this bench). The specification gives the outcome for the read-ahead grant and the silent chain, an early burst, and in the two matches behind a deep match the second burst's grant is among the next four grants after a deep match that no earlier entry waits behind. The overdue grants keep the rule. The run asserts 7 matched bursts, 2 early bursts, no late burst and 30 missing grants on port 7, checks the overlap counts and the reports through the model, and reads seven state words.
 
-The overdue case leaves one cycle of margin. On scratch copies of the bench with a probe of port 7's window, the current RTL expired the six grants in the first four cycles after ``phy_end`` and had the last grant in the window from cycle 4. The grant window of commit ``659c219``, before every position got its expiry compare, expired them in cycles 2, 4 and 6, had the grant in the window only from cycle 7, and classed the burst late. With that grant window run ``window`` fails, in Verilator:
+The next paragraph describes the design before the mend of the expiry rule, when the overdue case left one cycle of margin. On scratch copies of the bench with a probe of port 7's window, the current RTL expired the six grants in the first four cycles after ``phy_end`` and had the last grant in the window from cycle 4. The grant window of commit ``659c219``, before every position got its expiry compare, expired them in cycles 2, 4 and 6, had the grant in the window only from cycle 7, and classed the burst late. With that grant window run ``window`` fails, in Verilator:
 
 .. code-block:: text
 
@@ -161,12 +161,12 @@ Runs
      - Prints ``FIGURE port_gbps``, measured over the window in which every lane carried a word in every cycle. Its activity is the one for power.
      - R1 (1,518-byte frames at full rate), R3, throughput target
    * - ``window``
-     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, expiry and match in one cycle, and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at the last window entry, so that three older grants leave as missing at once (described under Assertions). On port 7, a burst inside the bounds of a read-ahead grant only, two matches right behind a deep match (in position 6, with a continuation taken from position 5), a grant behind a silent chain of five, and overdue grants that expire right after a long burst.
+     - Matched, early, missing and late bursts, a burst overlapping the last one and a grant overlapping its predecessor, a burst inside the bounds of two grants, a grant that falls due during a slow burst before it (port 2, below), and a DBRu in word 0 matched by the oldest and by a later entry. Also 24 back-to-back one-word bursts, a grant at offset 0, a last burst of six allocations across the strobe, and PON time across 2^32. On port 6, four bursts that each follow a burst matched at the last window entry, so that three older grants leave as missing at once (described under Assertions). On port 7, a burst inside the bounds of a read-ahead grant only, two matches right behind a deep match (in position 6, with a continuation taken from position 5), a grant behind a silent chain of five, and overdue grants that expire during a long burst. Then the cases of run ``overdue``.
      - All three assertions. A late burst whose grant expired must be late. State words.
      - R2, R5, grant window rules, the window after a deep match
    * - ``frames``
      - Burst and XGEM headers corrected (one bit, parity bit) and uncorrectable, a DBRu CRC failure, frames cut by an allocation end and by ``phy_end``, a padding half and words after the trailer. Also two updates of one index back to back after a missing grant, allocations of a burst that end at their size in words with ``FEC_RATIO`` 32, a grant that overlaps only by its FEC parity, and ``frame_ready`` low on 20% of cycles.
-     - State words.
+     - State words. Then the cases of run ``restart``, with ``FEC_RATIO`` 32.
      - Headers and frames, DBRu rules, grant size in decoded words
    * - ``stall``
      - 1,518-byte frames at one word a cycle on all lanes. ``frame_ready`` is held low for 400 cycles from the 40th word on four lanes, and ``phy_end`` comes inside the long frame on another.
@@ -200,6 +200,14 @@ Runs
      - On every port, a match at each window position 0 to 3, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Then port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read. A last frame drives the deep-position cases of run ``window`` on every port, with four more matches behind a deep match whose continuations are taken from positions 4, 3, 2 and 1, and asserts 16 matched, 2 early, no late and 50 missing grants on each port.
      - Two state words a port, including the saturated count.
      - Window depth, HEC correction at every position, bank start after a strobe, saturation of the overlap count
+   * - ``restart``
+     - A ``phy_start`` inside a burst on every port, in eight ways (section Bursts ended by a phy_start), then one burst a port in the next map.
+     - Seven counters of every port against fixed counts. State words.
+     - A ``phy_start`` inside a burst
+   * - ``overdue``
+     - Grants that fall due during a long burst on ports 0 to 4, in five ways (section Grants due during a burst).
+     - Six counters of ports 0 to 4 against fixed counts, the model's skew guard. State words.
+     - Expiry during a burst
 
 Window after a deep match
 -------------------------
@@ -242,6 +250,143 @@ The RTL change that followed has this failure as its reason. The window now keep
 The model moved with the design in one rule. With the read-ahead, a map's last grant leaves its bank up to four grants earlier, so the model now counts a bank as free once its last grant has entered the window or the read-ahead (the interface specification, section Bandwidth map, says the same). Before that change to the model, runs ``long_alloc`` and ``depth`` failed on the new RTL with ``bwmap_ready high while both schedule banks hold grants`` at every frame of ports 0 and 2, in Verilator.
 
 With both changes all twelve runs pass, in Verilator and in sign-off's bench check of the partition. The assertion ``slots_in_order`` in ``grant_window`` stands with the read-ahead (*Partition control*, section Grant window). It was seen failing in run ``window`` on a scratch copy of the RTL in Verilator with refills written only into the last entry, at 755 ns on port 0.
+
+Bursts ended by a phy_start
+---------------------------
+
+Up to commit ``6faec3a`` the model refused a ``phy_start`` inside a burst as ambiguous stimulus, so no run drove one, and the design got it wrong. The interface specification, section Grant window and bursts, has no condition on the rule: the ``phy_start`` ends the burst before it as if ``phy_end`` had come with that burst's last word, and a burst counts only words with ``phy_valid``, so idle cycles between the last word and the ``phy_start`` change nothing. The model now keeps the last word of the burst in progress as its previous word. At the ``phy_start`` it ends a frame in flight in half 1 of that word with ``frame_eop`` and ``frame_error`` (Interface, section Headers and frames), counts the burst in ``bursts_short`` if an allocation is still open, and takes a lone first half of an XGEM header there as padding, neither decoded nor counted. The state update of an allocation without a DBRu comes from the cut, as for ``phy_end``.
+
+Run ``restart`` drives one case on each port in one map. Grant A starts at offset 40 with 12 words, and its 88-byte frame (PLI 80) has its header in half 1 of the first word, so the frame is in flight when the burst is cut. Grant B starts at offset 80 with one 20-byte frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - port
+     - stimulus
+     - expected
+   * - 0
+     - A's burst stops after two words without ``phy_end``, and B's ``phy_start`` comes in the next cycle. Two more grants of the map follow at 140 and 200.
+     - A's second word ends the frame in half 1 with ``frame_error``. ``frames_cut`` and ``bursts_short`` count one. B's frame leaves whole with its own ``frame_sop`` and ``frame_eop``, and so do the later grants.
+   * - 1
+     - The same, with B's first word at its stamp, about 50 idle cycles after A's last word.
+     - As on port 0.
+   * - 2
+     - A carries a 16-byte frame and then the 88-byte one, and stops after three words, so the second header's first half is alone in half 1. B follows at once.
+     - The lone half is padding: ``hec_uncorrectable`` stays 0, no frame is cut, ``bursts_short`` counts one.
+   * - 3
+     - The same with idle cycles, and B with a DBRu.
+     - As on port 2, and B's report.
+   * - 4
+     - A's burst is ended by an unmatched burst of three words, and the lane then stays quiet.
+     - A's last word leaves with ``frame_error``, ``bursts_early`` counts one.
+   * - 5
+     - A grant of 4 words whose burst is complete, with three words after its trailer and no ``phy_end``.
+     - Not short, ``words_dropped`` counts three.
+   * - 6
+     - A grant of 6 words and a continuation with a DBRu, cut after two words inside the first allocation.
+     - The continuation stays in the window and leaves as missing when B matches a younger grant.
+   * - 7
+     - A burst of one word, its burst header and a DBRu.
+     - A's report, ``bursts_short`` counts one.
+
+Once the lanes are done, the run reads seven counters of every port (matched, early, missing, short, cut, uncorrectable headers, dropped words) and compares each with its fixed count as well as with the model, then reads three state words and sends one burst a port in the next map. On the design of commit ``6faec3a``, in the simulator, with a scratch copy of the bench that keeps one port's case at a time (``+only_port=N``), the first lines printed were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - port
+     - first failure
+   * - 0
+     - ``frame_ port 0 cycle 5873``: expected data 6843b4651410ff2a (halves 11) sop 00 eop 10 error 1, seen the same data with sop 00 eop 00 error 0 alloc_id 8000, and then B's words as payload of A's frame
+   * - 1
+     - ``frame_ port 1 cycle 5926``: the same, then ``stat port 1 frames_cut``: expected 1, read 0
+   * - 2, 3
+     - ``stat port 2 hec_uncorrectable``: expected 0, read 1, and the same on port 3
+   * - 4
+     - ``stat port 4 frames_cut``: expected 1, read 0, then traffic did not settle in 4000 cycles, one word expected at ``frame_`` of port 4
+   * - 6
+     - ``frame_ port 6 cycle 5873``: expected eop 10 error 1, seen eop 00 error 0 alloc_id 8060
+   * - 5, 7
+     - none: these cases pass on that design
+
+The cases of ports 5 and 7 check that the rule holds where the old design already followed it.
+
+Grants due during a burst
+-------------------------
+
+The interface specification, section Grant window and bursts, now lets the head of the window expire while a burst is in progress. Only a continuation is held, while the burst is inside an allocation of its matched grant, since that burst can still take it. Any other head expires in every cycle without an arrival once PHY time has passed its upper bound, during a matched burst, past its trailer or during an unmatched burst. Up to commit ``6faec3a`` the design and the model held every expiry during a burst, so one ONU's long burst held back the grants of others, and an on-time burst after it found its grant behind the window.
+
+The model's skew guard moved with the rule. An arrival right after a burst used to be exempt from the check on the head's slack, because no expiry could happen during that burst. It is now exempt only if the head was held in the cycle before, by an arrival, by a continuation that the lane took in that cycle, or as a continuation of the allocation in progress. An expiry during a burst is marked sensitive as any other when it falls within ``SKEW`` cycles of its grant falling due.
+
+Run ``overdue`` delivers words at the line rate 290 slots after their stamps, so the margin m of ``PHY_LATENCY`` is 10 slots, and every map keeps the DBA engine's rule of at most ``LOOKAHEAD - 1`` grants in the m + 2 x ``GUARD`` slots before any grant. Grant G starts at offset 60, eight grants of silent ONUs of 2 words each start at 90, 105 and so on to 195, and grant H (3 words, DBRu) starts at 362, two slots after the last word of the long burst, and its burst comes on time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - port
+     - stimulus
+     - expected
+   * - 0
+     - G has 20 words, and its ONU goes on for 280 words past the trailer, to the word stamped 360.
+     - The silent grants expire during G's burst. H matches, with its frame and report. 2 matched, 8 missing, 280 words dropped.
+   * - 1
+     - G has 300 words, so the silent grants start inside it and the first is marked overlapped.
+     - As on port 0, with one overlap and no dropped word.
+   * - 2
+     - As port 0, with four silent chains of a grant and a continuation at 90, 120, 150 and 180.
+     - The continuations at the head past G's trailer expire too. 8 missing.
+   * - 3
+     - A matched burst at 20, then an unmatched burst of 301 words from stamp 60 in place of G.
+     - The silent grants expire during the unmatched burst. 1 early, 8 missing, 301 words dropped.
+   * - 4
+     - G has 20 words and a continuation of 10, its burst comes three slots a word slower than the line, a silent grant starts at 100 and H at 200.
+     - The continuation falls due inside G's allocation and is still taken, with its frames and report. The silent grant expires once it is the head. 2 matched, 1 missing.
+
+The run reads six counters of ports 0 to 4 (matched, missing, late, early, dropped words, overlaps) against fixed counts and the model, and the state words of H, of the silent grants and of port 4's grants. On the design of commit ``6faec3a`` ports 0 to 3 fail in the same way, port 0 alone here:
+
+.. code-block:: text
+
+   BENCH FAIL dbru_ latency: port 0 index 282 word taken at cycle 4157, no report within 8 cycles (at 3924.1 ns)
+   BENCH FAIL stat port 0 bursts_matched: expected 2, read 1 (at 4278.2 ns)
+   BENCH FAIL stat port 0 grants_missing: expected 8, read 9 (at 4348.2 ns)
+   BENCH FAIL stat port 0 bursts_late: expected 0, read 1 (at 4428.2 ns)
+   BENCH FAIL stat port 0 words_dropped: expected 280, read 284 (at 4588.2 ns)
+   BENCH FAIL traffic did not settle in 4000 cycles
+
+Port 4 passes on that design, which held the continuation as the rule still asks. Before the traffic the run checks the skew guard on a private port model, which sees a grant at offset 100, an unmatched burst of one word a cycle from stamp 50, and in the cycle after it a one-word burst stamped inside the grant's bounds. The model must accept the burst when it arrives 14 slots before the grant falls due, and must refuse it four cycles after the grant expired during the unmatched burst, and four slots before the grant falls due. The model of commit ``6faec3a`` accepts all three (``expiry guard: an arrival four cycles after an expiry inside a burst was not refused``).
+
+The rule changes the outcome of one older case. Port 2 of run ``window`` matches a grant of 20 words with a burst that comes four slots a word slower than the line, and the next grant starts at 230 and its burst follows the slow one at once. That grant now falls due during the slow burst and expires, so the next burst is late and its grant counts as missing, where it matched before. The model predicts it, and ``window`` fails on the design of ``6faec3a`` with ``dbru_ port 2 cycle 1592: no report of index 34 expected``. The rule that a grant which matches a burst in the cycle in which it would expire is matched can now be met only within the skew of an expiry, which the model refuses, so no run checks it.
+
+Sign-off takes twelve runs at most, so ``frames`` runs the cases of ``restart`` after its own, and ``window`` those of ``overdue``. The two runs stand alone only in ``make check-assertions``. All runs were made on the merge of the mended design, commit ``a45a4f5``, with ``THREADS=4`` or ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - command
+     - result
+   * - ``make check-assertions`` (the twelve runs, ``restart`` and ``overdue``)
+     - all pass, no assertion failed, 60 s
+   * - ``signoff run signoff/burst_correlator.toml --only lock,design,bench``
+     - PASS, 30.5 s of simulation for the twelve runs. ``frames`` takes 25,117 cycles and ``window`` 25,860.
+   * - ``signoff run signoff/port_correlator.toml --only lock,design,bench``
+     - PASS
+   * - ``make eco-bench`` and ``make metal-bench``
+     - PASS. Both bench patches apply as they stand, with offsets only.
+   * - ``make check-assertions`` on ``build/eco/src`` and ``build/metal/src`` (``restart``, ``overdue``, ``frames``, ``window``)
+     - all pass
+   * - ``make check-assertions GRADE=1250`` (the same four) and ``signoff run signoff/port_correlator_1250.toml --only lock,design,bench``
+     - all pass, PASS
+
+Some things stay unchecked:
+
+* The specification gives no bound on a frame word's latency, so the bench checks that the last word of a cut burst leaves, and in order, but not how soon after the ``phy_start``. A word that waits until the next burst releases it passes, unless the lane stays quiet, as on port 4.
+* The model takes the lone header half before a ``phy_start`` as padding, while it still refuses a burst that ``phy_end`` cuts in the same place (below). The two readings differ in that one case only.
+* The model holds a continuation at the head through the cycle of the burst's last word, and expires it from the next. The specification does not fix that cycle, so the model refuses an arrival right after a burst that held an overdue continuation in its last cycle, and a ``phy_start`` after idle cycles in which it held one. No run reaches either.
+* The bench never changes ``FEC_RATIO`` while grants wait in a bank. The interface specification now takes the ratio of a grant's overlap check as it was when the grant was written, and the model takes it as it is when the grant is read, so a run that changed it between the two would fail on a correct design.
 
 Checks seen failing
 -------------------
@@ -420,7 +565,7 @@ The specification leaves the following open. The bench keeps clear of each case,
 * Whether a frame whose header is cut by ``phy_end`` after its first half is sent.
 * Whether XGEM headers inside a burst with an uncorrectable burst header are checked and counted.
 * Whether a strobe after a map whose writes were all dropped counts in ``frames_without_map``.
-* ``phy_start`` inside a burst, with no ``phy_end`` before it.
+* The cycle in which a continuation at the head stops being held when its burst ends, which decides an arrival in the next cycle (section Grants due during a burst).
 
 The bench also reads the specification in four places where it could be read another way.
 
