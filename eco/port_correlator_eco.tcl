@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # is taken as the complement of its value. Where the flop drives a single
 # buffer, as repair leaves it on busy paths, the new gates hang on the
 # buffer's output, so that the flop's own load stays as it was.
-proc register_complement {name} {
+proc register_complement {name {tap 0}} {
   if {![dict exists $::registers $name]} {
     error "no register $name in the start database"
   }
@@ -56,7 +56,17 @@ proc register_complement {name} {
       }
     }
   }
-  return $net
+  if {!$tap} {
+    return $net
+  }
+  # The control registers stand away from the banks, so the new gates hang
+  # on a buffer of their own beside the flop, which adds one input to the
+  # flop's load instead of a wire to the banks.
+  set tap_name eco_tap_[string map {. _ [ _ ] {}} $name]
+  set box [$inst getBBox]
+  set tap [gate BUFx2 $tap_name [list [$box xMin] [$box yMin]] [list A $net]]
+  lappend ::taps [$::block findInst u_$tap_name]
+  return $tap
 }
 
 proc find_instance {name} {
@@ -84,6 +94,7 @@ proc pin_y {inst pin} {
 # New cells and nets
 # A cell named u_NAME drives a new net NAME, unless its output net is given.
 set added {}
+set taps {}
 set touched_nets {}
 
 proc touch {net} {
@@ -124,14 +135,14 @@ global_route -start_incremental
 # The write of each bank is rebuilt from registers: the read in flight
 # (dbru_data, dbru_index), its commit (flight_valid, flight_speculative,
 # match_oldest) and the clear after reset, which comes first.
-set not_clearing [register_complement u_alloc_state.clearing]
-set not_data [register_complement u_alloc_state.dbru_data]
-set not_valid [register_complement u_dbru_extract.flight_valid]
-set not_speculative [register_complement u_dbru_extract.flight_speculative]
-set not_oldest [register_complement u_grant_window.match_oldest]
+set not_clearing [register_complement u_alloc_state.clearing 1]
+set not_data [register_complement u_alloc_state.dbru_data 1]
+set not_valid [register_complement u_dbru_extract.flight_valid 1]
+set not_speculative [register_complement u_dbru_extract.flight_speculative 1]
+set not_oldest [register_complement u_grant_window.match_oldest 1]
 set not_index {}
 for {set bit 0} {$bit < 9} {incr bit} {
-  lappend not_index [register_complement u_alloc_state.dbru_index\[$bit\]]
+  lappend not_index [register_complement u_alloc_state.dbru_index\[$bit\] 1]
 }
 
 set banks {}
@@ -149,7 +160,7 @@ set bank_selects [list [lindex $not_index 0] $index_odd]
 
 # The CRC result comes from the far side of the DBRu path, so one buffer
 # carries it to both banks.
-set crc_error [gate BUFx4 eco_crc_error $hint [list A [register_complement u_dbru_extract.flight_crc_ok]]]
+set crc_error [gate BUFx4 eco_crc_error $hint [list A [register_complement u_dbru_extract.flight_crc_ok 1]]]
 
 # Report fields kept by a failing DBRu, in groups of nine or fewer so that
 # no select drives a long net
@@ -300,6 +311,9 @@ proc pin_centre {iterm} {
 
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
+    if {$inst in $taps} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -336,7 +350,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -instances $added -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $added -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
