@@ -276,7 +276,7 @@ The block comes in two speed grades of the same function, pins and footprint. Th
      - 800 ps
    * - constraints
      - ``func.sdc``, ``shift.sdc`` of each level
-     - ``func_1250.sdc`` of each level, the top's ``shift_1250.sdc``, the partition's ``shift.sdc``
+     - ``func_1250.sdc`` of each level, the top's ``shift_1250.sdc``, the partition's ``shift.sdc``; the partition's ``func_1250_pre_tree.sdc`` is the flow's own, for the stages before its clock tree, and is not handed off
    * - views built in
      - ``build/port_correlator``, ``build/burst_correlator``
      - ``build/port_correlator_1250``, ``build/burst_correlator_1250``

@@ -298,7 +298,7 @@ What the grade does differently:
    * - stage
      - 1.25 GHz grade
    * - constraints
-     - the budgets below; before the tree, the memory gates' clock pins carry -160 ps and the memories' clock pins -75 ps of latency, so that placement times the gate enables, the memory inputs and the read paths against the clocks that the tree will give them
+     - the budgets below; before the tree, the memory gates' clock pins carry -160 ps and the memories' clock pins -75 ps of latency, so that placement times the gate enables, the memory inputs and the read paths against the clocks that the tree will give them. These latencies stand in ``func_1250_pre_tree.sdc``, which synthesis and the layout stages read after the functional constraints, and which sign-off and the hand-off do not read
    * - partition, floorplan
      - every pin takes its layer and shape from the 1.0625 GHz floorplan (``build/port_correlator/1_floorplan.def``), because the pin placer orders pins within a group by the netlist and had moved 341 of them
    * - partition, detailed placement
