@@ -380,12 +380,17 @@ Sign-off takes twelve runs at most, so ``frames`` runs the cases of ``restart`` 
      - all pass
    * - ``make check-assertions GRADE=1250`` (the same four) and ``signoff run signoff/port_correlator_1250.toml --only lock,design,bench``
      - all pass, PASS
+   * - ``signoff run signoff/port_correlator.toml --only coverage,mutants`` (``-j 2``)
+     - PASS. Lines 99.5% (930 of 935), branches 98.5% (327 of 332), mutants 30 of 30 and 17 of 20 in control logic.
+   * - ``signoff run signoff/burst_correlator.toml --only coverage,mutants`` (``-j 2``)
+     - PASS. Lines 99.4% (1,227 of 1,234), branches 98.7% (445 of 451), mutants 27 of 30 and 19 of 20 in control logic, the four survivors of the table under Mutant check.
 
 Some things stay unchecked:
 
 * The specification gives no bound on a frame word's latency, so the bench checks that the last word of a cut burst leaves, and in order, but not how soon after the ``phy_start``. A word that waits until the next burst releases it passes, unless the lane stays quiet, as on port 4.
 * The model takes the lone header half before a ``phy_start`` as padding, while it still refuses a burst that ``phy_end`` cuts in the same place (below). The two readings differ in that one case only.
 * The model holds a continuation at the head through the cycle of the burst's last word, and expires it from the next. The specification does not fix that cycle, so the model refuses an arrival right after a burst that held an overdue continuation in its last cycle, and a ``phy_start`` after idle cycles in which it held one. No run reaches either.
+* The partition's draw has a third survivor in control logic beside the two of the grant window, mutant 95, the load condition of the second entry of the DBRu read queue inverted (``dbru_extract``, line 207). That queue grew with the mended design, its lines 218 to 221 are not reached, and no case of these two runs drives a DBRu read that waits.
 * The bench never changes ``FEC_RATIO`` while grants wait in a bank. The interface specification now takes the ratio of a grant's overlap check as it was when the grant was written, and the model takes it as it is when the grant is read, so a run that changed it between the two would fail on a correct design.
 
 Checks seen failing
