@@ -378,10 +378,10 @@ check-gates-held-open: $(BENCH_INPUTS)
 
 # Bench runs with the RTL's assertions
 # Sign-off builds the testbench without assertions, so the RTL's own
-# assertions run only here, in all twelve runs. The held-open gate check
+# assertions run only here, in every run of ASSERT_RUNS. The held-open gate check
 # above is this target's planted fault.
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
-ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth
+ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank
 
 .PHONY: check-assertions
 check-assertions: $(BENCH_INPUTS)
@@ -398,6 +398,41 @@ check-assertions: $(BENCH_INPUTS)
 	    echo "$$run: failed (exit $$code, $$fired assertion failures), see $$log"; status=1; \
 	  else echo "$$run: BENCH PASS, no assertion failed"; fi; \
 	done; exit $$status
+
+# Bench runs with the partitions' own DBRu bound
+# The same runs with a probe of each partition's phy_ and dbru_ ports,
+# which only the simulator may reach inside the top, so that the model
+# also holds each report to its bound at the partition. At depth 8 the
+# partitions' GRANT_LOOKAHEAD and the model's LOOKAHEAD are set by a define,
+# since only the simulator takes the bench's hierarchical defparam.
+# DEPTH8_RUNS are the runs that are made for any depth.
+PROBE_BUILD = $(CHECKS_BUILD)/probe
+PROBE_RUNS = dbru_bank window dbru workload
+DEPTH8_BUILD = $(CHECKS_BUILD)/depth8
+DEPTH8_RUNS = dbru_bank
+
+# $(1) build folder, $(2) runs, $(3) defines
+probe_runs = mkdir -p $(1); status=0; \
+  for run in $(2); do \
+    IFS=: read test seed <<< "$$run"; \
+    log=$(CURDIR)/$(1)/$${test}$${seed:+_$$seed}.log; \
+    (cd $(BENCH_ROOT) && $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) \
+      +define+BENCH_PARTITION_PROBE $(3) +test=$$test $${seed:++seed=$$seed} $(BENCH_PERIOD) \
+      $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv) > $$log 2>&1; \
+    code=$$?; fired=$$(grep -c 'assertion failed' $$log); \
+    grep -E '^(reports in runs|partition: )' $$log; \
+    if [ $$code -ne 0 ] || [ "$$fired" -ne 0 ] || ! grep -q '^BENCH PASS' $$log \
+      || ! grep -q '^partition: reports checked' $$log; then \
+      echo "$$run: failed (exit $$code, $$fired assertion failures), see $$log"; status=1; \
+    else echo "$$run: BENCH PASS, no assertion failed"; fi; \
+  done; exit $$status
+
+.PHONY: check-partition-probe check-depth8
+check-partition-probe: $(BENCH_INPUTS)
+	$(call probe_runs,$(PROBE_BUILD),$(PROBE_RUNS),)
+
+check-depth8: $(BENCH_INPUTS)
+	$(call probe_runs,$(DEPTH8_BUILD),$(DEPTH8_RUNS),+define+BENCH_LOOKAHEAD=8)
 
 .PHONY: checks checks-fault
 checks: check-reset-x check-vt check-channels check-scan check-flat
