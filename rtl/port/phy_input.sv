@@ -46,6 +46,8 @@ module phy_input (
   output logic [1:0]  lane_alloc_last,
   output logic [13:0] lane_alloc_id0,
   output logic [13:0] lane_alloc_id1,
+  output logic        lane_cut,
+  output logic        alloc_open,
 
   // status events
   output logic        ev_words_dropped,
@@ -83,7 +85,8 @@ module phy_input (
   logic        second_word;
   logic        ends_here;
 
-  assign ends_here = (track == ALLOC) & (word_number == current_size);
+  assign ends_here  = (track == ALLOC) & (word_number == current_size);
+  assign alloc_open = track == ALLOC;
 
   logic [1:0]  track_next;
   logic [16:0] number_next;
@@ -198,6 +201,22 @@ module phy_input (
     staged_data      <= pin_data;
     staged_alloc_id0 <= current_alloc_id;
     staged_alloc_id1 <= alloc_id1;
+  end
+
+  // A phy_start inside a burst ends the word before it, which is then in the
+  // lane registers or held in the header check. Two stages on, the marker
+  // meets that word in the hold stage, with the new burst's first word, if
+  // any, on the lane.
+  logic staged_cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_cut <= 1'b0;
+      lane_cut   <= 1'b0;
+    end else begin
+      staged_cut <= cut_by_start;
+      lane_cut   <= staged_cut;
+    end
   end
 
   always_ff @(posedge clk) begin
