@@ -405,11 +405,12 @@ check-assertions: $(BENCH_INPUTS)
 # also holds each report to its bound at the partition. At depth 8 the
 # partitions' GRANT_LOOKAHEAD and the model's LOOKAHEAD are set by a define,
 # since only the simulator takes the bench's hierarchical defparam.
-# DEPTH8_RUNS are the runs that are made for any depth.
+# Runs window and depth are left out there, because their deep-position
+# cases count the grants of a window of four.
 PROBE_BUILD = $(CHECKS_BUILD)/probe
-PROBE_RUNS = dbru_bank window dbru workload
+PROBE_RUNS = $(ASSERT_RUNS)
 DEPTH8_BUILD = $(CHECKS_BUILD)/depth8
-DEPTH8_RUNS = dbru_bank
+DEPTH8_RUNS = dbru_bank workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2
 
 # $(1) build folder, $(2) runs, $(3) defines
 probe_runs = mkdir -p $(1); status=0; \
