@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench ``burst_correlator_tb`` drives ``burst_correlator`` through its ports only and compares every output with a reference model that was written from the interface specification (``Interface``), without reference to the RTL. It instantiates the design once as ``dut``, overrides no parameter, uses no DPI and writes no file. Each run is chosen with ``+test=NAME`` (and ``+seed=N`` for the random runs), takes the core clock period from ``+period_ns`` and prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with a message that names the port, the cycle and both values.
+The top-level testbench ``burst_correlator_tb`` drives ``burst_correlator`` through its ports only and compares every output with a reference model that was written from the interface specification (``Interface``), without reference to the RTL. It instantiates the design once as ``dut``, overrides no parameter, uses no DPI and writes no file. Two defines that only the simulator's own runs set make exceptions to this, a window depth other than the build's and a probe of the partitions' own ports (section Runs of DBRus of one state bank). Each run is chosen with ``+test=NAME`` (and ``+seed=N`` for the random runs), takes the core clock period from ``+period_ns`` and prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with a message that names the port, the cycle and both values.
 
 The bench has three parts:
 
@@ -76,7 +76,7 @@ Assertions
 
 Three assertions are in the bench. All are immediate assertions, and a failure of any makes the run end in ``BENCH FAIL``.
 
-The first holds every uncontended DBRu report to 8 cycles. For each new report the model records the cycle in which the design sampled its word at the ``phy_`` pins. Nine cycles later the bench decides whether the report was uncontended: no other DBRu word on any lane within 8 cycles of it, no other report at ``dbru_`` in that span, and no refused report anywhere that could still be repeated. An uncontended report must then have been seen at ``dbru_`` at most 8 cycles after its word (``dbru_ latency`` in the message). The runs ``window``, ``dbru``, ``workload`` and ``random`` each check some uncontended reports. ``window`` fails if none was checked, and ``dbru`` fails unless all 32 of its isolated reports (four on each port) were checked.
+The first holds every uncontended DBRu report to 8 cycles. For each new report the model records the cycle in which the design sampled its word at the ``phy_`` pins. Nine cycles later the bench decides whether the report was uncontended: no other DBRu word on any lane within 8 cycles of it, no other report at ``dbru_`` in that span, and no refused report anywhere that could still be repeated. An uncontended report must then have been seen at ``dbru_`` at most 8 cycles after its word (``dbru_ latency`` in the message). The runs ``window``, ``dbru``, ``workload`` and ``random`` each check some uncontended reports. ``window`` fails if none was checked, and ``dbru`` fails unless all 32 of its isolated reports (four on each port) were checked. A report that this assertion takes as contended only because of DBRus of its own port is held to the bound of a run instead (section Runs of DBRus of one state bank).
 
 The second shows that the arrival compare and the window advance complete in one cycle. In run ``window``, port 4 gets 24 grants of two words, two slots apart, each with a DBRu and its own index, and 24 bursts of one word each (``phy_start`` and ``phy_end`` in the same word) on 24 consecutive cycles, stamped at the grants' start times. With a guard of 4 slots every burst lies inside the bounds of the grants up to two places before and after its own. If the window has not dropped the grant matched in the cycle before, the next burst matches that grant again or a later one, so a grant is counted missing, a burst early, or a report carries the wrong index. A window that compares and advances in one cycle matches every burst to its own grant. The run asserts 24 matched bursts, no missing grant and no early burst on port 4, and the model checks each report's index and BufOcc. One-word bursts are the only way to start a burst in every cycle. Each is short, so the run also expects 24 in ``bursts_short``.
 
@@ -169,9 +169,9 @@ Runs
      - State words.
      - Headers and frames, DBRu rules, grant size in decoded words
    * - ``stall``
-     - 1,518-byte frames at one word a cycle on all lanes. ``frame_ready`` is held low for 400 cycles from the 40th word on four lanes, and ``phy_end`` comes inside the long frame on another.
-     - Halves lost to a full buffer on each stalled lane, and cut frames that end with ``frame_eop`` and ``frame_error``.
-     - R1, buffer full
+     - 1,518-byte frames at one word a cycle on all lanes. ``frame_ready`` is held low for 400 cycles from the 40th word on four lanes, and ``phy_end`` comes inside the long frame on another. Then the bank runs of ``dbru_bank``, because sign-off's bench takes twelve runs at most.
+     - Halves lost to a full buffer on each stalled lane, and cut frames that end with ``frame_eop`` and ``frame_error``. The checks of ``dbru_bank``.
+     - R1, buffer full, DBRu bound of a run
    * - ``long_alloc``
      - One allocation of 19,440 words at one word a cycle with frames across each 4,096-word boundary, then another burst. Meanwhile, over 17 maps, port 2 gets 4,159 grants of one index that are never sent and leave as missing, two slots apart. Port 3 gets 4,176 grants of one index two slots apart, each (but the first of its map) overlapping the one before, and each matched by a two-word burst that carries a 12-byte frame and no DBRu. The allocation is cut after the frame, so the update comes from the allocation's end.
      - That a frame crosses each boundary. Both state words when each count has just reached 4,095, and again when 64 more grants have gone past it.
@@ -200,7 +200,10 @@ Runs
      - On every port, a match at each window position 0 to 3, twice: the k older grants end their bounds one slot before the burst, so they are still live when it arrives and leave as missing. Each matched grant has a DBRu, some failing their CRC, some marked overlapped, and a continuation behind it. Then 32 bursts whose headers have one bit inverted at each position 0 to 31, each with four 20-byte frames whose XGEM headers have one bit inverted, so that every position 0 to 63 is inverted once in half 0 and once in half 1 of a word. Uncorrectable burst and XGEM headers in both halves with more of the allocation after them, among them two-bit errors of the parity bit and each of bits 1 to 12, whose remainder is a single power of x, in burst headers and in XGEM headers of both halves. The second and third maps are armed while the map before has more grants left than the window holds, so each bank starts several hundred slots after its strobe. A burst of 24 DBRus on every port leaves reports refused, and 160 grants right behind it then leave as missing and keep both state banks busy while those reports are repeated. Then port 0 takes the overlap count of one even index past 4,095 with 4,335 overlapped grants, each matched by a one-word burst with a DBRu, while the other ports settle and are read. A last frame drives the deep-position cases of run ``window`` on every port, with four more matches behind a deep match whose continuations are taken from positions 4, 3, 2 and 1, and asserts 16 matched, 2 early, no late and 50 missing grants on each port.
      - Two state words a port, including the saturated count.
      - Window depth, HEC correction at every position, bank start after a strobe, saturation of the overlap count
-
+   * - ``dbru_bank``
+     - Runs of one-word bursts one slot apart, each with a DBRu, whose DBRus reach one state bank faster than it takes them, at every length up to 2 x guard + 1 (section Runs of DBRus of one state bank).
+     - Latency of every report against the bound of a run. State words of the longest runs. Not in sign-off's list, where ``stall`` carries the same cases.
+     - DBRu bound of a run, the DBRu read queue
 Window after a deep match
 -------------------------
 
@@ -242,6 +245,125 @@ The RTL change that followed has this failure as its reason. The window now keep
 The model moved with the design in one rule. With the read-ahead, a map's last grant leaves its bank up to four grants earlier, so the model now counts a bank as free once its last grant has entered the window or the read-ahead (the interface specification, section Bandwidth map, says the same). Before that change to the model, runs ``long_alloc`` and ``depth`` failed on the new RTL with ``bwmap_ready high while both schedule banks hold grants`` at every frame of ports 0 and 2, in Verilator.
 
 With both changes all twelve runs pass, in Verilator and in sign-off's bench check of the partition. The assertion ``slots_in_order`` in ``grant_window`` stands with the read-ahead (*Partition control*, section Grant window). It was seen failing in run ``window`` on a scratch copy of the RTL in Verilator with refills written only into the last entry, at 755 ns on port 0.
+
+Runs of DBRus of one state bank
+-------------------------------
+
+A state bank takes one DBRu every two cycles (Interface, section DBRu and per-ID state). The DBRus of one burst are at least two words apart, so a bank falls behind only when one-word bursts bring DBRus of its indexes less than two cycles apart. Such bursts must each lie within the guard of their own grant, and grants of two words start at least two slots apart, so a run of one-word bursts stamped one slot apart is at most 2 x guard + 1 bursts long. With the guard at ``GRANT_LOOKAHEAD - 1`` that is 7 bursts in this build and 15 at depth 8. Run ``dbru_bank`` drives such runs, and the model holds each report to the bound that the specification gives for them.
+
+The stimulus
+~~~~~~~~~~~~
+
+Each run is k grants of two words with a DBRu, two slots apart, and k one-word bursts (``phy_start`` and ``phy_end`` on the same word, the burst header in half 0 and a DBRu with a good CRC in half 1). Burst j is stamped one slot after burst j - 1, and k - 1 - guard - j slots after the start of its own grant, so the first burst is late in its bounds and the last one early. Every burst matches the grant at the head of the window, and each is short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - parameter
+     - values
+   * - length k
+     - every length from 2 to 2 x guard + 1
+   * - indexes
+     - all different and even, all one even index, or even with every third one odd, so that the other bank's DBRus come in between
+   * - delivery
+     - at the line rate (up to three bursts in consecutive cycles, then an idle cycle), or the first burst at its stamp and the others one a cycle
+   * - guard
+     - ``LOOKAHEAD - 1``, and at a window deeper than four also ``LOOKAHEAD - 3``
+   * - placement
+     - one run every 100 slots, the ports in turn, so that no report of one run meets a report of another port at the top
+
+At the build's depth that is 36 runs with 162 DBRus in one frame. Afterwards the run reads the state word of every index of the longest runs and the last index of every other run. It fails as not reached unless some port showed 2 x guard + 1 DBRus of one bank each less than two cycles after the one before, and unless every report of the runs was judged for latency.
+
+The runs keep the bench's PHY delay of 280 slots, a margin of 20 slots below ``PHY_LATENCY``. At that margin their grants are closer together than the DBA engine's rule allows (at most ``GRANT_LOOKAHEAD - 1`` grants in the m + 2 x ``cfg_guard`` slots before a grant), as in the deep-position cases of ``window``. No outcome depends on the rule here, because every burst matches the head of the window. A margin small enough to keep the rule (at most one slot at depth 4 with guard 3) would put the first burst of each run within a few slots of its grant's expiry, and the model refuses that as ambiguous stimulus.
+
+The bound of a run
+~~~~~~~~~~~~~~~~~~
+
+The first assertion skips every report with another DBRu word within 8 cycles, so it never judged a report in a run. The model now judges those reports as well, 2 x ``LOOKAHEAD`` + 8 cycles after their word. A report in a run meets another report at the top when another port's DBRu word is taken, or another port's report or any repeat reaches ``dbru_``, from 8 cycles before its word to 2 x ``LOOKAHEAD`` + 7 cycles after it, or when a refused report still waits for its repeat. A report that meets none of these must reach ``dbru_`` at most 8 cycles after its word, or at most two cycles after the last new report of its own port that left before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 7 cycles after its word (15 in this build). A report whose bound comes from a report that met another report counts as contended too. Contended reports keep the checks of value and order that they had, and the first assertion is unchanged for every report that it judges. A late or missing report prints ``dbru_ latency in a run``.
+
+With ``BENCH_PARTITION_PROBE`` the bench also reads each partition's own ``phy_`` and ``dbru_`` ports, which only the simulator may reach inside ``dut``. A burst's first word is registered at the partition one cycle after the top takes it, and the probe measures that delay and fails if it ever changes. Each new report that a partition offers must be an expected report of its port with the same index, BufOcc and status. Every report that a check at the top judged must leave the partition at most 4 cycles after its word is registered there, or at most two cycles after the report of its port before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 3 cycles after (11 in this build). ``make check-partition-probe`` runs every run of ``make check-assertions`` with the probe. This is the only check of the partition's own bound, and CI does not run it.
+
+Depth 8
+~~~~~~~
+
+``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``. ``make check-depth8`` runs ``dbru_bank`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, outside CI. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: on the mended partition ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11).
+
+Before and after the mend
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of commit ``6faec3a`` has a DBRu read queue of two entries. At depth 8, ``make check-depth8`` fails in the first line-rate run of ten, where the queue overflows and an update and its report are lost:
+
+.. code-block:: text
+
+   ERROR: rtl/port/dbru_extract.sv:343: [ProcAssertFail] concurrent assertion failed
+   BENCH FAIL partition dbru_ port 0 cycle 5192: no new report of index 104 bufocc 8934d1 status 0000 expected (at 4890.6 ns)
+   BENCH FAIL dbru_ port 0 cycle 5196: no report of index 104 expected, seen index 104 bufocc 8934d1 status 0000 (at 4894.4 ns)
+   BENCH FAIL dbru_ latency in a run: port 0 index 106 word taken at cycle 5185, report at cycle 5198, allowed up to cycle 5196 (at 4906.6 ns)
+   BENCH FAIL partition dbru_ latency: port 0 index 106 word registered at the partition at cycle 5186, report at cycle 5194, allowed up to cycle 5192 (at 4906.6 ns)
+   BENCH FAIL dbru_ latency in a run: port 0 index 108 word taken at cycle 5186, no report within 23 cycles, allowed up to cycle 5200 (at 4907.5 ns)
+
+The assertion is ``hold_never_overflows``. At the build's depth the line-rate runs pass on that RTL, and the runs of seven one a cycle overflow the queue. ``stall`` and ``dbru_bank`` fail there in the simulator, and ``stall`` fails in sign-off's bench in Verilator, on the same assertion:
+
+.. code-block:: text
+
+   BENCH FAIL dbru_ port 1 cycle 7729: no report of index 64 expected, seen index 64 bufocc 79b2b5 status 0000 (at 7280.4 ns)
+   BENCH FAIL dbru_ latency in a run: port 1 index 66 word taken at cycle 7718, report at cycle 7731, allowed up to cycle 7729 (at 7285.2 ns)
+   BENCH FAIL dbru_ latency in a run: port 1 index 68 word taken at cycle 7719, no report within 15 cycles, allowed up to cycle 7733 (at 7286.1 ns)
+
+Sign-off's bench stopped there with ``%Error: dbru_extract.sv:343: Assertion failed``, so its Verilator build does run this assertion of the RTL, although section Memory clock gates says that it builds the bench without assertions.
+
+The mend (commit ``e8c6599``) gives the queue ``GRANT_LOOKAHEAD`` entries. The worst latencies of the bank runs on the mended partition, measured by ``make check-partition-probe`` and ``make check-depth8`` on commit ``e91ca18``, and cycles counted from the word at the top's or at the partition's pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 26 26
+
+   * - depth
+     - guard
+     - runs
+     - DBRus
+     - worst at the partition (bound)
+     - worst at the top (bound)
+   * - 4
+     - 3
+     - 36
+     - 162
+     - 7 (11)
+     - 12 (15)
+   * - 8
+     - 7 and 5
+     - 144
+     - 1,104
+     - 15 (19)
+     - 20 (23)
+
+At the line rate alone (a scratch copy of the bench without the runs one a cycle) the worst figures at depth 4 are 5 at the partition and 10 at the top, on the RTL before the mend and after it alike. Every isolated report of the other runs left the partition 1 cycle after its word in ``make check-partition-probe``.
+
+The runs on the mended partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command, sources
+     - result
+   * - ``make check-depth8``, commit ``e91ca18``
+     - PASS, all eleven runs, in the simulator
+   * - ``make check-assertions``, commit ``e91ca18``
+     - PASS, twelve of the thirteen runs. ``window`` fails before its last frame with ``traffic did not settle``, as it does with the bench of ``main`` at ``cd7d921``, because the model's expiry does not yet follow the partition's new expiry during a burst (commit ``030a5a0``)
+   * - ``make check-partition-probe``, commit ``e91ca18``
+     - PASS but ``window``, as above
+   * - ``signoff run signoff/burst_correlator.toml --only lock,design,bench``, commit ``e91ca18``
+     - FAIL in ``window`` only, as above. ``stall`` passes with its bank runs (32,219 cycles, 162 reports judged in runs, worst 12)
+   * - ``make check-assertions`` and ``make check-depth8``, both with ``stall`` and ``dbru_bank``, on the sources of ``make eco-src`` and ``make metal-src``, commit ``e91ca18``
+     - PASS at both depths on both, with the same worst figures. The full list of ``make check-assertions`` on those sources also fails ``window`` as above
+   * - ``make check-assertions GRADE=1250 ASSERT_RUNS="stall dbru_bank"``, commit ``e91ca18``
+     - PASS at 800 ps, worst 12 at the top
+   * - scratch tree with the RTL of ``6faec3a`` and the DBRu read queue of ``e8c6599`` alone, bench of ``e91ca18``
+     - ``make check-assertions`` passes all thirteen runs. Sign-off's bench checks of the top, of ``port_correlator_eco`` and of ``port_correlator_metal`` pass all twelve runs, the top's in 32.0 s together. Sign-off's coverage of the partition, with the bank runs then at the end of ``window``, reached 927 of 927 lines and 322 of 326 branches
+
+Sign-off's mutant check was not run with the bank runs.
 
 Checks seen failing
 -------------------
@@ -327,8 +449,20 @@ Every checker was seen to fail on a bad input. For most of them the design under
    * - refills written only into the last entry
      - ``window``
      - assertion ``slots_in_order`` in ``grant_window`` failed on port 0
+   * - a DBRu read queue of two entries (the RTL of ``6faec3a``)
+     - ``dbru_bank``, ``stall``
+     - ``dbru_ latency in a run``, ``partition dbru_ latency`` and the partition's unexpected report, at both depths (section Runs of DBRus of one state bank)
+   * - the bank runs' bursts two slots apart and none one a cycle
+     - ``dbru_bank``
+     - the run did not reach its case: a streak of 7 DBRus of one bank at guard 3
+   * - the probe's record of port 3's first words one cycle late after the fifth word
+     - ``dbru_bank`` with the probe
+     - ``partition probe port 3 cycle 2960``: a first word took 0 cycles to the partition, earlier ones 1
+   * - the probe's summary line renamed
+     - ``make check-partition-probe``
+     - the target failed on a run that printed ``BENCH PASS``
 
-The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third on the RTL of release 1.0 (see Window after a deep match). The six rows after the first eleven were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The next two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator. The last five were seen on scratch copies of the RTL after the read-ahead went in, with the change made by hand, in Verilator.
+The second assertion and the ``dbru_refused`` comparison were first seen failing on the RTL itself, in runs ``window`` and ``dbru``, and the third on the RTL of release 1.0 (see Window after a deep match). The six rows after the first eleven were seen on mutants of the RTL taken from sign-off's mutant check, each run alone with its number. The next two were seen on copies of the RTL with the saturation taken out of the state queue's update, in the simulator. The last five were seen on scratch copies of the RTL after the read-ahead went in, with the change made by hand, in Verilator. The row of the two-entry queue is the RTL before its mend, and the last three are scratch copies of the bench of ``e91ca18``, all in the simulator.
 
 Mutant check
 ------------
@@ -393,7 +527,7 @@ The remaining survivors are below. None of them changes anything that the specif
 Run time
 --------
 
-On release 1.0, before the read-ahead and the cases on port 7, the twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run. With the cases of the read-ahead (commit ``fd9850d``), ``window`` takes 16,911 cycles and ``depth`` 44,543, the longest run, and the twelve runs took 28.2 seconds in sign-off's bench check of the partition.
+On release 1.0, before the read-ahead and the cases on port 7, the twelve runs (``random`` with seeds 1 and 2) took 17.1 seconds together on the RTL in sign-off's bench check of the top (``signoff run signoff/burst_correlator.toml --only lock,design,bench``), one after another, with ``window`` stopping at its tenth failure 12 us into the run. ``long_alloc`` is the longest (2.9 s, 33,429 cycles), because its saturation traffic adds the state reads and the counters of two ports to the time of the long allocation, which hides the traffic itself. Then come ``reset_apb`` (2.6 s, 42,134 cycles, most of them in the ``rst_n`` sweep, where every reset is followed by the 256-cycle clear) and ``depth`` (1.9 s, 22,824 cycles). Before these cases, the mutant check, which simulates the RTL as Yosys reads it with every mutant built in, took 32.6 seconds for the twelve runs. Reading all 128 status counters at the end of a run takes about 9,500 cycles, because every read crosses into the core domain. ``depth`` hides most of its saturation traffic behind these reads: port 0 runs its 17 frames while the other ports settle and are read. Each run has a watchdog of 250,000 core cycles, and every wait inside a run has its own limit. ``+trace`` adds a line for every map write, strobe, burst start and report, which helps to read a failing run. With the cases of the read-ahead (commit ``fd9850d``), ``window`` takes 16,911 cycles and ``depth`` 44,543, the longest run, and the twelve runs took 28.2 seconds in sign-off's bench check of the partition. The bank runs add about 19,000 cycles to ``stall`` (32,219 cycles), most of them in the 60 state reads after the frame, and the twelve runs took 32.0 seconds together in sign-off's bench check of the top on the scratch tree of section Runs of DBRus of one state bank. ``dbru_bank`` at depth 8 takes 87,081 cycles.
 
 What is not checked
 -------------------
@@ -405,12 +539,17 @@ What is not checked
 * A read of a state word that meets an update on its bank is checked against every version current during the access, because the bench does not know the cycle in which the read was served.
 * The buffer depth is checked only as far as some halves must be lost when ``frame_ready`` stays low for 400 cycles of arriving words.
 * Run ``depth`` takes the overlap count of one index past 4,095 through the DBRu path, and run ``long_alloc`` takes a missing count and the overlap count of grants without a DBRu past it, each through the state queue. No run reaches the saturation of a status counter (65,535).
-* The DBRu report bound is checked only at the top, as 8 cycles for an uncontended report. The partition's own bound of 4 cycles is not visible at the top's pins, so a report that leaves one cycle later than the design's usual path but within 8 cycles passes.
+* Sign-off's bench checks the DBRu report bound only at the top, as 8 cycles for an uncontended report and as the bound of a run for a report that meets only reports of its own port. The partition's own bound is not visible at the top's pins. Only the simulator's runs with the probe check it (``make check-partition-probe``, ``make check-depth8``), and CI runs neither.
 * ``bwmap_ready`` is required high only once a port has had no grant for the time given in the checker table. A port whose ``bwmap_ready`` rises late within that time passes.
 * The lane has no flow control, so ``port_gbps`` counts the words driven in the window. It shows that the design kept up only together with the checkers, which compare every forwarded half at ``frame_`` and find no frame cut or dropped in that run.
 * A map write that meets a closed bank after a strobe can happen only while ``bwmap_ready`` still shows high at the pins. Run ``map`` drives such writes, and how many of them the design takes depends on how late its ``bwmap_ready`` falls.
-* Reports that meet another report within 8 cycles are checked for value and order, not for latency.
-* No run of the frozen bench makes a DBRu read wait in the hold queue or a DBRu write take in a parked update of its own word. Sign-off's coverage lists the hold queue's lines as not reached, and probes in a scratch copy of the RTL found no parked word taken in. The bench of the ECO reaches both in run ``dbru`` (Bench of the ECO).
+* Reports that meet a report of another port or a repeat, from 8 cycles before their word to 2 x ``LOOKAHEAD`` + 7 cycles after it, are checked for value and order, not for latency.
+* The bound of a run takes the last new report of the port that left before the report, whichever index it had. A report that a later one overtook therefore gets its bound from the later one, which the specification's wording allows.
+* The bank runs keep the bench's PHY margin of 20 slots and so break the DBA engine's rule on the grants before a grant (section Runs of DBRus of one state bank). Runs at a margin that keeps the rule are not driven, because the model refuses their first bursts as ambiguous.
+* In every bank run each burst matches its own grant at the head of the window. Runs that also skip, expire or overlap grants, or carry failing DBRus, are not driven.
+* After the metal-only change a failing DBRu gives no report but still takes its bank for two cycles. The bound of a run counts only reports, so a passing report of one bank right behind a failing one could be judged late by a cycle or two. No run drives such a mix.
+* The depth-8 runs are the simulator's only. Of the runs of ``make check-depth8``, only the bank runs (in ``dbru_bank`` and ``stall``) fail on the RTL before the mend, and the other nine pass there. At the build's depth only the bank runs one a cycle overflow a two-entry queue, and the line-rate runs pass on that RTL.
+* Before the bank runs, no run of the frozen bench made a DBRu read wait in the hold queue, and sign-off's coverage listed the hold queue's lines as not reached. The bank runs fill that queue, and with them coverage reached every line of the partition (section Runs of DBRus of one state bank). No run of the frozen bench makes a DBRu write take in a parked update of its own word, and probes in a scratch copy of the RTL found no parked word taken in. The bench of the ECO reaches it in run ``dbru`` (Bench of the ECO).
 
 The specification leaves the following open. The bench keeps clear of each case, and the model fails a run that reaches one.
 
