@@ -381,7 +381,8 @@ check-gates-held-open: $(BENCH_INPUTS)
 # assertions run only here, in every run of ASSERT_RUNS. The held-open gate check
 # above is this target's planted fault.
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
-ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank
+ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank \
+  restart overdue
 
 .PHONY: check-assertions
 check-assertions: $(BENCH_INPUTS)
