@@ -411,7 +411,7 @@ check-assertions: $(BENCH_INPUTS)
 PROBE_BUILD = $(CHECKS_BUILD)/probe
 PROBE_RUNS = $(ASSERT_RUNS)
 DEPTH8_BUILD = $(CHECKS_BUILD)/depth8
-DEPTH8_RUNS = dbru_bank workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2
+DEPTH8_RUNS = dbru_bank workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 restart overdue
 
 # $(1) build folder, $(2) runs, $(3) defines
 probe_runs = mkdir -p $(1); status=0; \
