@@ -364,7 +364,7 @@ Port 4 passes on that design, which held the continuation as the rule still asks
 
 The rule changes the outcome of one older case. Port 2 of run ``window`` matches a grant of 20 words with a burst that comes four slots a word slower than the line, and the next grant starts at 230 and its burst follows the slow one at once. That grant now falls due during the slow burst and expires, so the next burst is late and its grant counts as missing, where it matched before. The model predicts it, and ``window`` fails on the design of ``6faec3a`` with ``dbru_ port 2 cycle 1592: no report of index 34 expected``. The rule that a grant which matches a burst in the cycle in which it would expire is matched can now be met only within the skew of an expiry, which the model refuses, so no run checks it.
 
-Sign-off takes twelve runs at most, so ``frames`` runs the cases of ``restart`` after its own, and ``window`` those of ``overdue``. The two runs stand alone only in ``make check-assertions``. All runs were made on the merge of the mended design, commit ``a45a4f5``, with ``THREADS=4`` or ``-j 4``:
+Sign-off takes twelve runs at most, so ``frames`` runs the cases of ``restart`` after its own, and ``window`` those of ``overdue``. The two runs stand alone only in the simulator's checks. The runs below were made on commit ``6e83ec5``, the merge of the mended design and of the bench of runs of DBRus of one state bank, with ``THREADS=4`` or ``-j 4``, and the coverage and mutant checks on commit ``a45a4f5``, which has the same RTL and this bench without ``dbru_bank``:
 
 .. list-table::
    :header-rows: 1
@@ -372,10 +372,12 @@ Sign-off takes twelve runs at most, so ``frames`` runs the cases of ``restart`` 
 
    * - command
      - result
-   * - ``make check-assertions`` (the twelve runs, ``restart`` and ``overdue``)
-     - all pass, no assertion failed, 60 s
+   * - ``make check-assertions`` (the twelve runs, ``dbru_bank``, ``restart`` and ``overdue``)
+     - all pass, no assertion failed
+   * - ``make check-partition-probe`` (``restart``, ``overdue``, ``frames``, ``window``) and ``make check-depth8`` (``restart``, ``overdue``, ``frames``)
+     - all pass
    * - ``signoff run signoff/burst_correlator.toml --only lock,design,bench``
-     - PASS, 30.5 s of simulation for the twelve runs. ``frames`` takes 25,117 cycles and ``window`` 25,860.
+     - PASS, 27.8 s of simulation for the twelve runs. ``frames`` takes 25,117 cycles and ``window`` 25,860.
    * - ``signoff run signoff/port_correlator.toml --only lock,design,bench``
      - PASS
    * - ``make eco-bench`` and ``make metal-bench``
@@ -384,10 +386,12 @@ Sign-off takes twelve runs at most, so ``frames`` runs the cases of ``restart`` 
      - all pass
    * - ``make check-assertions GRADE=1250`` (the same four) and ``signoff run signoff/port_correlator_1250.toml --only lock,design,bench``
      - all pass, PASS
-   * - ``signoff run signoff/port_correlator.toml --only coverage,mutants`` (``-j 2``)
+   * - ``signoff run signoff/port_correlator.toml --only coverage,mutants`` (``-j 2``), on ``a45a4f5``
      - PASS. Lines 99.5% (930 of 935), branches 98.5% (327 of 332), mutants 30 of 30 and 17 of 20 in control logic.
-   * - ``signoff run signoff/burst_correlator.toml --only coverage,mutants`` (``-j 2``)
+   * - ``signoff run signoff/burst_correlator.toml --only coverage,mutants`` (``-j 2``), on ``a45a4f5``
      - PASS. Lines 99.4% (1,227 of 1,234), branches 98.7% (445 of 451), mutants 27 of 30 and 19 of 20 in control logic, the four survivors of the table under Mutant check.
+
+With the expiry rule above, ``window`` passes again, where section Runs of DBRus of one state bank reports it failing on the bench of ``e91ca18``.
 
 Some things stay unchecked:
 
