@@ -377,9 +377,11 @@ check-gates-held-open: $(BENCH_INPUTS)
 	done; exit $$status
 
 # Bench runs with the RTL's assertions
-# Sign-off builds the testbench without assertions, so the RTL's own
-# assertions run only here, in every run of ASSERT_RUNS. The held-open gate check
-# above is this target's planted fault.
+# Sign-off's Verilator bench keeps the RTL's assertions but runs in two
+# states, and its mutant check reads the RTL without them. Here they run with
+# four states in every run of ASSERT_RUNS, the three runs beyond sign-off's
+# twelve included. The held-open gate check above is this target's planted
+# fault.
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
 ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank \
   restart overdue
