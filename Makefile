@@ -59,8 +59,8 @@ early-top: $$(EARLY_burst_correlator)
 # 1.25 GHz grade's two configurations come last, so that a failure there
 # still leaves every step of the 1.0625 GHz grade run. CI runs two targets
 # at a time, and the top's mutants, the longest, start first.
-ci: function-top function-port check-assertions check-gates-held-open $(CI_LAYOUT) equiv-port early-port early-top \
-  function-port-1250 function-top-1250
+ci: function-top function-port check-assertions check-partition-probe check-depth8 check-gates-held-open $(CI_LAYOUT) \
+  equiv-port early-port early-top function-port-1250 function-top-1250
 
 # Every level from a clean checkout, outside CI. The top is synthesized
 # again once the partition's views exist, so each step is its own make call.
@@ -69,7 +69,7 @@ ci: function-top function-port check-assertions check-gates-held-open $(CI_LAYOU
 SIGNOFF_PORT_LAYOUT ?= place-port abstract-port
 SIGNOFF_TOP_LAYOUT ?= place-top
 SIGNOFF_CHECKS ?= check-floorplan check-reset-x check-vt check-channels check-channels-fault check-scan check-bumps check-bumps-fault \
-  check-memory-gates check-memory-gates-fault check-assertions check-gates-held-open \
+  check-memory-gates check-memory-gates-fault check-assertions check-partition-probe check-depth8 check-gates-held-open \
   check-hold-buffers check-hold-buffers-port check-hold-buffers-fault
 SIGNOFF_METAL_CHECKS ?= metal-lef-check check-metal-layers check-metal-layers-fault
 
@@ -189,7 +189,7 @@ build-chain-b2: build-chain-a1 build-chain-b1
 # grade's own checks both of its levels', so those come last.
 SIGNOFF_TOPS = $(filter burst_%,$(SIGNOFF_CONFIGS))
 SIGNOFF_PORTS = $(filter port_%,$(SIGNOFF_CONFIGS))
-OWN_SIM_CHECKS = $(filter check-reset-x check-scan check-assertions check-gates-held-open,$(SIGNOFF_CHECKS))
+OWN_SIM_CHECKS = $(filter check-reset-x check-scan check-assertions check-partition-probe check-depth8 check-gates-held-open,$(SIGNOFF_CHECKS))
 OWN_LAYOUT_CHECKS = $(filter-out $(OWN_SIM_CHECKS),$(SIGNOFF_CHECKS)) check-abstract check-abstract-fault
 SIGNOFF_STEPS = $(addprefix run-,$(SIGNOFF_PORTS) $(SIGNOFF_TOPS)) own-sim-checks own-layout-checks own-change-checks \
   own-check-flat own-check-flat-eco own-check-flat-metal own-grade-checks-1250

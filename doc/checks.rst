@@ -51,11 +51,17 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - ``make check-hold-buffers-fault`` counts a copy of the routed partition with three cells planted in front of one register's D pin, against a limit of the partition's own count. It printed ``hold buffers: 1638 (limit 1635)`` and ``FAIL: port_correlator has 1638 hold buffers, over the limit of 1635``. A stage DEF cut short inside its components stopped the count.
 
    * - bench assertions
-     - The twelve bench runs pass in the simulator with four states and with the RTL's assertions, which sign-off's bench build leaves out, and no assertion fails in any of them
+     - Every bench run (sign-off's twelve and ``dbru_bank``, ``restart`` and ``overdue``) passes in the simulator with four states and with the RTL's assertions, and no assertion fails in any of them
      - none fails
      - plan, Memory clock gates; ``Verification``, Assertions
      - ``make check-assertions``
      - ``make check-gates-held-open`` holds each kind of memory gate open in a scratch copy of its wrapper. The testbench's own checks passed each time, and the wrapper's assertion fired (``the assertion in sram_sp_256x64.sv fired 421967 times``, and 98,573 times for each port of the frame buffer), which the target requires.
+   * - partition bound and depth 8
+     - The same runs with a probe of each partition's ``phy_`` and ``dbru_`` ports, which holds every judged report to the partition's own bound, and all but ``window`` and ``depth`` again with every partition and the model at ``GRANT_LOOKAHEAD`` 8
+     - none fails
+     - ``Interface``, DBRu and per-ID state; ``Verification``, Runs of DBRus of one state bank
+     - ``make check-partition-probe``, ``make check-depth8``
+     - ``make check-depth8`` on the RTL of commit ``6faec3a``, whose DBRu read queue had two entries, failed in ``dbru_bank``: the queue's assertion ``hold_never_overflows`` fired and a report was lost (``Verification``, section Before and after the mend).
    * - memory clock gates
      - Every memory clock pin of the routed partition is driven through buffers by a clock gate of its own, whose enable comes from the same driver as the memory's enable pin and whose test enable is tied low, and whose clock comes from ``clk``
      - all six clock pins

@@ -437,12 +437,12 @@ The bound of a run
 
 The first assertion skips every report with another DBRu word within 8 cycles, so it never judged a report in a run. The model now judges those reports as well, 2 x ``LOOKAHEAD`` + 8 cycles after their word. A report in a run meets another report at the top when another port's DBRu word is taken, or another port's report or any repeat reaches ``dbru_``, from 8 cycles before its word to 2 x ``LOOKAHEAD`` + 7 cycles after it, or when a refused report still waits for its repeat. A report that meets none of these must reach ``dbru_`` at most 8 cycles after its word, or at most two cycles after the last new report of its own port that left before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 7 cycles after its word (15 in this build). A report whose bound comes from a report that met another report counts as contended too. Contended reports keep the checks of value and order that they had, and the first assertion is unchanged for every report that it judges. A late or missing report prints ``dbru_ latency in a run``.
 
-With ``BENCH_PARTITION_PROBE`` the bench also reads each partition's own ``phy_`` and ``dbru_`` ports, which only the simulator may reach inside ``dut``. A burst's first word is registered at the partition one cycle after the top takes it, and the probe measures that delay and fails if it ever changes. Each new report that a partition offers must be an expected report of its port with the same index, BufOcc and status. Every report that a check at the top judged must leave the partition at most 4 cycles after its word is registered there, or at most two cycles after the report of its port before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 3 cycles after (11 in this build). ``make check-partition-probe`` runs every run of ``make check-assertions`` with the probe. This is the only check of the partition's own bound, and CI does not run it.
+With ``BENCH_PARTITION_PROBE`` the bench also reads each partition's own ``phy_`` and ``dbru_`` ports, which only the simulator may reach inside ``dut``. A burst's first word is registered at the partition one cycle after the top takes it, and the probe measures that delay and fails if it ever changes. Each new report that a partition offers must be an expected report of its port with the same index, BufOcc and status. Every report that a check at the top judged must leave the partition at most 4 cycles after its word is registered there, or at most two cycles after the report of its port before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 3 cycles after (11 in this build). ``make check-partition-probe`` runs every run of ``make check-assertions`` with the probe. This is the only check of the partition's own bound. CI and ``make signoff`` run it.
 
 Depth 8
 ~~~~~~~
 
-``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``. ``make check-depth8`` runs ``dbru_bank`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, outside CI. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: on the mended partition ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11).
+``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``. ``make check-depth8`` runs ``dbru_bank`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, in CI and in ``make signoff``. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: on the mended partition ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11).
 
 Before and after the mend
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,7 +727,7 @@ The bench also reads the specification in four places where it could be read ano
 Memory clock gates
 ------------------
 
-The testbench is unchanged by the memory clock gates and cannot see them, because a gated memory behaves exactly like one clocked in every cycle. Three assertions in the memory wrappers hold them instead, one for each gate (``gate_follows_enable``, ``write_gate_follows_enable`` and ``read_gate_follows_enable``). At every falling edge of ``clk`` each compares the gated clock with the enable sampled at the rising edge before, and an unknown value must match an unknown one. Sign-off builds the bench in Verilator without assertions, so they, like every other assertion of the RTL, run only in ``make check-assertions``, which runs the twelve runs in the simulator with four states. None of them fired there in any run, in all eight partitions (commit ``343246c``, 22 seconds).
+The testbench is unchanged by the memory clock gates and cannot see them, because a gated memory behaves exactly like one clocked in every cycle. Three assertions in the memory wrappers hold them instead, one for each gate (``gate_follows_enable``, ``write_gate_follows_enable`` and ``read_gate_follows_enable``). At every falling edge of ``clk`` each compares the gated clock with the enable sampled at the rising edge before, and an unknown value must match an unknown one. Sign-off's bench keeps the RTL's assertions, because Verilator compiles them by default, but runs in two states. Its mutant check reads the RTL through the synthesis front end, which drops them. ``make check-assertions`` runs them with four states in the simulator, in every run of the bench. None of them fired there in any run, in all eight partitions (commit ``343246c``, 22 seconds).
 
 Sign-off's mutant check builds the RTL without its assertions (its script reads the sources with assertions ignored and removes formal cells), so a mutant that holds a gate open would survive it, since the testbench's own checks pass on it. ``make check-gates-held-open`` covers that class. It holds each of the three kinds of gate open in a scratch copy of its wrapper and runs ``workload`` in the simulator, and passes only if the testbench's own checks pass and the wrapper's assertion fires:
 

@@ -56,7 +56,7 @@ GRADE_ABSTRACT_FAULT = FROZEN_LEF=$(PORT_BUILD)/views/port_correlator.lef FROZEN
 GRADE_CHECKS = check-floorplan-port check-floorplan-top check-floorplan-fault check-spares-fault \
   check-reset-x check-reset-x-fault check-vt check-vt-fault check-channels check-channels-fault \
   check-scan check-scan-fault check-bumps check-bumps-fault \
-  check-memory-gates check-memory-gates-fault check-assertions check-gates-held-open \
+  check-memory-gates check-memory-gates-fault check-assertions check-partition-probe check-depth8 check-gates-held-open \
   check-hold-buffers check-hold-buffers-port check-hold-buffers-fault check-flat check-flat-fault
 
 # Every check runs, each in a make call of its own, and the target fails at
