@@ -398,7 +398,7 @@ Some things stay unchecked:
 * The specification gives no bound on a frame word's latency, so the bench checks that the last word of a cut burst leaves, and in order, but not how soon after the ``phy_start``. A word that waits until the next burst releases it passes, unless the lane stays quiet, as on port 4.
 * The model takes the lone header half before a ``phy_start`` as padding, while it still refuses a burst that ``phy_end`` cuts in the same place (below). The two readings differ in that one case only.
 * The model holds a continuation at the head through the cycle of the burst's last word, and expires it from the next. The specification does not fix that cycle, so the model refuses an arrival right after a burst that held an overdue continuation in its last cycle, and a ``phy_start`` after idle cycles in which it held one. No run reaches either.
-* The partition's draw has a third survivor in control logic beside the two of the grant window, mutant 95, the load condition of the second entry of the DBRu read queue inverted (``dbru_extract``, line 207). That queue grew with the mended design, its lines 218 to 221 are not reached, and no case of these two runs drives a DBRu read that waits.
+* On the bench of ``a45a4f5``, before the bank runs joined it, the partition's draw had a third survivor in control logic beside the two of the grant window, mutant 95, the load condition of the second entry of the DBRu read queue inverted (``dbru_extract``), whose shift lines no run reached. With the bank runs (commit ``6baf9dd``, ``make function-port``) that mutant is caught, the partition's draw keeps only the two survivors of the grant window, and sign-off's coverage passes.
 * The bench never changes ``FEC_RATIO`` while grants wait in a bank. The interface specification now takes the ratio of a grant's overlap check as it was when the grant was written, and the model takes it as it is when the grant is read, so a run that changed it between the two would fail on a correct design.
 
 Runs of DBRus of one state bank
@@ -694,7 +694,7 @@ What is not checked
 * A read of a state word that meets an update on its bank is checked against every version current during the access, because the bench does not know the cycle in which the read was served.
 * The buffer depth is checked only as far as some halves must be lost when ``frame_ready`` stays low for 400 cycles of arriving words.
 * Run ``depth`` takes the overlap count of one index past 4,095 through the DBRu path, and run ``long_alloc`` takes a missing count and the overlap count of grants without a DBRu past it, each through the state queue. No run reaches the saturation of a status counter (65,535).
-* Sign-off's bench checks the DBRu report bound only at the top, as 8 cycles for an uncontended report and as the bound of a run for a report that meets only reports of its own port. The partition's own bound is not visible at the top's pins. Only the simulator's runs with the probe check it (``make check-partition-probe``, ``make check-depth8``), and CI runs neither.
+* Sign-off's bench checks the DBRu report bound only at the top, as 8 cycles for an uncontended report and as the bound of a run for a report that meets only reports of its own port. The partition's own bound is not visible at the top's pins. Only the simulator's runs with the probe check it (``make check-partition-probe``, ``make check-depth8``), which CI and ``make signoff`` run.
 * ``bwmap_ready`` is required high only once a port has had no grant for the time given in the checker table. A port whose ``bwmap_ready`` rises late within that time passes.
 * The lane has no flow control, so ``port_gbps`` counts the words driven in the window. It shows that the design kept up only together with the checkers, which compare every forwarded half at ``frame_`` and find no frame cut or dropped in that run.
 * A map write that meets a closed bank after a strobe can happen only while ``bwmap_ready`` still shows high at the pins. Run ``map`` drives such writes, and how many of them the design takes depends on how late its ``bwmap_ready`` falls.
