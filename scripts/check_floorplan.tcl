@@ -207,21 +207,41 @@ proc check_pin_sides {rules} {
 }
 
 # Scan chains: from each scan_in port through SI and QN to its scan_out port.
-# Repair may have put buffers between one stage and the next.
+# Repair may have put buffers between one stage and the next, or hung a scan
+# input behind a functional inverter and a second one of its own, so the walk
+# counts inversions and keeps the nets reached after an even number.
 proc buffered_nets {net} {
-  set nets [list $net]
+  set entries [list [list $net 0]]
   set index 0
-  while {$index < [llength $nets] && $index < 64} {
-    foreach iterm [[lindex $nets $index] getITerms] {
+  while {$index < [llength $entries] && $index < 256} {
+    lassign [lindex $entries $index] current inverted
+    foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUFx} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL" && $next ni $nets} {
-          lappend nets $next
-        }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx} $master]} {
+        set flip 0
+      } elseif {[string match INV* $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set next [[$inst findITerm Y] getNet]
+      set entry [list $next [expr {$inverted ^ $flip}]]
+      if {$next ne "NULL" && $entry ni $entries} {
+        lappend entries $entry
       }
     }
     incr index
+  }
+  set nets {}
+  foreach entry $entries {
+    lassign $entry reached inverted
+    if {!$inverted} {
+      lappend nets $reached
+    }
   }
   return $nets
 }
