@@ -394,3 +394,21 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 
      - 
      - 
+   * - ``mends_1``
+     - both grades, development build
+     - the three partition mends and the pre-tree constraints laid out again: the scan walk taught inverter pairs and the late ECO's taps buffered and its cells padded; sign-off's slack check on both grades' partitions and tops
+     - +24.3 / +48.1; 1.25 GHz +21.0 / +22.1
+     - 0
+     - +2.3 / +4.5; 1.25 GHz +2.7 / +2.1
+     - 0
+     - 0
+     - 55.5% placed; 1.25 GHz 55.8%
+   * - ``release_6``
+     - all eight, flat
+     - ``make signoff`` from a clean checkout of ``6baf9dd`` with ``--record``, 215 minutes, exit 2: SIGNOFF PASS at seven configurations, FAIL at ``burst_correlator_1250`` on its placed cells (21,151, at most 21,121); every own check passes but the 1.25 GHz floorplan check's chain walk, mended in ``3a60e65``; routed DEFs equal ``mends_1``'s
+     - +24.3 / +48.1, flat +25.0; 1.25 GHz +21.0 / +22.1, flat +20.5
+     - 0
+     - +2.3 / +4.5, flat +2.3; 1.25 GHz +2.7 / +2.1, flat +2.7
+     - 0
+     - 0
+     - 55.3% placed; 1.25 GHz 55.5%
