@@ -80,7 +80,7 @@ How it ran
 
 Two steps failed:
 
-* ``burst_correlator_1250`` missed one goal of its configuration, ``placed_cells``, with 21,151 cells of its own against at most 21,121 (21,027 in ``release_5b``). Every other check of its run passed, its setup and hold among them. Its synthesized cells are 12,124 and its hold cells 292, against 12,127 and 301 before, so the difference comes from the layout's repair against the mended partition's views. No new layout of that top was made.
+* ``burst_correlator_1250`` missed one goal of its configuration, ``placed_cells``, with 21,151 cells of its own against at most 21,121 (21,027 in ``release_5b``). Every other check of its run passed, its setup and hold among them. Its synthesized cells are 12,124 and its hold cells 292, against 12,127 and 301 before, so the difference comes from the layout's repair against the mended partition's views: the global route stage started at -56.4 ps of setup on its wire estimate and its repair added 1,114 cells (20,005 to 21,119), detailed routing 32 more. The 1.0625 GHz top's same stages added 93 and 87. The paths behind the -56.4 ps were not read, and no new layout of that top was made.
 * ``make grade-checks GRADE=1250`` failed only ``check-floorplan-port``: ``FAIL: scan chain scan_in[0]: chain from scan_in[0] ends at _04399_, not at scan_out[0]``, the same for the other three chains, and ``FAIL: 4603 scan flops are on no chain``. The check's own chain walk followed buffers only, and timing repair had hung the scan input after ``u_sched_store.active_bank`` behind an inverter pair, which the layout's walk had been taught in ``mends_1``. ``check-scan`` of the same run shifted every chain through the netlist and passed. With the walk mended (commit ``3a60e65``), ``make check-floorplan-port GRADE=1250`` on this build passed (4 chains of 1,150 and 1,151 flops), as did the 1.0625 GHz partition's check, and ``make check-floorplan-fault GRADE=1250`` still failed its planted banks. The grade checks were not run again in full.
 
 Under ``--record`` the ``record`` check has nothing to compare and is not applicable, so each configuration counts one passed check fewer than in ``release_5b``. Every sign-off run took longer than there (partitions 35 to 37 minutes against 25 to 28, tops 90 and 91 against 62 to 70). The bench now carries three more sets of cases, which sign-off's coverage and mutant checks run again as well, but the times of the checks were not compared one by one. Memory was not sampled. CI ran beside the last runs from 22:46 (``.ci/run`` on ``9c31e0e``, 19 minutes 53 seconds, exit 0).
