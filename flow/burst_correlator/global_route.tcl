@@ -40,7 +40,15 @@ report_slack
 # which no limit asks for, and the buffers crowded the band over its
 # capacity. Slew and load limits are repaired on the routed layout.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+# At 1.25 GHz this estimate reads the register block's state word capture
+# (an eight-way mux whose inputs come from the partitions along the band,
+# selected by state_select) up to 56 ps short, where after the tree it met
+# with 21.8 ps; 43 of the 53 failing ends are its bits. Repairing every cell
+# together added 1,114 cells here for those few paths, so the repair hook
+# may narrow the repair to the cells of failing paths.
+set global_route_repair_options {-setup -setup_margin 5}
+layout_hook global_route_repair_options
+repair_timing {*}$global_route_repair_options
 # No hold repair on these estimates. They put the tree's registers 36 ps
 # later at SS than the placement estimate and spread them over 56 ps, where
 # extraction gives 23, and on the routed top of release_3 they read hold
