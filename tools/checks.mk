@@ -120,7 +120,7 @@ $(CHECK_NETLISTS)/burst_correlator.v: $(CHECK_TOP_DEF) $(CHECK_PORT_LEF) scripts
 
 # Scan shift simulation of every chain. The cell models are read from the
 # kit's Liberty, whose functions do not depend on the corner. The clock
-# gate and the memories have models of our own.
+# gate and the memories have models of the project's own.
 SCAN_BUILD = $(CHECKS_BUILD)/scan
 YOSYS ?= yosys
 SCAN_CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
