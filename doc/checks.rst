@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off judges function, timing, power and layout of both levels, but some targets of the requirements lie outside what it measures: that no control output is unknown after reset, the share of SLVT cells, the channels between the partitions, the scan chains, which it does not trace, and timing across both levels at once, since it times the top with the partition's Liberty view. We hold these with short checks of our own, run by make. Each check has a second target that plants a fault in a copy of its input, and that target passes only when the check fails on the copy with the expected message. The make targets are in ``tools/checks.mk``, which also holds the simulator's and the timer's command lines, and ``Tools`` says which tool runs each step.
+Sign-off judges function, timing, power and layout of both levels, but some targets of the requirements lie outside what it measures: that no control output is unknown after reset, the share of SLVT cells, the channels between the partitions, the scan chains, which it does not trace, and timing across both levels at once, since it times the top with the partition's Liberty view. The project holds these with short checks of its own, run by make. Each check has a second target that plants a fault in a copy of its input, and that target passes only when the check fails on the copy with the expected message. The make targets are in ``tools/checks.mk``, which also holds the simulator's and the timer's command lines, and ``Tools`` says which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ Channel widths
 
 The height is taken from the die and not from the core, because the core read back from a DEF is the extent of the rows, and the top has rows only in the band above the partitions.
 
-The cases in ``tests/cases/channels`` are small tops of our own with a partition abstract that has only its outline (88.344 x 138.24 um). ``good.def`` puts the eight partitions 11.928 um apart with three cells in the band, one of them straight above a channel. ``wide_channel.def`` moves ``u_port4`` to ``u_port7`` 2 um east and puts a buffer between ``u_port1`` and ``u_port2``. ``broken_row.def`` swaps ``u_port5`` and ``u_port6``, mirrors ``u_port6`` and raises ``u_port7`` by 5.4 um.
+The cases in ``tests/cases/channels`` are small tops of the project's own with a partition abstract that has only its outline (88.344 x 138.24 um). ``good.def`` puts the eight partitions 11.928 um apart with three cells in the band, one of them straight above a channel. ``wide_channel.def`` moves ``u_port4`` to ``u_port7`` 2 um east and puts a buffer between ``u_port1`` and ``u_port2``. ``broken_row.def`` swaps ``u_port5`` and ``u_port6``, mirrors ``u_port6`` and raises ``u_port7`` by 5.4 um.
 
 Scan shift simulation
 ---------------------
@@ -158,7 +158,7 @@ Hold buffer count
 
 The layout repairs hold three times: after the clock tree, on the global routes and on the extracted wires after detailed routing (*Floorplan*, section Clock trees and routing). Every buffer that repair adds is named ``hold`` with a number, and sign-off judges the hold slack that results but gives no count of the cells it took. At the top these buffers are much of the difference between the plan's 14,000 cells and the layout. ``scripts/count_hold_buffers.tcl`` counts them on a level's DEF, read with the kit's LEFs and, at the top, the partition's abstract.
 
-A cell is counted when its instance name starts with ``hold`` or its master is a delay cell ``HB1xp67`` to ``HB4xp67`` of any flavour. The name covers the repair's own buffers and any cell that our scripts add as ``hold_*``. The delay cells are counted whatever their name, because they serve nothing but hold. At the top the partitions are abstracts, so the count is the top's own cells, and the partition's count comes from its own DEF. Counted once, it stands for each of the eight copies.
+A cell is counted when its instance name starts with ``hold`` or its master is a delay cell ``HB1xp67`` to ``HB4xp67`` of any flavour. The name covers the repair's own buffers and any cell that the project's scripts add as ``hold_*``. The delay cells are counted whatever their name, because they serve nothing but hold. At the top the partitions are abstracts, so the count is the top's own cells, and the partition's count comes from its own DEF. Counted once, it stands for each of the eight copies.
 
 Counted cells that drive one another form chains. A chain starts at the pin that drives its first cell and ends at one load outside the counted cells, so a counted cell with two loads outside ends two chains. The classes are:
 
@@ -228,7 +228,7 @@ For the fault, the script's test mode (``HOLD_PLANT_DEF``) writes a copy of the 
 Memory clock gates
 ------------------
 
-Each of the partition's five memories takes its clock through a kit clock gate (``ICGx1_ASAP7_75t_R``) in its wrapper, ``sram_sp_256x64`` for the state and schedule banks and ``sram_2p_128x64`` for the frame buffer, which has one gate for each port. The gate's ``ENA`` is the net that drives the memory's enable, and its ``SE`` is tied low, unlike the register gates, whose test enable is ``scan_en``. In the layout each gate's ``GCLK`` drives one ``BUFx16f`` (``clkbuf_memory_*``), which drives the memory's clock pin. A memory that is clocked in every cycle with the same enable behaves exactly like a gated one, so a clock pin left on the ungated tree, or a gate whose ``ENA`` is tied high or taken from another net, costs power but passes the testbench and the equivalence proof. We hold the structure with a check on the layout instead.
+Each of the partition's five memories takes its clock through a kit clock gate (``ICGx1_ASAP7_75t_R``) in its wrapper, ``sram_sp_256x64`` for the state and schedule banks and ``sram_2p_128x64`` for the frame buffer, which has one gate for each port. The gate's ``ENA`` is the net that drives the memory's enable, and its ``SE`` is tied low, unlike the register gates, whose test enable is ``scan_en``. In the layout each gate's ``GCLK`` drives one ``BUFx16f`` (``clkbuf_memory_*``), which drives the memory's clock pin. A memory that is clocked in every cycle with the same enable behaves exactly like a gated one, so a clock pin left on the ungated tree, or a gate whose ``ENA`` is tied high or taken from another net, costs power but passes the testbench and the equivalence proof. A check on the layout holds the structure instead.
 
 ``scripts/check_memory_gates.tcl`` reads a DEF (``MEMORY_GATES_DEF``) with the kit's LEFs and takes every instance of a block master as a memory. Each clock pin is checked against the enable pin that belongs to it:
 

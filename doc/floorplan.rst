@@ -11,7 +11,7 @@ Each ``port_correlator`` partition is a core of 84.024 x 138.24 um (1,556 sites 
 Partition outline
 -----------------
 
-We size the partition from the synthesized area at 54% utilization, counted as cells, taps and macros over the core. The macro columns fix the width, so only the height follows from the area.
+The partition is sized from the synthesized area at 54% utilization, counted as cells, taps and macros over the core. The macro columns fix the width, so only the height follows from the area.
 
 The width is the sum of what stands side by side at mid-height:
 
@@ -67,7 +67,7 @@ The height comes from the area after the flow has added what synthesis does not 
    * - four 256 x 64 SRAMs and one 128 x 64 two-port
      - 3,090
 
-At 54%, (3,139 + 3,090) / 0.54 = 11,535 um2, which is 137.3 um at the fixed width. We take 512 rows (138.24 um), which gives 1.65:1 and 53.6% at placement. The outline was 496 rows while the window was 4 entries deep; moving to 8 entries added about 1,870 cells, and the 16 extra rows keep the utilization at the plan's 54%. Since the read-ahead went in, the window keeps 4 grants and 4 more behind them in the same 8 entries (*Plan*), so the outline still fits. With an expiry compare in every entry as well, the netlist has 19,382 cells and 4,530 registers against 19,123 and 4,530 before, and places at 54.6% (``port_signoff_4``). The ECO's cells beside the state banks fit in what is left. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
+At 54%, (3,139 + 3,090) / 0.54 = 11,535 um2, which is 137.3 um at the fixed width. The core takes 512 rows (138.24 um), which gives 1.65:1 and 53.6% at placement. The outline was 496 rows while the window was 4 entries deep; moving to 8 entries added about 1,870 cells, and the 16 extra rows keep the utilization at the plan's 54%. Since the read-ahead went in, the window keeps 4 grants and 4 more behind them in the same 8 entries (*Plan*), so the outline still fits. With an expiry compare in every entry as well, the netlist has 19,382 cells and 4,530 registers against 19,123 and 4,530 before, and places at 54.6% (``port_signoff_4``). The ECO's cells beside the state banks fit in what is left. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
 
 Regions
 -------
@@ -351,7 +351,7 @@ Spare cells
 
 Both levels carry spare cells in their base layout, so that a later change can be made in metal alone. The spares are placed in groups by ``flow/common/spares.tcl`` at the start of detailed placement, after global placement has shown where the units are and before the clock tree. Each group sits in one row, fixed on legal sites, and every cell is named ``spare_gNN_KIND``, marked dont_touch and so kept out of timing repair and buffer removal. All inputs of a group go to its own ``TIELOx1`` in the middle of the row, and every output is left open. No spare is on a clock tree or a scan chain. The spare flop's clock is tied low, so it needs no tree until a change uses it.
 
-We took the mix from the partition's own netlist. After routing it is made of scan flops (4,456 ``SDFHx1``), inverters (about 4,700, most of them ``INVx1``), buffers (``BUFx2`` is the most common with 2,215), the ``AO32`` and ``OA331`` gates of its multiplexers, and two-input gates (191 ``NAND2x1``, 218 ``NOR2x1``, 170 ``XOR2x2``, 152 ``XNOR2x2``, 90 ``OAI21x1``, 45 ``AOI21x1``). A change in metal alone is mostly a gate or two in front of a register, so a group holds the two-input and compound gates that build any such function from inverted register outputs, an ``XOR`` for parity or compare terms, two inverters, a buffer for a long net and one scan flop for a new state bit. All are RVT in the drive strengths listed, which is what the design uses most.
+The mix comes from the partition's own netlist. After routing it is made of scan flops (4,456 ``SDFHx1``), inverters (about 4,700, most of them ``INVx1``), buffers (``BUFx2`` is the most common with 2,215), the ``AO32`` and ``OA331`` gates of its multiplexers, and two-input gates (191 ``NAND2x1``, 218 ``NOR2x1``, 170 ``XOR2x2``, 152 ``XNOR2x2``, 90 ``OAI21x1``, 45 ``AOI21x1``). A change in metal alone is mostly a gate or two in front of a register, so a group holds the two-input and compound gates that build any such function from inverted register outputs, an ``XOR`` for parity or compare terms, two inverters, a buffer for a long net and one scan flop for a new state bit. All are RVT in the drive strengths listed, which is what the design uses most.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +510,7 @@ Every top port that does not run straight to a partition pin gets a BUFx4 at the
 Routing
 ~~~~~~~
 
-The partition routes signals on M2 to M6 and clocks on M4 to M6, the top on M2 to M7 and M4 to M7. Global routing holds back a quarter of every layer in the partition and a twentieth at the top, and writes its congestion report to ``reports/congestion.rpt``. The stage stops on any gcell edge in that report. The router itself goes on where free tracks remain, so the check is ours. In the top's band a quarter, a seventh and a tenth all left gcell edges over the reduced capacity, near the partitions' north pins and at the band's centre (``top_route_3``).
+The partition routes signals on M2 to M6 and clocks on M4 to M6, the top on M2 to M7 and M4 to M7. Global routing holds back a quarter of every layer in the partition and a twentieth at the top, and writes its congestion report to ``reports/congestion.rpt``. The stage stops on any gcell edge in that report. The router itself goes on where free tracks remain, so the check is the project's own. In the top's band a quarter, a seventh and a tenth all left gcell edges over the reduced capacity, near the partitions' north pins and at the band's centre (``top_route_3``).
 
 Repair on the global routes runs inside an incremental global route. At the top it repairs setup alone and skips ``repair_design``. On these routes ``repair_design`` buffered 4,600 nets that run over or into the partitions to sharpen their edges, which no limit asks for, and the band went over its capacity. Slew and load limits are judged on the routed layout, where the router's repair mends them. The global routes also put the tree's registers 36 ps later at SS than the placement estimate and spread them over 56 ps. Hold repaired on them took 1,319 cells in ``release_3``, and without that step the top still meets hold at sign-off (``top_hold_1``).
 

@@ -189,7 +189,7 @@ The buffer holds data only. The flags of each word come from a queue of 16 frame
 
 Since every stored word belongs to a frame and frames are stored in order, a frame starts either in the word after its predecessor's last word or, when shared, in that same word. The read side therefore needs only the oldest descriptor and the one after it. It gives sop on the first word read of the oldest frame, eop, error and a pop when the read address equals the closed end address, and a second sop in half 1 when the next descriptor is shared.
 
-We chose the queue because it is much smaller than a flag array. A flag array beside the buffer would need sop, eop, error and Alloc-ID for each of 128 words, 19 bits each or 2,432 flip-flops. The queue takes 16 entries of 26 bits, 416 flip-flops, plus the multiplexers that read two entries. The price is a second limit on room: a frame that starts while 16 descriptors are in use is dropped, even if buffer words are free. With ``frame_ready`` high the buffer holds a word or two and few descriptors are ever in use. During a long stall 16 frames of 20 bytes fill only about 40 words, so short frames are dropped before the buffer is full. Frames of 64 bytes and more reach the 128-word limit first.
+The queue was chosen because it is much smaller than a flag array. A flag array beside the buffer would need sop, eop, error and Alloc-ID for each of 128 words, 19 bits each or 2,432 flip-flops. The queue takes 16 entries of 26 bits, 416 flip-flops, plus the multiplexers that read two entries. The price is a second limit on room: a frame that starts while 16 descriptors are in use is dropped, even if buffer words are free. With ``frame_ready`` high the buffer holds a word or two and few descriptors are ever in use. During a long stall 16 frames of 20 bytes fill only about 40 words, so short frames are dropped before the buffer is full. Frames of 64 bytes and more reach the 128-word limit first.
 
 A frame's end can change after its last word is stored. When the buffer fills, the open frame is closed on the last word already stored. That word cannot have been read yet, because the buffer was full, so the read side always sees the final flags. Flags are taken when a read is issued and travel with it.
 

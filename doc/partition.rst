@@ -123,7 +123,7 @@ The prefetch reads one entry at a time. The entry's offset is added to the activ
 DBRu path
 ---------
 
-We take the state read for a DBRu in the first word from the oldest live non-continuation entry, which is the normal winner. Its DBRu flag and index are register outputs, so the read address does not wait for the compare.
+The state read for a DBRu in the first word is taken from the oldest live non-continuation entry, which is the normal winner. Its DBRu flag and index are register outputs, so the read address does not wait for the compare.
 
 #. Edge 1: the word is registered at the pins.
 #. Edge 2: CRC-8 of half 1 is checked. The state read is issued for the oldest candidate (first word) or for the continuation that the tracker takes (later words). The compare registers whether the oldest candidate won.

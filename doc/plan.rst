@@ -283,7 +283,7 @@ After closure the DBRu rule changes: a report that fails its CRC leaves the stor
 
 The second speed grade closes the same partition and top at an 800 ps core clock at SS (0.63 V, 100 C). One word a cycle then carries 80 Gb/s a port. The 1.0625 GHz grade keeps its frozen database, its late ECO and its metal-only change as built for release 4.0, and ``make signoff`` builds and judges both grades.
 
-The faster grade changes no RTL. We synthesize it afresh from a copy of the RTL, testbench and constraints with the late ECO's and the metal-only change's patches applied (``build/grade_1250/src``), so it carries the DBRu rule that the other grade ships after both changes. ``GRANT_LOOKAHEAD`` stays at 4, and so do both cycle bounds (arrival-to-grant compare and window advance in one cycle, a DBRu report within 8 cycles). Every bench run takes ``+period_ns=0.800``.
+The faster grade changes no RTL. It is synthesized afresh from a copy of the RTL, testbench and constraints with the late ECO's and the metal-only change's patches applied (``build/grade_1250/src``), so it carries the DBRu rule that the other grade ships after both changes. ``GRANT_LOOKAHEAD`` stays at 4, and so do both cycle bounds (arrival-to-grant compare and window advance in one cycle, a DBRu report within 8 cycles). Every bench run takes ``+period_ns=0.800``.
 
 One flow serves both grades. ``make TARGET GRADE=1250`` selects the grade's build folders (``build/port_correlator_1250``, ``build/burst_correlator_1250``), its constraints (``func_1250.sdc`` at both levels and the top's ``shift_1250.sdc``; the partition's shift constraints are shared) and its patched sources, and the layout scripts read the grade from the environment where a stage differs. The configurations are ``port_correlator_1250`` and ``burst_correlator_1250``, and the top of the grade places eight copies of the grade's partition views.
 

@@ -804,7 +804,7 @@ On release 1.0 the patched bench passed 11 of the 12 runs on the patched RTL in 
      - ``dbru``
      - ``state port 0 index 480``: read 0004000000aee019, expected ff04000000aee019
 
-One copy was not caught. With the kept fields and the count taken from the word read even when the parked write holds the same word, all runs but ``window`` still pass, also with the parked cases of ports 4 and 5. The parked word is read in the cycle before the DBRu's read, with no write between, so it differs from the word read only in the fields that the parked update changes, none of which is kept. We take that copy to be equal to the patched RTL at the ports. This rests on reading the design, not on a proof.
+One copy was not caught. With the kept fields and the count taken from the word read even when the parked write holds the same word, all runs but ``window`` still pass, also with the parked cases of ports 4 and 5. The parked word is read in the cycle before the DBRu's read, with no write between, so it differs from the word read only in the fields that the parked update changes, none of which is kept. That copy is taken to be equal to the patched RTL at the ports. This rests on reading the design, not on a proof.
 
 Bench of the metal-only change
 ------------------------------

@@ -1,7 +1,7 @@
 grade_checks_1: own checks of the 1.25 GHz grade
 ================================================
 
-We ran ``make grade-checks GRADE=1250 THREADS=4`` at commit ``29680bc`` on copies of the grade's latest routed partition and top, with the partition's views, the patched sources in ``build/grade_1250/src`` and the SS SPEF of both levels. The partition's SPEF comes from its sign-off run. The top had no complete sign-off run yet, so its SPEF comes from a sign-off run of the grade's top configuration limited to ``--only slack,electrical,clocks,corners``, which extracts it in the same way. The 1.0625 GHz partition's abstract and routed DEF are those of release 4.0 (run ``release_4``). Flat timing ran in the router's timer at 4 threads (``FLAT_TIMER``). The whole target took 4 minutes 49 seconds and ended with:
+``make grade-checks GRADE=1250 THREADS=4`` ran at commit ``29680bc`` on copies of the grade's latest routed partition and top, with the partition's views, the patched sources in ``build/grade_1250/src`` and the SS SPEF of both levels. The partition's SPEF comes from its sign-off run. The top had no complete sign-off run yet, so its SPEF comes from a sign-off run of the grade's top configuration limited to ``--only slack,electrical,clocks,corners``, which extracts it in the same way. The 1.0625 GHz partition's abstract and routed DEF are those of release 4.0 (run ``release_4``). Flat timing ran in the router's timer at 4 threads (``FLAT_TIMER``). The whole target took 4 minutes 49 seconds and ended with:
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 grade_port_1: the partition at 800 ps
 =====================================
 
-We built the 1.25 GHz partition three times from synthesis to its views, with ``make place-port views-port GRADE=1250`` at 8 threads, each time on the patched sources of ``build/grade_1250/src``. The first build (commit ``b01a1a6``) used the flow of release 4.0 unchanged with the grade's constraints, which give the memory gates and memories their clock latencies before the tree (-160 ps and -75 ps). Synthesis from the other grade's settings met 800 ps by its own estimate with 12 ps to spare (19,659 cells, 4,530 registers, LVT 20.7%). We judged the builds at placement by unit (``placed_timing_units.rpt``), at global route, and by sign-off.
+The 1.25 GHz partition was built three times from synthesis to its views, with ``make place-port views-port GRADE=1250`` at 8 threads, each time on the patched sources of ``build/grade_1250/src``. The first build (commit ``b01a1a6``) used the flow of release 4.0 unchanged with the grade's constraints, which give the memory gates and memories their clock latencies before the tree (-160 ps and -75 ps). Synthesis from the other grade's settings met 800 ps by its own estimate with 12 ps to spare (19,659 cells, 4,530 registers, LVT 20.7%). The builds were judged at placement by unit (``placed_timing_units.rpt``), at global route, and by sign-off.
 
 Placement by unit
 -----------------
@@ -72,7 +72,7 @@ With the repair before the tree, units that had plenty of slack came out with le
 Memory clocks and gate enables
 ------------------------------
 
-The memory gates and their branches are built as in the other grade: each gate's clock pin takes the latest tree net that keeps the memory 60 ps ahead of the registers' mean at SS by the tree stage's estimate, which is still the root net. What changed for 800 ps is that placement and its repair now see the gates and memories at the clocks that the tree gives them, through the latencies in the grade's constraints. We measured the lead and the enables on sign-off's parasitics with ``scripts/memory_clock_report.tcl``:
+The memory gates and their branches are built as in the other grade: each gate's clock pin takes the latest tree net that keeps the memory 60 ps ahead of the registers' mean at SS by the tree stage's estimate, which is still the root net. What changed for 800 ps is that placement and its repair now see the gates and memories at the clocks that the tree gives them, through the latencies in the grade's constraints. The lead and the enables were measured on sign-off's parasitics with ``scripts/memory_clock_report.tcl``:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 grade_top_1: the top at 800 ps
 ==============================
 
-We built the 1.25 GHz top three times from synthesis to GDS with ``make synth-top place-top gds-top GRADE=1250`` at 8 threads, each on the grade's routed partition views of its time, and judged it by sign-off. The first top (commit ``9739eff``) used the other grade's top flow unchanged with the grade's constraints: the subsystem budgets of the locked limits (PHY 320, downstream in 360 and out 320, bandwidth map 400, DBRu and frames 441 ps, APB 5 ns), the scan ports at 360 ps and the crossing and reset bounds at 800 ps.
+The 1.25 GHz top was built three times from synthesis to GDS with ``make synth-top place-top gds-top GRADE=1250`` at 8 threads, each on the grade's routed partition views of its time, and judged by sign-off. The first top (commit ``9739eff``) used the other grade's top flow unchanged with the grade's constraints: the subsystem budgets of the locked limits (PHY 320, downstream in 360 and out 320, bandwidth map 400, DBRu and frames 441 ps, APB 5 ns), the scan ports at 360 ps and the crossing and reset bounds at 800 ps.
 
 Cause and fix
 -------------

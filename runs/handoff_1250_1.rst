@@ -1,7 +1,7 @@
 handoff_1250_1: hand-off with the 1.25 GHz grade
 ================================================
 
-We ran ``make handoff HANDOFF_AS_BUILT=1 THREADS=4`` at commit ``0c83cd8`` into an empty ``build/handoff``. Its hand-off rules and manifest script are the same as in ``c1b3a0f``. The build folder held copies, touched so that make had every source up to date (``make -n`` of every layout stage of both grades, the ECO and the metal-only change printed no command). The 1.0625 GHz grade, the late ECO, the metal-only change, the layer comparison and their six sign-off reports are those of run ``release_4``. The 1.25 GHz grade's partition and top are its latest routed layouts with the partition's views, and its two sign-off reports are the runs of ``signoff/port_correlator_1250.toml`` and ``signoff/burst_correlator_1250.toml`` on those layouts. The target ended with exit status 0 after 8.5 minutes: 211 files, 2,318.6 MB, with ``MANIFEST.tsv``.
+``make handoff HANDOFF_AS_BUILT=1 THREADS=4`` ran at commit ``0c83cd8`` into an empty ``build/handoff``. Its hand-off rules and manifest script are the same as in ``c1b3a0f``. The build folder held copies, touched so that make had every source up to date (``make -n`` of every layout stage of both grades, the ECO and the metal-only change printed no command). The 1.0625 GHz grade, the late ECO, the metal-only change, the layer comparison and their six sign-off reports are those of run ``release_4``. The 1.25 GHz grade's partition and top are its latest routed layouts with the partition's views, and its two sign-off reports are the runs of ``signoff/port_correlator_1250.toml`` and ``signoff/burst_correlator_1250.toml`` on those layouts. The target ended with exit status 0 after 8.5 minutes: 211 files, 2,318.6 MB, with ``MANIFEST.tsv``.
 
 .. code-block:: text
 

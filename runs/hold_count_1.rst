@@ -1,7 +1,7 @@
 hold_count_1: hold buffers of the release 3.0 layouts
 =====================================================
 
-We counted the hold buffers of both levels of the release 3.0 build (run ``release_3``) with the new count (*Project checks*, section Hold buffer count) at commit ``498dc33``. The three targets ran with ``HOLD_TOP_DEF``, ``HOLD_PORT_DEF`` and ``CHECK_PORT_LEF`` pointed at that build's final DEFs and the partition's abstract, and the stage DEFs beside them:
+The hold buffers of both levels of the release 3.0 build (run ``release_3``) were counted with the new count (*Project checks*, section Hold buffer count) at commit ``498dc33``. The three targets ran with ``HOLD_TOP_DEF``, ``HOLD_PORT_DEF`` and ``CHECK_PORT_LEF`` pointed at that build's final DEFs and the partition's abstract, and the stage DEFs beside them:
 
 .. code-block:: text
 

@@ -18,11 +18,11 @@ gave a slow edge and no lead to speak of:
    clock clk: largest clock pin slew 147.1 ps at u_alloc_state.g_bank[0].u_bank.u_ram.u_ram/clk
    memory u_sched_store.g_bank\[0\].u_ram.u_ram/clk at 210.0 ps, 13.1 ps ahead of the mean
 
-We then gave each memory a buffer of its own beside its clock pins. A BUFx4
+Each memory then got a buffer of its own beside its clock pins. A BUFx4
 could not drive the two pins of the frame buffer (50.6 fF, 164 ps of slew,
 25 ps late), so the buffer is a BUFx16f. With it the memories come 24 to 37
 ps ahead of the mean at SS. A wider reach picked upper tree nets whose extra
-load moved the registers apart instead, so we kept 40 um.
+load moved the registers apart instead, so 40 um stayed.
 
 .. list-table::
    :header-rows: 1

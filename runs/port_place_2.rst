@@ -1,7 +1,7 @@
 port_place_2: the partition at depth 8
 ======================================
 
-``port_place_1`` placed the depth-4 partition (16,356 cells) in a core of 496 rows at 52.1% with +46.6 ps of setup slack. With the window at 8 entries the netlist grew to 18,224 cells, and the same outline would have held 56%. A trial in a scratch folder at 520 rows placed at 53.0% with +57 ps, so the area, not timing, set the outline. We took 512 rows (84.024 x 138.24 um), which gives 53.6%, and reran ``make place-port``.
+``port_place_1`` placed the depth-4 partition (16,356 cells) in a core of 496 rows at 52.1% with +46.6 ps of setup slack. With the window at 8 entries the netlist grew to 18,224 cells, and the same outline would have held 56%. A trial in a scratch folder at 520 rows placed at 53.0% with +57 ps, so the area, not timing, set the outline. The core took 512 rows (84.024 x 138.24 um), which gives 53.6%, and reran ``make place-port``.
 
 .. code-block:: text
 

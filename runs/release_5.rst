@@ -1,7 +1,7 @@
 release_5: make signoff with both speed grades
 ==============================================
 
-We ran ``make signoff THREADS=6 SIGNOFF_RUN_FLAGS=--record`` from a clean checkout of commit ``3587db0``, with an empty build folder, at 8 build threads as always. It built the 1.0625 GHz grade (partition, top, late ECO, metal-only change), then the 1.25 GHz grade from its patched sources, ran the own checks of the 1.0625 GHz grade, the sign-off command on all eight configurations, flat timing of the 1.0625 GHz grade with each of its three partitions, and ``make grade-checks GRADE=1250``. It took 321 minutes and ended with exit status 2, on one step: ``make grade-checks GRADE=1250`` failed ``check-assertions`` (``GRADE CHECKS FAIL: check-assertions``), whose ``dbru`` run at 800 ps misses the same two cases as sign-off's bench, with no assertion failed. An earlier start at commit ``4aaeafd`` was stopped after its 1.25 GHz top overflowed at global route: the parent make had exported the 1.0625 GHz partition's view into the 1.25 GHz top's synthesis, which commit ``6703ee5`` fixed, and a second start was stopped for the scan model of the LVT clock gate (commit ``3587db0``).
+``make signoff THREADS=6 SIGNOFF_RUN_FLAGS=--record`` ran from a clean checkout of commit ``3587db0``, with an empty build folder, at 8 build threads as always. It built the 1.0625 GHz grade (partition, top, late ECO, metal-only change), then the 1.25 GHz grade from its patched sources, ran the own checks of the 1.0625 GHz grade, the sign-off command on all eight configurations, flat timing of the 1.0625 GHz grade with each of its three partitions, and ``make grade-checks GRADE=1250``. It took 321 minutes and ended with exit status 2, on one step: ``make grade-checks GRADE=1250`` failed ``check-assertions`` (``GRADE CHECKS FAIL: check-assertions``), whose ``dbru`` run at 800 ps misses the same two cases as sign-off's bench, with no assertion failed. An earlier start at commit ``4aaeafd`` was stopped after its 1.25 GHz top overflowed at global route: the parent make had exported the 1.0625 GHz partition's view into the 1.25 GHz top's synthesis, which commit ``6703ee5`` fixed, and a second start was stopped for the scan model of the LVT clock gate (commit ``3587db0``).
 
 Builds
 ------

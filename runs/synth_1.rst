@@ -1,7 +1,7 @@
 synth_1: first synthesis and the window depth
 =============================================
 
-We synthesized the partition at full size with ``GRANT_LOOKAHEAD`` at 4, then once each at 2, 6 and 8, with the slow-corner LVT and RVT cells, registers kept and the functional constraints (``make synth-port`` with the depth set in the environment). The plan asks for the depth that brings the partition nearest 21,000 cells, within what the compare loop allows.
+The partition was synthesized at full size with ``GRANT_LOOKAHEAD`` at 4, then once each at 2, 6 and 8, with the slow-corner LVT and RVT cells, registers kept and the functional constraints (``make synth-port`` with the depth set in the environment). The plan asks for the depth that brings the partition nearest 21,000 cells, within what the compare loop allows.
 
 .. list-table::
    :header-rows: 1

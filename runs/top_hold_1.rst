@@ -18,14 +18,14 @@ The partitions' registers ran ahead of the top's, because the tree builder meets
 
 The top's scan chain was stitched by location before the tree, so 2,186 of its 5,404 hops crossed from one clock leaf to another, and 1,582 hold buffers followed the top's own flops, as many as ended at SI pins. After the tree the chains are stitched again leaf by leaf, with the same ends, lengths and polarity (``scan chain scan_in[32]: 5405 flops on 321 leaves, hops between leaves 2186 before and 320 after``). Hold repair after the tree may use the kit's delay cells HB1xp67 to HB4xp67.
 
-The three repairs padded far past what sign-off needs. The global route stage repaired hold on estimates that put the tree 36 ps later at SS and spread its registers over 56 ps, where the clock tree stage saw 17.6 ps and extraction gives 23.1 ps, so it saw ``slack hold: worst -38.5 ps, total -7417.9 ps`` and added 1,319 buffers. That stage now repairs setup alone. The other two stages kept 10 ps beyond the constraints' 8 ps of hold uncertainty, and the router's repair also pads ends that meet its margin narrowly. On ``release_3``'s routed top we timed every end at FF with the clock tree stage's estimate, with the router's extraction and with sign-off's extraction and constraints. Over the 283 ends within 20 ps of failing at sign-off, the estimate read at most 4.2 ps more slack than sign-off and the extraction 2.5 ps more, which are the new margins. Only ends below them now get a cell. The constraints are read again once each stage's wires are estimated, because the reference register of the port budgets is chosen when they are read. Read on the bare tree it sat 4.5 ps ahead of the mean at FF.
+The three repairs padded far past what sign-off needs. The global route stage repaired hold on estimates that put the tree 36 ps later at SS and spread its registers over 56 ps, where the clock tree stage saw 17.6 ps and extraction gives 23.1 ps, so it saw ``slack hold: worst -38.5 ps, total -7417.9 ps`` and added 1,319 buffers. That stage now repairs setup alone. The other two stages kept 10 ps beyond the constraints' 8 ps of hold uncertainty, and the router's repair also pads ends that meet its margin narrowly. On ``release_3``'s routed top every end was timed at FF with the clock tree stage's estimate, with the router's extraction and with sign-off's extraction and constraints. Over the 283 ends within 20 ps of failing at sign-off, the estimate read at most 4.2 ps more slack than sign-off and the extraction 2.5 ps more, which are the new margins. Only ends below them now get a cell. The constraints are read again once each stage's wires are estimated, because the reference register of the port budgets is chosen when they are read. Read on the bare tree it sat 4.5 ps ahead of the mean at FF.
 
 A hold cell on a net that a short path shares with a long one costs the long one setup. In a first try a delay cell on a ``frame_ready`` branch left that port's clock gate enable 4.7 ps of setup by the stage's estimate, so hold repair after the tree must leave 20 ps of setup. With the delay cells free in the routed repair as well, its slew repair took HB1 cells as buffers and turned a buffer of the ``scan_en`` tree into one, and sign-off failed slew at 0.506 ns against 0.32 ns. They stay barred there.
 
 Results
 -------
 
-Hold cells are counted in the DEF of each stage as every instance named ``hold*`` and every HB cell, by a count of our own. A cell that feeds ends of two kinds counts under both.
+Hold cells are counted in the DEF of each stage as every instance named ``hold*`` and every HB cell, by a count of the project's own. A cell that feeds ends of two kinds counts under both.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 top_place_2: register stage above each partition
 ================================================
 
-In ``top_place_1`` the top's worst paths were the configuration broadcast from the register file at the middle of the band to ``u_port0`` and ``u_port7``, about 400 um of wire. The same paths placed at -46.6, -18.1 and +7.2 ps in three runs, so they were not under control. We added ``control_fanout``, one register stage for each port that carries the configuration, ``stat_read``, ``stat_addr``, ``state_req`` and ``state_index``, and let the register file wait one more cycle for a counter read.
+In ``top_place_1`` the top's worst paths were the configuration broadcast from the register file at the middle of the band to ``u_port0`` and ``u_port7``, about 400 um of wire. The same paths placed at -46.6, -18.1 and +7.2 ps in three runs, so they were not under control. ``control_fanout`` was added, one register stage for each port that carries the configuration, ``stat_read``, ``stat_addr``, ``state_req`` and ``state_index``, and the register file waits one more cycle for a counter read.
 
 .. list-table::
    :header-rows: 1

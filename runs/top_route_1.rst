@@ -17,10 +17,10 @@ After repair at both corners the stage ended at +1.3 ps setup and +7.2 ps
 hold, with 873 hold buffers and 910 port buffers.
 
 The first global route stopped in hold repair: the router refused to add
-more buffers after 2,185, because we had capped hold buffers at 10% of the
+more buffers after 2,185, because hold buffers were capped at 10% of the
 cells. Hold was met by then (+7.2 ps), and the buffers sat mostly on the
 ``ds_in`` pins of ``u_port7`` (108) and ``u_port5`` (54) and on the skid
-registers of ``frame_out``. We took the cap away.
+registers of ``frame_out``. The cap was taken away.
 
 The second global route then left two gcell edges with more wires than free
 tracks, both at an outer partition's ``clk`` pin. The congestion report

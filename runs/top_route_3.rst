@@ -10,7 +10,7 @@ The first tree stage also gave a buffer to every north port, those into the
 partitions (``ds_in``, scan) included, 2,128 in all. Global routing then
 stopped on two gcell edges over capacity in the ``ds_in`` column above
 ``u_port2``. Without the buffers on ports into the partitions (907 port
-buffers) it still stopped. We read the cells in the crowded gcells: about
+buffers) it still stopped. The cells in the crowded gcells were read: about
 200 buffers that repair had put on nets running over or into the partitions
 to sharpen their edges, 4,600 of them in the band, which no limit asks for.
 These are the global-route tries on the same tree:
@@ -78,4 +78,4 @@ The top's tree meets each partition's latest register, so the partitions'
 mean arrival is 21 to 35 ps ahead of the top's registers at SS and up to
 18 ps at FF. A trial that put a BUFx4 on each partition's ``clk`` pin
 brought SS within 8 ps, but left the partitions up to 20 ps behind at FF,
-and the hold repair that followed took 2,763 buffers. We left it out.
+and the hold repair that followed took 2,763 buffers. It was left out.

@@ -6,7 +6,7 @@ Run ``window`` of the bench failed on release 1.0 at every level: a burst one to
 Depth alone
 -----------
 
-We first set ``GRANT_LOOKAHEAD`` and the model's ``LOOKAHEAD`` to 4 on the unchanged RTL, in a scratch build in Verilator. Run ``window`` failed the same way, so the depth is not the cause:
+``GRANT_LOOKAHEAD`` and the model's ``LOOKAHEAD`` were first set to 4 on the unchanged RTL, in a scratch build in Verilator. Run ``window`` failed the same way, so the depth is not the cause:
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 window_proof_1: slot order of the grant window and mutant 103
 =============================================================
 
-Mutant 103 of the partition's control draw survives every run of the bench. Sign-off's mutant check names it ``rtl/port/grant_window.sv:186: 'live_seen | live[i]' stuck at 0``, and in its mutated netlist the stuck signal is ``live[0] | live[1]`` where position 2 joins the running OR of the first-live search. Positions 0 to 2 keep their term, and from position 3 on the search no longer sees positions 0 and 1. We argued that this changes nothing from a reachable state, because the live entries stand together and behind every entry that has left the live set. ``make prove-window`` now proves it by k-induction on ``grant_window`` as committed (commit ``5c806e7``).
+Mutant 103 of the partition's control draw survives every run of the bench. Sign-off's mutant check names it ``rtl/port/grant_window.sv:186: 'live_seen | live[i]' stuck at 0``, and in its mutated netlist the stuck signal is ``live[0] | live[1]`` where position 2 joins the running OR of the first-live search. Positions 0 to 2 keep their term, and from position 3 on the search no longer sees positions 0 and 1. The argument is that this changes nothing from a reachable state, because the live entries stand together and behind every entry that has left the live set. ``make prove-window`` now proves it by k-induction on ``grant_window`` as committed (commit ``5c806e7``).
 
 Setup
 -----

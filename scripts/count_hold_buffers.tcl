@@ -9,7 +9,7 @@ proc setting {name {default {}}} {
   return $default
 }
 
-# Hold repair names its buffers hold*, and our own scripts may add delay
+# Hold repair names its buffers hold*, and the project's own scripts may add delay
 # cells as hold_*. A delay cell is counted whatever its name, because it
 # serves nothing but hold.
 proc counted {inst} {

@@ -77,7 +77,7 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Our own models: the kit's fakeram ORs a write into the old word, and its
+# The project's own models: the kit's fakeram ORs a write into the old word, and its
 # fakeregfile has other ports than its LEF and Liberty
 [[macro]]
 name = "fakeram_256x64"

@@ -18,7 +18,7 @@ def main():
     args = parser.parse_args()
 
     # The technology's reader options give the layer map. Its LEF list is
-    # relative to the DEF's folder, so we name every LEF by its own path.
+    # relative to the DEF's folder, so every LEF is named by its own path.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
