@@ -587,13 +587,13 @@ Partition views
 1.25 GHz grade
 --------------
 
-The faster grade keeps every item of this page: the partition's outline, pins, macro places, fence, spare grid and grid, and the top's die, row of partitions, bands, grid and bumps. Its partition takes each pin's layer and shape from the 1.0625 GHz floorplan (``1_floorplan.def``), because the pin placer orders pins within a group by the netlist it places and had moved 341 of the 758 for the faster grade's netlist. Three stages differ, chosen by ``GRADE=1250`` in the environment.
+The faster grade keeps every item of this page: the partition's outline, pins, macro places, fence, spare grid and grid, and the top's die, row of partitions, bands, grid and bumps. Its partition takes each pin's layer and shape from the 1.0625 GHz floorplan (``1_floorplan.def``), because the pin placer orders pins within a group by the netlist it places and had moved 341 of the 758 for the faster grade's netlist. Four stages differ, chosen by ``GRADE=1250`` in the environment.
 
 The partition repairs setup at detailed placement, before the tree, with no margin. On the first build the state banks' write data missed by 44.1 ps at placement, where every unit is to come within 5% of the period. After the repair every unit has at least +30.8 ps at placement (run ``grade_port_1``), and utilization after placement is 55.1%.
 
 The partition's tree is built as in the other grade, with the memory gates on the root net. The tree's mean at SS came out at 225.8 ps, so the memories lead the registers by 51 to 66 ps at the tree stage and by 50.0 to 61.6 ps at sign-off (29.8 to 41.4 ps at FF), 10 to 16 ps less than in the other grade. The frame buffer gets the least lead, because no tree net comes earlier than the root. The gate enables keep +65.2 ps or more of setup, and the memory inputs +5.4 ps of hold at FF.
 
-At the top the 16 frame output clock gates take the LVT ``ICGx1`` before the tree. Their enables come from ``frame_ready``, whose budget across the die (441 ps) leaves about 130 ps once the gate's clock runs some 140 ps ahead of the mean, and the RVT gate's 64 ps of setup left +13.4 ps at sign-off. The LVT gate needs 43 to 46 ps. The routed repair of the top keeps the grade's 16 ps setup goal. The top's tree is shorter than in the other grade (mean insertion 417.2 ps at SS, against 496.6 ps), and the partitions' clock pins are balanced to the top's registers at FF as before: partition means 248.5 to 260.6 ps against the top's 250.6 ps.
+At the top the 16 frame output clock gates take the LVT ``ICGx1`` before the tree. Their enables come from ``frame_ready``, whose budget across the die (441 ps) leaves about 130 ps once the gate's clock runs some 140 ps ahead of the mean, and the RVT gate's 64 ps of setup left +13.4 ps at sign-off. The LVT gate needs 43 to 46 ps. The routed repair of the top keeps the grade's 16 ps setup goal. The top's global route stage repairs setup on the cells of failing paths alone, without pin swaps. Its estimate reads the register block's state word capture, an eight-way mux of words that cross the band from the partitions, up to 56 ps short where the tree stage met, and the stock repair, which sizes every cell together, added 1,114 cells there for those few paths, taking the top 30 cells over its goal (``release_6``). The narrowed repair resizes 144 cells and adds 39 hold cells, and the routed top has 20,152 cells of its own with the spares (run ``grade_top_2``). With pin swaps as well, one gcell edge at the band's tightest area stayed a track over its adjusted capacity. The top's tree is shorter than in the other grade (mean insertion 417.2 ps at SS, against 496.6 ps), and the partitions' clock pins are balanced to the top's registers at FF as before: partition means 248.5 to 260.6 ps against the top's 250.6 ps.
 
 Hold is repaired at the same stages and margins as in the other grade. The top has 301 hold cells (limit 1,000) and the partition 433, against 301 and 408 at 1.0625 GHz.
 
