@@ -16,19 +16,19 @@ burst_correlator,timed_endpoints,32314
 burst_correlator,wire_length_um,444937
 burst_correlator_1250,bench_cycles,14182
 burst_correlator_1250,bench_port_gbps,80
-burst_correlator_1250,cell_area_um2,3501.78
+burst_correlator_1250,cell_area_um2,3395.45
 burst_correlator_1250,core_area_um2,139607
 burst_correlator_1250,die_area_um2,143804
 burst_correlator_1250,excepted_endpoints,272
 burst_correlator_1250,exceptions,10
-burst_correlator_1250,hold_slack_ns,0.002134
+burst_correlator_1250,hold_slack_ns,0.003528
 burst_correlator_1250,max_delays_ns,0.8
 burst_correlator_1250,period_ns,0.8
-burst_correlator_1250,power_mw,141.248
-burst_correlator_1250,setup_slack_ns,0.0221
+burst_correlator_1250,power_mw,141.223
+burst_correlator_1250,setup_slack_ns,0.017164
 burst_correlator_1250,synth_cells,12124
 burst_correlator_1250,timed_endpoints,32314
-burst_correlator_1250,wire_length_um,447299
+burst_correlator_1250,wire_length_um,447663
 burst_correlator_eco,bench_cycles,13376
 burst_correlator_eco,bench_port_gbps,68.01
 burst_correlator_eco,cell_area_um2,3482.11
