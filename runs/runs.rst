@@ -412,3 +412,21 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 55.3% placed; 1.25 GHz 55.5%
+   * - ``grade_top_2``
+     - 1.25 GHz top, development build
+     - the global route stage's paths read (the state word capture across the band) and its repair narrowed to the cells of failing paths, without pin swaps; laid out again from the tree stage; sign-off's timing groups
+     - +17.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 20,152 own cells
+   * - ``release_7``
+     - all eight, flat
+     - ``make signoff`` from a clean checkout of ``b484710`` with ``--record``, 264 minutes, exit 0: SIGNOFF PASS at all eight configurations, every own check passing; routed DEFs equal ``grade_top_2``'s and, but for the 1.25 GHz top, ``release_6``'s
+     - +24.3 / +48.1, flat +25.0; 1.25 GHz +21.0 / +17.2, flat +16.7
+     - 0
+     - +2.3 / +4.5, flat +2.3; 1.25 GHz +2.7 / +3.5, flat +2.7
+     - 0
+     - 0
+     - 55.3% placed; 1.25 GHz 55.5%
