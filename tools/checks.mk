@@ -351,7 +351,7 @@ bench_files = $(patsubst $(BENCH_ROOT)/%,%,$(wildcard $(addprefix $(BENCH_ROOT)/
 GATE_OPEN_SOURCES = $(filter-out rtl/common/sram_%.sv,$(call bench_files,rtl/common/*.sv)) \
   $(call bench_files,rtl/port/*.sv rtl/top/*.sv sim/models/*.v) \
   model/burst_correlator_model_pkg.sv tb/burst_correlator_tb_pkg.sv tb/burst_correlator_tb.sv
-BENCH_INPUTS = $(addprefix $(BENCH_ROOT)/,$(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv)
+BENCH_INPUTS = $(addprefix $(BENCH_ROOT)/,$(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv rtl/common/sram_2p_256x64.sv)
 GATE_OPEN_RUN = $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) +test=workload $(BENCH_PERIOD)
 
 .PHONY: check-gates-held-open
@@ -366,7 +366,8 @@ check-gates-held-open: $(BENCH_INPUTS)
 	  sed -i "s/^    \.enable      ($$enable),$$/    .enable      (1'b1),/" $$copy/$$wrapper.sv; \
 	  if cmp -s $(BENCH_ROOT)/rtl/common/$$wrapper.sv $$copy/$$wrapper.sv; then \
 	    echo "$$name: the gate was not held open in $$wrapper.sv"; status=1; continue; fi; \
-	  if (cd $(BENCH_ROOT) && $(GATE_OPEN_RUN) $(GATE_OPEN_SOURCES) $$copy/sram_sp_256x64.sv $$copy/sram_2p_128x64.sv) \
+	  if (cd $(BENCH_ROOT) && $(GATE_OPEN_RUN) $(GATE_OPEN_SOURCES) $$copy/sram_sp_256x64.sv $$copy/sram_2p_128x64.sv \
+	    rtl/common/sram_2p_256x64.sv) \
 	    > $$copy/sim.log 2>&1; then \
 	    echo "$$name: the workload run passed with the gate held open"; status=1; continue; fi; \
 	  grep -q '^BENCH PASS' $$copy/sim.log \
@@ -383,7 +384,7 @@ check-gates-held-open: $(BENCH_INPUTS)
 # twelve included. The held-open gate check above is this target's planted
 # fault.
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
-ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank \
+ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank dbru_overlap \
   restart overdue
 
 .PHONY: check-assertions
@@ -395,7 +396,7 @@ check-assertions: $(BENCH_INPUTS)
 	  log=$(CURDIR)/$(ASSERT_BUILD)/$${test}$${seed:+_$$seed}.log; \
 	  (cd $(BENCH_ROOT) && $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) \
 	    +test=$$test $${seed:++seed=$$seed} $(BENCH_PERIOD) \
-	    $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv) > $$log 2>&1; \
+	    $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv rtl/common/sram_2p_256x64.sv) > $$log 2>&1; \
 	  code=$$?; fired=$$(grep -c 'assertion failed' $$log); \
 	  if [ $$code -ne 0 ] || [ "$$fired" -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then \
 	    echo "$$run: failed (exit $$code, $$fired assertion failures), see $$log"; status=1; \
@@ -413,7 +414,7 @@ check-assertions: $(BENCH_INPUTS)
 PROBE_BUILD = $(CHECKS_BUILD)/probe
 PROBE_RUNS = $(ASSERT_RUNS)
 DEPTH8_BUILD = $(CHECKS_BUILD)/depth8
-DEPTH8_RUNS = dbru_bank workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 restart overdue
+DEPTH8_RUNS = dbru_bank dbru_overlap workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 restart overdue
 
 # $(1) build folder, $(2) runs, $(3) defines
 probe_runs = mkdir -p $(1); status=0; \
@@ -422,7 +423,7 @@ probe_runs = mkdir -p $(1); status=0; \
     log=$(CURDIR)/$(1)/$${test}$${seed:+_$$seed}.log; \
     (cd $(BENCH_ROOT) && $(SIM) sim +incdir+tb --top burst_correlator_tb --seed 1 --threads $(THREADS) \
       +define+BENCH_PARTITION_PROBE $(3) +test=$$test $${seed:++seed=$$seed} $(BENCH_PERIOD) \
-      $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv) > $$log 2>&1; \
+      $(GATE_OPEN_SOURCES) rtl/common/sram_sp_256x64.sv rtl/common/sram_2p_128x64.sv rtl/common/sram_2p_256x64.sv) > $$log 2>&1; \
     code=$$?; fired=$$(grep -c 'assertion failed' $$log); \
     grep -E '^(reports in runs|partition: )' $$log; \
     if [ $$code -ne 0 ] || [ "$$fired" -ne 0 ] || ! grep -q '^BENCH PASS' $$log \

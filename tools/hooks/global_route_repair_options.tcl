@@ -7,8 +7,8 @@
 # 39 hold buffers. With pin swaps as well, one gcell edge at the band's
 # tightest area (114% of what detailed routing can fill before any repair)
 # stayed one track over its adjusted capacity, also after a full reroute,
-# so pins are not swapped. The 1.0625 GHz top starts this stage with
-# +22.9 ps and keeps the stock repair.
-if {$grade eq "1250"} {
-  lappend global_route_repair_options -few_cells -skip_pin_swap
-}
+# so pins are not swapped. The 1.0625 GHz top met the same fault with the
+# partitions of the two-port state banks: it began this stage at -14.8 ps,
+# and the stock repair buffered 3,161 nets (20,271 cells after the tree,
+# 23,469 after this stage), so both grades take the narrow repair.
+lappend global_route_repair_options -few_cells -skip_pin_swap
