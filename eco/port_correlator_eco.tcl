@@ -91,6 +91,16 @@ proc pin_y {inst pin} {
   return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A place 3 um out from a register file's pin edge: the west edge of bank 0,
+# the east edge of bank 1, which is mirrored
+proc pin_side {ram} {
+  set box [$ram getBBox]
+  if {[$ram getOrient] eq "MY"} {
+    return [expr {[$box xMax] + 3 * $::units}]
+  }
+  return [expr {[$box xMin] - 3 * $::units}]
+}
+
 # New cells and nets
 # A cell named u_NAME drives a new net NAME, unless its output net is given.
 set added {}
@@ -145,11 +155,18 @@ for {set bit 0} {$bit < 9} {incr bit} {
   lappend not_index [register_complement u_alloc_state.dbru_index\[$bit\] 1]
 }
 
+# Each bank keeps bits [31:0] of its words in one register file and bits
+# [63:32] in the other, and a row holds two words, the even one in columns
+# [31:0].
 set banks {}
 for {set bank 0} {$bank < 2} {incr bank} {
-  lappend banks [find_instance u_alloc_state.g_bank\[$bank\].u_bank.u_ram.u_ram]
+  set slices {}
+  for {set slice 0} {$slice < 2} {incr slice} {
+    lappend slices [find_instance u_alloc_state.g_bank\[$bank\].u_bank.u_ram.g_slice\[$slice\].u_ram.u_ram]
+  }
+  lappend banks $slices
 }
-set hint [list [expr {[[[lindex $banks 0] getBBox] xMin] - 3 * $units}] [[[lindex $banks 1] getBBox] yMin]]
+set hint [list [pin_side [lindex $banks 0 0]] [[[lindex $banks 0 1] getBBox] yMin]]
 
 set oldest [gate INVx1 eco_match_oldest $hint [list A $not_oldest]]
 set speculative_lost [gate NOR2x1 eco_speculative_lost $hint [list A $not_speculative B $oldest]]
@@ -171,128 +188,135 @@ set report_groups {
 }
 set count_bits {56 57 58 59 60 61 62 63}
 
-# Moves the write data pin of one bit from its old net to a new one and
+# Moves the write data of one bit, both column pins of its register file
+# and the bypass register's input, from its old net to a new one, and
 # returns the old net.
-proc take_write_pin {ram bit new_net} {
-  set iterm [$ram findITerm wd_in\[$bit\]]
-  set old_net [pin_net $ram wd_in\[$bit\]]
-  $iterm disconnect
-  $iterm connect $new_net
-  touch $old_net
+proc take_write_data {bank ram bit new_net} {
+  set column [expr {$bit % 32}]
+  set iterms [list [$ram findITerm wdata_in\[$column\]] [$ram findITerm wdata_in\[[expr {$column + 32}]\]]]
+  set bypass u_alloc_state.g_bank\[$bank\].u_bank.bypass_word\[$bit\]
+  if {![dict exists $::registers $bypass]} {
+    error "no register $bypass in the start database"
+  }
+  lappend iterms [[dict get $::registers $bypass] findITerm D]
+  set old_net {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+    if {$old_net eq {}} {
+      set old_net $net
+    }
+    $iterm disconnect
+    $iterm connect $new_net
+    touch $net
+  }
   return $old_net
 }
 
-proc near {ram bit} {
-  return [list [expr {[[$ram getBBox] xMin] - 3 * $::units}] [pin_y $ram wd_in\[$bit\]]]
+# The register file of a bit, and its read data of the even and the odd word
+proc ram_of {slices bit} {
+  return [lindex $slices [expr {$bit / 32}]]
+}
+
+proc even_data {slices bit} {
+  return [pin_net [ram_of $slices $bit] rdata_out\[[expr {$bit % 32}]\]]
+}
+
+proc odd_data {slices bit} {
+  return [pin_net [ram_of $slices $bit] rdata_out\[[expr {$bit % 32 + 32}]\]]
+}
+
+proc near {slices bit} {
+  set ram [ram_of $slices $bit]
+  return [list [pin_side $ram] [pin_y $ram wdata_in\[[expr {$bit % 32 + 16}]\]]]
 }
 
 for {set bank 0} {$bank < 2} {incr bank} {
-  set ram [lindex $banks $bank]
+  set slices [lindex $banks $bank]
   set prefix eco_bank${bank}
-  set hint [list [expr {[[$ram getBBox] xMin] - 3 * $units}] [[$ram getBBox] yMin]]
+  set hint [list [pin_side [lindex $slices 1]] [[[lindex $slices 1] getBBox] yMin]]
 
   set write [gate AND3x2 ${prefix}_dbru_write $hint \
     [list A $not_clearing B $committed C [lindex $bank_selects $bank]]]
-  set failing [gate AND2x2 ${prefix}_dbru_failing $hint [list A $write B $crc_error]]
 
-  # The parked queue update of the same word is the base, else the word read
-  set equal {}
-  for {set bit 0} {$bit < 8} {incr bit} {
-    set parked_address [register_complement u_alloc_state.g_bank\[$bank\].u_bank.parked_address\[$bit\]]
-    lappend equal [gate XNOR2x1 ${prefix}_parked_equal$bit $hint \
-      [list A $parked_address B [lindex $not_index [expr {$bit + 1}]]]]
-  }
-  set low_equal [gate AND4x1 ${prefix}_parked_equal_low $hint \
-    [list A [lindex $equal 0] B [lindex $equal 1] C [lindex $equal 2] D [lindex $equal 3]]]
-  set high_equal [gate AND4x1 ${prefix}_parked_equal_high $hint \
-    [list A [lindex $equal 4] B [lindex $equal 5] C [lindex $equal 6] D [lindex $equal 7]]]
-  set address_differs [gate NAND2x1 ${prefix}_parked_differs $hint [list A $low_equal B $high_equal]]
-  set not_parked [register_complement u_alloc_state.g_bank\[$bank\].u_bank.parked]
-  set parked_hit [gate NOR2x2 ${prefix}_parked_hit $hint [list A $not_parked B $address_differs]]
+  # The base is the bypass register when the read met a write of its word,
+  # else the word read, from the column of the even or the odd address. Its
+  # selects come from registers alone, ahead of the DBRu write, so that the
+  # write is the last term of every new gate.
+  set not_hit [register_complement u_alloc_state.g_bank\[$bank\].u_bank.bypass_hit 1]
+  set not_odd [register_complement u_alloc_state.g_bank\[$bank\].u_bank.u_ram.read_odd 1]
+  set hit [gate INVx3 ${prefix}_bypass_hit $hint [list A $not_hit]]
+  set odd [gate INVx2 ${prefix}_read_odd $hint [list A $not_odd]]
+  set from_even_word [gate NOR2x2 ${prefix}_even_word $hint [list A $hit B $odd]]
+  set from_odd_word [gate NOR2x2 ${prefix}_odd_word $hint [list A $hit B $not_odd]]
+  set failing_even [gate AND2x2 ${prefix}_failing_even $hint [list A $crc_error B $from_even_word]]
+  set failing_odd [gate AND2x2 ${prefix}_failing_odd $hint [list A $crc_error B $from_odd_word]]
+  set failing_bypass [gate AND2x2 ${prefix}_failing_bypass $hint [list A $crc_error B $hit]]
 
   # Report fields: the old write data unless the DBRu fails, then the base.
-  # The parked word comes inverted, so its term is a NOR with the select.
+  # The bypass word comes inverted, so its term is a NOR with the select.
   set group_index 0
   foreach group $report_groups {
     set name ${prefix}_keep$group_index
-    set group_hint [near $ram [lindex $group 0]]
-    set not_failing [gate INVx1 ${name}_n $group_hint [list A $failing]]
-    set from_parked_n [gate NAND2x1 ${name}_parked_n $group_hint [list A $failing B $parked_hit]]
-    set from_read [gate NOR2x1 ${name}_read $group_hint [list A $not_failing B $parked_hit]]
+    set group_hint [near $slices [lindex $group 0]]
+    set not_failing [gate NAND2x2 ${name}_n $group_hint [list A $write B $crc_error]]
+    set from_even [gate AND2x4 ${name}_even $group_hint [list A $write B $failing_even]]
+    set from_odd [gate AND2x4 ${name}_odd $group_hint [list A $write B $failing_odd]]
+    set from_bypass_n [gate NAND2x2 ${name}_bypass_n $group_hint [list A $write B $failing_bypass]]
     foreach bit $group {
-      set parked_word [register_complement u_alloc_state.g_bank\[$bank\].u_bank.parked_word\[$bit\]]
-      set read_word [pin_net $ram rd_out\[$bit\]]
-      set from_parked [gate NOR2x1 ${prefix}_kept_parked$bit [near $ram $bit] \
-        [list A $parked_word B $from_parked_n]]
+      set bypass_word [register_complement u_alloc_state.g_bank\[$bank\].u_bank.bypass_word\[$bit\]]
+      set from_bypass [gate NOR2x1 ${prefix}_kept_bypass$bit [near $slices $bit] \
+        [list A $bypass_word B $from_bypass_n]]
       set new_word [odb::dbNet_create $block ${prefix}_wdata$bit]
-      set old_word [take_write_pin $ram $bit $new_word]
-      gate AO221x2 ${prefix}_wdata$bit [near $ram $bit] \
-        [list A1 $from_read A2 $read_word B1 $not_failing B2 $old_word C $from_parked] $new_word
+      set old_word [take_write_data $bank [ram_of $slices $bit] $bit $new_word]
+      set kept [gate AO222x2 ${prefix}_kept$bit [near $slices $bit] \
+        [list A1 $from_even A2 [even_data $slices $bit] B1 $from_odd B2 [odd_data $slices $bit] \
+          C1 $not_failing C2 $old_word]]
+      gate OR2x2 ${prefix}_wdata$bit [near $slices $bit] [list A $kept B $from_bypass] $new_word
     }
     incr group_index
   }
 
-  # Failed count: each base, the parked word and the word read, is counted
-  # up on its own, and the DBRu write then picks one. A count of 255 stays.
-  # The parked word comes inverted, and the complement of x + 1 is the
-  # complement of x minus 1, whose bits flip where those of x + 1 do.
-  set parked_count {}
-  set read_count {}
+  # Failed count: the base's count, one up if the DBRu fails and the count
+  # is below 255, goes to the write of a DBRu, and any other write keeps its
+  # data.
+  set base_count {}
+  set count_hint [near $slices 60]
   foreach bit $count_bits {
-    lappend parked_count [register_complement u_alloc_state.g_bank\[$bank\].u_bank.parked_word\[$bit\]]
-    lappend read_count [pin_net $ram rd_out\[$bit\]]
+    set bypass_bit [gate INVx1 ${prefix}_bypass_bit$bit [near $slices $bit] \
+      [list A [register_complement u_alloc_state.g_bank\[$bank\].u_bank.bypass_word\[$bit\]]]]
+    lappend base_count [gate AO222x2 ${prefix}_base_count$bit [near $slices $bit] \
+      [list A1 $hit A2 $bypass_bit B1 $from_odd_word B2 [odd_data $slices $bit] \
+        C1 $from_even_word C2 [even_data $slices $bit]]]
   }
-  set count_hint [near $ram 60]
-  lassign $parked_count p0 p1 p2 p3 p4 p5 p6 p7
-  set zeros_below [list $p0 \
-    [gate OR2x2 ${prefix}_parked_zero2 $count_hint [list A $p0 B $p1]] \
-    [gate OR3x1 ${prefix}_parked_zero3 $count_hint [list A $p0 B $p1 C $p2]]]
-  set zero4 [gate OR4x1 ${prefix}_parked_zero4 $count_hint [list A $p0 B $p1 C $p2 D $p3]]
-  lappend zeros_below $zero4 \
-    [gate OR5x1 ${prefix}_parked_zero5 $count_hint [list A $p0 B $p1 C $p2 D $p3 E $p4]] \
-    [gate OR3x1 ${prefix}_parked_zero6 $count_hint [list A $zero4 B $p4 C $p5]] \
-    [gate OR4x1 ${prefix}_parked_zero7 $count_hint [list A $zero4 B $p4 C $p5 D $p6]]
-  set parked_below_top [gate OR5x1 ${prefix}_parked_below_top $count_hint \
-    [list A $zero4 B $p4 C $p5 D $p6 E $p7]]
-  set parked_hold [gate NAND2x1 ${prefix}_parked_hold $count_hint [list A $crc_error B $parked_below_top]]
-  set parked_carries [list [gate INVx1 ${prefix}_parked_carry0 $count_hint [list A $parked_hold]]]
-  foreach zeros [lrange $zeros_below 0 end] position {1 2 3 4 5 6 7} {
-    lappend parked_carries [gate NOR2x1 ${prefix}_parked_carry$position $count_hint \
-      [list A $parked_hold B $zeros]]
-  }
-
-  lassign $read_count r0 r1 r2 r3 r4 r5 r6 r7
-  set ones4 [gate AND4x1 ${prefix}_read_ones4 $count_hint [list A $r0 B $r1 C $r2 D $r3]]
+  lassign $base_count r0 r1 r2 r3 r4 r5 r6 r7
+  set ones4 [gate AND4x1 ${prefix}_count_ones4 $count_hint [list A $r0 B $r1 C $r2 D $r3]]
   set ones_below [list $r0 \
-    [gate AND2x2 ${prefix}_read_ones2 $count_hint [list A $r0 B $r1]] \
-    [gate AND3x1 ${prefix}_read_ones3 $count_hint [list A $r0 B $r1 C $r2]] \
+    [gate AND2x2 ${prefix}_count_ones2 $count_hint [list A $r0 B $r1]] \
+    [gate AND3x1 ${prefix}_count_ones3 $count_hint [list A $r0 B $r1 C $r2]] \
     $ones4 \
-    [gate AND5x1 ${prefix}_read_ones5 $count_hint [list A $r0 B $r1 C $r2 D $r3 E $r4]] \
-    [gate AND3x1 ${prefix}_read_ones6 $count_hint [list A $ones4 B $r4 C $r5]] \
-    [gate AND4x1 ${prefix}_read_ones7 $count_hint [list A $ones4 B $r4 C $r5 D $r6]]]
-  set upper_ones [gate AND4x1 ${prefix}_read_upper_ones $count_hint [list A $r4 B $r5 C $r6 D $r7]]
-  set read_below_top [gate NAND2x1 ${prefix}_read_below_top $count_hint [list A $ones4 B $upper_ones]]
-  set read_increment [gate AND2x2 ${prefix}_read_carry0 $count_hint [list A $crc_error B $read_below_top]]
-  set read_carries [list $read_increment]
+    [gate AND5x1 ${prefix}_count_ones5 $count_hint [list A $r0 B $r1 C $r2 D $r3 E $r4]] \
+    [gate AND3x1 ${prefix}_count_ones6 $count_hint [list A $ones4 B $r4 C $r5]] \
+    [gate AND4x1 ${prefix}_count_ones7 $count_hint [list A $ones4 B $r4 C $r5 D $r6]]]
+  set upper_ones [gate AND4x1 ${prefix}_count_upper_ones $count_hint [list A $r4 B $r5 C $r6 D $r7]]
+  set below_top [gate NAND2x1 ${prefix}_count_below_top $count_hint [list A $ones4 B $upper_ones]]
+  set increment [gate AND2x2 ${prefix}_count_carry0 $count_hint [list A $crc_error B $below_top]]
+  set carries [list $increment]
   foreach ones $ones_below position {1 2 3 4 5 6 7} {
-    lappend read_carries [gate AND2x2 ${prefix}_read_carry$position $count_hint \
-      [list A $read_increment B $ones]]
+    lappend carries [gate AND2x2 ${prefix}_count_carry$position $count_hint \
+      [list A $increment B $ones]]
   }
 
-  set keep [gate INVx1 ${prefix}_count_keep $count_hint [list A $write]]
-  set count_from_parked_n [gate NAND2x1 ${prefix}_count_parked_n $count_hint [list A $write B $parked_hit]]
-  set count_from_read [gate NOR2x1 ${prefix}_count_read $count_hint [list A $keep B $parked_hit]]
+  set keep [gate INVx2 ${prefix}_count_keep $count_hint [list A $write]]
   foreach bit $count_bits position {0 1 2 3 4 5 6 7} {
-    set parked_next_n [gate XOR2x1 ${prefix}_parked_next$bit [near $ram $bit] \
-      [list A [lindex $parked_count $position] B [lindex $parked_carries $position]]]
-    set read_next [gate XOR2x1 ${prefix}_read_next$bit [near $ram $bit] \
-      [list A [lindex $read_count $position] B [lindex $read_carries $position]]]
-    set from_parked [gate NOR2x1 ${prefix}_count_parked$bit [near $ram $bit] \
-      [list A $parked_next_n B $count_from_parked_n]]
+    set next [gate XOR2x1 ${prefix}_count_next$bit [near $slices $bit] \
+      [list A [lindex $base_count $position] B [lindex $carries $position]]]
     set new_word [odb::dbNet_create $block ${prefix}_wdata$bit]
-    set old_word [take_write_pin $ram $bit $new_word]
-    gate AO221x2 ${prefix}_wdata$bit [near $ram $bit] \
-      [list A1 $count_from_read A2 $read_next B1 $keep B2 $old_word C $from_parked] $new_word
+    set old_word [take_write_data $bank [ram_of $slices $bit] $bit $new_word]
+    gate AO22x2 ${prefix}_wdata$bit [near $slices $bit] \
+      [list A1 $write A2 $next B1 $keep B2 $old_word] $new_word
   }
 }
 puts "ECO cells added: [llength $added]"
@@ -341,8 +365,18 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # Placement
+# The frozen floorplan keeps a band on the pin side of each state bank free
+# of cells, for the banks' pin wires and for these gates, and the bands are
+# lifted here.
 # Only the new cells may move: every other cell is locked while they are
 # legalized into free sites, and placed again afterwards.
+set bands [$block getBlockages]
+if {[llength $bands] != 2} {
+  error "expected the two placement blockages of the state banks' bands, found [llength $bands]"
+}
+foreach band $bands {
+  odb::dbBlockage_destroy $band
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {

@@ -1,6 +1,6 @@
 --- a/rtl/port/state_bank.sv
 +++ b/rtl/port/state_bank.sv
-@@ -111,6 +111,10 @@
+@@ -105,6 +105,10 @@
    logic [11:0] base_missing;
    logic [11:0] base_overlap;
    logic        base_missed;
@@ -11,19 +11,19 @@
    logic [3:0]  queue_hit;
    logic [4:0]  missing_add;
    logic [4:0]  overlap_add;
-@@ -123,6 +127,11 @@
-   assign base_overlap = parked_hit ? parked_word[47:36] : read_word[47:36];
-   assign base_missed  = parked_hit ? parked_word[49] : read_word[49];
+@@ -116,6 +120,11 @@
+   assign base_overlap = read_word[47:36];
+   assign base_missed  = read_word[49];
  
-+  assign base_bufocc    = parked_hit ? parked_word[23:0] : read_word[23:0];
-+  assign base_crc_error = parked_hit ? parked_word[48] : read_word[48];
-+  assign base_reported  = parked_hit ? parked_word[50] : read_word[50];
-+  assign base_failed    = parked_hit ? parked_word[63:56] : read_word[63:56];
++  assign base_bufocc    = read_word[23:0];
++  assign base_crc_error = read_word[48];
++  assign base_reported  = read_word[50];
++  assign base_failed    = read_word[63:56];
 +
    always_comb begin
      missing_add    = window_missing_add;
      overlap_add    = window_overlap_add + 5'(dbru_overlap);
-@@ -145,13 +154,21 @@
+@@ -138,13 +147,21 @@
  
    assign dbru_missed_before = newest_valid ? newest_missing : base_missed;
  

@@ -449,10 +449,10 @@ check-abstract: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF) $(ECO_LEF)
 
 # The frozen partition against itself must pass. A copy of its LEF with the
 # pin cfg_fec_ratio[0] moved east by one M5 track (48 nm), and a copy of its
-# DEF with the second state bank moved up by one row (270 nm), must fail.
+# DEF with a register file of the second state bank moved up by one row (270 nm), must fail.
 ABSTRACT_FAULT = $(ABSTRACT_BUILD)/fault
 MOVED_PIN = cfg_fec_ratio[0]
-MOVED_MEMORY = u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram
+MOVED_MEMORY = u_alloc_state.g_bank\[1\].u_bank.u_ram.g_slice\[0\].u_ram.u_ram
 
 check-abstract-fault: scripts/check_abstract.py $(FROZEN_LEF) $(FROZEN_DEF)
 	@mkdir -p $(ABSTRACT_FAULT)

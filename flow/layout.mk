@@ -20,9 +20,10 @@ TOP_ENV = LAYOUT_BUILD=$(TOP_BUILD) LAYOUT_NETLIST=$(TOP_NETLIST) LAYOUT_SDC=$(T
   PARTITION_VIEWS=$(PORT_VIEWS)
 
 # $(1) level, $(2) build folder, $(3) environment, $(4) stage, $(5) script,
-# $(6) what the stage reads
+# $(6) what the stage reads. Every stage also reads the common scripts and
+# the router's hooks.
 define layout_stage
-$(2)/$(4).odb $(2)/$(4).def &: flow/$(1)/$(5).tcl $(6) $(LAYOUT_COMMON)
+$(2)/$(4).odb $(2)/$(4).def &: flow/$(1)/$(5).tcl $(6) $(LAYOUT_COMMON) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 	@mkdir -p $(2)/logs
 	$(3) $(PNR_RUN) flow/$(1)/$(5).tcl > $(2)/logs/$(4).log 2>&1 \
 	  || { tail -20 $(2)/logs/$(4).log; exit 1; }
@@ -162,8 +163,8 @@ check-floorplan-top: $(TOP_BUILD)/7_detail_place.def $(PORT_VIEWS)/port_correlat
 
 check-floorplan-fault: $(PORT_BUILD)/7_detail_place.def scripts/check_floorplan.tcl
 	@mkdir -p $(PORT_BUILD)/fault
-	sed -E '/alloc_state.*fakeram_256x64/ s/\) N /) FN /' $< > $(PORT_BUILD)/fault/turned_state_banks.def
-	grep -q 'alloc_state.*fakeram_256x64.*) FN ' $(PORT_BUILD)/fault/turned_state_banks.def
+	sed -E '/alloc_state.*fakeregfile_128x64/ s/\) N /) FN /' $< > $(PORT_BUILD)/fault/turned_state_banks.def
+	grep -q 'alloc_state.*fakeregfile_128x64.*) FN ' $(PORT_BUILD)/fault/turned_state_banks.def
 	if CHECK_LEVEL=port_correlator CHECK_DEF=$(PORT_BUILD)/fault/turned_state_banks.def $(CHECK) \
 	  > $(PORT_BUILD)/fault/check_floorplan.log 2>&1; then \
 	  echo "floorplan check passed a layout with turned state banks"; exit 1; fi

@@ -547,11 +547,13 @@ if {$level eq "port_correlator"} {
     sched_store  fakeram_256x64     0  0.0   0.0 MY
     sched_store  fakeram_256x64     1  0.0  42.0 MY
     frame_stage  fakeregfile_128x64 0  0.0  84.0 MY
-    alloc_state  fakeram_256x64     0 50.0  28.0 R0
-    alloc_state  fakeram_256x64     1 50.0  70.0 R0
+    alloc_state  fakeregfile_128x64 0 50.1  36.5 R0
+    alloc_state  fakeregfile_128x64 1 50.1  70.2 R0
+    alloc_state  fakeregfile_128x64 2 58.6  36.5 MY
+    alloc_state  fakeregfile_128x64 3 58.6  70.2 MY
   }
-  if {[llength $macros] != 5} {
-    fail "[llength $macros] macros, expected 5"
+  if {[llength $macros] != 7} {
+    fail "[llength $macros] macros, expected 7"
   }
   foreach {unit master index x y orientation} $expected {
     set found {}

@@ -160,10 +160,11 @@ proc check_clock_pin {memory clock_pin enable_pin} {
     }
   }
 
-  # Gate enable and memory enable from one source
-  if {[catch {trace_back [$gate findITerm ENA] 0} traced]} {
+  # Gate enable and memory enable from one source, with as many inversions
+  # modulo two, since repair may buffer a net with a pair of inverters
+  if {[catch {trace_back [$gate findITerm ENA] 1} traced]} {
     lappend problems "ENA: $traced"
-  } elseif {[catch {trace_back $enable_iterm 0} enable_traced]} {
+  } elseif {[catch {trace_back $enable_iterm 1} enable_traced]} {
     lappend problems "$enable_pin: $enable_traced"
   } else {
     set gate_source [lindex $traced 0]
@@ -172,6 +173,8 @@ proc check_clock_pin {memory clock_pin enable_pin} {
       lappend problems "ENA is tied [tied_value $gate_source] by [describe $gate_source]"
     } elseif {[describe $gate_source] ne [describe $enable_source]} {
       lappend problems "ENA comes from [describe $gate_source] but $enable_pin from [describe $enable_source]"
+    } elseif {[lindex $traced 2] % 2 != [lindex $enable_traced 2] % 2} {
+      lappend problems "ENA and $enable_pin come from [describe $gate_source], one of them inverted"
     } else {
       append account ", ENA and $enable_pin from [describe $gate_source]"
     }

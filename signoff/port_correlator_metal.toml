@@ -104,10 +104,11 @@ reason = "the chains are stitched after global placement; the RTL ties the scan 
 
 # Release 4.0 targets: power at the workload with the memory clock gates,
 # counted as in release 3.0 (2 mW a memory for IR kept), and setup slack at
-# SS of at least 2% of the period
+# SS of at least 2% of the period. Release 7.0 adds 4 mW to the power for
+# the two memories more of the two-port state banks, at 2 mW each
 [[goal]]
 figure = "power_mw"
-max = 18.0
+max = 22.0
 
 [[goal]]
 figure = "setup_slack_ns"

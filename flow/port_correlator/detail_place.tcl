@@ -10,18 +10,19 @@ source $platform/setRC.tcl
 source flow/common/spares.tcl
 
 # Spare groups
-# A grid of at most 20 um over the core, and one more group beside each state
-# bank's address and control pins and at the middle of the grant window and
-# the DBRu extraction, as global placement left them. The banks' groups stay
-# clear of the write data pins, where the late ECO puts its cells. Groups
-# are fixed before legalization.
+# A grid of at most 20 um over the core, and one more group beside the address
+# and control pins of each state bank's lower register file (both files of a
+# bank share those nets) and at the middle of the grant window and the DBRu
+# extraction, as global placement left them.
+# The banks' groups stay clear of the write data pins, where the late ECO
+# puts its cells. Groups are fixed before legalization.
 set spare_points [spare_grid_points 20.0]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match u_alloc_state.* [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [string match u_alloc_state.*g_slice?0?* [$inst getName]]} {
     set box [$inst getBBox]
-    lappend spare_points [list state_bank [expr {double([$box xMin]) / $units - 4.5}] \
-      [expr {double([$box yMin]) / $units + 40.0}] 6.0]
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] / double($units) + 4.5 : [$box xMin] / double($units) - 4.5}]
+    lappend spare_points [list state_bank $pin_x [expr {double([$box yMin]) / $units + 26.0}] 6.0]
   }
 }
 foreach unit {u_grant_window u_dbru_extract} {

@@ -39,24 +39,45 @@ proc macros_of {unit master} {
 }
 
 set schedule_banks [macros_of sched_store fakeram_256x64]
-set state_banks [macros_of alloc_state fakeram_256x64]
+set state_files [macros_of alloc_state fakeregfile_128x64]
 set frame_buffer [macros_of frame_stage fakeregfile_128x64]
-if {[llength $schedule_banks] != 2 || [llength $state_banks] != 2 || [llength $frame_buffer] != 1} {
-  error "expected 2 schedule banks, 2 state banks and 1 frame buffer, found\
-    [llength $schedule_banks], [llength $state_banks] and [llength $frame_buffer]"
+if {[llength $schedule_banks] != 2 || [llength $state_files] != 4 || [llength $frame_buffer] != 1} {
+  error "expected 2 schedule banks, 4 state bank register files and 1 frame buffer, found\
+    [llength $schedule_banks], [llength $state_files] and [llength $frame_buffer]"
 }
 
-set west_x $margin
-set east_x [expr {$margin + 50.0}]
 # A memory stacked on another stands 0.096 um (two M4 tracks) above it: its
 # lowest pin is 0.048 um from its edge, and the lower memory's obstruction
 # counts as wide metal, which needs 0.072 um of space.
+#
+# The state banks stand back to back at mid-height where the two SRAMs of
+# a single-port bank stood, each bank's two register files (the low and
+# the high half of the word) stacked. Bank 0 faces west into the logic and
+# bank 1, mirrored, faces east into the strip, so the rows above and below
+# the pair join the two sides, as they did around the SRAMs. The pair is
+# 16.832 um wide, 0.104 um between the banks. Both x origins keep the
+# SRAMs' alignment to the M3 and M5 tracks, in steps of 0.144 um, since
+# 8 nm off it left 558 router violations at the pins, and each pin edge
+# stands inside a 0.57 um gcell with most of that gcell in the halo, so that
+# its M2 and M4 tracks serve the pins: with the gcell mostly memory, M6
+# alone, edges at the pins overflowed.
+set west_x $margin
+set state_west_x [expr {$margin + 50.144}]
+set state_east_x [expr {$state_west_x + 8.36 + 0.104}]
+set state_bottom [expr {$margin + 36.48}]
 set placements [list \
   [lindex $schedule_banks 0] $west_x $margin MY \
   [lindex $schedule_banks 1] $west_x [expr {$margin + 42.096}] MY \
-  [lindex $frame_buffer 0] $west_x [expr {$margin + 84.192}] MY \
-  [lindex $state_banks 0] $east_x [expr {$margin + 28.08}] R0 \
-  [lindex $state_banks 1] $east_x [expr {$margin + 70.176}] R0]
+  [lindex $frame_buffer 0] $west_x [expr {$margin + 84.192}] MY]
+foreach {file x y orientation} [list \
+  [lindex $state_files 0] $state_west_x $state_bottom R0 \
+  [lindex $state_files 1] $state_west_x [expr {$state_bottom + 33.696}] R0 \
+  [lindex $state_files 2] $state_east_x $state_bottom MY \
+  [lindex $state_files 3] $state_east_x [expr {$state_bottom + 33.696}] MY] {
+  lappend placements $file $x $y $orientation
+}
+set state_top [expr {$state_bottom + 2 * 33.6 + 0.096}]
+set state_right [expr {$state_east_x + 8.36}]
 foreach {inst x y orientation} $placements {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -70,13 +91,28 @@ foreach {inst x y orientation} $placements {
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
 check_macro_legality
 
+# The register files have a pin every three M4 tracks, twice as dense as
+# the SRAMs. A 3 um band beyond the halo on each bank's pin side, from the
+# row end caps on, holds no cells, so that the pins' wires can leave. The
+# late ECO lifts the bands and puts its gates there, beside the write data
+# pins.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pin_band 3.0
+set band_gap [expr {$macro_halo + 0.5}]
+foreach {left right} [list \
+  [expr {$state_west_x - $band_gap - $pin_band}] [expr {$state_west_x - $band_gap}] \
+  [expr {$state_right + $band_gap}] [expr {$state_right + $band_gap + $pin_band}]] {
+  odb::dbBlockage_create $block [expr {round($left * $units)}] [expr {round($state_bottom * $units)}] \
+    [expr {round($right * $units)}] [expr {round($state_top * $units)}]
+}
+
 # Pass-through fence
 # The ds_pass registers sit at mid-height of the strip east of the state
 # banks, so each half of the 144-bit path spans half the partition. 36 rows
-# across the strip hold the 144 scan flops at about a third full.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set strip_left [expr {$east_x + 16.72 + $macro_halo}]
+# across the strip, east of bank 1's band, hold the 144 scan flops at about
+# half full.
+set strip_left [expr {$state_right + $macro_halo}]
 set strip_right [expr {$margin + $core_width}]
 set row_height 0.27
 set fence_rows 36
@@ -85,7 +121,7 @@ set fence_bottom [expr {$margin + ($middle_row - $fence_rows / 2) * $row_height}
 set fence_top [expr {$fence_bottom + $fence_rows * $row_height}]
 set fence [odb::dbRegion_create $block ds_pass_fence]
 $fence setRegionType EXCLUSIVE
-odb::dbBox_create $fence [expr {round($strip_left * $units)}] [expr {round($fence_bottom * $units)}] \
+odb::dbBox_create $fence [expr {round(($state_right + $band_gap + $pin_band) * $units)}] [expr {round($fence_bottom * $units)}] \
   [expr {round($strip_right * $units)}] [expr {round($fence_top * $units)}]
 set fence_group [odb::dbGroup_create $fence ds_pass_registers]
 set fenced 0

@@ -1,10 +1,12 @@
 // Two-port 128x64 register file of the kit, one write and one read port on
-// one clock. Read data is valid in the cycle after a read.
+// one clock, with a bit mask on the write. Read data is valid in the cycle
+// after a read.
 module sram_2p_128x64 (
   input  logic        clk,
   input  logic        write,
   input  logic [6:0]  write_addr,
   input  logic [63:0] wdata,
+  input  logic [63:0] write_mask,
   input  logic        read,
   input  logic [6:0]  read_addr,
   output logic [63:0] rdata
@@ -35,7 +37,7 @@ module sram_2p_128x64 (
     .wen_in    (write),
     .waddr_in  (write_addr),
     .wdata_in  (wdata),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  (write_mask),
     .ren_in    (read),
     .raddr_in  (read_addr),
     .rdata_out (rdata)

@@ -3,8 +3,8 @@
 // the rest of the partition stays in reset. Updates come from the head of the
 // grant window through a queue in each bank, and DBRu updates come straight
 // from the DBRu path. Plain reads (state_ port and repeated reports) wait for
-// an idle bank and are tried again if an older update of their word is still
-// pending, so they always return the newest word.
+// a free read port and are tried again if an older update of their word is
+// still pending, so they always return the newest word.
 module alloc_state #(
   parameter int WINDOW_SLOTS = 8
 ) (
@@ -230,13 +230,5 @@ module alloc_state #(
     else
       state_ack <= plain_done & plain_from_state;
   end
-
-  // The DBRu path keeps a bank's read away from its own write cycle.
-  property dbru_read_clear_of_write;
-    @(posedge clk) disable iff (!rst_n)
-      dbru_data & dbru_commit & dbru_read |-> dbru_read_index[0] != dbru_index[0];
-  endproperty
-
-  assert property (dbru_read_clear_of_write);
 
 endmodule

@@ -4,9 +4,7 @@
 // read again one cycle later when another entry wins. A report that the top
 // refuses marks its index pending, and pending indexes are reported again
 // from their state words, lowest index first, whenever no new report is due.
-module dbru_extract #(
-  parameter int GRANT_LOOKAHEAD = 4
-) (
+module dbru_extract (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -78,13 +76,15 @@ module dbru_extract #(
 
   // Read requests. The resolved read of a first word (edge 3) and a
   // continuation read (edge 2) never come together, because no allocation
-  // ends in the second word of a burst.
+  // ends in the second word of a burst. A speculative read gives way to
+  // either, and the resolved read then follows one cycle later. Each state
+  // bank takes a read in every cycle, so a read never waits.
   logic        speculative_issued;
   logic        speculative_request;
   logic        continuation_request;
   logic        resolved_request;
+  logic        definite_request;
   logic        new_request;
-  logic        new_holdable;
   logic [8:0]  new_index;
   logic [23:0] new_bufocc;
   logic        new_crc_ok;
@@ -93,8 +93,8 @@ module dbru_extract #(
   assign speculative_request  = word_first & oldest_dbru;
   assign continuation_request = take_dbru;
   assign resolved_request     = match_valid & current_dbru & !(speculative_issued & match_oldest);
-  assign new_request          = speculative_request | continuation_request | resolved_request;
-  assign new_holdable         = continuation_request | resolved_request;
+  assign definite_request     = continuation_request | resolved_request;
+  assign new_request          = speculative_request | definite_request;
 
   always_comb begin
     if (resolved_request) begin
@@ -126,37 +126,8 @@ module dbru_extract #(
 
   assign commit = flight_valid & (!flight_speculative | match_oldest);
 
-  // Requests wait here while their bank writes back the last DBRu. A bank
-  // takes one DBRu every two cycles, and one-word bursts can bring one a
-  // slot. The DBA rule and the guard keep such a run to about
-  // 2 * GRANT_LOOKAHEAD DBRus, and at most half of them wait at once.
-  localparam int HOLD_DEPTH = GRANT_LOOKAHEAD < 2 ? 2 : GRANT_LOOKAHEAD;
-  localparam int HOLD_COUNT = $clog2(HOLD_DEPTH + 1);
-
-  logic [HOLD_COUNT-1:0]       hold_count;
-  logic [HOLD_DEPTH-1:0][8:0]  hold_index;
-  logic [HOLD_DEPTH-1:0][23:0] hold_bufocc;
-  logic [HOLD_DEPTH-1:0]       hold_crc_ok;
-  logic [HOLD_DEPTH-1:0]       hold_overlap;
-  logic                        hold_issue;
-  logic                        new_issue;
-  logic                        push;
-
-  always_comb begin
-    hold_issue = 1'b0;
-    new_issue  = 1'b0;
-    push       = 1'b0;
-    if (hold_count != '0) begin
-      hold_issue = !(commit & (hold_index[0][0] == flight_index[0]));
-      push       = new_holdable;
-    end else begin
-      new_issue = new_request & !(commit & (new_index[0] == flight_index[0]));
-      push      = new_holdable & !new_issue;
-    end
-  end
-
-  assign update_read       = hold_issue | new_issue;
-  assign update_read_index = hold_issue ? hold_index[0] : new_index;
+  assign update_read       = new_request;
+  assign update_read_index = new_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,9 +135,9 @@ module dbru_extract #(
       flight_speculative <= 1'b0;
       speculative_issued <= 1'b0;
     end else begin
-      flight_valid       <= update_read;
-      flight_speculative <= new_issue & !new_holdable;
-      speculative_issued <= new_issue & !new_holdable;
+      flight_valid       <= new_request;
+      flight_speculative <= new_request & !definite_request;
+      speculative_issued <= new_request & !definite_request;
     end
   end
 
@@ -174,54 +145,16 @@ module dbru_extract #(
 
   clock_gate u_flight_gate (
     .clk         (clk),
-    .enable      (update_read),
+    .enable      (new_request),
     .test_enable (scan_en),
     .gated_clk   (flight_clk)
   );
 
   always_ff @(posedge flight_clk) begin
-    flight_index   <= update_read_index;
-    flight_bufocc  <= hold_issue ? hold_bufocc[0] : new_bufocc;
-    flight_crc_ok  <= hold_issue ? hold_crc_ok[0] : new_crc_ok;
-    flight_overlap <= hold_issue ? hold_overlap[0] : new_overlap;
-  end
-
-  // Hold queue, oldest first
-  logic [HOLD_COUNT-1:0] hold_left;
-
-  assign hold_left = hold_count - HOLD_COUNT'(hold_issue);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hold_count <= '0;
-    else
-      hold_count <= hold_left + HOLD_COUNT'(push);
-  end
-
-  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_hold
-    logic load_new;
-    logic load_next;
-
-    assign load_new  = push & (hold_left == HOLD_COUNT'(i));
-    if (i < HOLD_DEPTH - 1) begin : g_shift
-      assign load_next = hold_issue & (hold_count > HOLD_COUNT'(i + 1));
-    end else begin : g_end
-      assign load_next = 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-      if (load_new) begin
-        hold_index[i]   <= new_index;
-        hold_bufocc[i]  <= new_bufocc;
-        hold_crc_ok[i]  <= new_crc_ok;
-        hold_overlap[i] <= new_overlap;
-      end else if (load_next) begin
-        hold_index[i]   <= hold_index[(i + 1) % HOLD_DEPTH];
-        hold_bufocc[i]  <= hold_bufocc[(i + 1) % HOLD_DEPTH];
-        hold_crc_ok[i]  <= hold_crc_ok[(i + 1) % HOLD_DEPTH];
-        hold_overlap[i] <= hold_overlap[(i + 1) % HOLD_DEPTH];
-      end
-    end
+    flight_index   <= new_index;
+    flight_bufocc  <= new_bufocc;
+    flight_crc_ok  <= new_crc_ok;
+    flight_overlap <= new_overlap;
   end
 
   // Write back with the DBRu
@@ -347,12 +280,5 @@ module dbru_extract #(
       pending[report_index] <= !report_ready;
     end
   end
-
-  property hold_never_overflows;
-    @(posedge clk) disable iff (!rst_n)
-      hold_count == HOLD_COUNT'(HOLD_DEPTH) && !hold_issue |-> !push;
-  endproperty
-
-  assert property (hold_never_overflows);
 
 endmodule

@@ -201,6 +201,7 @@ module frame_stage (
     .write      (buffer_write),
     .write_addr (write_pointer),
     .wdata      (checked_data),
+    .write_mask ('1),
     .read       (issue),
     .read_addr  (read_pointer),
     .rdata      (buffer_rdata)

@@ -294,9 +294,7 @@ module port_correlator #(
   logic        ev_crc_error;
   logic        ev_refused;
 
-  dbru_extract #(
-    .GRANT_LOOKAHEAD (GRANT_LOOKAHEAD)
-  ) u_dbru_extract (
+  dbru_extract u_dbru_extract (
     .clk                (clk),
     .rst_n              (reset_n),
     .scan_en            (scan_en),

@@ -1,9 +1,9 @@
-// One bank of per-ID state words with its update queue and parked write.
-// Every update is a read-modify-write that holds the port for two cycles.
-// A DBRu update reads straight away and writes in the next cycle, taking in
-// every older update of its word that still waits in the queue, in the
-// parked write or in the window. A queue update whose write slot is taken by
-// a DBRu read is parked and written in the next free cycle.
+// One bank of per-ID state words with its update queue. Every update reads
+// its word and writes it back in the next cycle, and the two-port memory
+// takes a read and a write in each cycle, so the bank takes one update a
+// cycle. A DBRu update reads straight away and takes in every older update of
+// its word that still waits in the queue or in the window. A read of the word
+// that is written in the same cycle gets the written word from a bypass.
 module state_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,37 +60,32 @@ module state_bank (
 
   assign full = queue_used[3];
 
-  // Parked write
-  logic        parked;
-  logic [7:0]  parked_address;
-  logic [63:0] parked_word;
-
   // Queue update in flight
   logic       update_data;
   logic [7:0] update_address;
   logic       update_missing;
   logic       update_overlap;
 
-  // Port schedule: clear, DBRu write, DBRu read, parked write, queue write,
-  // queue read, plain read
+  // Read port: DBRu read, queue read, plain read. Each read's write comes in
+  // the next cycle, so writes never meet. A queue head that the DBRu write
+  // of this cycle takes in is not read, and is skipped once it is cleared.
   logic dbru_write;
-  logic port_taken;
-  logic update_write;
-  logic update_park;
-  logic parked_write;
-  logic port_free;
+  logic head_taken_in;
   logic update_issue;
   logic skip_head;
 
-  assign dbru_write   = dbru_data & dbru_commit;
-  assign port_taken   = clearing | dbru_write | dbru_read;
-  assign update_write = update_data & !port_taken;
-  assign update_park  = update_data & port_taken;
-  assign parked_write = parked & !port_taken;
-  assign port_free    = !port_taken & !update_data & !parked;
-  assign update_issue = port_free & queue_used[0] & queue_valid[0];
-  assign skip_head    = queue_used[0] & !queue_valid[0];
-  assign plain_issue  = port_free & plain_request & !queue_used[0];
+  assign dbru_write    = dbru_data & dbru_commit;
+  assign head_taken_in = dbru_write & (queue_address[0] == dbru_address);
+  assign update_issue  = !dbru_read & queue_used[0] & queue_valid[0] & !head_taken_in;
+  assign skip_head     = queue_used[0] & !queue_valid[0];
+  assign plain_issue   = !dbru_read & !update_issue & plain_request & !queue_used[0];
+
+  // Newest word
+  logic [63:0] ram_word;
+  logic        bypass_hit;
+  logic [63:0] bypass_word;
+
+  assign read_word = bypass_hit ? bypass_word : ram_word;
 
   // Queue update
   logic [63:0] update_word;
@@ -107,7 +102,6 @@ module state_bank (
   end
 
   // DBRu update, after every older update of the same word
-  logic        parked_hit;
   logic [11:0] base_missing;
   logic [11:0] base_overlap;
   logic        base_missed;
@@ -118,10 +112,9 @@ module state_bank (
   logic        newest_missing;
   logic [63:0] dbru_word;
 
-  assign parked_hit = parked & (parked_address == dbru_address);
-  assign base_missing = parked_hit ? parked_word[35:24] : read_word[35:24];
-  assign base_overlap = parked_hit ? parked_word[47:36] : read_word[47:36];
-  assign base_missed  = parked_hit ? parked_word[49] : read_word[49];
+  assign base_missing = read_word[35:24];
+  assign base_overlap = read_word[47:36];
+  assign base_missed  = read_word[49];
 
   always_comb begin
     missing_add    = window_missing_add;
@@ -202,18 +195,12 @@ module state_bank (
     queue_overlap <= overlap_next;
   end
 
-  // Update in flight and parked write
+  // Update in flight
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       update_data <= 1'b0;
-      parked      <= 1'b0;
-    end else begin
+    else
       update_data <= update_issue;
-      if (update_park)
-        parked <= 1'b1;
-      else if (parked_write || (dbru_write && parked_hit))
-        parked <= 1'b0;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -224,20 +211,6 @@ module state_bank (
     end
   end
 
-  logic parked_clk;
-
-  clock_gate u_parked_gate (
-    .clk         (clk),
-    .enable      (update_park),
-    .test_enable (scan_en),
-    .gated_clk   (parked_clk)
-  );
-
-  always_ff @(posedge parked_clk) begin
-    parked_address <= update_address;
-    parked_word    <= update_word;
-  end
-
   // Plain read check: an update of the word that is still queued
   always_comb begin
     plain_queue_hit = 1'b0;
@@ -246,45 +219,72 @@ module state_bank (
   end
 
   // Memory
-  logic        ram_enable;
   logic        ram_write;
-  logic [7:0]  ram_address;
+  logic [7:0]  ram_write_address;
   logic [63:0] ram_wdata;
+  logic        ram_read;
+  logic [7:0]  ram_read_address;
 
   always_comb begin
-    ram_enable = clearing | dbru_write | dbru_read | parked_write | update_write | update_issue | plain_issue;
-    ram_write  = clearing | dbru_write | parked_write | update_write;
+    ram_write = clearing | dbru_write | update_data;
     if (clearing)
-      ram_address = clear_address;
+      ram_write_address = clear_address;
     else if (dbru_write)
-      ram_address = dbru_address;
-    else if (dbru_read)
-      ram_address = dbru_read_address;
-    else if (parked_write)
-      ram_address = parked_address;
-    else if (update_write)
-      ram_address = update_address;
-    else if (update_issue)
-      ram_address = queue_address[0];
+      ram_write_address = dbru_address;
     else
-      ram_address = plain_address;
+      ram_write_address = update_address;
     if (clearing)
       ram_wdata = 64'd0;
     else if (dbru_write)
       ram_wdata = dbru_word;
-    else if (parked_write)
-      ram_wdata = parked_word;
     else
       ram_wdata = update_word;
+    ram_read = dbru_read | update_issue | plain_issue;
+    if (dbru_read)
+      ram_read_address = dbru_read_address;
+    else if (update_issue)
+      ram_read_address = queue_address[0];
+    else
+      ram_read_address = plain_address;
   end
 
-  sram_sp_256x64 u_ram (
-    .clk    (clk),
-    .enable (ram_enable),
-    .write  (ram_write),
-    .addr   (ram_address),
-    .wdata  (ram_wdata),
-    .rdata  (read_word)
+  sram_2p_256x64 u_ram (
+    .clk        (clk),
+    .write      (ram_write),
+    .write_addr (ram_write_address),
+    .wdata      (ram_wdata),
+    .read       (ram_read),
+    .read_addr  (ram_read_address),
+    .rdata      (ram_word)
   );
+
+  // Bypass of a write to the word read in the same cycle
+  logic bypass_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bypass_hit <= 1'b0;
+    else
+      bypass_hit <= ram_read & ram_write & (ram_read_address == ram_write_address);
+  end
+
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (ram_write),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_word <= ram_wdata;
+  end
+
+  // One write a cycle
+  property writes_never_meet;
+    @(posedge clk) disable iff (!rst_n)
+      $onehot0({clearing, dbru_write, update_data});
+  endproperty
+
+  assert property (writes_never_meet);
 
 endmodule
