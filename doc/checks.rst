@@ -61,7 +61,7 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - none fails
      - ``Interface``, DBRu and per-ID state; ``Verification``, Runs of DBRus of one state bank
      - ``make check-partition-probe``, ``make check-depth8``
-     - ``make check-depth8`` on the RTL of commit ``6faec3a``, whose DBRu read queue had two entries, failed in ``dbru_bank``: the queue's assertion ``hold_never_overflows`` fired and a report was lost (``Verification``, section Before and after the mend).
+     - ``make check-depth8`` on the RTL before the two-port state banks (commit ``8d9210f``) fails in ``dbru_overlap`` and ``dbru``: ``dbru_ latency in a run: port 0 index 8 word taken at cycle 1503, report at cycle 1512, allowed up to cycle 1511`` (run record ``state_banks_1``).
    * - memory clock gates
      - Every memory clock pin of the routed partition is driven through buffers by a clock gate of its own, whose enable comes from the same driver as the memory's enable pin and whose test enable is tied low, and whose clock comes from ``clk``
      - all six clock pins
@@ -228,7 +228,7 @@ For the fault, the script's test mode (``HOLD_PLANT_DEF``) writes a copy of the 
 Memory clock gates
 ------------------
 
-Each of the partition's five memories takes its clock through a kit clock gate (``ICGx1_ASAP7_75t_R``) in its wrapper, ``sram_sp_256x64`` for the state and schedule banks and ``sram_2p_128x64`` for the frame buffer, which has one gate for each port. The gate's ``ENA`` is the net that drives the memory's enable, and its ``SE`` is tied low, unlike the register gates, whose test enable is ``scan_en``. In the layout each gate's ``GCLK`` drives one ``BUFx16f`` (``clkbuf_memory_*``), which drives the memory's clock pin. A memory that is clocked in every cycle with the same enable behaves exactly like a gated one, so a clock pin left on the ungated tree, or a gate whose ``ENA`` is tied high or taken from another net, costs power but passes the testbench and the equivalence proof. A check on the layout holds the structure instead.
+Each of the partition's seven memories takes its clock through a kit clock gate (``ICGx1_ASAP7_75t_R``) in its wrapper, ``sram_sp_256x64`` for the schedule banks and ``sram_2p_128x64`` for the frame buffer and for the four register files of the state banks (inside ``sram_2p_256x64``), with one gate for each port of a register file. The gate's ``ENA`` is the net that drives the memory's enable, and its ``SE`` is tied low, unlike the register gates, whose test enable is ``scan_en``. In the layout each gate's ``GCLK`` drives one ``BUFx16f`` (``clkbuf_memory_*``), which drives the memory's clock pin. A memory that is clocked in every cycle with the same enable behaves exactly like a gated one, so a clock pin left on the ungated tree, or a gate whose ``ENA`` is tied high or taken from another net, costs power but passes the testbench and the equivalence proof. A check on the layout holds the structure instead.
 
 ``scripts/check_memory_gates.tcl`` reads a DEF (``MEMORY_GATES_DEF``) with the kit's LEFs and takes every instance of a block master as a memory. Each clock pin is checked against the enable pin that belongs to it:
 
@@ -240,15 +240,15 @@ Each of the partition's five memories takes its clock through a kit clock gate (
      - master
      - clock pin
      - enable pin
-   * - state banks and schedule banks
+   * - schedule banks
      - ``fakeram_256x64``
      - ``clk``
      - ``ce_in``
-   * - frame buffer, write port
+   * - frame buffer and state bank register files, write port
      - ``fakeregfile_128x64``
      - ``wclk``
      - ``wen_in``
-   * - frame buffer, read port
+   * - frame buffer and state bank register files, read port
      - ``fakeregfile_128x64``
      - ``rclk``
      - ``ren_in``
@@ -257,7 +257,7 @@ From each clock pin the script walks back through buffers (``BUFx*``, ``HB*``) a
 
 * The walk ends at the ``GCLK`` pin of an ICG cell, after an even number of inverters.
 * The gate's ``SE`` is driven by a ``TIELO`` cell or lies on a ground net, with only buffers between.
-* The gate's ``ENA`` and the memory's enable pin have the same driver once the buffers on both are passed, because repair can buffer either of them. That driver must not be a tie cell.
+* The gate's ``ENA`` and the memory's enable pin have the same driver once the buffers and inverters on both are passed, with as many inverters on each modulo two, because repair can buffer either of them, also with a pair of inverters. That driver must not be a tie cell.
 * The gate's ``CLK`` leads back through buffers and an even number of inverters to the port ``clk``, so the gate hangs on the tree and not behind another gate.
 * No clock pin of another memory is on the same gate.
 
@@ -272,7 +272,13 @@ It prints one line for each clock pin, ``gated:`` with the gate, the common enab
    * - layout
      - result
      - run
-   * - routed partition with the gated wrappers
+   * - routed partition with the two-port state banks
+     - ``pass: 12 clock pins of 7 memories in port_correlator, each behind a clock gate of its own``. One read enable of a state bank register file reaches ``ren_in`` through a pair of inverters that repair put in, which the walk before this change failed (``ENA comes from _21591_/Y (OR3x2_ASAP7_75t_L) but ren_in from rebuffer2452/Y (INVx1_ASAP7_75t_L)``).
+     - ``make check-memory-gates`` on ``11_finish.def`` of a development build of commit ``c79ce2d``
+   * - planted faults on that partition
+     - ``FAIL: u_frame_stage.u_buffer.u_ram/wclk: driven by port clk through 1 buffer, not by a clock gate``, ``FAIL: u_frame_stage.u_buffer.u_ram/rclk: ENA comes from _22948_/Y (NOR2x1_ASAP7_75t_L) but ren_in from _22954_/Y (OR2x2_ASAP7_75t_SL)`` and ``fail: 2 of 12 memory clock pins``. The branch for an enable that reaches one pin inverted against the other has not been seen to fail.
+     - ``make check-memory-gates-fault`` on the same build
+   * - routed partition with the gated wrappers, single-port state banks
      - ``pass: 6 clock pins of 5 memories in port_correlator, each behind a clock gate of its own``. Every gate drives its memory through one buffer and takes ``CLK`` one buffer from ``clk``.
      - ``make check-memory-gates`` on ``11_finish.def`` of a development build with the gated wrappers, not yet a recorded run
    * - placed partition with its first clock tree, built with the gated wrappers before the final layout settings
@@ -304,13 +310,13 @@ The ECO partition replaces all eight copies without a change to the top, so it m
      - result
      - run
    * - frozen against frozen
-     - ``ABSTRACT CHECK PASS: 760 pins, outline 88.344 x 142.56 um, obstructions on 12 layers, 5 memories in place``
-     - ``make check-abstract-fault`` on the partition routed from commit ``453f8c0``
+     - ``ABSTRACT CHECK PASS: 760 pins, outline 88.344 x 142.56 um, obstructions on 12 layers, 7 memories in place``
+     - ``make check-abstract-fault`` on a development build of commit ``c79ce2d``
    * - moved pin
-     - ``FAIL: pin cfg_fec_ratio[0]: frozen has M5 RECT (10.320 142.476 10.344 142.560), ECO has M5 RECT (10.368 142.476 10.392 142.560)``
+     - ``FAIL: pin cfg_fec_ratio[0]: frozen has M5 RECT (11.952 142.476 11.976 142.560), ECO has M5 RECT (12.000 142.476 12.024 142.560)``
      - the same
-   * - moved state bank
-     - ``FAIL: memory u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram: frozen fakeram_256x64 + FIXED ( 52160 72336 ) N + HALO 2000 2000 2000 2000, ECO fakeram_256x64 + FIXED ( 52160 72606 ) N + HALO 2000 2000 2000 2000``
+   * - moved state bank register file
+     - ``FAIL: memory u_alloc_state.g_bank\[1\].u_bank.u_ram.g_slice\[0\].u_ram.u_ram: frozen fakeregfile_128x64 + FIXED ( 60768 38640 ) FN + HALO 2000 2000 2000 2000, ECO fakeregfile_128x64 + FIXED ( 60768 38910 ) FN + HALO 2000 2000 2000 2000``
      - the same
    * - ECO partition
      - pass, with the same figures as frozen against frozen

@@ -1,12 +1,12 @@
 Floorplan
 =========
 
-Each ``port_correlator`` partition is a core of 84.024 x 138.24 um (1,556 sites by 512 rows, 1.65:1) inside a 2.16 um margin, so its die is 88.344 x 142.56 um. Five memories stand in two columns, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row above a band of port buffers along the south edge of a 794.934 x 180.9 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
+Each ``port_correlator`` partition is a core of 84.024 x 138.24 um (1,556 sites by 512 rows, 1.65:1) inside a 2.16 um margin, so its die is 88.344 x 142.56 um. Seven memories stand in a column on the west and a back-to-back pair at mid-height, the 144-bit pass-through has a strip of its own along the east side, and the logic fills the centre. The top level ``burst_correlator`` puts the eight partitions in one row above a band of port buffers along the south edge of a 794.934 x 180.9 um die, with its own logic in a band above them. The stage scripts are in ``flow/port_correlator`` and ``flow/burst_correlator``, and ``make place-port`` and ``make place-top`` run them.
 
 .. figure:: ../runs/port_correlator_placed.png
    :width: 40%
 
-   The placed partition, from ``make picture-port`` on the database of ``make place-port`` for the netlist of 18,224 cells described below. North is up. The schedule banks and the frame buffer are on the west, the state banks in the east column, and the pass-through fence is the shaded box at mid-height of the strip.
+   The placed partition, from ``make picture-port`` on the database of ``make place-port`` for the netlist of 18,224 cells described below. North is up. The schedule banks and the frame buffer are on the west, the state banks back to back at mid-height, and the pass-through fence is the shaded box at mid-height of the strip.
 
 Partition outline
 -----------------
@@ -33,18 +33,18 @@ The width is the sum of what stands side by side at mid-height:
      - 18.72 to 48.0
    * - row keep-out
      - 2.0
-     - 48.0 to 50.0
-   * - east column (state banks)
-     - 16.72
-     - 50.0 to 66.72
+     - 48.14 to 50.14
+   * - state banks, two register files back to back, 0.104 um apart
+     - 16.82
+     - 50.14 to 66.97
    * - row keep-out
      - 2.0
-     - 66.72 to 68.72
+     - 66.97 to 68.97
    * - pass-through strip rows
-     - 15.3
-     - 68.72 to 84.02
+     - 15.05
+     - 68.97 to 84.02
 
-The strip rows must be at least 14 um wide, because narrower rows beside a macro get no taps. With 15.3 um they keep a tap in every row and leave room for the fence. The core is 1,556 sites (84.024 um) wide.
+The strip rows must be at least 14 um wide, because narrower rows beside a macro get no taps. With 15.05 um they keep a tap in every row and leave room for the fence. The width was set with two 16.72 um SRAMs in the state banks' place. Their two-port register files are 8.36 um wide each and stand back to back in the same place, so the widths hold. The core is 1,556 sites (84.024 um) wide.
 
 The height comes from the area after the flow has added what synthesis does not see. The figures are from ``make place-port`` on the partition's synthesized netlist of 18,224 cells and 4,422 registers, with ``GRANT_LOOKAHEAD`` at 8.
 
@@ -64,7 +64,7 @@ The height comes from the area after the flow has added what synthesis does not 
      - +155
    * - cells and taps, placed
      - 3,139
-   * - four 256 x 64 SRAMs and one 128 x 64 two-port
+   * - four 256 x 64 SRAMs and one 128 x 64 two-port, as planned at the outline
      - 3,090
 
 At 54%, (3,139 + 3,090) / 0.54 = 11,535 um2, which is 137.3 um at the fixed width. The core takes 512 rows (138.24 um), which gives 1.65:1 and 53.6% at placement. The outline was 496 rows while the window was 4 entries deep; moving to 8 entries added about 1,870 cells, and the 16 extra rows keep the utilization at the plan's 54%. Since the read-ahead went in, the window keeps 4 grants and 4 more behind them in the same 8 entries (*Plan*), so the outline still fits. With an expiry compare in every entry as well, the netlist has 19,382 cells and 4,530 registers against 19,123 and 4,530 before, and places at 54.6% (``port_signoff_4``). The ECO's cells beside the state banks fit in what is left. The floorplan check fails above 56% and below 48%, the second because the outline would then be too large for the logic.
@@ -86,24 +86,28 @@ Coordinates are from the core's lower left corner (add 2.16 um for die coordinat
      - 0 to 16.72
      - 0 to 117.6
      - schedule banks 0 and 1 from the south, the frame buffer above them, all mirrored (MY) so that their pins face east
-   * - east column
-     - 50.0 to 66.72
-     - 28.08 to 112.08
-     - the two state banks, abutted, pins facing west (R0)
+   * - state banks
+     - 50.14 to 66.97
+     - 36.48 to 103.78
+     - bank 0's two register files stacked with pins facing west (R0), bank 1's beside them mirrored (MY) with pins facing east, the low half of each word below the high half
+   * - pin bands
+     - 44.64 to 47.64 and 69.47 to 72.47
+     - 36.48 to 103.78
+     - no cells, so that the register files' pins, one every three M4 tracks, can be reached. The late ECO lifts the bands and places its gates there
    * - centre
      - 18.72 to 48.0
      - full height
      - input, window and header logic to the south, state and DBRu logic in the middle, frame output and report registers to the north
    * - pass-through strip
-     - 68.72 to 84.02
+     - 68.97 to 84.02
      - full height
-     - rows for any logic, with the ``ds_pass`` fence
+     - rows for any logic, bank 1's datapath beside its pins, with the ``ds_pass`` fence
    * - ``ds_pass`` fence
-     - 68.72 to 84.02
+     - 72.47 to 84.02
      - 62.1 to 71.82 (rows 230 to 266)
      - the 144 pass-through registers alone (exclusive region)
 
-Macros are found by their module path and master: the two ``fakeram_256x64`` under ``sched_store`` (in name order from the south), the ``fakeregfile_128x64`` under ``frame_stage`` and the two ``fakeram_256x64`` under ``alloc_state``. Each has a 2 um halo, and rows are cut 2 um short of every macro. Every origin is a multiple of 0.048 um in y, so the memories' M4 pins sit on M4 tracks, and on the 1 nm manufacturing grid.
+Macros are found by their module path and master: the two ``fakeram_256x64`` under ``sched_store`` (in name order from the south), the ``fakeregfile_128x64`` under ``frame_stage`` and the four ``fakeregfile_128x64`` under ``alloc_state``. Each has a 2 um halo, and rows are cut 2 um short of every macro. Every origin is a multiple of 0.048 um in y, so the memories' M4 pins sit on M4 tracks, and on the 1 nm manufacturing grid.
 
 .. list-table::
    :header-rows: 1
@@ -125,20 +129,30 @@ Macros are found by their module path and master: the two ``fakeram_256x64`` und
      - ``fakeregfile_128x64``
      - (0, 84.192)
      - MY
-   * - ``u_alloc_state.g_bank[0].u_bank.u_ram.u_ram``
-     - ``fakeram_256x64``
-     - (50.0, 28.08)
+   * - ``u_alloc_state.g_bank[0].u_bank.u_ram.g_slice[0].u_ram.u_ram``
+     - ``fakeregfile_128x64``
+     - (50.144, 36.48)
      - R0
-   * - ``u_alloc_state.g_bank[1].u_bank.u_ram.u_ram``
-     - ``fakeram_256x64``
-     - (50.0, 70.176)
+   * - ``u_alloc_state.g_bank[0].u_bank.u_ram.g_slice[1].u_ram.u_ram``
+     - ``fakeregfile_128x64``
+     - (50.144, 70.176)
      - R0
+   * - ``u_alloc_state.g_bank[1].u_bank.u_ram.g_slice[0].u_ram.u_ram``
+     - ``fakeregfile_128x64``
+     - (58.608, 36.48)
+     - MY
+   * - ``u_alloc_state.g_bank[1].u_bank.u_ram.g_slice[1].u_ram.u_ram``
+     - ``fakeregfile_128x64``
+     - (58.608, 70.176)
+     - MY
 
 A memory stacked on another stands two M4 tracks (0.096 um) above it. Its lowest pin is 0.048 um from its edge, and the lower memory's obstruction counts as wide metal, which needs 0.072 um of space, so with the memories abutted the router left three spacing markers (``port_route_1``).
 
 The frame buffer is only 8.36 um wide and stands flush with the west edge. Placed against the schedule banks' pin edge instead, it would leave a strip of rows 6.3 um wide against the core edge with no taps.
 
-The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north. Each half of the pass-through (north pins to the fence, fence to the south pins) is about 65 um long.
+The state banks' x origins keep the old SRAMs' alignment to the M3 and M5 tracks, in steps of 0.144 um. A first trial 8 nm off that grid left 558 router violations at the pins. Each pin edge also stands inside a 0.57 um gcell with most of that gcell in the halo, so that its M2 and M4 tracks serve the pins. A column of all four register files over the full height was tried first: the strip east of it reached the centre only over the column on M6, and gcell edges overflowed there in most runs (run record ``state_banks_1``).
+
+The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north, and the rows above and below them join the centre and the strip. Each half of the pass-through (north pins to the fence, fence to the south pins) is about 65 um long.
 
 Pins
 ----
@@ -385,7 +399,7 @@ The mix comes from the partition's own netlist. After routing it is made of scan
      - 1
      - ties the group's inputs
 
-In the partition the groups stand on a grid of 5 by 7 points over the core (16.8 by 19.75 um, the finest division of the core that is no coarser than 20 um). A point whose nearest free row stretch is more than half a pitch away, inside a memory or the pass-through fence, gets no group, since its neighbours cover that area. Four more groups stand beside the two state banks' address and control pins, at the middle of the grant window and at the middle of the DBRu extraction. The banks' groups stay clear of the write data pins, because the late ECO puts its cells there: with the groups at the middle of the banks' pin edges, the late ECO's global route left one gcell edge over capacity beside bank 1 (``spares_1``). The top has 11 groups in a line along the middle row of its north band, above the ``ds_in`` fences and away from the south band's port buffer rows.
+In the partition the groups stand on a grid of 5 by 7 points over the core (16.8 by 19.75 um, the finest division of the core that is no coarser than 20 um). A point whose nearest free row stretch is more than half a pitch away, inside a memory or the pass-through fence, gets no group, since its neighbours cover that area. Four more groups stand beside the two state banks' address and control pins (at the lower register file of each bank, since both files of a bank share those nets), at the middle of the grant window and at the middle of the DBRu extraction. The banks' groups stay clear of the write data pins, because the late ECO puts its cells there: with the groups at the middle of the banks' pin edges, the late ECO's global route left one gcell edge over capacity beside bank 1 (``spares_1``). The top has 11 groups in a line along the middle row of its north band, above the ``ds_in`` fences and away from the south band's port buffer rows.
 
 .. list-table::
    :header-rows: 1
@@ -416,12 +430,12 @@ Every stage that reads the constraints stops when a constraint query matches not
 
 ``make check-floorplan-port`` and ``make check-floorplan-top`` run ``scripts/check_floorplan.tcl`` on the placed DEF. For the partition it checks the outline, utilization between 48% and 56%, each macro's origin (within 0.25 um) and orientation from the table above, that no cell or row lies within 2 um of a macro, the width of the strip's rows, the fence and its 144 registers, the edge and x range of every pin by interface, that each ``ds_in[k]`` stands above ``ds_out[k]``, that no pin, supply wire or routing setting of the flow goes above M6, the four chains traced from ``scan_in`` to ``scan_out`` with every flop on one of them and their lengths within one flop, and the spare groups: each whole, fixed, with its inputs on its own tie cell and its outputs open, 250 to 360 spare cells in all, no spare flop on a chain, and every register and memory signal pin within 15 um of a group. For the top it checks the die, the row of partitions with their order, orientation and channels of 12 um at most with no cell in them, the pins in line with the partitions' pins, layers up to M7 for signals and M9 for supplies, the two top chains, and 90 to 150 spare cells, all in the north band and none in a ``ds_in`` fence.
 
-``make check-floorplan-fault`` turns the state banks to MY in a copy of the placed DEF and must see the check fail on them:
+``make check-floorplan-fault`` turns bank 0 of the state banks to MY in a copy of the placed DEF and must see the check fail on it (on a development build of commit ``c79ce2d``):
 
 .. code-block:: text
 
-   FAIL: macro u_alloc_state.g_bank\[0\].u_bank.u_ram.u_ram at (50.000, 28.080) MY, expected (50.0, 28.0) R0
-   FAIL: macro u_alloc_state.g_bank\[1\].u_bank.u_ram.u_ram at (50.000, 70.080) MY, expected (50.0, 70.0) R0
+   FAIL: macro u_alloc_state.g_bank\[0\].u_bank.u_ram.g_slice\[0\].u_ram.u_ram at (50.144, 36.480) MY, expected (50.1, 36.5) R0
+   FAIL: macro u_alloc_state.g_bank\[0\].u_bank.u_ram.g_slice\[1\].u_ram.u_ram at (50.144, 70.176) MY, expected (50.1, 70.2) R0
 
 ``make check-spares-fault`` renames the ten groups ``g10`` to ``g19`` in a copy of the placed DEF, so that they no longer count as spares, and must see the reach fail (``spares_1``):
 

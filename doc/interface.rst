@@ -460,7 +460,7 @@ Each DBRu gives one report to the top.
      - missed
      - the previous grant of this index was missing (the state word's missed bit before the update)
 
-``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output, or, when DBRus of one state bank (the even or the odd local indexes) arrive less than two cycles apart, at most 2 x ``GRANT_LOOKAHEAD`` + 3 and 2 x ``GRANT_LOOKAHEAD`` + 7 cycles after (11 and 15 in this build). Each report that leaves the top ahead of it adds at most one cycle. A bank takes one DBRu every two cycles, so in such a run each report leaves at most two cycles after the report before it.
+``dbru_bufocc`` is the received BufOcc. The report leaves the partition at most 4 cycles after the word that carries the DBRu is registered at the partition's PHY pins, and leaves the top at most 8 cycles after the word enters the top's pins, when no other report contends for the top's output. Each report that leaves the top ahead of it adds at most one cycle. The bounds hold for every DBRu, also when DBRus of one state bank (the even or the odd local indexes) arrive in consecutive cycles, because a bank takes one DBRu a cycle.
 
 The partition offers a report for one cycle. If ``dbru_ready`` is low in that cycle, the report is refused and the index is marked pending. While no new report is due and ``dbru_ready`` is high, the partition reports pending indexes again from their state words, lowest index first, with repeated set, BufOcc and crc_error from the state word, overlap 0 and missed from the state word. A report that is taken clears its pending mark. Reports of one index leave in the order of their state reads, so the last report of an index carries its newest BufOcc. A repeated report whose state read was chosen while its index was pending may still leave after a newer report of the index has been taken and has cleared the mark; it then carries the newest state word, so the rule above still holds. The order of reports of different indexes is not defined.
 
@@ -520,7 +520,7 @@ The outcome of each update of a word:
      - 0, 0, 0
      - 0
 
-A kept field takes its value from the same base as the counts: the parked queue update when it holds the same word, else the word read by the DBRu update. Updates of one index still take effect in the order of their grants, so close updates are counted exactly once each. A second DBRu read of the same bank waits in the hold queue while the first is written back, and a queue update parked in the same cycle is taken in by the DBRu write. For example, three DBRu of one index in back-to-back grants, with BufOcc 0x000100 (passes), 0x000200 (fails) and 0x000300 (passes), leave BufOcc 0x000100 with count 1 after the second and BufOcc 0x000300 with count 1 after the third.
+A kept field takes its value from the same base as the counts: the word that the bank wrote in the cycle of the DBRu's read when that write was to the same word, else the word read. Updates of one index still take effect in the order of their grants, so close updates are counted exactly once each, also when DBRus of one index come in consecutive cycles. For example, three DBRu of one index in back-to-back grants, with BufOcc 0x000100 (passes), 0x000200 (fails) and 0x000300 (passes), leave BufOcc 0x000100 with count 1 after the second and BufOcc 0x000300 with count 1 after the third.
 
 The clearing sweep after ``rst_n`` zeroes every word, so the count reads 0 after reset, and a reset in the middle of traffic restarts it from 0. A ``state_`` read returns the whole word with the count, which the top shows in ``STATE_HI`` [31:24].
 

@@ -27,10 +27,10 @@ Edges count from the edge that registers a word at the PHY pins.
      - lane registers, DBRu report (normal case)
      - first word takes its grant's fields, DBRu state word returns, report composed and state written back, resolved read of a first word issued
    * - 4
-     - DBRu report after a resolved or held read
+     - DBRu report after a resolved read
      - as edge 3, one cycle later
 
-The lane to the header check leaves at edge 3. A DBRu report leaves at edge 3 when the speculative read was right, and at edge 4 when the read was repeated or had to wait for its bank, which is within the 4 cycles that the interface specification (Interface, section DBRu and per-ID state) allows.
+The lane to the header check leaves at edge 3. A DBRu report leaves at edge 3 when the speculative read was right, and at edge 4 when the read was repeated for the entry that won, which is within the 4 cycles that the interface specification (Interface, section DBRu and per-ID state) allows.
 
 Lane stream
 -----------
@@ -130,49 +130,39 @@ The state read for a DBRu in the first word is taken from the oldest live non-co
 #. Edge 3: the state word returns. If the read was for the winner, the update is written back at this edge and the report is registered. If another entry with a DBRu won, its read is issued now.
 #. Edge 4: the report of a repeated read is registered.
 
-A bank cannot be read in the cycle in which it writes back the previous DBRu, so it takes one DBRu every two cycles. A read that finds its bank busy waits in a queue of ``GRANT_LOOKAHEAD`` entries (at least two) and is issued when the bank is free, in arrival order, so a single read that waits leaves its report at edge 4. The speculative read is simply dropped when it would have to wait. The DBRus of one burst are at least two words apart, but one-word bursts in consecutive slots, each within the guard of its grant, can bring DBRus of one bank in three cycles out of four. The guard and the DBA rule keep such a run to about 2 x ``GRANT_LOOKAHEAD`` DBRus, of which at most half wait at once, and each waits at most one cycle longer than the one before it. An assertion checks that the queue never overflows.
+Each state bank takes a read and a write in every cycle, so no read waits for its bank and every report leaves within the 4 cycles, also when one-word bursts in consecutive slots bring DBRus of one bank in consecutive cycles. Only one state read is issued a cycle. A resolved read at edge 3 and a continuation read never meet, because no allocation ends in the second word of a burst. The speculative read of a first word gives way to either, and is then issued as a resolved read one cycle later if its entry won.
 
 The report carries the received BufOcc and CRC result, the grant's overlap mark and the state word's missed bit before the update.
 
 State banks
 -----------
 
-Each bank has one port. A DBRu update reads at one edge and writes at the next. A queued update (missing or end of a matched grant without a DBRu) does the same from the head of the bank's four-entry queue. The port is given out in this order each cycle.
+Each bank is a two-port memory of 256 words, built from two 128 x 64 register files that hold the low and the high half of every word. A row of either file holds its half of two words, the even address in columns [31:0], and the write mask picks the column. Every update reads its word at one edge and writes it back at the next: a DBRu update, or a queued update (missing, or end of a matched grant without a DBRu) from the head of the bank's four-entry queue. The read port is given out in this order each cycle, and each read's write follows in the next cycle, so two writes never meet.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 30 62
 
    * - order
-     - user
+     - read
      - note
    * - 1
-     - clear
-     - the 256 cycles after reset, both banks in parallel
-   * - 2
-     - DBRu write
-     - the cycle after a DBRu read that committed
-   * - 3
      - DBRu read
-     - never in the same bank as a DBRu write
-   * - 4
-     - parked write
-     - a queued update whose write slot a DBRu read took
-   * - 5
-     - queued update write
-     - the cycle after its read, unless parked
-   * - 6
+     - in any cycle, also while the bank writes back the DBRu before it
+   * - 2
      - queued update read
-     - only with no parked write and no write due
-   * - 7
+     - not of the word that the DBRu write of the same cycle takes in
+   * - 3
      - plain read
      - ``state_`` request or repeated report, only with an empty queue
 
-A DBRu update must see every older update of its word, and those can be in three places: the parked write, the bank's queue, and window entries that are missing or ended. When its word returns, the DBRu update takes the parked word instead if it is for the same address, adds the missing and overlap increments of every queued and window update of the same index, takes the missed bit from the newest of them, and writes the result. Those updates are then cancelled. Queue entries are marked invalid and popped without a read, the parked write is dropped, and window entries become done. A window head that is handed to the queue in that same cycle enters the queue already invalid. All such updates are older than the DBRu, because a grant is handed over only when it reaches the head and the DBRu grant is still in the window.
+The write port takes the clear in the 256 cycles after reset, then the write of each update in the cycle after its read. A read of the word that is written in the same cycle would return the old word, so the bank keeps the written word in a bypass register and the update or plain read takes it instead of the memory's data.
+
+A DBRu update must see every older update of its word, and those can be in three places: the write of the cycle of its read (through the bypass), the bank's queue, and window entries that are missing or ended. When its word returns, the DBRu update adds the missing and overlap increments of every queued and window update of the same index, takes the missed bit from the newest of them, and writes the result. Those updates are then cancelled. Queue entries are marked invalid and popped without a read, and window entries become done. A window head that is handed to the queue in that same cycle enters the queue already invalid. All such updates are older than the DBRu, because a grant is handed over only when it reaches the head and the DBRu grant is still in the window.
 
 For example, a grant of index 20 is skipped by a burst that matches the next grant, also of index 20, whose DBRu is in the first word. The skipped grant is still marked missing in the window when the DBRu's state word returns, so the DBRu write adds one to the missing count, clears missed, and the report's missed bit is 1.
 
-A plain read waits for its bank to be idle with an empty queue. If, when its word returns, an update of the same index has reached the queue or is marked in the window, the word is dropped and the read is issued again. The ``state_`` port goes first and holds one request. A new ``state_req`` replaces a waiting one.
+A plain read waits for a free read port and an empty queue. If, when its word returns, an update of the same index has reached the queue or is marked in the window, the word is dropped and the read is issued again. The ``state_`` port goes first and holds one request. A new ``state_req`` replaces a waiting one.
 
 After ``rst_n`` both banks are written with zeros for 256 cycles. Until then ``init_done`` is low, the PHY words are ignored, the schedule writes and strobes are ignored, ``sched_ready`` is low, and ``state_`` reads wait.
 
@@ -189,7 +179,7 @@ Each counter adds the events of its cycle, all of them, and saturates at 65535. 
 Reset and clock gating
 ----------------------
 
-The partition registers ``rst_n`` once and resets only control state, synchronously. Wide data registers (window fields, ``current_*``, prefetch, parked write, DBRu report, state read data, frame base and bank bounds) have no reset and are clocked through ``clock_gate`` with their load enable. The counters use one gate each, whose enable includes reset. ``scan_out`` is tied to zero and ``scan_in`` is left open, because the chains are stitched after placement.
+The partition registers ``rst_n`` once and resets only control state, synchronously. Wide data registers (window fields, ``current_*``, prefetch, state bank bypass, DBRu report, state read data, frame base and bank bounds) have no reset and are clocked through ``clock_gate`` with their load enable. The counters use one gate each, whose enable includes reset. ``scan_out`` is tied to zero and ``scan_in`` is left open, because the chains are stitched after placement.
 
 Choices and limits
 ------------------
@@ -202,4 +192,4 @@ Where the interface specification leaves the behaviour open, the units do the fo
 - A continuation taken in the word with ``phy_end`` still gets its DBRu processed, because its DBRu half was received.
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
 
-The state queue drains one update every two cycles. A long run of minimum-size continuation grants, all of one bank, that arrives faster than the line rate can therefore fill the queue and hold the window. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.
+A state bank takes one update a cycle, and DBRu reads go first, so a bank's queue fills only while DBRu reads of the bank take nearly every cycle, as in a run of one-word bursts faster than the line rate. Grants that leave the window then wait at its head. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.

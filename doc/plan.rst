@@ -84,7 +84,7 @@ The grant window holds each grant with its bounds already computed (start less g
 
 The schedule banks are 256 x 64 single-port SRAMs. The top writes the next frame's map into the bank that is open, and ``bwmap_last`` closes it. The next ``bwmap_frame`` strobe arms the closed bank with its frame base, and the prefetch moves to it once the last entry of the old bank has been read into the window or its read-ahead. The old bank is then empty and opens for the map after next. ``bwmap_ready`` tells the DBA engine when a port has an open bank, because the interface has no room to hold writes while a partition still reads the old bank hundreds of cycles after the strobe.
 
-The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. An update takes two port cycles on a single-port bank. A grant lasts at least two words (2.7 clock cycles), so one bank keeps up with whole bursts even if every grant falls on it. One-word bursts in consecutive slots can bring DBRus of one bank faster for a short run, which a queue of ``GRANT_LOOKAHEAD`` reads absorbs (*Partition control*, section DBRu path). A four-entry queue a bank absorbs expiries that come together. A read whose index is in the write stage or in the queue takes the pending value, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
+The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. Each bank is two-port, a read and a write in every cycle, so an update takes one cycle of each port and a bank takes one update a cycle. Grants start at most one a slot (0.73 a cycle at 1.0625 GHz, 0.62 at 1.25 GHz), so one bank keeps up even if every grant falls on it, whatever the map. A single-port bank would take one update every two cycles, and a map whose grants overlap can bring DBRus of one bank in nearly every slot for as long as the map lasts, which no queue of a fixed depth holds. No SRAM of the kit has two ports at 256 words, so each bank is two of the kit's 128 x 64 two-port register files, one for each half of the word. A four-entry queue a bank absorbs expiries that come together. A read of a word that is written in the same cycle takes the written word from a bypass register, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
 
 The DBRu path is counted in clock edges from the edge that registers the word at the partition's PHY pins. At edge 1 the word is registered. At edge 2 the DBRu is located, its CRC is checked and the state read is issued. A DBRu can sit in the burst's first word, whose grant is known only inside the compare loop, so the read is issued from the registered index of the oldest window entry (the usual match) and is repeated one cycle later when another entry wins. At edge 3 the state word returns and the report is registered at the ``dbru_`` outputs, or at edge 4 after a repeated read. The top adds 4 edges, so an uncontended report leaves the top at most 8 cycles after its word entered the top's pins.
 
@@ -120,7 +120,7 @@ Top level
      - a two-entry skid buffer for each port at its north pins
      - 2,500
 
-The plan is 14,000 cells, so the whole block is about 182,000 cells with 40 SRAMs. A port's queue drops ``dbru_ready`` when fewer than two entries are free, which covers the one report in flight. The uncontended report takes 4 edges in the top: queue bypass register, pair merge, central merge, output register. Configuration written over APB crosses by handshake into core-domain registers that only ``rst_n`` resets, so ``presetn`` alone never changes what the partitions see.
+The plan is 14,000 cells, so the whole block is about 182,000 cells with 56 memories: 16 single-port 256 x 64 SRAMs for the schedules and 40 two-port 128 x 64 register files, 32 for the per-ID state and 8 for the frame buffers. A port's queue drops ``dbru_ready`` when fewer than two entries are free, which covers the one report in flight. The uncontended report takes 4 edges in the top: queue bypass register, pair merge, central merge, output register. Configuration written over APB crosses by handshake into core-domain registers that only ``rst_n`` resets, so ``presetn`` alone never changes what the partitions see.
 
 Clocks and resets
 -----------------
@@ -142,10 +142,14 @@ The kit's memory views book energy on every edge of a clock pin, whether the mem
      - clock pin
      - gate enable, the net on
      - gate (in the wrapper)
-   * - state banks 0 and 1
-     - ``clk``
-     - ``ce_in`` (``ram_enable`` of ``state_bank``)
-     - ``u_ram.u_clock_gate``
+   * - state banks 0 and 1, write port of each register file
+     - ``wclk``
+     - ``wen_in`` (``ram_write`` of ``state_bank``)
+     - ``u_ram.g_slice[s].u_ram.u_write_gate``
+   * - state banks 0 and 1, read port of each register file
+     - ``rclk``
+     - ``ren_in`` (``ram_read`` of ``state_bank``)
+     - ``u_ram.g_slice[s].u_ram.u_read_gate``
    * - schedule banks 0 and 1
      - ``clk``
      - ``ce_in`` (``bank_write | bank_read``)
@@ -159,7 +163,7 @@ The kit's memory views book energy on every edge of a clock pin, whether the mem
      - ``ren_in`` (``issue``)
      - ``u_buffer.u_read_gate``
 
-The gate takes the very net that drives the memory's enable pin. No enable is rebuilt from a list of cases, because ``state_bank`` enables its memory on seven conditions (the clear after reset, DBRu read and write, the parked write, update issue and write, plain reads), and a shorter list would lose a write. A memory that is not enabled at a rising edge does nothing, so a gated memory behaves exactly like one clocked in every cycle, at every port and in every word.
+The gate takes the very net that drives the memory's enable pin. No enable is rebuilt from a list of cases, because ``state_bank`` writes its memory on three conditions (the clear after reset, the DBRu write and the update write) and reads it on three (DBRu read, update read and plain read), and a shorter list would lose a write. A memory that is not enabled at a rising edge does nothing, so a gated memory behaves exactly like one clocked in every cycle, at every port and in every word.
 
 The gate is the kit's integrated gate (``ICGx1``), whose latch is open while the clock is low, so the enable counts only at the rising edge. Its test enable is tied low, unlike that of the register gates. In scan shift and capture each memory gate therefore opens when its memory's enable is high, as in function. The memories are not on the chains. In shift their enables are decoded from scan flops and take arbitrary values, as they did while the memories were clocked in every cycle, so a memory's contents after a scan test are undefined, and a functional reset must follow. The frame buffer and the schedule banks are read only at words written since reset.
 
@@ -174,12 +178,12 @@ The crossings between ``pclk`` and ``clk`` are the request and acknowledge of th
 Test
 ----
 
-Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement, and again by clock leaf once the clock tree is built. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate. The register gates have their test enable on ``scan_en``, so their registers shift. The memory gates have it tied low (``Memory clock gates``). ``test_mode`` bypasses the top's reset synchronizers. The SRAMs, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
+Scan is full. Each partition has four chains and the top one chain for each clock, 34 in all at the top's pins. The chains are stitched by location after a first global placement, and again by clock leaf once the clock tree is built. ASAP7's scan flop has only an inverted output, so a chain inverts at each flop, which the shift simulation allows for. Every clock gate is the kit's integrated gate. The register gates have their test enable on ``scan_en``, so their registers shift. The memory gates have it tied low (``Memory clock gates``). ``test_mode`` bypasses the top's reset synchronizers. The memories, clock gates and synchronizers stand behind wrappers (``sram_sp_256x64``, ``sram_2p_128x64``, ``sram_2p_256x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
 
 Floorplan
 ---------
 
-The partition core is 84.0 um wide and 138.2 um tall (1.65:1). The outline is set from the placed area at depth 8 and is frozen at RTL freeze. The four 256 x 64 SRAMs (16.72 x 42.0 um) and the 128 x 64 two-port (8.36 x 33.6 um) have all their pins on one side, and every macro faces the logic.
+The partition core is 84.0 um wide and 138.2 um tall (1.65:1). The outline is set from the placed area at depth 8 and is frozen at RTL freeze. The two 256 x 64 SRAMs (16.72 x 42.0 um) and the five 128 x 64 two-port register files (8.36 x 33.6 um) have all their pins on one side, and every macro faces the logic.
 
 .. list-table::
    :header-rows: 1
@@ -193,20 +197,20 @@ The partition core is 84.0 um wide and 138.2 um tall (1.65:1). The outline is se
      - 0 to 16.7
      - 0 to 118
      - schedule banks A and B from the south edge, the frame buffer above them
-   * - east column, pins west
-     - 50 to 66.7
-     - 28 to 112
-     - the two state banks, abutted
+   * - state banks, back to back
+     - 50.1 to 67.0
+     - 36.5 to 103.8
+     - bank 0 (two register files, low half of the word below) with pins west, bank 1 mirrored with pins east
    * - pass-through strip
-     - 66.7 to 84
+     - 67.0 to 84
      - full height
-     - ``ds_pass`` flops fenced at mid-height, wires on M5 and M3
+     - bank 1's logic beside its pins, ``ds_pass`` flops fenced at mid-height, wires on M5 and M3
    * - centre
      - 17 to 50
      - full height
      - input, window and header logic in the south, state and DBRu logic in the middle, frame output and report registers in the north
 
-The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north. The strip is 17.3 um wide because the flow keeps rows 2 um from a macro and rows under 14 um beside a macro get no taps.
+The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north, and the rows above and below them join the centre and the strip. The strip is 17 um wide because the flow keeps rows 2 um from a macro and rows under 14 um beside a macro get no taps.
 
 Pins: the PHY lane at the south centre, ``ds_out`` at the south of the strip and ``ds_in`` at its north, ``sched_``, ``pon_`` and ``cfg_`` at the north-west, ``dbru_``, ``frame_``, ``stat_`` and ``state_`` at the north centre, ``clk`` at the middle of the north edge. The partition routes signals on M1 to M6 only.
 
@@ -259,13 +263,13 @@ Budgets
      - sums to the 3% of the requirements
    * - ECO
      - at most 2% of partition instances, about 420
-     - the change is under 150 cells, so placement room is kept beside the state banks
+     - the change is about 320 cells with the two-port state banks, so bands beside the state banks' pins are kept free for it
    * - setup slack, release 4.0
      - at least 19 ps at SS at both levels
      - 2% of the period
-   * - power at the workload, release 4.0
-     - at most 18.0 mW a partition and 155 mW in all, at TT
-     - with the memory clock gates a partition needs 10 mW for the SRAMs' fixed figure, under 1.5 mW for their clock pins and leakage and about 4.5 mW of logic; eight partitions and the top's 7 mW stay under 155 mW
+   * - power at the workload, release 4.0, raised in release 7.0
+     - at most 22.0 mW a partition and 187 mW in all, at TT
+     - with the memory clock gates a partition needs 14 mW for the seven memories' fixed figure (10 mW for five before the two-port state banks), under 2 mW for their clock pins and leakage and about 4.5 mW of logic; eight partitions and the top's 7 mW stay under 187 mW
    * - top cells, release 4.0
      - at most 21,000 of its own and 1,000 hold cells
      - 4,070 port buffers, about 12,200 synthesized cells and the tree, with hold repaired at its causes

@@ -209,9 +209,9 @@ Runs
      - Six counters of ports 0 to 4 against fixed counts, the model's skew guard. State words.
      - Expiry during a burst
    * - ``dbru_bank``
-     - Runs of one-word bursts one slot apart, each with a DBRu, whose DBRus reach one state bank faster than it takes them, at every length up to 2 x guard + 1 (section Runs of DBRus of one state bank).
+     - Runs of one-word bursts one slot apart, each with a DBRu, whose DBRus reach one state bank in consecutive cycles, at every length up to 2 x guard + 1 (section Runs of DBRus of one state bank).
      - Latency of every report against the bound of a run. State words of the longest runs. Not in sign-off's list, where ``stall`` carries the same cases.
-     - DBRu bound of a run, the DBRu read queue
+     - DBRu bound of a run, a DBRu read in the cycle of its bank's write-back
 
 Window after a deep match
 -------------------------
@@ -404,12 +404,12 @@ Some things stay unchecked:
 Runs of DBRus of one state bank
 -------------------------------
 
-A state bank takes one DBRu every two cycles (Interface, section DBRu and per-ID state). The DBRus of one burst are at least two words apart, so a bank falls behind only when one-word bursts bring DBRus of its indexes less than two cycles apart. Such bursts must each lie within the guard of their own grant, and grants of two words start at least two slots apart, so a run of one-word bursts stamped one slot apart is at most 2 x guard + 1 bursts long. With the guard at ``GRANT_LOOKAHEAD - 1`` that is 7 bursts in this build and 15 at depth 8. Run ``dbru_bank`` drives such runs, and the model holds each report to the bound that the specification gives for them.
+A state bank takes one DBRu a cycle (Interface, section DBRu and per-ID state), so every report must meet the same bound, 4 cycles at the partition and 8 at the top, also when one-word bursts bring DBRus of one bank in consecutive cycles. The DBRus of one burst are at least two words apart, so DBRus of one bank come closer only from one-word bursts of different grants. Two runs drive them: ``dbru_bank`` with runs of grants two slots apart, and ``dbru_overlap`` with grants that overlap, in every slot the DBA rule leaves.
 
-The stimulus
-~~~~~~~~~~~~
+The bank runs
+~~~~~~~~~~~~~
 
-Each run is k grants of two words with a DBRu, two slots apart, and k one-word bursts (``phy_start`` and ``phy_end`` on the same word, the burst header in half 0 and a DBRu with a good CRC in half 1). Burst j is stamped one slot after burst j - 1, and k - 1 - guard - j slots after the start of its own grant, so the first burst is late in its bounds and the last one early. Every burst matches the grant at the head of the window, and each is short.
+Each run is k grants of two words with a DBRu, two slots apart, and k one-word bursts (``phy_start`` and ``phy_end`` on the same word, the burst header in half 0 and a DBRu with a good CRC in half 1). Burst j is stamped one slot after burst j - 1, and k - 1 - guard - j slots after the start of its own grant, so the first burst is late in its bounds and the last one early. Every burst matches the grant at the head of the window, and each is short. Each burst lies within the guard of its own grant, so a run is at most 2 x guard + 1 bursts long.
 
 .. list-table::
    :header-rows: 1
@@ -432,93 +432,51 @@ At the build's depth that is 36 runs with 162 DBRus in one frame. Afterwards the
 
 The runs keep the bench's PHY delay of 280 slots, a margin of 20 slots below ``PHY_LATENCY``. At that margin their grants are closer together than the DBA engine's rule allows (at most ``GRANT_LOOKAHEAD - 1`` grants in the m + 2 x ``cfg_guard`` slots before a grant), as in the deep-position cases of ``window``. No outcome depends on the rule here, because every burst matches the head of the window. A margin small enough to keep the rule (at most one slot at depth 4 with guard 3) would put the first burst of each run within a few slots of its grant's expiry, and the model refuses that as ambiguous stimulus.
 
+The overlap run
+~~~~~~~~~~~~~~~
+
+``dbru_overlap`` keeps the DBA rule. Its grants have two words and a DBRu, and start in groups of ``LOOKAHEAD - 1`` consecutive slots, one group every m + 2 x guard slots, the densest that the rule allows. Every grant but the first of its group starts before the end of the one before it, so it is marked overlapped, and each has a one-word burst stamped at the start of its guard. The PHY delivers each word m slots before PHY time reaches its stamp, so words come at the line rate within a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 54
+
+   * - frame
+     - port
+     - guard
+     - m
+     - grants
+   * - 1
+     - 0
+     - 3
+     - 3
+     - 120, indexes 0, 2, 4 and so on, seven in nine slots at depth 8 and three in nine at depth 4
+   * - 2
+     - 0
+     - 3
+     - 3
+     - 120, indexes 1, 3 and 5 in turn, so that each report must carry the newest BufOcc of its index
+   * - 3
+     - 1
+     - 0
+     - 8
+     - 60, even indexes, seven in eight slots at depth 8 and three in eight at depth 4
+
+Every DBRu has its own BufOcc. The run checks the plan against the DBA rule before it sends it, and fails unless every burst matched, every DBRu gave one report, the overlapped reports are exactly the overlapped grants, and every report was judged for latency at the top and, with the probe, at the partition. It then reads back the state word of every index used. Sign-off takes twelve runs at most, so ``dbru`` runs these cases after its own.
+
+A guard of 0 with a margin of 3 slots at depth 4 would put each grant's expiry 3 slots after its burst, and the specification leaves such an expiry open (either judgement is allowed), so the model refuses it as ambiguous. The third frame therefore has a margin of 8 slots, the least that the model takes, and at depth 4 the densest legal pattern is three DBRus of one bank in 8 or 9 slots. A bank that took one DBRu every two cycles keeps up with that, so at depth 4 the run passes on such a design too. At depth 8 it fails there (run record ``state_banks_1``).
+
 The bound of a run
 ~~~~~~~~~~~~~~~~~~
 
-The first assertion skips every report with another DBRu word within 8 cycles, so it never judged a report in a run. The model now judges those reports as well, 2 x ``LOOKAHEAD`` + 8 cycles after their word. A report in a run meets another report at the top when another port's DBRu word is taken, or another port's report or any repeat reaches ``dbru_``, from 8 cycles before its word to 2 x ``LOOKAHEAD`` + 7 cycles after it, or when a refused report still waits for its repeat. A report that meets none of these must reach ``dbru_`` at most 8 cycles after its word, or at most two cycles after the last new report of its own port that left before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 7 cycles after its word (15 in this build). A report whose bound comes from a report that met another report counts as contended too. Contended reports keep the checks of value and order that they had, and the first assertion is unchanged for every report that it judges. A late or missing report prints ``dbru_ latency in a run``.
+The first assertion skips every report with another DBRu word within 8 cycles, so it never judges a report in a run. The model judges those reports as well, 8 cycles after their word. A report in a run meets another report at the top when another port's DBRu word is taken, or another port's report or any repeat reaches ``dbru_``, from 8 cycles before its word to 8 cycles after it, or when a refused report still waits for its repeat. A report that meets none of these must reach ``dbru_`` at most 8 cycles after its word. A report whose bound comes from a report of its port that met another report and left less than one cycle before this report's bound counts as contended too. Contended reports keep the checks of value and order that they had, and the first assertion is unchanged for every report that it judges. A late or missing report prints ``dbru_ latency in a run``.
 
-With ``BENCH_PARTITION_PROBE`` the bench also reads each partition's own ``phy_`` and ``dbru_`` ports, which only the simulator may reach inside ``dut``. A burst's first word is registered at the partition one cycle after the top takes it, and the probe measures that delay and fails if it ever changes. Each new report that a partition offers must be an expected report of its port with the same index, BufOcc and status. Every report that a check at the top judged must leave the partition at most 4 cycles after its word is registered there, or at most two cycles after the report of its port before it, whichever is later, and never more than 2 x ``LOOKAHEAD`` + 3 cycles after (11 in this build). ``make check-partition-probe`` runs every run of ``make check-assertions`` with the probe. This is the only check of the partition's own bound. CI and ``make signoff`` run it.
+With ``BENCH_PARTITION_PROBE`` the bench also reads each partition's own ``phy_`` and ``dbru_`` ports, which only the simulator may reach inside ``dut``. A burst's first word is registered at the partition one cycle after the top takes it, and the probe measures that delay and fails if it ever changes. Each new report that a partition offers must be an expected report of its port with the same index, BufOcc and status. Every report that a check at the top judged must leave the partition at most 4 cycles after its word is registered there. ``make check-partition-probe`` runs every run of ``make check-assertions`` with the probe. This is the only check of the partition's own bound. CI and ``make signoff`` run it.
 
 Depth 8
 ~~~~~~~
 
-``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``. ``make check-depth8`` runs ``dbru_bank`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, in CI and in ``make signoff``. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: on the mended partition ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11).
-
-Before and after the mend
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The RTL of commit ``6faec3a`` has a DBRu read queue of two entries. At depth 8, ``make check-depth8`` fails in the first line-rate run of ten, where the queue overflows and an update and its report are lost:
-
-.. code-block:: text
-
-   ERROR: rtl/port/dbru_extract.sv:343: [ProcAssertFail] concurrent assertion failed
-   BENCH FAIL partition dbru_ port 0 cycle 5192: no new report of index 104 bufocc 8934d1 status 0000 expected (at 4890.6 ns)
-   BENCH FAIL dbru_ port 0 cycle 5196: no report of index 104 expected, seen index 104 bufocc 8934d1 status 0000 (at 4894.4 ns)
-   BENCH FAIL dbru_ latency in a run: port 0 index 106 word taken at cycle 5185, report at cycle 5198, allowed up to cycle 5196 (at 4906.6 ns)
-   BENCH FAIL partition dbru_ latency: port 0 index 106 word registered at the partition at cycle 5186, report at cycle 5194, allowed up to cycle 5192 (at 4906.6 ns)
-   BENCH FAIL dbru_ latency in a run: port 0 index 108 word taken at cycle 5186, no report within 23 cycles, allowed up to cycle 5200 (at 4907.5 ns)
-
-The assertion is ``hold_never_overflows``. At the build's depth the line-rate runs pass on that RTL, and the runs of seven one a cycle overflow the queue. ``stall`` and ``dbru_bank`` fail there in the simulator, and ``stall`` fails in sign-off's bench in Verilator, on the same assertion:
-
-.. code-block:: text
-
-   BENCH FAIL dbru_ port 1 cycle 7729: no report of index 64 expected, seen index 64 bufocc 79b2b5 status 0000 (at 7280.4 ns)
-   BENCH FAIL dbru_ latency in a run: port 1 index 66 word taken at cycle 7718, report at cycle 7731, allowed up to cycle 7729 (at 7285.2 ns)
-   BENCH FAIL dbru_ latency in a run: port 1 index 68 word taken at cycle 7719, no report within 15 cycles, allowed up to cycle 7733 (at 7286.1 ns)
-
-Sign-off's bench stopped there with ``%Error: dbru_extract.sv:343: Assertion failed``, so its Verilator build does run this assertion of the RTL, although section Memory clock gates says that it builds the bench without assertions.
-
-The mend (commit ``e8c6599``) gives the queue ``GRANT_LOOKAHEAD`` entries. The worst latencies of the bank runs on the mended partition, measured by ``make check-partition-probe`` and ``make check-depth8`` on commit ``e91ca18``, and cycles counted from the word at the top's or at the partition's pins:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 12 12 26 26
-
-   * - depth
-     - guard
-     - runs
-     - DBRus
-     - worst at the partition (bound)
-     - worst at the top (bound)
-   * - 4
-     - 3
-     - 36
-     - 162
-     - 7 (11)
-     - 12 (15)
-   * - 8
-     - 7 and 5
-     - 144
-     - 1,104
-     - 15 (19)
-     - 20 (23)
-
-At the line rate alone (a scratch copy of the bench without the runs one a cycle) the worst figures at depth 4 are 5 at the partition and 10 at the top, on the RTL before the mend and after it alike. Every isolated report of the other runs left the partition 1 cycle after its word in ``make check-partition-probe``.
-
-The runs on the mended partition:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - command, sources
-     - result
-   * - ``make check-depth8``, commit ``e91ca18``
-     - PASS, all eleven runs, in the simulator
-   * - ``make check-assertions``, commit ``e91ca18``
-     - PASS, twelve of the thirteen runs. ``window`` fails before its last frame with ``traffic did not settle``, as it does with the bench of ``main`` at ``cd7d921``, because the model's expiry does not yet follow the partition's new expiry during a burst (commit ``030a5a0``)
-   * - ``make check-partition-probe``, commit ``e91ca18``
-     - PASS but ``window``, as above
-   * - ``signoff run signoff/burst_correlator.toml --only lock,design,bench``, commit ``e91ca18``
-     - FAIL in ``window`` only, as above. ``stall`` passes with its bank runs (32,219 cycles, 162 reports judged in runs, worst 12)
-   * - ``make check-assertions`` and ``make check-depth8``, both with ``stall`` and ``dbru_bank``, on the sources of ``make eco-src`` and ``make metal-src``, commit ``e91ca18``
-     - PASS at both depths on both, with the same worst figures. The full list of ``make check-assertions`` on those sources also fails ``window`` as above
-   * - ``make check-assertions GRADE=1250 ASSERT_RUNS="stall dbru_bank"``, commit ``e91ca18``
-     - PASS at 800 ps, worst 12 at the top
-   * - scratch tree with the RTL of ``6faec3a`` and the DBRu read queue of ``e8c6599`` alone, bench of ``e91ca18``
-     - ``make check-assertions`` passes all thirteen runs. Sign-off's bench checks of the top, of ``port_correlator_eco`` and of ``port_correlator_metal`` pass all twelve runs, the top's in 32.0 s together. Sign-off's coverage of the partition, with the bank runs then at the end of ``window``, reached 927 of 927 lines and 322 of 326 branches
-
-Sign-off's mutant check was not run with the bank runs.
+``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``, and the overlap cases in ``dbru``. ``make check-depth8`` runs ``dbru_bank``, ``dbru_overlap`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, in CI and in ``make signoff``. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11), and ``dbru_overlap`` 300 DBRus.
 
 Checks seen failing
 -------------------
@@ -704,7 +662,7 @@ What is not checked
 * In every bank run each burst matches its own grant at the head of the window. Runs that also skip, expire or overlap grants, or carry failing DBRus, are not driven.
 * After the metal-only change a failing DBRu gives no report but still takes its bank for two cycles. The bound of a run counts only reports, so a passing report of one bank right behind a failing one could be judged late by a cycle or two. No run drives such a mix.
 * The depth-8 runs are the simulator's only. Of the runs of ``make check-depth8``, only the bank runs (in ``dbru_bank`` and ``stall``) fail on the RTL before the mend, and the other nine pass there. At the build's depth only the bank runs one a cycle overflow a two-entry queue, and the line-rate runs pass on that RTL.
-* Before the bank runs, no run of the frozen bench made a DBRu read wait in the hold queue, and sign-off's coverage listed the hold queue's lines as not reached. The bank runs fill that queue, and with them coverage reached every line of the partition (section Runs of DBRus of one state bank). No run of the frozen bench makes a DBRu write take in a parked update of its own word, and probes in a scratch copy of the RTL found no parked word taken in. The bench of the ECO reaches it in run ``dbru`` (Bench of the ECO).
+* The bank runs and the overlap cases bring DBRu reads in the cycle of their bank's write-back, of other words and of the same word, so the bypass of the state banks is reached (section Runs of DBRus of one state bank).
 
 The specification leaves the following open. The bench keeps clear of each case, and the model fails a run that reaches one.
 
@@ -771,13 +729,13 @@ In the patched model a DBRu that fails its CRC leaves BufOcc, the CRC error bit 
      - Port 2 alternates DBRus and grants without one, all of one index (good, none, failed, none, failed, none, failed, good).
      - count 3, the last good BufOcc
    * - ``dbru``
-     - On ports 3 to 7 a burst skips one or two older grants of its index and then brings failed DBRus of that index. On port 3 the second DBRu's read waits in the hold queue for the write-back of the first. On ports 4 and 5 the update of a skipped grant is parked when the failed DBRu writes back.
+     - On ports 3 to 7 a burst skips one or two older grants of its index and then brings failed DBRus of that index. On port 3 the second DBRu's read meets the write-back of the first and takes its word from the bypass. On ports 4 and 5 the update of a skipped grant is written in the cycle of the failed DBRu's read.
      - missing count and failed count together
    * - ``reset_core``
      - Three failed DBRus of port 2 index 5 in the random traffic before ``rst_n``, which comes in mid-traffic. After the reset, two more.
      - count 3 before the reset, 0 after it (the access that waited through it), 2 after the two
 
-Every word is read whole through ``STATE_SEL``, ``STATE_LO`` and ``STATE_HI``, count included. Probes put into a scratch copy of the patched RTL found the hold queue used twice and a parked write of the DBRu's word taken in twice in the twelve runs, all in these cases of ``dbru``. The frozen bench reaches neither.
+Every word is read whole through ``STATE_SEL``, ``STATE_LO`` and ``STATE_HI``, count included. On the single-port state banks of release 6.0, probes put into a scratch copy of the patched RTL found these cases of ``dbru`` the only ones to take a parked write of the DBRu's word into its update. No such probe was run on the two-port banks, whose bypass replaces the parked write.
 
 On release 1.0 the patched bench passed 11 of the 12 runs on the patched RTL in sign-off's bench check of the ECO partition (``signoff run signoff/port_correlator_eco.toml --only lock,design,bench``), and ``window`` failed on port 6 as on the frozen design (Window after a deep match), since the ECO does not touch the window. ``dbru`` then took 29,512 cycles and ``reset_core`` 23,960. In ``release_2``, with the read-ahead, all twelve runs pass in both ECO configurations, and the ECO partition's checks gave 99.5% of lines, 97.4% of branches, 30 of 30 mutants and 18 of 20 in control logic, with the same two survivors as the frozen partition. All of the gain in coverage over the frozen partition is in the DBRu hold queue. The new checks were seen failing on copies of the RTL, in the simulator:
 
@@ -804,7 +762,7 @@ On release 1.0 the patched bench passed 11 of the 12 runs on the patched RTL in 
      - ``dbru``
      - ``state port 0 index 480``: read 0004000000aee019, expected ff04000000aee019
 
-One copy was not caught. With the kept fields and the count taken from the word read even when the parked write holds the same word, all runs but ``window`` still pass, also with the parked cases of ports 4 and 5. The parked word is read in the cycle before the DBRu's read, with no write between, so it differs from the word read only in the fields that the parked update changes, none of which is kept. That copy is taken to be equal to the patched RTL at the ports. This rests on reading the design, not on a proof.
+On the single-port banks one copy was not caught: the kept fields and the count taken from the word read even when the parked write held the same word. That copy was taken to be equal to the patched RTL at the ports, on reading the design, not on a proof. The faulty copies above were not run again on the two-port banks, where the late ECO takes the base from the bypass word instead.
 
 Bench of the metal-only change
 ------------------------------
