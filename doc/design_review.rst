@@ -304,3 +304,53 @@ The plan of the faster grade (*Plan*, section 1.25 GHz speed grade) was reviewed
      - high
      - The metal-only change's bench patch left the lock for this one change: the two cases place their failed DBRus in core cycles from the run's period (57 to 88 cycles after the first burst's first word, never on or before its last word), so that each reaches both sides of the bound at any period from 800 to 941 ps. No check, bound, comparison or other case changed.
      - Run ``dbru_place_1``: the ``dbru`` run with the RTL's assertions passes at 800, 850, 900 and 941 ps, reaching all ten cases, with distances 8 12 4 13 - -9 -14 - at 800 ps (one cycle apart at most at the other periods), and a sweep at every 10 ps from 800 to 940 ps passes. Run ``release_5b``: bench, gate-level simulation, coverage and mutants of both 1.25 GHz configurations run in full with no pending row (partition 99.5% of lines, 97.4% of branches, 30 of 30 and 18 of 20 mutants; top 99.4% and 97.8%, 27 of 30 and 19 of 20), and both metal-only configurations pass again with the changed patch at 941 ps.
+
+Two-port state banks
+--------------------
+
+The two-port state banks of release 7.0 (*Plan*, section Partition; *Partition control*, section State banks) changed the architecture, so the change was reviewed the same way, by a reviewer who had no part in it and saw only the requirements and the plan, partition, interface and floorplan documents as the change left them, and neither the RTL nor the bench. The review worked each case by hand, and nothing was simulated in it. The rows T1 to T7 came out of it, after the layout of release 7.0 was built, so the rows that need a change of the RTL or the floorplan stay open for the next change, which the README lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by, and status
+   * - T1
+     - A DBRu read delayed to edge 3 takes in a younger grant of its index. With guard 2 and margin 4, the window holds E0 (start 101, index 4), E1 (start 104, index 20, DBRu), E2 (start 104, index 20) and E3 (start 107, index 8). A one-word burst stamped 106 matches E1 after the speculative read went to E0, so E1's read is issued at edge 3. A one-word burst stamped 107 in the next cycle matches E3 and E2 leaves as missing. When E1's word returns, the scan of the window takes in E2, which is younger than E1: E1's report shows missed 1 where the stored bit is 0, and the state word ends with missed 0 where it should read 1. The fault is older than this change.
+     - medium
+     - Take in only window entries that stand ahead of the DBRu's own grant. Not made in release 7.0.
+     - Found by reasoning, not run. Open, with a bench case to come.
+   * - T2
+     - Wasted speculative reads count against a bank. With margin 3 and guard 0, a grant in every slot with distinct even indexes and one-word bursts every other slot, each matching grant 2k + 1 while grant 2k is still the oldest live candidate, bank 0 takes the speculative read of grant 2k, the resolved read of grant 2k + 1 and the queued read of grant 2k, now missing: 3 reads in 2.73 cycles at 1.0625 GHz. The queue fills after about 40 cycles and holds the window, and on-time bursts are then found early, which *Interface* allows while a grant that left the window waits for its update.
+     - medium
+     - Let a speculative read give way to a queued read of its bank, so that every update costs exactly one read. Not made in release 7.0. Grants that start in the same slot (the write checks accept equal start offsets) can bring more than one update a cycle to a bank in any case.
+     - Found by reasoning, not run. Open.
+   * - T3
+     - Two words share a row of each register file, so a write of index 20 and a read of index 22 in the same cycle meet on row 5 of both files. The bypass compares word addresses and does not serve the read, which is right only if the memory returns the unwritten column unchanged in that cycle. The kit's views define no collision behaviour. Every access also clocks both files.
+     - low
+     - None in release 7.0. The project's memory model returns the old row on such a read, which the bench relies on. A split of the banks by address would avoid the shared row, and that layout was tried first and dropped (run record ``state_banks_1``).
+     - Every bench run, on the project's model only. Open as a model assumption.
+   * - T4
+     - The 1.25 GHz grade's power goal in the plan still read 18.0 mW a partition and 155 mW in all, though the grade has the same seven memories.
+     - high
+     - The plan's row raised to 22.0 and 187 mW with the derivation, as the configurations already were.
+     - Plan, section 1.25 GHz speed grade.
+   * - T5
+     - The plan said that the 1.0625 GHz grade keeps the frozen database of release 4.0, which this change rebuilt.
+     - low
+     - Corrected: the frozen database is release 7.0's, and the late ECO and the metal-only change are taken on it by their scripts.
+     - Plan, section 1.25 GHz speed grade.
+   * - T6
+     - The plan's area row counted 3,090 um2 of macros, now 2,809 um2, and the floorplan's width table ended the centre at 48.0 um where the keep-out starts at 48.14 um.
+     - low
+     - Both corrected.
+     - Plan and Floorplan.
+   * - T7
+     - The floorplan said that both banks' origins step in 0.144 um from the SRAMs' place. Bank 1's origin (58.608 um) does not, and its pin shapes hold no M3 track.
+     - low
+     - The text now says that bank 1 keeps the frame buffer's alignment (a multiple of 0.144 um in die coordinates). Its pins routed with no violation.
+     - The routed partition of release 7.0: no router violation at the state banks' pins.

@@ -29,8 +29,8 @@ The width is the sum of what stands side by side at mid-height:
      - 2.0
      - 16.72 to 18.72
    * - centre logic
-     - 29.28
-     - 18.72 to 48.0
+     - 29.42
+     - 18.72 to 48.14
    * - row keep-out
      - 2.0
      - 48.14 to 50.14
@@ -150,7 +150,7 @@ A memory stacked on another stands two M4 tracks (0.096 um) above it. Its lowest
 
 The frame buffer is only 8.36 um wide and stands flush with the west edge. Placed against the schedule banks' pin edge instead, it would leave a strip of rows 6.3 um wide against the core edge with no taps.
 
-The state banks' x origins keep the old SRAMs' alignment to the M3 and M5 tracks, in steps of 0.144 um. A first trial 8 nm off that grid left 558 router violations at the pins. Each pin edge also stands inside a 0.57 um gcell with most of that gcell in the halo, so that its M2 and M4 tracks serve the pins. A column of all four register files over the full height was tried first: the strip east of it reached the centre only over the column on M6, and gcell edges overflowed there in most runs (run record ``state_banks_1``).
+Bank 0's x origin keeps the old SRAMs' alignment to the M3 and M5 tracks, in steps of 0.144 um, and bank 1, mirrored, keeps the frame buffer's, a multiple of 0.144 um in die coordinates, so that both pin edges stand as the tracks stood at pins that routed cleanly. A first trial 8 nm off that grid left 558 router violations at the pins. Each pin edge also stands inside a 0.57 um gcell with most of that gcell in the halo, so that its M2 and M4 tracks serve the pins. A column of all four register files over the full height was tried first: the strip east of it reached the centre only over the column on M6, and gcell edges overflowed there in most runs (run record ``state_banks_1``).
 
 The compare loop stays in the south centre, between the schedule banks and the PHY pins. The state banks sit at mid-height, between the DBRu source in the south and the report pins in the north, and the rows above and below them join the centre and the strip. Each half of the pass-through (north pins to the fence, fence to the south pins) is about 65 um long.
 

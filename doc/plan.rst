@@ -251,7 +251,7 @@ Budgets
      - 3 in the partition (4 with a repeated read) and 4 in the top
    * - partition area
      - about 11,300 um2
-     - about 3,000 um2 of cells after the flow and 3,090 um2 of macros at 54% utilization (cells, taps and macros over the core)
+     - about 3,000 um2 of cells after the flow and 3,090 um2 of macros at 54% utilization (cells, taps and macros over the core), as planned at the outline; the two-port state banks bring the macros to 2,809 um2
    * - cells
      - 21,000 a partition, 14,000 top
      - the sign-off ceilings are twice these
@@ -285,7 +285,7 @@ After closure the DBRu rule changes: a report that fails its CRC leaves the stor
 1.25 GHz speed grade
 --------------------
 
-The second speed grade closes the same partition and top at an 800 ps core clock at SS (0.63 V, 100 C). One word a cycle then carries 80 Gb/s a port. The 1.0625 GHz grade keeps its frozen database, its late ECO and its metal-only change as built for release 4.0, and ``make signoff`` builds and judges both grades.
+The second speed grade closes the same partition and top at an 800 ps core clock at SS (0.63 V, 100 C). One word a cycle then carries 80 Gb/s a port. The 1.0625 GHz grade keeps its frozen database and takes its late ECO and its metal-only change on it by their scripts. The frozen database is the one built for release 7.0 with the two-port state banks, and ``make signoff`` builds and judges both grades.
 
 The faster grade changes no RTL. It is synthesized afresh from a copy of the RTL, testbench and constraints with the late ECO's and the metal-only change's patches applied (``build/grade_1250/src``), so it carries the DBRu rule that the other grade ships after both changes. ``GRANT_LOOKAHEAD`` stays at 4, and so do both cycle bounds (arrival-to-grant compare and window advance in one cycle, a DBRu report within 8 cycles). Every bench run takes ``+period_ns=0.800``.
 
@@ -355,8 +355,8 @@ Budgets of the grade:
      - at least 16 ps at SS at both levels
      - 2% of the period, as in release 4.0
    * - power at the workload
-     - at most 18.0 mW a partition and 155 mW in all, at TT
-     - release 4.0's dynamic power times 941/800 gives about 16.6 mW and 141 mW; SLVT leaks about 10 nW a cell at TT
+     - at most 22.0 mW a partition and 187 mW in all, at TT, raised in release 7.0 as in the other grade
+     - release 4.0's dynamic power times 941/800 gives about 16.6 mW and 141 mW, and the two memories more of the two-port state banks add 4 mW a partition at 2 mW each; SLVT leaks about 10 nW a cell at TT
    * - partition area
      - at most 56% after placement
      - as in the other grade; flavour swaps keep the footprint, and the rolled-in late ECO takes about 35 um2

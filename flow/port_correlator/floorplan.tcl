@@ -55,9 +55,11 @@ if {[llength $schedule_banks] != 2 || [llength $state_files] != 4 || [llength $f
 # the high half of the word) stacked. Bank 0 faces west into the logic and
 # bank 1, mirrored, faces east into the strip, so the rows above and below
 # the pair join the two sides, as they did around the SRAMs. The pair is
-# 16.832 um wide, 0.104 um between the banks. Both x origins keep the
-# SRAMs' alignment to the M3 and M5 tracks, in steps of 0.144 um, since
-# 8 nm off it left 558 router violations at the pins, and each pin edge
+# 16.824 um wide, 0.104 um between the banks. Bank 0's x origin keeps the
+# SRAMs' alignment to the M3 and M5 tracks, in steps of 0.144 um, and bank
+# 1, mirrored, the frame buffer's (a multiple of 0.144 um in die
+# coordinates), since 8 nm off it left 558 router violations at the pins,
+# and each pin edge
 # stands inside a 0.57 um gcell with most of that gcell in the halo, so that
 # its M2 and M4 tracks serve the pins: with the gcell mostly memory, M6
 # alone, edges at the pins overflowed.
