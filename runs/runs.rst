@@ -430,3 +430,12 @@ Each row is one run that decided something. Slack is at SS with the functional c
      - 0
      - 0
      - 55.3% placed; 1.25 GHz 55.5%
+   * - ``release_8``
+     - all eight, flat
+     - release 7.0: ``make signoff`` from a clean checkout of ``18ec122`` with ``--record``, four steps at a time at 4 threads, 243 minutes, exit 0: SIGNOFF PASS at all eight configurations, every own check passing; the two-port state banks of ``state_banks_1``, 166.41 mW and at 1.25 GHz 174.82 mW; routed DEFs not compared, the ``release_7`` build being gone
+     - +50.5 / +42.0, flat +32.7; 1.25 GHz +35.6 / +18.9, flat +17.5
+     - 0
+     - +2.6 / +3.6, flat +2.6; 1.25 GHz +3.6 / +3.6, flat +3.6
+     - 0
+     - 0
+     - 52.1% placed; 1.25 GHz 52.6%
