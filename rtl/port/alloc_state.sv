@@ -20,7 +20,9 @@ module alloc_state #(
   input  logic [23:0]                     dbru_bufocc,
   input  logic                            dbru_crc_error,
   input  logic                            dbru_overlap,
+  input  logic                            dbru_late,
   output logic                            dbru_missed_before,
+  output logic [1:0]                      bank_queued,
 
   // updates from the grant window
   input  logic                            head_op_valid,
@@ -32,6 +34,8 @@ module alloc_state #(
   input  logic [WINDOW_SLOTS-1:0]      entry_missing,
   input  logic [WINDOW_SLOTS-1:0]      entry_ended,
   input  logic [WINDOW_SLOTS-1:0]      entry_overlapped,
+  input  logic [WINDOW_SLOTS-1:0]      started_upto,
+  input  logic [WINDOW_SLOTS-1:0]      started_upto_late,
   output logic [WINDOW_SLOTS-1:0]      absorb,
 
   // repeated reports
@@ -82,8 +86,10 @@ module alloc_state #(
     dbru_index <= dbru_read_index;
   end
 
-  // Window entries with an update still to hand over
+  // Window entries with an update still to hand over, older than the DBRu's
+  // own grant. A read issued at edge 3 commits two edges after its match.
   logic [DEPTH-1:0] entry_pending;
+  logic [DEPTH-1:0] entry_older;
   logic [DEPTH-1:0] window_hit;
   logic [4:0]       window_missing_add;
   logic [4:0]       window_overlap_add;
@@ -91,6 +97,7 @@ module alloc_state #(
   logic             window_newest_missing;
 
   assign entry_pending = entry_missing | entry_ended;
+  assign entry_older   = dbru_late ? started_upto_late : started_upto;
 
   always_comb begin
     window_missing_add    = 5'd0;
@@ -98,7 +105,7 @@ module alloc_state #(
     window_newest_valid   = 1'b0;
     window_newest_missing = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      window_hit[i]      = entry_pending[i] & (entry_index[i] == dbru_index);
+      window_hit[i]      = entry_pending[i] & entry_older[i] & (entry_index[i] == dbru_index);
       window_missing_add = window_missing_add + 5'(window_hit[i] & entry_missing[i]);
       window_overlap_add = window_overlap_add + 5'(window_hit[i] & entry_ended[i] & entry_overlapped[i]);
       if (window_hit[i]) begin
@@ -183,6 +190,7 @@ module alloc_state #(
       .push_overlap          (head_op_overlap),
       .push_valid            (!absorb[0]),
       .full                  (bank_full[b]),
+      .queued                (bank_queued[b]),
       .plain_request         (plain_request & (plain_index[0] == 1'(b))),
       .plain_address         (plain_index[8:1]),
       .plain_issue           (bank_plain_issue[b]),

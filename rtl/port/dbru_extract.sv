@@ -1,7 +1,8 @@
 // Takes each DBRu out of half 1 of its word, checks its CRC-8, reads the
 // state word and registers the report. A DBRu in the first word of a burst is
 // read speculatively for the oldest window entry while the compare runs, and
-// read again one cycle later when another entry wins. A report that the top
+// read again one cycle later when another entry wins or when the speculative
+// read gave way to a queued update of its bank. A report that the top
 // refuses marks its index pending, and pending indexes are reported again
 // from their state words, lowest index first, whenever no new report is due.
 module dbru_extract (
@@ -33,6 +34,8 @@ module dbru_extract (
   output logic [23:0] update_bufocc,
   output logic        update_crc_error,
   output logic        update_overlap,
+  output logic        update_late,
+  input  logic [1:0]  bank_queued,
   input  logic        missed_before,
   output logic        repeat_req,
   output logic [8:0]  repeat_index,
@@ -77,8 +80,10 @@ module dbru_extract (
   // Read requests. The resolved read of a first word (edge 3) and a
   // continuation read (edge 2) never come together, because no allocation
   // ends in the second word of a burst. A speculative read gives way to
-  // either, and the resolved read then follows one cycle later. Each state
-  // bank takes a read in every cycle, so a read never waits.
+  // either, and to a queued update of its bank, since a read for a grant that
+  // the burst skips would take that update's cycle. The resolved read then
+  // follows one cycle later. Each state bank takes a read in every cycle and
+  // DBRu reads go first, so a resolved read never waits.
   logic        speculative_issued;
   logic        speculative_request;
   logic        continuation_request;
@@ -90,7 +95,7 @@ module dbru_extract (
   logic        new_crc_ok;
   logic        new_overlap;
 
-  assign speculative_request  = word_first & oldest_dbru;
+  assign speculative_request  = word_first & oldest_dbru & !bank_queued[oldest_index[0]];
   assign continuation_request = take_dbru;
   assign resolved_request     = match_valid & current_dbru & !(speculative_issued & match_oldest);
   assign definite_request     = continuation_request | resolved_request;
@@ -122,6 +127,7 @@ module dbru_extract (
   logic [23:0] flight_bufocc;
   logic        flight_crc_ok;
   logic        flight_overlap;
+  logic        flight_late;
   logic        commit;
 
   assign commit = flight_valid & (!flight_speculative | match_oldest);
@@ -133,10 +139,12 @@ module dbru_extract (
     if (!rst_n) begin
       flight_valid       <= 1'b0;
       flight_speculative <= 1'b0;
+      flight_late        <= 1'b0;
       speculative_issued <= 1'b0;
     end else begin
       flight_valid       <= new_request;
       flight_speculative <= new_request & !definite_request;
+      flight_late        <= resolved_request;
       speculative_issued <= new_request & !definite_request;
     end
   end
@@ -162,6 +170,7 @@ module dbru_extract (
   assign update_bufocc    = flight_bufocc;
   assign update_crc_error = !flight_crc_ok;
   assign update_overlap   = flight_speculative ? current_overlapped : flight_overlap;
+  assign update_late      = flight_late;
 
   // Repeated reports
   localparam logic [1:0] REPEAT_IDLE  = 2'd0;

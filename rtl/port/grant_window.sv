@@ -65,6 +65,8 @@ module grant_window #(
   output logic [2*GRANT_LOOKAHEAD-1:0]      entry_missing,
   output logic [2*GRANT_LOOKAHEAD-1:0]      entry_ended,
   output logic [2*GRANT_LOOKAHEAD-1:0]      entry_overlapped,
+  output logic [2*GRANT_LOOKAHEAD-1:0]      started_upto,
+  output logic [2*GRANT_LOOKAHEAD-1:0]      started_upto_late,
   input  logic [2*GRANT_LOOKAHEAD-1:0]      absorb,
 
   // status events
@@ -448,6 +450,30 @@ module grant_window #(
   assign entry_missing    = missing;
   assign entry_ended      = ended;
   assign entry_overlapped = overlapped;
+
+  // Entries at or before the grant that began an allocation, one and two
+  // edges later. A DBRu update takes in only these, because a later burst
+  // can mark a younger grant of the same index while its read is in flight.
+  logic [DEPTH-1:0] start_upto;
+  logic [DEPTH-1:0] started_upto_q;
+  logic [DEPTH-1:0] started_upto_late_q;
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      seen          = seen | start_select[i];
+      start_upto[i] = seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    started_upto_q      <= retire ? start_upto >> 1 : start_upto;
+    started_upto_late_q <= retire ? started_upto_q >> 1 : started_upto_q;
+  end
+
+  assign started_upto      = started_upto_q;
+  assign started_upto_late = started_upto_late_q;
 
   // Classification
   logic [2:0] skip_count;

@@ -213,6 +213,8 @@ module port_correlator #(
   logic [DEPTH-1:0]      entry_missing;
   logic [DEPTH-1:0]      entry_ended;
   logic [DEPTH-1:0]      entry_overlapped;
+  logic [DEPTH-1:0]      started_upto;
+  logic [DEPTH-1:0]      started_upto_late;
   logic [DEPTH-1:0]      absorb;
   logic                  ev_matched;
   logic                  ev_early;
@@ -269,6 +271,8 @@ module port_correlator #(
     .entry_missing       (entry_missing),
     .entry_ended         (entry_ended),
     .entry_overlapped    (entry_overlapped),
+    .started_upto        (started_upto),
+    .started_upto_late   (started_upto_late),
     .absorb              (absorb),
     .ev_matched          (ev_matched),
     .ev_early            (ev_early),
@@ -284,6 +288,8 @@ module port_correlator #(
   logic [23:0] update_bufocc;
   logic        update_crc_error;
   logic        update_overlap;
+  logic        update_late;
+  logic [1:0]  bank_queued;
   logic        missed_before;
   logic        repeat_req;
   logic [8:0]  repeat_index;
@@ -317,6 +323,8 @@ module port_correlator #(
     .update_bufocc      (update_bufocc),
     .update_crc_error   (update_crc_error),
     .update_overlap     (update_overlap),
+    .update_late        (update_late),
+    .bank_queued        (bank_queued),
     .missed_before      (missed_before),
     .repeat_req         (repeat_req),
     .repeat_index       (repeat_index),
@@ -347,7 +355,9 @@ module port_correlator #(
     .dbru_bufocc        (update_bufocc),
     .dbru_crc_error     (update_crc_error),
     .dbru_overlap       (update_overlap),
+    .dbru_late          (update_late),
     .dbru_missed_before (missed_before),
+    .bank_queued        (bank_queued),
     .head_op_valid      (head_op_valid),
     .head_op_missing    (head_op_missing),
     .head_op_index      (head_op_index),
@@ -357,6 +367,8 @@ module port_correlator #(
     .entry_missing      (entry_missing),
     .entry_ended        (entry_ended),
     .entry_overlapped   (entry_overlapped),
+    .started_upto       (started_upto),
+    .started_upto_late  (started_upto_late),
     .absorb             (absorb),
     .repeat_req         (repeat_req),
     .repeat_index       (repeat_index),

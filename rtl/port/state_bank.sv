@@ -35,6 +35,7 @@ module state_bank (
   input  logic        push_overlap,
   input  logic        push_valid,
   output logic        full,
+  output logic        queued,
 
   // plain reads
   input  logic        plain_request,
@@ -58,7 +59,8 @@ module state_bank (
   logic [3:0]      queue_missing;
   logic [3:0]      queue_overlap;
 
-  assign full = queue_used[3];
+  assign full   = queue_used[3];
+  assign queued = queue_used[0];
 
   // Queue update in flight
   logic       update_data;
