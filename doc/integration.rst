@@ -461,4 +461,4 @@ Known limits
 * The top's timing views hold no exception between ``clk`` and ``pclk``. No boundary path runs between the two clocks, so no arc changes (see Top views and clock exceptions), but a change to the APB interface could add one, and ``make handoff`` then stops at ``make check-top-views``.
 * The memories have typical views only, so every figure that rests on them is an estimate, and they stand in the GDS as empty cells because the kit has no layout for them.
 * The frame buffer holds 128 words and at most 16 frames. With 20-byte frames a stall of ``frame_ready`` longer than about 40 words drops frames whole.
-* Each per-ID state bank takes one update a cycle, and its DBRu reads go first. Traffic within the line rate cannot fill its queue, but a long run of one-word bursts faster than the line rate, all with DBRus of one bank, can hold the window for a few cycles.
+* Each per-ID state bank takes one update a cycle, every grant costs it exactly one read, and its DBRu reads go first. Its queue can fill for a few cycles when a burst skips several grants of the bank and the next bursts bring DBRus of the same bank in consecutive slots, or when grants with equal start offsets leave the window nearly one a cycle, and the window's head then waits. A burst that follows a deep match in that time can find the window short, as above.

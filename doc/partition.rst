@@ -30,7 +30,7 @@ Edges count from the edge that registers a word at the PHY pins.
      - DBRu report after a resolved read
      - as edge 3, one cycle later
 
-The lane to the header check leaves at edge 3. A DBRu report leaves at edge 3 when the speculative read was right, and at edge 4 when the read was repeated for the entry that won, which is within the 4 cycles that the interface specification (Interface, section DBRu and per-ID state) allows.
+The lane to the header check leaves at edge 3. A DBRu report leaves at edge 3 when the speculative read was right, and at edge 4 when the read was repeated for the entry that won or the speculative read gave way to a queued update of its bank, which is within the 4 cycles that the interface specification (Interface, section DBRu and per-ID state) allows.
 
 Lane stream
 -----------
@@ -126,11 +126,11 @@ DBRu path
 The state read for a DBRu in the first word is taken from the oldest live non-continuation entry, which is the normal winner. Its DBRu flag and index are register outputs, so the read address does not wait for the compare.
 
 #. Edge 1: the word is registered at the pins.
-#. Edge 2: CRC-8 of half 1 is checked. The state read is issued for the oldest candidate (first word) or for the continuation that the tracker takes (later words). The compare registers whether the oldest candidate won.
-#. Edge 3: the state word returns. If the read was for the winner, the update is written back at this edge and the report is registered. If another entry with a DBRu won, its read is issued now.
+#. Edge 2: CRC-8 of half 1 is checked. The state read is issued for the oldest candidate (first word), unless its bank has a queued update, or for the continuation that the tracker takes (later words). The compare registers whether the oldest candidate won.
+#. Edge 3: the state word returns. If the read was for the winner, the update is written back at this edge and the report is registered. If another entry with a DBRu won, or the winner's read was not issued, its read is issued now.
 #. Edge 4: the report of a repeated read is registered.
 
-Each state bank takes a read and a write in every cycle, so no read waits for its bank and every report leaves within the 4 cycles, also when one-word bursts in consecutive slots bring DBRus of one bank in consecutive cycles. Only one state read is issued a cycle. A resolved read at edge 3 and a continuation read never meet, because no allocation ends in the second word of a burst. The speculative read of a first word gives way to either, and is then issued as a resolved read one cycle later if its entry won.
+Each state bank takes a read and a write in every cycle, and DBRu reads go first, so no resolved or continuation read waits for its bank and every report leaves within the 4 cycles, also when one-word bursts in consecutive slots bring DBRus of one bank in consecutive cycles. Only one state read is issued a cycle. A resolved read at edge 3 and a continuation read never meet, because no allocation ends in the second word of a burst. The speculative read of a first word gives way to either, and to a queued update of its bank, and is then issued as a resolved read one cycle later if its entry won. A speculative read that goes to a grant the burst skips, or to a burst that matches nothing, is wasted, and without the give-way it would take the cycle of a queued update. With it, every grant costs its bank exactly one read. For example, with a grant in every slot on one bank and a one-word burst for every other grant, each burst skips one grant, and the bank then takes two reads every two slots (the resolved read and the skipped grant's update) instead of three.
 
 The report carries the received BufOcc and CRC result, the grant's overlap mark and the state word's missed bit before the update.
 
@@ -158,9 +158,9 @@ Each bank is a two-port memory of 256 words, built from two 128 x 64 register fi
 
 The write port takes the clear in the 256 cycles after reset, then the write of each update in the cycle after its read. A read of the word that is written in the same cycle would return the old word, so the bank keeps the written word in a bypass register and the update or plain read takes it instead of the memory's data.
 
-A DBRu update must see every older update of its word, and those can be in three places: the write of the cycle of its read (through the bypass), the bank's queue, and window entries that are missing or ended. When its word returns, the DBRu update adds the missing and overlap increments of every queued and window update of the same index, takes the missed bit from the newest of them, and writes the result. Those updates are then cancelled. Queue entries are marked invalid and popped without a read, and window entries become done. A window head that is handed to the queue in that same cycle enters the queue already invalid. All such updates are older than the DBRu, because a grant is handed over only when it reaches the head and the DBRu grant is still in the window.
+A DBRu update must see every update of its word from an older grant and none from a younger one. The older ones can be in three places: the write of the cycle of its read (through the bypass), the bank's queue, and window entries that are missing or ended. When its word returns, the DBRu update adds the missing and overlap increments of every queued update of the same index and of every such window entry that stands at or ahead of its own grant, takes the missed bit from the newest of them, and writes the result. Those updates are then cancelled. Queue entries are marked invalid and popped without a read, and window entries become done. A window head that is handed to the queue in that same cycle enters the queue already invalid. The window keeps the position of the grant that began an allocation for the two edges that follow, moved down as entries retire, and the update uses the position of one edge later for a read issued at edge 2 and of two edges later for a resolved read issued at edge 3. A younger grant of the same index can leave the window while a resolved read is in flight, because a burst in the next slot can skip it, and its update then follows the DBRu's. No queued update is younger than the DBRu, because such a grant reaches the queue only after the DBRu's word has returned.
 
-For example, a grant of index 20 is skipped by a burst that matches the next grant, also of index 20, whose DBRu is in the first word. The skipped grant is still marked missing in the window when the DBRu's state word returns, so the DBRu write adds one to the missing count, clears missed, and the report's missed bit is 1.
+For example, a grant of index 20 is skipped by a burst that matches the next grant, also of index 20, whose DBRu is in the first word. The skipped grant is still marked missing in the window when the DBRu's state word returns, so the DBRu write adds one to the missing count, clears missed, and the report's missed bit is 1. In the other order, the grant with the DBRu comes first and the grant of index 20 without one starts in the same slot. A burst matches the first after the speculative read went to an older grant, so its read is issued at edge 3, and a burst in the next slot skips the second. The DBRu write leaves that younger entry in the window, the report's missed bit is the stored one, and the younger grant's update then sets missed and adds one to the missing count.
 
 A plain read waits for a free read port and an empty queue. If, when its word returns, an update of the same index has reached the queue or is marked in the window, the word is dropped and the read is issued again. The ``state_`` port goes first and holds one request. A new ``state_req`` replaces a waiting one.
 
@@ -192,4 +192,4 @@ Where the interface specification leaves the behaviour open, the units do the fo
 - A continuation taken in the word with ``phy_end`` still gets its DBRu processed, because its DBRu half was received.
 - Words ignored during the state clear are not counted in ``words_dropped``, and strobes in that time are not counted in ``frames_without_map``.
 
-A state bank takes one update a cycle, and DBRu reads go first, so a bank's queue fills only while DBRu reads of the bank take nearly every cycle, as in a run of one-word bursts faster than the line rate. Grants that leave the window then wait at its head. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.
+A state bank takes one update a cycle, every grant costs it exactly one read, and DBRu reads go first. Grants leave the window at most one a cycle, but a DBRu read comes when its grant matches, ahead of the older grants that still wait to retire, so a bank's queue can fill for a few cycles when a burst skips several grants of the bank and the bursts after it bring DBRus of the same bank in consecutive slots, or when grants with equal start offsets leave the window nearly one a cycle. Grants that leave the window then wait at its head. The data outputs ``dbru_index``, ``dbru_bufocc``, ``dbru_status``, ``stat_data`` and ``state_data`` have no reset and are unknown until their first use.

@@ -84,9 +84,9 @@ The grant window holds each grant with its bounds already computed (start less g
 
 The schedule banks are 256 x 64 single-port SRAMs. The top writes the next frame's map into the bank that is open, and ``bwmap_last`` closes it. The next ``bwmap_frame`` strobe arms the closed bank with its frame base, and the prefetch moves to it once the last entry of the old bank has been read into the window or its read-ahead. The old bank is then empty and opens for the map after next. ``bwmap_ready`` tells the DBA engine when a port has an open bank, because the interface has no room to hold writes while a partition still reads the old bank hundreds of cycles after the strobe.
 
-The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. Each bank is two-port, a read and a write in every cycle, so an update takes one cycle of each port and a bank takes one update a cycle. Grants start at most one a slot (0.73 a cycle at 1.0625 GHz, 0.62 at 1.25 GHz), so one bank keeps up even if every grant falls on it, whatever the map. A single-port bank would take one update every two cycles, and a map whose grants overlap can bring DBRus of one bank in nearly every slot for as long as the map lasts, which no queue of a fixed depth holds. No SRAM of the kit has two ports at 256 words, so each bank is two of the kit's 128 x 64 two-port register files, one for each half of the word. A four-entry queue a bank absorbs expiries that come together. A read of a word that is written in the same cycle takes the written word from a bypass register, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
+The per-ID state is 512 words of 64 bits in two 256 x 64 banks, interleaved on the index LSB. Every grant makes exactly one read-modify-write: at DBRu time for a matched grant with a DBRu, at the end of its allocation for a matched grant without one, and at expiry for a missing grant. Each bank is two-port, a read and a write in every cycle, so an update takes one cycle of each port and a bank takes one update a cycle. The speculative read of a DBRu in a burst's first word gives way to a queued update of its bank, so a read that the burst does not use never takes an update's cycle, and every grant costs its bank exactly one read. Grants enter and leave the window at most one a cycle, so one bank keeps up with every grant that the window takes, even if every grant falls on it. Grants mostly start one a slot or less (0.73 a cycle at 1.0625 GHz, 0.62 at 1.25 GHz), but the map accepts equal start offsets, and then the window's one grant a cycle is the limit. A single-port bank would take one update every two cycles, and a map whose grants overlap can bring DBRus of one bank in nearly every slot for as long as the map lasts, which no queue of a fixed depth holds. No SRAM of the kit has two ports at 256 words, so each bank is two of the kit's 128 x 64 two-port register files, one for each half of the word. A four-entry queue a bank absorbs expiries that come together and the DBRu reads of grants that match ahead of them. A read of a word that is written in the same cycle takes the written word from a bypass register, so two bursts of one ONU back to back never see a stale word. After reset the two banks are cleared in parallel in 256 cycles, which counts as part of reset.
 
-The DBRu path is counted in clock edges from the edge that registers the word at the partition's PHY pins. At edge 1 the word is registered. At edge 2 the DBRu is located, its CRC is checked and the state read is issued. A DBRu can sit in the burst's first word, whose grant is known only inside the compare loop, so the read is issued from the registered index of the oldest window entry (the usual match) and is repeated one cycle later when another entry wins. At edge 3 the state word returns and the report is registered at the ``dbru_`` outputs, or at edge 4 after a repeated read. The top adds 4 edges, so an uncontended report leaves the top at most 8 cycles after its word entered the top's pins.
+The DBRu path is counted in clock edges from the edge that registers the word at the partition's PHY pins. At edge 1 the word is registered. At edge 2 the DBRu is located, its CRC is checked and the state read is issued. A DBRu can sit in the burst's first word, whose grant is known only inside the compare loop, so the read is issued from the registered index of the oldest window entry (the usual match), unless that entry's bank has a queued update, and is issued for the winner one cycle later when another entry wins or the first read was not issued. At edge 3 the state word returns and the report is registered at the ``dbru_`` outputs, or at edge 4 after a repeated read. The top adds 4 edges, so an uncontended report leaves the top at most 8 cycles after its word entered the top's pins.
 
 A report that the top refuses (``dbru_ready`` low) marks its index pending, and the partition reports pending indexes again from their state words when the top has room. The state word holds the newest BufOcc, so the DBA engine always ends with the newest value of every index, however many reports were refused.
 
