@@ -39,10 +39,11 @@ report_slack
 # On the routed top of release_3, over the 283 ends within 20 ps of failing
 # hold at FF in sign-off, this extraction read at most 2.5 ps more slack
 # than sign-off's. Hold is repaired to that margin.
-# At 1.25 GHz setup is repaired up to the 16 ps goal of that grade (2% of
-# the period): the inputs with a budget across the die into clock gate
-# enables came out at +13.4 ps at sign-off with no setup margin here.
-set routed_setup_margin [expr {$grade eq "1250" ? 16 : 0}]
+# Setup is repaired up to each grade's goal (2% of the period, 19 ps and
+# 16 ps). With no margin here the 1.25 GHz top's inputs into clock gate
+# enables came out at +13.4 ps at sign-off, and the 1.0625 GHz top with the
+# mended state update path at +14.1 ps on bwmap_port into the fan-out.
+set routed_setup_margin [expr {$grade eq "1250" ? 16 : 19}]
 set routed_hold_margin 2.5
 layout_hook routed_repair
 
