@@ -380,12 +380,12 @@ check-gates-held-open: $(BENCH_INPUTS)
 # Bench runs with the RTL's assertions
 # Sign-off's Verilator bench keeps the RTL's assertions but runs in two
 # states, and its mutant check reads the RTL without them. Here they run with
-# four states in every run of ASSERT_RUNS, the three runs beyond sign-off's
+# four states in every run of ASSERT_RUNS, the runs beyond sign-off's
 # twelve included. The held-open gate check above is this target's planted
 # fault.
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
 ASSERT_RUNS = workload window frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 depth dbru_bank dbru_overlap \
-  restart overdue
+  bank_reads dbru_order restart overdue
 
 .PHONY: check-assertions
 check-assertions: $(BENCH_INPUTS)
@@ -414,7 +414,7 @@ check-assertions: $(BENCH_INPUTS)
 PROBE_BUILD = $(CHECKS_BUILD)/probe
 PROBE_RUNS = $(ASSERT_RUNS)
 DEPTH8_BUILD = $(CHECKS_BUILD)/depth8
-DEPTH8_RUNS = dbru_bank dbru_overlap workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 restart overdue
+DEPTH8_RUNS = dbru_bank dbru_overlap bank_reads dbru_order workload frames stall long_alloc map dbru reset_core reset_apb random:1 random:2 restart overdue
 
 # $(1) build folder, $(2) runs, $(3) defines
 probe_runs = mkdir -p $(1); status=0; \
