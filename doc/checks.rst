@@ -51,7 +51,7 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - ``make check-hold-buffers-fault`` counts a copy of the routed partition with three cells planted in front of one register's D pin, against a limit of the partition's own count. It printed ``hold buffers: 1638 (limit 1635)`` and ``FAIL: port_correlator has 1638 hold buffers, over the limit of 1635``. A stage DEF cut short inside its components stopped the count.
 
    * - bench assertions
-     - Every bench run (sign-off's twelve and ``dbru_bank``, ``restart`` and ``overdue``) passes in the simulator with four states and with the RTL's assertions, and no assertion fails in any of them
+     - Every bench run (sign-off's twelve and ``dbru_bank``, ``dbru_overlap``, ``bank_reads``, ``dbru_order``, ``restart`` and ``overdue``) passes in the simulator with four states and with the RTL's assertions, and no assertion fails in any of them
      - none fails
      - plan, Memory clock gates; ``Verification``, Assertions
      - ``make check-assertions``
@@ -61,7 +61,7 @@ Sign-off judges function, timing, power and layout of both levels, but some targ
      - none fails
      - ``Interface``, DBRu and per-ID state; ``Verification``, Runs of DBRus of one state bank
      - ``make check-partition-probe``, ``make check-depth8``
-     - ``make check-depth8`` on the RTL before the two-port state banks (commit ``8d9210f``) fails in ``dbru_overlap`` and ``dbru``: ``dbru_ latency in a run: port 0 index 8 word taken at cycle 1503, report at cycle 1512, allowed up to cycle 1511`` (run record ``state_banks_1``).
+     - ``make check-depth8`` on the RTL before the two-port state banks (commit ``8d9210f``) fails in ``dbru_overlap`` and ``dbru``: ``dbru_ latency in a run: port 0 index 8 word taken at cycle 1503, report at cycle 1512, allowed up to cycle 1511`` (run record ``state_banks_1``). On the RTL of release 7.0 ``make check-depth8`` fails in ``bank_reads`` with ``partition dbru_ latency: port 5 index 154 word registered at the partition at cycle 2080, no report, allowed up to cycle 2084`` and in ``dbru_order`` with ``partition dbru_ port 0 cycle 7310: no new report of index 20 bufocc 700000 status 1000 expected`` (``Verification``, sections Skipped grants on one bank and A younger grant of the DBRu's index).
    * - memory clock gates
      - Every memory clock pin of the routed partition is driven through buffers by a clock gate of its own, whose enable comes from the same driver as the memory's enable pin and whose test enable is tied low, and whose clock comes from ``clk``
      - all six clock pins

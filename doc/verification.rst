@@ -181,7 +181,7 @@ Runs
      - That the kept entries serve bursts and the dropped ones do not.
      - Map collisions, registers
    * - ``dbru``
-     - Eight ports with 20 back-to-back grants of two and three words each, three times over the same indexes. Two grants in three carry a DBRu, some fail their CRC, and the grant without one shares its index with the DBRu grant before it. The first round keeps every port to even indexes, the second to odd ones, so the updates of the grants without a DBRu meet the DBRu reads and the repeated reports of their own bank. One index updated every other cycle while ``STATE_SEL`` reads it, and four isolated DBRus on each port.
+     - Eight ports with 20 back-to-back grants of two and three words each, three times over the same indexes. Two grants in three carry a DBRu, some fail their CRC, and the grant without one shares its index with the DBRu grant before it. The first round keeps every port to even indexes, the second to odd ones, so the updates of the grants without a DBRu meet the DBRu reads and the repeated reports of their own bank. One index updated every other cycle while ``STATE_SEL`` reads it, and four isolated DBRus on each port. Then the cases of ``dbru_overlap``, and those of ``bank_reads`` and ``dbru_order`` with 16 state words read back and four ports.
      - Newest BufOcc of every index, refusals seen, first assertion on every port.
      - R7, refused then newer report, state read against updates
    * - ``reset_core``
@@ -212,6 +212,14 @@ Runs
      - Runs of one-word bursts one slot apart, each with a DBRu, whose DBRus reach one state bank in consecutive cycles, at every length up to 2 x guard + 1 (section Runs of DBRus of one state bank).
      - Latency of every report against the bound of a run. State words of the longest runs. Not in sign-off's list, where ``stall`` carries the same cases.
      - DBRu bound of a run, a DBRu read in the cycle of its bank's write-back
+   * - ``bank_reads``
+     - On port 5, 200 overlapped grants with a DBRu, one a slot on bank 0, and a one-word burst for every second grant, so the grant before each burst takes the speculative read and leaves as missing (section Skipped grants on one bank).
+     - Class counts and overlaps against fixed counts, latency of every report at the top and at the partition, every state word of the map.
+     - Bank read throughput with wasted speculative reads (*Design review*, row T2)
+   * - ``dbru_order``
+     - On every port, a DBRu whose read is issued at edge 3 and a younger grant of its index that leaves as missing while the read is in flight (section A younger grant of the DBRu's index).
+     - The report's missed bit and the state word against fixed results, class counts, latency of every report.
+     - Order of updates of one index (*Design review*, row T1)
 
 Window after a deep match
 -------------------------
@@ -404,7 +412,7 @@ Some things stay unchecked:
 Runs of DBRus of one state bank
 -------------------------------
 
-A state bank takes one DBRu a cycle (Interface, section DBRu and per-ID state), so every report must meet the same bound, 4 cycles at the partition and 8 at the top, also when one-word bursts bring DBRus of one bank in consecutive cycles. The DBRus of one burst are at least two words apart, so DBRus of one bank come closer only from one-word bursts of different grants. Two runs drive them: ``dbru_bank`` with runs of grants two slots apart, and ``dbru_overlap`` with grants that overlap, in every slot the DBA rule leaves.
+A state bank takes one DBRu a cycle (Interface, section DBRu and per-ID state), so every report must meet the same bound, 4 cycles at the partition and 8 at the top, also when one-word bursts bring DBRus of one bank in consecutive cycles. The DBRus of one burst are at least two words apart, so DBRus of one bank come closer only from one-word bursts of different grants. Two runs drive them: ``dbru_bank`` with runs of grants two slots apart, and ``dbru_overlap`` with grants that overlap, in every slot the DBA rule leaves. ``bank_reads`` adds a skipped grant before every DBRu, whose missing update the same bank must take, and ``dbru_order`` checks the order of a DBRu update against a younger grant of its index.
 
 The bank runs
 ~~~~~~~~~~~~~
@@ -466,6 +474,104 @@ Every DBRu has its own BufOcc. The run checks the plan against the DBA rule befo
 
 A guard of 0 with a margin of 3 slots at depth 4 would put each grant's expiry 3 slots after its burst, and the specification leaves such an expiry open (either judgement is allowed), so the model refuses it as ambiguous. The third frame therefore has a margin of 8 slots, the least that the model takes, and at depth 4 the densest legal pattern is three DBRus of one bank in 8 or 9 slots. A bank that took one DBRu every two cycles keeps up with that, so at depth 4 the run passes on such a design too. At depth 8 it fails there (run record ``state_banks_1``).
 
+Skipped grants on one bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bank_reads`` gives port 5 one map of 200 grants of two words, each with a DBRu, starting one a slot from offset 60, with local indexes 0, 2, 4 and so on, so that every update goes to bank 0. Every grant but the first starts before the end of the one before it and is marked overlapped. Only grants 1, 3, 5 and so on get a burst: one word with ``phy_start`` and ``phy_end``, the burst header in half 0 and a DBRu with a good CRC in half 1, stamped at the grant's start. The guard is 0 and the margin m is ``LOOKAHEAD - 1`` slots (3 at depth 4, 7 at depth 8), so ``LOOKAHEAD - 1`` grants start in the m slots before every grant, the most that the DBA rule allows.
+
+When a word arrives, the grant before its own is still the oldest live grant, so the speculative read goes to that grant, which then leaves as missing when the burst matches. The bursts come two slots apart (2.7 cycles at 941 ps), and each brings bank 0 one DBRu update and one missing update. Every skipped grant leaves by a match and none expires, so the model takes guard 0 with a margin of 3 here, unlike the third frame of ``dbru_overlap``.
+
+The run fails unless port 5 counts 100 matched bursts, 100 missing grants, no early and no late burst, 199 overlaps and 100 short bursts, both in the model and in the design's counters, which are read before the frame and compared with those fixed counts after it. Every burst must give a report with overlap set, every report must be judged for latency at the top and, with the probe, at the partition, and the state word of every index of the map is read back and compared with the model's. Run ``dbru`` repeats the case after the overlap cases and reads back the 16 words of grants 40 to 55, where the fault below first shows at depth 4.
+
+On the RTL of release 7.0 the speculative read of the skipped grant is spent, so every burst costs bank 0 three reads. The update queue fills and holds the window, and the bursts behind it are classed early and then late (*Design review*, row T2). ``make check-assertions ASSERT_RUNS=bank_reads`` and ``make check-depth8 DEPTH8_RUNS=bank_reads`` failed there, at 941 ps:
+
+.. code-block:: text
+
+   depth 4
+   BENCH FAIL dbru_ latency in a run: port 5 index 102 word taken at cycle 2049, no report within 8 cycles, allowed up to cycle 2057 (at 1938.4 ns)
+   BENCH FAIL stat port 5 bursts_matched: expected 100, read 25 (at 2248.2 ns)
+   BENCH FAIL stat port 5 grants_missing: expected 100, read 175 (at 2318.2 ns)
+   BENCH FAIL stat port 5 bursts_late: expected 0, read 71 (at 2478.2 ns)
+   depth 8, with the probe
+   BENCH FAIL partition dbru_ latency: port 5 index 154 word registered at the partition at cycle 2080, no report, allowed up to cycle 2084 (at 1966.6 ns)
+   BENCH FAIL stat port 5 bursts_matched: expected 100, read 38 (at 2248.2 ns)
+
+At 800 ps the bursts are 3.2 cycles apart, the bank keeps up with three reads a burst, and the run passes on that RTL too. The run therefore shows the fault only at the 1.0625 GHz grade's period.
+
+A younger grant of the DBRu's index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dbru_order`` sets guard 2 and a margin of 4 slots and gives every port one map of four grants of two words. On port 0 they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - offset
+     - index
+     - DBRu
+     - what happens
+   * - 61
+     - 200
+     - yes
+     - the oldest live grant when the first burst arrives, so it takes the speculative read, then leaves as missing
+   * - 64
+     - 20
+     - yes
+     - matched by a one-word burst stamped 66 with BufOcc 0x700000, whose state read is issued one cycle late
+   * - 64
+     - 20
+     - no
+     - leaves as missing when the second burst matches, while the read of the grant before it is in flight
+   * - 67
+     - 300
+     - yes
+     - matched by a one-word burst stamped 67
+
+Updates of one index take effect in the order of their grants, so the DBRu of index 20 must report missed 0 (status 0000), and the word must end with missed set by the younger grant and one more in the missing count, 0x0006000001700000 from a cleared word. The run reads each port's word of index 20 before the frame, derives the expected report status and word from it, and checks both, besides the model's checks. It also checks the class counts (2 matched, 2 missing, none early or late, 1 overlap, 2 short) against fixed counts and the latency of every report, and reads the words of the other two indexes.
+
+The ports differ in bank and timing. Ports 1, 3, 5 and 7 use indexes one higher (201, 21, 21, 301), on bank 1. On ports 2, 3, 6 and 7 the second burst's word follows the first in the next cycle, and on the others it comes one slot later, at the line rate. The word in the next cycle arrives with a margin of 5 slots instead of 4, and the map keeps the DBA rule at that margin as well. Each port's map starts 100 slots after the last one's, so no two ports' reports meet at the top. At the line rate the two words are one or two cycles apart, depending on where the slot falls against the clock, and only one cycle reaches the fault. The strobe is therefore placed so that port 0's frame base puts its second word in the cycle after the first, at any period. The run prints, for each port, the cycles from the DBRu word to the younger grant's missing update in the model, and fails unless each is 1 or 2 and one is 1. In run ``dbru`` the case runs on ports 0 to 3 only.
+
+On the RTL of release 7.0 the DBRu update takes in the younger grant's missing update from the window (*Design review*, row T1). ``make check-assertions ASSERT_RUNS=dbru_order`` and ``make check-depth8 DEPTH8_RUNS=dbru_order`` failed there at 941 ps, and with the probe at 800 ps too. At depth 4 and 941 ps:
+
+.. code-block:: text
+
+   BENCH FAIL dbru_ port 0 cycle 7314: expected index 20 bufocc 700000 status 0000, seen index 20 bufocc 700000 status 1000 (at 6889.5 ns)
+   BENCH FAIL dbru_ latency in a run: port 0 index 20 word taken at cycle 7307, no report within 8 cycles, allowed up to cycle 7315 (at 6891.4 ns)
+   BENCH FAIL dbru_ port 1 cycle 7450: expected index 21 bufocc 700001 status 0000, seen index 21 bufocc 700001 status 1000 (at 7017.6 ns)
+
+The run stops after ten failures, before its state reads. A scratch copy of the bench that stops after 1,000 failures also printed ``state port 0 index 20: read 0004000001700000, expected 0006000001700000``. In that copy the state word was wrong on exactly the ports with a distance of one cycle, at both depths: seven ports at 941 ps (distances 1 1 1 1 1 2 1 1) and six at 800 ps (1 2 1 1 2 1 1 1). At depth 8 the probe fails first, at the partition's own ``dbru_``: ``partition dbru_ port 0 cycle 7310: no new report of index 20 bufocc 700000 status 1000 expected``.
+
+Runs on the mended state update path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two runs were made on a scratch copy of this bench with the RTL of the mended state update path (commit ``05fd412``), with ``THREADS=4``, at most two simulations at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - command
+     - result
+   * - ``make check-assertions``, ``make check-partition-probe`` and ``make check-depth8``, the full lists
+     - all pass, no assertion failed, in 1.4, 1.5 and 1.4 minutes. These lists ran while ``dbru`` still carried the full cases, and ``dbru``, ``bank_reads`` and ``dbru_order`` then passed again in all three on this bench.
+   * - ``bank_reads`` and ``dbru_order`` at depth 8 without the probe, and at 800 ps at depth 4 with and without the probe and at depth 8 with it
+     - all pass
+   * - ``make check-assertions GRADE=1250 ASSERT_RUNS="bank_reads dbru_order dbru"`` and ``make check-depth8 GRADE=1250 DEPTH8_RUNS="bank_reads dbru_order"``, on the grade's patched sources
+     - all pass
+   * - ``make eco-src``, ``make metal-src`` and ``make grade-1250-src``, then ``signoff run signoff/burst_correlator.toml --only design,bench`` and ``signoff run signoff/port_correlator_metal.toml --only design,bench`` (``-j 2``)
+     - all pass. Each bench patch applies with no offset and no fuzz. The twelve runs take 54 s of simulation in all at the top and 64 s on the metal-only sources, and sign-off notes both as over its 40 s. ``dbru`` takes 11.9 s and 21.0 s of that.
+
+``bank_reads`` takes 58,577 cycles at depth 4, most of them in its 200 state reads, and ``dbru_order`` 28,546. Run ``dbru`` grew from 62,580 to 78,047 cycles. The worst report latency in both runs was 7 cycles at the top and 2 at the partition. The distances of ``dbru_order`` were 1 1 1 1 1 2 1 1 on ports 0 to 7 at 941 ps.
+
+The lock check of sign-off was not run, because the scratch copy does not stand beside the shared lock. These points stay open:
+
+* The pins show neither the bank's update queue nor which read a speculative read gave way to, so ``bank_reads`` sees the fault only through the classes, reports and state words. At 800 ps it passes on the RTL of release 7.0 as well.
+* In ``dbru_order`` only port 0's timing is placed. Whether the other line-rate ports meet the fault depends on where their slots fall, which changes with the period and with the traffic before the case (port 1 had two cycles in run ``dbru``, port 5 in the run of its own). The ports whose second word follows in the next cycle meet it at every period.
+* Run ``dbru`` reads back 16 of the 200 words of the bank read case and drives the order case on four ports, so sign-off's coverage and mutant checks see only those shorter forms. ``bank_reads`` and ``dbru_order`` in full are the simulator's runs.
+* Sign-off's bench took 54 s for the twelve runs at the top and 64 s on the metal-only sources, over the 40 s that the command asks for, so its gate-level and mutant checks take longer. The run without the new cases was not timed in Verilator on this machine. In the simulator the cases add 15,467 cycles to ``dbru``.
+* The probe's summary line prints the PHY delay of port 0, which carries no traffic in ``bank_reads``, so it reads -1 there. The delay itself is checked on port 5.
+
 The bound of a run
 ~~~~~~~~~~~~~~~~~~
 
@@ -476,7 +582,7 @@ With ``BENCH_PARTITION_PROBE`` the bench also reads each partition's own ``phy_`
 Depth 8
 ~~~~~~~
 
-``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``, and the overlap cases in ``dbru``. ``make check-depth8`` runs ``dbru_bank``, ``dbru_overlap`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, in CI and in ``make signoff``. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11), and ``dbru_overlap`` 300 DBRus.
+``BENCH_LOOKAHEAD=8`` sets ``GRANT_LOOKAHEAD`` of all eight partitions by a hierarchical defparam and the model's ``LOOKAHEAD`` with it. Verilator refuses that defparam (``Unsupported: defparam with more than one dot``), so the depth-8 runs are the simulator's only. Sign-off's bench runs the bank runs at the build's depth only, in ``stall``, and the overlap, bank read and order cases in ``dbru``. ``make check-depth8`` runs ``dbru_bank``, ``dbru_overlap``, ``bank_reads``, ``dbru_order`` and every run but ``window`` and ``depth`` at depth 8, with the probe and the RTL's assertions, in CI and in ``make signoff``. ``window`` and ``depth`` are left out because their deep-position cases count the grants of a window of four: ``window`` then finds 8 of 7 bursts matched on port 7 and ``depth`` meets ambiguous stimulus. At depth 8 ``dbru_bank`` has 84 runs with 714 DBRus at guard 7 (lengths up to 15) and 60 runs with 390 DBRus at guard 5 (lengths up to 11), and ``dbru_overlap`` 300 DBRus.
 
 Checks seen failing
 -------------------
