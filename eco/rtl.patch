@@ -1,6 +1,6 @@
 --- a/rtl/port/state_bank.sv
 +++ b/rtl/port/state_bank.sv
-@@ -105,6 +105,10 @@
+@@ -107,6 +107,10 @@
    logic [11:0] base_missing;
    logic [11:0] base_overlap;
    logic        base_missed;
@@ -11,7 +11,7 @@
    logic [3:0]  queue_hit;
    logic [4:0]  missing_add;
    logic [4:0]  overlap_add;
-@@ -116,6 +120,11 @@
+@@ -118,6 +122,11 @@
    assign base_overlap = read_word[47:36];
    assign base_missed  = read_word[49];
  
@@ -23,7 +23,7 @@
    always_comb begin
      missing_add    = window_missing_add;
      overlap_add    = window_overlap_add + 5'(dbru_overlap);
-@@ -138,13 +147,21 @@
+@@ -140,13 +149,21 @@
  
    assign dbru_missed_before = newest_valid ? newest_missing : base_missed;
  

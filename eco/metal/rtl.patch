@@ -1,6 +1,6 @@
 --- a/rtl/port/dbru_extract.sv
 +++ b/rtl/port/dbru_extract.sv
-@@ -265,7 +265,9 @@
+@@ -274,7 +274,9 @@
        ev_crc_error <= 1'b0;
        ev_refused   <= 1'b0;
      end else begin
