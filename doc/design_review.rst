@@ -308,7 +308,7 @@ The plan of the faster grade (*Plan*, section 1.25 GHz speed grade) was reviewed
 Two-port state banks
 --------------------
 
-The two-port state banks of release 7.0 (*Plan*, section Partition; *Partition control*, section State banks) changed the architecture, so the change was reviewed the same way, by a reviewer who had no part in it and saw only the requirements and the plan, partition, interface and floorplan documents as the change left them, and neither the RTL nor the bench. The review worked each case by hand, and nothing was simulated in it. The rows T1 to T7 came out of it, after the layout of release 7.0 was built, so the rows that need a change of the RTL or the floorplan stay open for the next change, which the README lists.
+The two-port state banks of release 7.0 (*Plan*, section Partition; *Partition control*, section State banks) changed the architecture, so the change was reviewed the same way, by a reviewer who had no part in it and saw only the requirements and the plan, partition, interface and floorplan documents as the change left them, and neither the RTL nor the bench. The review worked each case by hand, and nothing was simulated in it. The rows T1 to T7 came out of it, after the layout of release 7.0 was built, so the rows that needed a change of the RTL stayed open for the next change. Release 8.0 made T1 and T2.
 
 .. list-table::
    :header-rows: 1
@@ -322,13 +322,13 @@ The two-port state banks of release 7.0 (*Plan*, section Partition; *Partition c
    * - T1
      - A DBRu read delayed to edge 3 takes in a younger grant of its index. With guard 2 and margin 4, the window holds E0 (start 101, index 4), E1 (start 104, index 20, DBRu), E2 (start 104, index 20) and E3 (start 107, index 8). A one-word burst stamped 106 matches E1 after the speculative read went to E0, so E1's read is issued at edge 3. A one-word burst stamped 107 in the next cycle matches E3 and E2 leaves as missing. When E1's word returns, the scan of the window takes in E2, which is younger than E1: E1's report shows missed 1 where the stored bit is 0, and the state word ends with missed 0 where it should read 1. The fault is older than this change.
      - medium
-     - Take in only window entries that stand ahead of the DBRu's own grant. Not made in release 7.0.
-     - Seen in a scratch copy of the bench with this case added, on the RTL of release 7.0 and of release 6.0 alike: ``dbru_ port 0 cycle 1349: expected index 20 bufocc 69b097 status 0000, seen index 20 bufocc 69b097 status 1000`` and ``state port 0 index 20: read 000400000169b097, expected 000600000169b097``. Run ``dbru_order`` drives the case on every port, at both banks and two timings, and ``dbru`` on four ports. It fails on the RTL of release 7.0 at depths 4 and 8 (``Verification``, section A younger grant of the DBRu's index). Open on this RTL.
+     - Take in only window entries that stand at or ahead of the DBRu's own grant. Made in release 8.0: the window keeps the grant's position for two edges, and the update uses the position of the edge at which its word returns (*Partition control*, section State banks).
+     - Seen in a scratch copy of the bench with this case added, on the RTL of release 7.0 and of release 6.0 alike: ``dbru_ port 0 cycle 1349: expected index 20 bufocc 69b097 status 0000, seen index 20 bufocc 69b097 status 1000`` and ``state port 0 index 20: read 000400000169b097, expected 000600000169b097``. Run ``dbru_order`` drives the case on every port, at both banks and two timings, and ``dbru`` on four ports. It fails on the RTL of release 7.0 at depths 4 and 8 (``Verification``, section A younger grant of the DBRu's index) and passes on release 8.0's. Closed.
    * - T2
      - Wasted speculative reads count against a bank. With margin 3 and guard 0, a grant in every slot with distinct even indexes and one-word bursts every other slot, each matching grant 2k + 1 while grant 2k is still the oldest live candidate, bank 0 takes the speculative read of grant 2k, the resolved read of grant 2k + 1 and the queued read of grant 2k, now missing: 3 reads in 2.73 cycles at 1.0625 GHz. The queue fills after about 40 cycles and holds the window, and on-time bursts are then found early, which *Interface* allows while a grant that left the window waits for its update.
      - medium
-     - Let a speculative read give way to a queued read of its bank, so that every update costs exactly one read. Not made in release 7.0. Grants that start in the same slot (the write checks accept equal start offsets) can bring more than one update a cycle to a bank in any case.
-     - Run ``bank_reads`` drives one map of 200 grants, a grant in every slot on bank 0 with a burst for every second grant, and ``dbru`` repeats it. It fails on the RTL of release 7.0 at 941 ps, at depths 4 and 8, and passes at 800 ps, where the bank keeps up (``Verification``, section Skipped grants on one bank). Open on this RTL.
+     - Let a speculative read give way to a queued read of its bank, so that every update costs exactly one read. Made in release 8.0. Grants that start in the same slot (the write checks accept equal start offsets) can still bring updates to a bank nearly one a cycle, the window's own limit, and the head then waits while the queue is full (*Partition control*, section Choices and limits).
+     - Run ``bank_reads`` drives one map of 200 grants, a grant in every slot on bank 0 with a burst for every second grant, and ``dbru`` repeats it. It fails on the RTL of release 7.0 at 941 ps, at depths 4 and 8, and passes at 800 ps, where the bank keeps up (``Verification``, section Skipped grants on one bank). It passes on release 8.0's RTL at both periods. Closed.
    * - T3
      - Two words share a row of each register file, so a write of index 20 and a read of index 22 in the same cycle meet on row 5 of both files. The bypass compares word addresses and does not serve the read, which is right only if the memory returns the unwritten column unchanged in that cycle. The kit's views define no collision behaviour. Every access also clocks both files.
      - low
