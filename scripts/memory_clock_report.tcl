@@ -22,8 +22,8 @@ if {[llength $arrivals] < 1000} {
 set mean [mean_of $arrivals]
 puts [format "corner %s: %d registers, mean clock arrival %.1f ps" $corner [llength $arrivals] $mean]
 set memory_clocks [get_pins {*u_ram/clk *u_ram/rclk *u_ram/wclk}]
-if {[llength $memory_clocks] != 6} {
-  error "expected 6 memory clock pins, found [llength $memory_clocks]"
+if {[llength $memory_clocks] != 12} {
+  error "expected 12 memory clock pins, found [llength $memory_clocks]"
 }
 foreach pin $memory_clocks {
   set name [get_full_name $pin]
@@ -36,8 +36,8 @@ foreach pin $memory_clocks {
 
 # Enable of each memory clock gate: setup at the slow corner, hold at the fast
 set enables [get_pins {*u_clock_gate.u_icg/ENA *u_write_gate.u_icg/ENA *u_read_gate.u_icg/ENA}]
-if {[llength $enables] != 6} {
-  error "expected 6 memory gate enables, found [llength $enables]"
+if {[llength $enables] != 12} {
+  error "expected 12 memory gate enables, found [llength $enables]"
 }
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 foreach pin $enables {
