@@ -180,10 +180,11 @@ build-chain-b2: build-chain-a1 build-chain-b1
 
 # Steps. A top's sign-off reads its partition's own run (the partition's
 # power and its verdict on the same GDS), so each top waits for its
-# partition's run. The partitions come first in the list, so at four at a
-# time all four run together and the four tops follow, each as soon as its
-# partition has passed, with the own checks in the gaps. Each own check runs
-# in its own make call, so that a failure leaves the rest of its group run.
+# partition's run. Three at a time, a top taking about three times a
+# partition: three partitions first, then two tops and the fourth
+# partition, then the other two tops as slots free, and the own checks in
+# the gaps. Order-only prerequisites hold that order. Each own check runs in
+# its own make call, so that a failure leaves the rest of its group run.
 # Flat timing reads the parasitics that both levels' runs extract, and the
 # grade's own checks both of its levels', so those come last.
 SIGNOFF_TOPS = $(filter burst_%,$(SIGNOFF_CONFIGS))
@@ -208,7 +209,8 @@ $(addprefix run-,$(SIGNOFF_CONFIGS)): run-%:
 run-burst_correlator: run-port_correlator
 run-burst_correlator_eco: run-port_correlator_eco
 run-burst_correlator_metal: run-port_correlator_metal
-run-burst_correlator_1250: run-port_correlator_1250
+run-burst_correlator_1250: run-port_correlator_1250 | run-port_correlator_metal
+run-port_correlator_metal: | run-port_correlator
 own-sim-checks own-layout-checks own-change-checks: | run-burst_correlator run-burst_correlator_eco
 
 own-sim-checks:
