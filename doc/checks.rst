@@ -432,12 +432,12 @@ Results
    * - bench assertions and held-open gates, release 4.0
      - all twelve runs pass with no assertion failed; each kind of gate held open fired its assertion (421,967 and twice 98,573 times)
      - ``make signoff``, run ``release_4``, and CI on ``9fc2cd5``
-   * - hold buffers, release 6.0 (commit ``b484710``)
-     - pass at the top: 248 cells within the limit of 1,000; reported in the partition: 428 cells; at 1.25 GHz 326 and 492
-     - ``make signoff``, run ``release_7``
-   * - bench assertions, partition probe, depth 8 and held-open gates, release 6.0 (commit ``b484710``)
-     - all 15 runs pass with no assertion failed, again with the partition probe, and the 13 runs of ``make check-depth8`` at a window of eight; each kind of gate held open fired its assertion
-     - ``make signoff``, run ``release_7``, and CI on ``9223e62``
+   * - hold buffers, release 8.0 (commit ``b32b9b7``)
+     - pass at the top: 213 cells within the limit of 1,000; reported in the partition: 658 cells; at 1.25 GHz 205 and 467
+     - ``make signoff``, run ``release_9``
+   * - bench assertions, partition probe, depth 8 and held-open gates, release 8.0 (commit ``b32b9b7``)
+     - all 18 runs pass with no assertion failed, again with the partition probe, and the 16 runs of ``make check-depth8`` at a window of eight; each kind of gate held open fired its assertion
+     - ``make signoff``, run ``release_9``, and CI on ``b32b9b7``
 
    * - 1.25 GHz grade, first build
      - pass, but for three targets. Flat timing of the grade's top with eight of its partitions passed in both modes at SS and FF (setup WNS +21.5 ps in ``func`` at SS, hold WNS +2.8 ps at FF), scan shift through all 34 chains, SLVT 6.4% of the whole chip, partition utilization 55.2%, 259 hold cells at the top. The abstract check failed on 341 pins that moved along their edges, the ``dbru`` bench run at 800 ps did not reach its cases, and the channel check's planted cases failed on their good case.

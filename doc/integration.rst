@@ -281,13 +281,13 @@ The block comes in two speed grades of the same function, pins and footprint. Th
      - ``build/port_correlator``, ``build/burst_correlator``
      - ``build/port_correlator_1250``, ``build/burst_correlator_1250``
    * - power at the workload, TT
-     - 15.73 mW a partition, 132.84 mW in all
-     - 16.62 mW a partition, 141.22 mW in all
+     - 19.98 mW a partition, 166.86 mW in all
+     - 20.80 mW a partition, 174.69 mW in all
    * - signed off
-     - yes, in releases 4.0, 5.0 and 6.0 (commit ``b484710``, run ``release_7``)
-     - yes, in releases 5.0 and 6.0 (commit ``b484710``, run ``release_7``)
+     - yes, in releases 4.0 to 7.0 (release 7.0: commit ``18ec122``, run ``release_8``); release 8.0 (commit ``b32b9b7``) passed at both of its configurations in ``release_9``, whose late ECO top was killed for want of memory
+     - yes, in releases 5.0 to 7.0 (commit ``18ec122``, run ``release_8``); release 8.0 passed at both configurations in ``release_9``
 
-The uncertainty (28 ps setup, 8 ps hold), the 5% derates, scan shift and APB at 100 MHz and the IR split are the same in both grades. The faster grade's memories run 64 to 73 ps ahead of the partition's registers at SS instead of 69 to 85 ps (``release_7``), which matters only inside the partition. A chip that mixes the grades in one top is not built or checked: the top of each grade places eight copies of its own partition.
+The uncertainty (28 ps setup, 8 ps hold), the 5% derates, scan shift and APB at 100 MHz and the IR split are the same in both grades. The faster grade's memories run 52 to 64 ps ahead of the partition's registers at SS instead of 71 to 80 ps (``release_9``), which matters only inside the partition. A chip that mixes the grades in one top is not built or checked: the top of each grade places eight copies of its own partition.
 
 Clocks and resets
 -----------------
@@ -301,7 +301,7 @@ Inside each partition the five memories are clocked through clock gates of their
 Power
 -----
 
-Each partition's supply pins are its M6 straps. The top joins them through M7 to its own mesh of M8 and M9 straps, which is fed from bumps of each rail on a 50 um pitch (*Floorplan*, Power mesh). The 3% static drop of the specification is shared out as 1% inside a partition and 2% in the top on each rail, because the two drops add. Every SRAM is counted at 2 mW, all active. Power at the workload is 15.7 mW a partition and 132.8 mW for the whole block at TT (``release_7``), of which 10 mW a partition is that fixed figure for the SRAMs.
+Each partition's supply pins are its M6 straps. The top joins them through M7 to its own mesh of M8 and M9 straps, which is fed from bumps of each rail on a 50 um pitch (*Floorplan*, Power mesh). The 3% static drop of the specification is shared out as 1% inside a partition and 2% in the top on each rail, because the two drops add. Every SRAM is counted at 2 mW, all active. Power at the workload is 20.0 mW a partition and 166.9 mW for the whole block at TT (``release_9``), of which 14 mW a partition is that fixed figure for the seven SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ The metal-only change connects spare cells that the base layout already holds, s
 
 The check fails if any base layer differs. A filler replaced by a cell of the same outline leaves a merged well or fin unchanged, which is why a changed shape count counts as a difference too. The layers that differ are listed in ``build/checks/metal_layers/layers.txt``, beside the full table in ``compare.log``, and the hand-off copies both into ``metal_layers`` and gives the verdict in the manifest. ``make check-metal-layers-fault`` must pass the ECO partition against itself and fail the frozen partition against the ECO partition, whose added cells changed 16 base layers (on the layouts of ``release_2``). Each comparison of two partitions took about 2 minutes on one core.
 
-The metal-only change of ``release_7`` differs from the late ECO's partition in these mask layers, and in no other. In ``release_4`` it redrew M1 to M4 and V1 to V3. Release 3.0 (``metal_1``) redrew M1 to M6 and V1 to V5, because its spares stood farther from the valid flop.
+The metal-only change of ``release_9`` differs from the late ECO's partition in M1 to M5 and V1 to V4, and in no other mask layer. The table gives the figures of ``release_7``, which redrew the same layers. In ``release_4`` it redrew M1 to M4 and V1 to V3. Release 3.0 (``metal_1``) redrew M1 to M6 and V1 to V5, because its spares stood farther from the valid flop.
 
 .. list-table::
    :header-rows: 1
@@ -432,27 +432,27 @@ Results
      - result
      - run
    * - partition timing
-     - setup +24.3 ps (SS), hold +2.3 ps (FF), extracted
-     - ``release_7``
+     - setup +29.3 ps (SS), hold +4.2 ps (FF), extracted
+     - ``release_9``
    * - ECO and metal-only partition timing
-     - setup +24.3 and +25.1 ps (SS), hold +2.4 ps (FF), extracted
-     - ``release_7``
+     - setup +29.6 and +29.6 ps (SS), hold +4.5 and +4.4 ps (FF), extracted
+     - ``release_9``
    * - top timing, partitions by their views
-     - setup +48.1 ps (SS), hold +4.5 ps (FF), extracted
-     - ``release_7``
+     - setup +23.5 ps (SS), hold +3.0 ps (FF), extracted
+     - ``release_9``
    * - flat timing, both levels
-     - setup +25.0 ps (func, SS), hold +2.3 ps (func, FF), every mode and corner passes
-     - ``release_7``
+     - setup +26.5 ps (func, SS), hold +3.0 ps (func, FF), every mode and corner passes
+     - ``release_9``
    * - flat timing, ECO or metal-only partition in all eight copies
-     - setup +24.9 ps (func, SS), hold +2.4 ps (func, FF), every mode and corner passes
-     - ``release_7``
+     - setup +24.3 ps with the late ECO's partition and +28.5 ps with the metal-only one (func, SS), hold +3.0 ps (func, FF), every mode and corner passes
+     - ``release_9``
 
 The hand-off repeats flat timing on its own files and gives each folder's verdict in the manifest. Those figures belong to the layouts of that hand-off and are not recorded here.
 
 Known limits
 ------------
 
-* Release 6.0 (commit ``b484710``, run ``release_7``) signed off both grades at all eight configurations. ``signoff/pending`` holds no row.
+* Release 7.0 (commit ``18ec122``, run ``release_8``) signed off both grades at all eight configurations. Release 8.0 (commit ``b32b9b7``, run ``release_9``) passed at seven, and its late ECO top's run was killed for want of memory, so it is not yet signed off. ``signoff/pending`` holds no row.
 * The grant window holds 4 grants (``GRANT_LOOKAHEAD``) and reads 4 more ahead of it, and it retires and refills one entry a cycle. After a burst matches the last entry of the window, the next 4 grants are in the window at the next edge (run ``window`` of the bench, *Verification*, section Window after a deep match). A burst that follows a deep match within a few slots, while an earlier grant still waits for its state update, can find the window short, and is then classed early. The DBA engine must start at most three grants in the ``m + 2 * cfg_guard`` slots before any grant, where m is the margin of ``cfg_phy_latency`` over the PHY's delay (*Interface*, section Grant window and bursts), or an on-time burst can find its grant behind the window.
 * The ODB files are in the router's own database format, which OpenROAD cannot read. The DEF files hold the same layouts in a portable form.
 * The kit's RC rules hold one model, so the SPEF files of the three corners are the same extraction, and the corners differ only in their cell views.

@@ -285,7 +285,7 @@ After closure the DBRu rule changes: a report that fails its CRC leaves the stor
 1.25 GHz speed grade
 --------------------
 
-The second speed grade closes the same partition and top at an 800 ps core clock at SS (0.63 V, 100 C). One word a cycle then carries 80 Gb/s a port. The 1.0625 GHz grade keeps its frozen database and takes its late ECO and its metal-only change on it by their scripts. The frozen database is the one built for release 7.0 with the two-port state banks, and ``make signoff`` builds and judges both grades.
+The second speed grade closes the same partition and top at an 800 ps core clock at SS (0.63 V, 100 C). One word a cycle then carries 80 Gb/s a port. The 1.0625 GHz grade keeps its frozen database and takes its late ECO and its metal-only change on it by their scripts. The frozen database is the one built for release 8.0, with the two-port state banks and the mended state update path, and ``make signoff`` builds and judges both grades.
 
 The faster grade changes no RTL. It is synthesized afresh from a copy of the RTL, testbench and constraints with the late ECO's and the metal-only change's patches applied (``build/grade_1250/src``), so it carries the DBRu rule that the other grade ships after both changes. ``GRANT_LOOKAHEAD`` stays at 4, and so do both cycle bounds (arrival-to-grant compare and window advance in one cycle, a DBRu report within 8 cycles). Every bench run takes ``+period_ns=0.800``.
 

@@ -564,7 +564,7 @@ The two runs were made on a scratch copy of this bench with the RTL of the mende
 
 ``bank_reads`` takes 58,577 cycles at depth 4, most of them in its 200 state reads, and ``dbru_order`` 28,546. Run ``dbru`` grew from 62,580 to 78,047 cycles. The worst report latency in both runs was 7 cycles at the top and 2 at the partition. The distances of ``dbru_order`` were 1 1 1 1 1 2 1 1 on ports 0 to 7 at 941 ps.
 
-The lock check of sign-off was not run, because the scratch copy does not stand beside the shared lock. These points stay open:
+The lock check of sign-off was not run in that copy. In the tree, CI on ``b32b9b7`` and the own checks of ``make signoff`` (run ``release_9``) ran both runs in ``make check-assertions``, ``make check-partition-probe`` and ``make check-depth8``, at both grades, and all passed with no assertion failed. These points stay open:
 
 * The pins show neither the bank's update queue nor which read a speculative read gave way to, so ``bank_reads`` sees the fault only through the classes, reports and state words. At 800 ps it passes on the RTL of release 7.0 as well.
 * In ``dbru_order`` only port 0's timing is placed. Whether the other line-rate ports meet the fault depends on where their slots fall, which changes with the period and with the traffic before the case (port 1 had two cycles in run ``dbru``, port 5 in the run of its own). The ports whose second word follows in the next cycle meet it at every period.
