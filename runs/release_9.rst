@@ -80,7 +80,7 @@ How it ran
 
 At 19:02, 43 minutes into ``run-burst_correlator_eco``, the kernel's out-of-memory handler killed one of its processes (about 7 GB resident) while the four tops ran side by side, and the step ended with exit status 137. Its log had reached the ``macros`` check, and every check before it had passed. In ``release_8`` four tops also ran at once, but staggered by about 50 minutes, and fitted. Commit ``25cc168`` puts back ``release_8``'s order. ``own-check-flat-eco`` ran on the parasitics that the killed run had already extracted.
 
-``burst_correlator_eco`` was started again alone from the same checkout at 19:18, with ``--record`` and 4 threads, beside the last runs. Its processes were given the highest out-of-memory score, so that the kernel would pick them first. When this record was written, at 20:58, it had passed 26 checks (the ``macros`` check among them) and its mutant and DRC checks were still running, so its verdict is not in this record. Until it ends, the rows of ``burst_correlator_eco`` in ``runs/signoff.csv`` are those of ``release_8``.
+``burst_correlator_eco`` was started again alone from the same checkout at 19:18, with ``--record`` and 4 threads, beside the last runs. Its processes were given the highest out-of-memory score, so that the kernel would pick them first. It ended at 21:37 with ``SIGNOFF PASS burst_correlator_eco: 30 passed`` (setup +23.5 ps at SS, hold +3.0 ps at FF, 166.86 mW, the same six mutant survivors as the frozen top) and wrote its rows of ``runs/signoff.csv``. Every configuration of release 8.0 has therefore passed sign-off, though not in one ``make signoff``.
 
 The routed DEFs of both grades' partitions and tops, the late ECO's and the metal-only partition equal those of the development build byte for byte (MD5), from which the layout pictures were drawn.
 

@@ -31,19 +31,19 @@ burst_correlator_1250,timed_endpoints,32314
 burst_correlator_1250,wire_length_um,449431
 burst_correlator_eco,bench_cycles,13376
 burst_correlator_eco,bench_port_gbps,68.01
-burst_correlator_eco,cell_area_um2,3483.25
+burst_correlator_eco,cell_area_um2,3384.31
 burst_correlator_eco,core_area_um2,139607
 burst_correlator_eco,die_area_um2,143804
 burst_correlator_eco,excepted_endpoints,272
 burst_correlator_eco,exceptions,10
-burst_correlator_eco,hold_slack_ns,0.003605
+burst_correlator_eco,hold_slack_ns,0.002955
 burst_correlator_eco,max_delays_ns,0.941
 burst_correlator_eco,period_ns,0.941
-burst_correlator_eco,power_mw,166.421
-burst_correlator_eco,setup_slack_ns,0.042036
-burst_correlator_eco,synth_cells,12210
+burst_correlator_eco,power_mw,166.864
+burst_correlator_eco,setup_slack_ns,0.023507
+burst_correlator_eco,synth_cells,12235
 burst_correlator_eco,timed_endpoints,32314
-burst_correlator_eco,wire_length_um,441506
+burst_correlator_eco,wire_length_um,444859
 burst_correlator_metal,bench_cycles,13376
 burst_correlator_metal,bench_port_gbps,68.01
 burst_correlator_metal,cell_area_um2,3384.31
